@@ -46,6 +46,8 @@ def sub_bucket_of(key):
     return (key >> 26) & 0xF
 
 
+# The multiplier is recoded into canonical signed digits (A survey of multiplication and division
+# methods, section 2.1), and the hardware sums the shifted copies in carry-save form (sections 2.4 and 2.5).
 def csd_digits(value, width=32):
     """Canonical signed digits of value, least significant first, each -1, 0 or 1."""
     digits = []
