@@ -297,9 +297,10 @@ a successful write carries the write data unchanged. A failed request gives a
 response with the error bit set and the data unchanged. The error bit of a
 successful response is clear. Every other packet, including empty packets,
 responses and requests for other nodes, is forwarded unchanged. The node
-holds one packet at a time, so ``ring_in_ready`` is low from the acceptance
-of a packet until that packet, or its response, has left on ``ring_out``.
-Packets leave in the order they arrived.
+holds at most one packet, and ``ring_in_ready`` is low while it holds one.
+Whether a new packet can be accepted at the edge at which the held packet, or
+its response, leaves on ``ring_out`` is free. Packets leave in the order they
+arrived.
 
 Register map
 ~~~~~~~~~~~~
