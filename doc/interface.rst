@@ -166,8 +166,8 @@ Every valid and ready pair follows these rules.
   ``ring_out_valid``, ``ukK_valid`` and ``imK_valid`` are each the AND of a
   register and the raw reset pin of their domain (``rst_n``, or
   ``ring_rst_n`` for the ring). No transfer is completed at an edge that
-  comes more than 500 ps after the reset pin falls. A transfer at an edge
-  within 500 ps of the fall may complete, and what it carried is then
+  comes one period of the port's clock or more after the reset pin falls. A
+  transfer at an earlier edge may complete, and what it carried is then
   discarded by the reset.
 
 Input stream
@@ -453,6 +453,12 @@ The top sends the records of a cycle on ports 0 to n - 1, and the partition
 enqueues valid records in port order and then the close token. The top never
 sends more records and closes than it holds credits for, starting from 40
 after reset. A close token is sent only after every record of its batch.
+
+The partition's ``rst_n`` is synchronous and must be held low for at least
+two cycles, one for the pin register and one for the registers behind it.
+While it is low, ``uk_valid``, ``im_valid`` and ``credit`` are zero from the
+second edge that samples it, and the record, close and counter inputs are
+ignored.
 
 ``stat_rdata`` shows the counter selected by ``stat_addr`` two cycles after
 ``stat_addr`` changes at the pin. A ``stat_clear`` sampled with

@@ -628,9 +628,10 @@ Timing budgets
        the partition, 250 ps for ``uk_ready`` and ``im_ready``
    * - reset gating
      - ``rst_n`` and ``ring_rst_n`` through the gates to the five handshake
-       outputs, held to the pin-to-pin delay given under Handshake rules in
-       the interface specification, as a maximum delay instead of a clocked
-       path because the resets are asynchronous
+       outputs, a maximum delay of one period of the port's clock that
+       includes the port's output delay (525 ps of pin to pin delay in
+       ``clk`` at 1.000 ns), instead of a clocked path because the resets are
+       asynchronous
    * - placed timing
      - within 5% of the period at SS with scan flops, clock gates, OCV and
        uncertainty
