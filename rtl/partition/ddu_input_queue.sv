@@ -1,0 +1,328 @@
+module ddu_input_queue
+  import ddu_pkg::*;
+(
+  input  logic                                                 clk,
+  input  logic                                                 reset,
+  input  logic                                                 scan_en,
+  input  logic [PORTS_PER_SHARD-1:0]                           in_valid,
+  input  logic [PORTS_PER_SHARD-1:0][PORT_REC_W-1:0]           in_record,
+  input  logic                                                 in_close,
+  input  logic [PORT_BATCH_W-1:0]                              in_close_batch,
+  input  logic [TABLE_W-1:0]                                   in_close_table,
+  output logic [PORTS_PER_SHARD-1:0]                           head_valid,
+  output logic [PORTS_PER_SHARD-1:0]                           head_close,
+  output logic [PORTS_PER_SHARD-1:0][PORT_BATCH_W-1:0]         head_batch,
+  output logic [PORTS_PER_SHARD-1:0][TABLE_W-1:0]              head_table,
+  output logic [PORTS_PER_SHARD-1:0][$clog2(SUB_BUCKETS)-1:0]  head_sub_bucket,
+  input  logic [PORTS_PER_SHARD:0]                             take,
+  output logic [PORTS_PER_SHARD:0][SLOT_W-1:0]                 taken_payload,
+  output logic [PORTS_PER_SHARD-1:0][PORTS_PER_SHARD:0]        taken_bank
+);
+
+  localparam int PORTS = PORTS_PER_SHARD;
+  localparam int BANKS = PORTS + 1;
+  localparam int ROWS = (QUEUE_DEPTH + BANKS - 1) / BANKS;
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int ROW_W = $clog2(ROWS);
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+  localparam int ITEM_COUNT_W = $clog2(BANKS + 1);
+  localparam int ENTRY_W = PORT_REC_W + 1;
+  localparam int SUB_W = $clog2(SUB_BUCKETS);
+  localparam int SUB_LSB = KEY_W - 2 - SUB_W;
+  localparam int CTRL_W = 1 + PORT_BATCH_W + TABLE_W + SUB_W;
+  localparam int WINDOW = 2 * PORTS;
+
+  function automatic logic [ROW_W-1:0] next_row(input logic [ROW_W-1:0] row);
+    if (row == ROW_W'(ROWS - 1)) begin
+      return '0;
+    end
+    return row + 1'b1;
+  endfunction
+
+  // bank plus step, with the row carry on top
+  function automatic logic [BANK_W:0] bank_step(input logic [BANK_W-1:0] bank, input logic [BANK_W:0] step);
+    logic [BANK_W:0] sum;
+    sum = {1'b0, bank} + step;
+    if (sum >= (BANK_W + 1)'(BANKS)) begin
+      return {1'b1, BANK_W'(sum - (BANK_W + 1)'(BANKS))};
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [CTRL_W-1:0] entry_ctrl(input logic [ENTRY_W-1:0] entry);
+    return {entry[ENTRY_W-1], entry[PORT_REC_W-1 -: PORT_BATCH_W], entry[SLOT_W-1 -: TABLE_W], entry[SUB_LSB +: SUB_W]};
+  endfunction
+
+  // pointers
+  logic [ROW_W-1:0]   head_row;
+  logic [BANK_W-1:0]  head_bank;
+  logic [ROW_W-1:0]   tail_row;
+  logic [BANK_W-1:0]  tail_bank;
+  logic [COUNT_W-1:0] count;
+
+  // incoming items in port order, close last
+  logic [PORTS:0]                     item_valid;
+  logic [PORTS:0][ENTRY_W-1:0]        item_data;
+  logic [PORTS:0][ITEM_COUNT_W-1:0]   item_offset;
+  logic [ITEM_COUNT_W-1:0]            item_count;
+  logic [PORTS:0][CTRL_W-1:0]         arrival_ctrl;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      item_valid[p] = in_valid[p];
+      item_data[p] = {1'b0, in_record[p]};
+    end
+    item_valid[PORTS] = in_close;
+    item_data[PORTS] = {1'b1, in_close_batch, in_close_table, (SLOT_W - TABLE_W)'(0)};
+  end
+
+  always_comb begin
+    item_count = '0;
+    for (int i = 0; i <= PORTS; i++) begin
+      item_offset[i] = item_count;
+      item_count = item_count + ITEM_COUNT_W'(item_valid[i]);
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x <= PORTS; x++) begin
+      arrival_ctrl[x] = '0;
+      for (int i = 0; i <= PORTS; i++) begin
+        if (item_valid[i] && item_offset[i] == ITEM_COUNT_W'(x)) begin
+          arrival_ctrl[x] = arrival_ctrl[x] | entry_ctrl(item_data[i]);
+        end
+      end
+    end
+  end
+
+  // write side, one entry per bank
+  logic [BANKS-1:0]                   bank_write;
+  logic [BANKS-1:0][ROW_W-1:0]        bank_write_row;
+  logic [BANKS-1:0][ENTRY_W-1:0]      bank_write_data;
+  logic [BANKS-1:0][ITEM_COUNT_W-1:0] bank_offset;
+  logic [BANKS-1:0][ROWS-1:0]         entry_write;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (BANK_W'(b) >= tail_bank) begin
+        bank_offset[b] = ITEM_COUNT_W'(BANK_W'(b) - tail_bank);
+        bank_write_row[b] = tail_row;
+      end else begin
+        bank_offset[b] = ITEM_COUNT_W'(BANK_W'(b) + BANK_W'(BANKS) - tail_bank);
+        bank_write_row[b] = next_row(tail_row);
+      end
+      bank_write[b] = bank_offset[b] < item_count;
+      bank_write_data[b] = '0;
+      for (int i = 0; i <= PORTS; i++) begin
+        if (item_valid[i] && item_offset[i] == bank_offset[b]) begin
+          bank_write_data[b] = bank_write_data[b] | item_data[i];
+        end
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        entry_write[b][r] = bank_write[b] && bank_write_row[b] == ROW_W'(r);
+      end
+    end
+  end
+
+  // storage, one clock gate per entry
+  logic [ENTRY_W-1:0] storage [BANKS][ROWS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic               entry_clk;
+      logic [ENTRY_W-1:0] entry;
+
+      ddu_clock_gate u_gate (
+        .clk(clk),
+        .enable(entry_write[b][r]),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= bank_write_data[b];
+      end
+
+      assign storage[b][r] = entry;
+    end
+  end
+
+  // entries head+PORTS .. head+2*PORTS-1 for the head window
+  logic [ROW_W-1:0]                  window_base_row;
+  logic [BANK_W-1:0]                 window_base_bank;
+  logic [BANKS-1:0][ROW_W-1:0]       window_read_row;
+  logic [BANKS-1:0][BANK_W-1:0]      window_read_offset;
+  logic [PORTS-1:0][CTRL_W-1:0]      stored_ctrl;
+
+  logic [BANK_W:0] window_base_step;
+
+  assign window_base_step = bank_step(head_bank, (BANK_W + 1)'(PORTS));
+  assign window_base_bank = window_base_step[BANK_W-1:0];
+  assign window_base_row = window_base_step[BANK_W] ? next_row(head_row) : head_row;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (BANK_W'(b) >= window_base_bank) begin
+        window_read_offset[b] = BANK_W'(b) - window_base_bank;
+        window_read_row[b] = window_base_row;
+      end else begin
+        window_read_offset[b] = BANK_W'(b) + BANK_W'(BANKS) - window_base_bank;
+        window_read_row[b] = next_row(window_base_row);
+      end
+    end
+    for (int j = 0; j < PORTS; j++) begin
+      stored_ctrl[j] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (window_read_offset[b] == BANK_W'(j)) begin
+          stored_ctrl[j] = stored_ctrl[j] | entry_ctrl(storage[b][window_read_row[b]]);
+        end
+      end
+    end
+  end
+
+  // head window after this cycle's writes
+  logic [PORTS-1:0][CTRL_W-1:0]  head_ctrl;
+  logic [WINDOW-1:0][CTRL_W-1:0] window_ctrl;
+  logic [WINDOW-1:0]             window_valid;
+  logic [COUNT_W:0]              filled;
+
+  assign filled = {1'b0, count} + (COUNT_W + 1)'(item_count);
+
+  always_comb begin
+    for (int j = 0; j < WINDOW; j++) begin
+      window_valid[j] = (COUNT_W + 1)'(j) < filled;
+      window_ctrl[j] = '0;
+      for (int x = 0; x <= PORTS; x++) begin
+        if (x <= j && count == COUNT_W'(j - x)) begin
+          window_ctrl[j] = arrival_ctrl[x];
+        end
+      end
+    end
+    for (int j = 0; j < PORTS; j++) begin
+      if (COUNT_W'(j) < count) begin
+        window_ctrl[j] = head_ctrl[j];
+      end
+    end
+    for (int j = PORTS; j < WINDOW; j++) begin
+      if (COUNT_W'(j) < count) begin
+        window_ctrl[j] = stored_ctrl[j-PORTS];
+      end
+    end
+  end
+
+  // shift by the entries taken, a late select
+  logic [PORTS-1:0][CTRL_W-1:0] head_ctrl_next;
+  logic [PORTS-1:0]             head_valid_next;
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      head_ctrl_next[i] = '0;
+      head_valid_next[i] = 1'b0;
+      for (int k = 0; k <= PORTS; k++) begin
+        if (take[k]) begin
+          head_ctrl_next[i] = head_ctrl_next[i] | window_ctrl[i+k];
+          head_valid_next[i] = head_valid_next[i] | window_valid[i+k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_ctrl <= head_ctrl_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= '0;
+    end else begin
+      head_valid <= head_valid_next;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      head_close[i] = head_ctrl[i][CTRL_W-1];
+      head_batch[i] = head_ctrl[i][CTRL_W-2 -: PORT_BATCH_W];
+      head_table[i] = head_ctrl[i][SUB_W +: TABLE_W];
+      head_sub_bucket[i] = head_ctrl[i][SUB_W-1:0];
+    end
+  end
+
+  // pointer update
+  logic [ITEM_COUNT_W-1:0] taken_count;
+  logic [ROW_W-1:0]        head_row_next;
+  logic [BANK_W-1:0]       head_bank_next;
+  logic [ROW_W-1:0]        tail_row_next;
+  logic [BANK_W-1:0]       tail_bank_next;
+
+  logic [PORTS:0][BANK_W:0] head_step;
+  logic [BANK_W:0]          tail_step;
+
+  always_comb begin
+    taken_count = '0;
+    head_row_next = '0;
+    head_bank_next = '0;
+    for (int k = 0; k <= PORTS; k++) begin
+      head_step[k] = bank_step(head_bank, (BANK_W + 1)'(k));
+      if (take[k]) begin
+        taken_count = taken_count | ITEM_COUNT_W'(k);
+        head_bank_next = head_bank_next | head_step[k][BANK_W-1:0];
+        head_row_next = head_row_next | (head_step[k][BANK_W] ? next_row(head_row) : head_row);
+      end
+    end
+  end
+
+  assign tail_step = bank_step(tail_bank, (BANK_W + 1)'(item_count));
+  assign tail_bank_next = tail_step[BANK_W-1:0];
+  assign tail_row_next = tail_step[BANK_W] ? next_row(tail_row) : tail_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_row <= '0;
+      head_bank <= '0;
+      tail_row <= '0;
+      tail_bank <= '0;
+      count <= '0;
+    end else begin
+      head_row <= head_row_next;
+      head_bank <= head_bank_next;
+      tail_row <= tail_row_next;
+      tail_bank <= tail_bank_next;
+      count <= count + COUNT_W'(item_count) - COUNT_W'(taken_count);
+    end
+  end
+
+  // payload of the entries taken, read one cycle later
+  logic [ROW_W-1:0]             taken_row;
+  logic [BANK_W-1:0]            taken_base_bank;
+  logic [BANKS-1:0][ROW_W-1:0]  taken_read_row;
+  logic [PORTS-1:0][BANK_W:0]   taken_step;
+
+  always_ff @(posedge clk) begin
+    taken_row <= head_row;
+    taken_base_bank <= head_bank;
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (BANK_W'(b) >= taken_base_bank) begin
+        taken_read_row[b] = taken_row;
+      end else begin
+        taken_read_row[b] = next_row(taken_row);
+      end
+      taken_payload[b] = storage[b][taken_read_row[b]][SLOT_W-1:0];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      taken_step[p] = bank_step(taken_base_bank, (BANK_W + 1)'(p));
+      for (int b = 0; b < BANKS; b++) begin
+        taken_bank[p][b] = taken_step[p][BANK_W-1:0] == BANK_W'(b);
+      end
+    end
+  end
+
+  // checks
+  queue_never_overflows : assert property (@(posedge clk) disable iff (reset) filled <= (COUNT_W + 1)'(QUEUE_DEPTH));
+
+  take_only_valid_heads : assert property (@(posedge clk) disable iff (reset) COUNT_W'(taken_count) <= count);
+
+endmodule

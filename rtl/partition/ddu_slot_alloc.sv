@@ -1,0 +1,440 @@
+module ddu_slot_alloc
+  import ddu_pkg::*;
+(
+  input  logic                                                 clk,
+  input  logic                                                 reset,
+  input  logic [PORTS_PER_SHARD-1:0]                           head_valid,
+  input  logic [PORTS_PER_SHARD-1:0]                           head_close,
+  input  logic [PORTS_PER_SHARD-1:0][PORT_BATCH_W-1:0]         head_batch,
+  input  logic [PORTS_PER_SHARD-1:0][TABLE_W-1:0]              head_table,
+  input  logic [PORTS_PER_SHARD-1:0][$clog2(SUB_BUCKETS)-1:0]  head_sub_bucket,
+  output logic [PORTS_PER_SHARD:0]                             take,
+  input  logic [PORTS_PER_SHARD:0][SLOT_W-1:0]                 taken_payload,
+  input  logic [PORTS_PER_SHARD-1:0][PORTS_PER_SHARD:0]        taken_bank,
+  output logic [SLOTS-1:0]                                     bank_write_enable,
+  output logic [SLOTS-1:0][$clog2(SUB_BUCKETS):0]              bank_write_address,
+  output logic [SLOTS-1:0][SLOT_W-1:0]                         bank_write_data,
+  output logic [1:0][SLOTS-1:0][PORTS_PER_SHARD:0]             collector_select,
+  output logic [1:0][$clog2(SLOTS+1)-1:0]                      collector_count,
+  input  logic [1:0]                                           collector_issue,
+  output logic [2*SUB_BUCKETS-1:0][SLOTS-1:0]                  fill_map,
+  input  logic [2*SUB_BUCKETS-1:0]                             row_clear,
+  output logic [1:0]                                           half_filling,
+  output logic [1:0]                                           half_closed,
+  output logic [1:0][3:0]                                      half_number,
+  output logic [1:0][TABLE_W-1:0]                              half_table,
+  input  logic [1:0]                                           half_free,
+  output logic                                                 close_taken,
+  output logic                                                 close_half,
+  output logic [3:0]                                           close_number,
+  output logic [TABLE_W-1:0]                                   close_table,
+  output logic [$clog2(PORTS_PER_SHARD+1)-1:0]                 passed_count,
+  output logic                                                 retry
+);
+
+  localparam int PORTS = PORTS_PER_SHARD;
+  localparam int BANKS_IN = PORTS + 1;
+  localparam int SUB_W = $clog2(SUB_BUCKETS);
+  localparam int ROWS = 2 * SUB_BUCKETS;
+  localparam int ROW_W = SUB_W + 1;
+  localparam int RANK_W = $clog2(PORTS);
+  localparam int FREE_W = $clog2(SLOTS + 1);
+  localparam int COUNT_W = $clog2(SLOTS + 1);
+  localparam int INDEX_W = $clog2(SLOTS);
+  localparam int SPAN_W = $clog2(SLOTS + PORTS);
+  localparam int PASSED_W = $clog2(PORTS + 1);
+
+  function automatic int start_bank(input int row);
+    return (row % SUB_BUCKETS) % SLOTS;
+  endfunction
+
+  logic [1:0][PORT_BATCH_W-1:0] half_batch;
+
+  // record decode, all from head registers
+  logic [PORTS-1:0]                     is_record;
+  logic [PORTS-1:0]                     record_half;
+  logic [PORTS-1:0][ROW_W-1:0]          record_row;
+  logic [PORTS-1:0][ROWS-1:0]           row_select;
+  logic [PORTS-1:0][SLOTS-1:0]          start_select;
+  logic [PORTS-1:0][PORTS-1:0]          same_row;
+  logic [PORTS-1:0][RANK_W-1:0]         rank;
+  logic [PORTS-1:0]                     half_ok;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      is_record[p] = head_valid[p] && !head_close[p];
+      record_half[p] = head_batch[p][0];
+      record_row[p] = {record_half[p], head_sub_bucket[p]};
+      for (int x = 0; x < ROWS; x++) begin
+        row_select[p][x] = record_row[p] == ROW_W'(x);
+      end
+      for (int st = 0; st < SLOTS; st++) begin
+        start_select[p][st] = int'(head_sub_bucket[p]) % SLOTS == st;
+      end
+      half_ok[p] = !half_closed[record_half[p]] && (!half_filling[record_half[p]] || half_batch[record_half[p]] == head_batch[p]);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      rank[p] = '0;
+      for (int q = 0; q < PORTS; q++) begin
+        same_row[p][q] = q < p && is_record[q] && record_row[q] == record_row[p];
+        rank[p] = rank[p] + RANK_W'(same_row[p][q]);
+      end
+    end
+  end
+
+  // row of each record, turned so that its start bank comes first
+  logic [PORTS-1:0][SLOTS-1:0] turned_row;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      turned_row[p] = '0;
+      for (int x = 0; x < ROWS; x++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          turned_row[p][j] = turned_row[p][j] | (row_select[p][x] & fill_map[x][(j + start_bank(x)) % SLOTS]);
+        end
+      end
+    end
+  end
+
+  // rank-th free bank from the start bank, or pass through
+  logic [PORTS-1:0][SLOTS-1:0] turned_pick;
+  logic [PORTS-1:0][FREE_W-1:0] free_count;
+  logic [PORTS-1:0]            pass;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      free_count[p] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        turned_pick[p][j] = !turned_row[p][j] && free_count[p] == FREE_W'(rank[p]);
+        free_count[p] = free_count[p] + FREE_W'(!turned_row[p][j]);
+      end
+      pass[p] = is_record[p] && free_count[p] <= FREE_W'(rank[p]);
+    end
+  end
+
+  logic [PORTS-1:0][SLOTS-1:0] bank_pick;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < SLOTS; b++) begin
+        bank_pick[p][b] = 1'b0;
+        for (int st = 0; st < SLOTS; st++) begin
+          bank_pick[p][b] = bank_pick[p][b] | (start_select[p][st] & turned_pick[p][(b - st + SLOTS) % SLOTS]);
+        end
+      end
+    end
+  end
+
+  // bank taken by an earlier record of another row
+  logic [PORTS-1:0] conflict;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      conflict[p] = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        if (is_record[q] && record_row[q] != record_row[p]) begin
+          conflict[p] = conflict[p] | (|(bank_pick[q] & bank_pick[p]));
+        end
+      end
+    end
+  end
+
+  // collector places
+  logic [PORTS-1:0][SPAN_W-1:0] collector_place;
+  logic [PORTS-1:0]             room_ok;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      collector_place[p] = SPAN_W'(collector_count[record_half[p]]);
+      for (int q = 0; q < p; q++) begin
+        if (record_half[q] == record_half[p]) begin
+          collector_place[p] = collector_place[p] + SPAN_W'(pass[q]);
+        end
+      end
+      room_ok[p] = !pass[p] || collector_place[p] < SPAN_W'(SLOTS);
+    end
+  end
+
+  // in-order acceptance
+  logic [PORTS-1:0] close_ok;
+  logic [PORTS-1:0] hold;
+  logic [PORTS-1:0] accept;
+  logic             clear;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      close_ok[p] = p == 0 && half_ok[p];
+      if (!head_valid[p]) begin
+        hold[p] = 1'b1;
+      end else if (head_close[p]) begin
+        hold[p] = !close_ok[p];
+      end else begin
+        hold[p] = !half_ok[p] || conflict[p] || !room_ok[p];
+      end
+    end
+    clear = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      clear = clear && !hold[p];
+      accept[p] = clear;
+    end
+  end
+
+  always_comb begin
+    take[0] = !accept[0];
+    for (int k = 1; k < PORTS; k++) begin
+      take[k] = accept[k-1] && !accept[k];
+    end
+    take[PORTS] = accept[PORTS-1];
+  end
+
+  logic [PORTS-1:0] stored;
+  logic [PORTS-1:0] passed;
+
+  assign stored = accept & is_record & ~pass;
+  assign passed = accept & is_record & pass;
+
+  logic retry_now;
+
+  always_comb begin
+    retry_now = 1'b0;
+    for (int p = 1; p < PORTS; p++) begin
+      retry_now = retry_now | (accept[p-1] && is_record[p] && conflict[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry <= 1'b0;
+    end else begin
+      retry <= retry_now;
+    end
+  end
+
+  // fill map
+  logic [ROWS-1:0][SLOTS-1:0] fill_set;
+
+  always_comb begin
+    for (int x = 0; x < ROWS; x++) begin
+      for (int b = 0; b < SLOTS; b++) begin
+        fill_set[x][b] = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          fill_set[x][b] = fill_set[x][b] | (stored[p] & row_select[p][x] & turned_pick[p][(b - start_bank(x) + SLOTS) % SLOTS]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_map <= '0;
+    end else begin
+      for (int x = 0; x < ROWS; x++) begin
+        fill_map[x] <= (fill_map[x] & ~{SLOTS{row_clear[x]}}) | fill_set[x];
+      end
+    end
+  end
+
+  // half ownership
+  logic [1:0]                   claim;
+  logic [1:0][PORT_BATCH_W-1:0] claim_batch;
+  logic [1:0][TABLE_W-1:0]      claim_table;
+  logic [3:0]                   closes;
+  logic [1:0][3:0]              claim_number;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      claim[h] = 1'b0;
+      claim_batch[h] = '0;
+      claim_table[h] = '0;
+      for (int p = PORTS - 1; p >= 0; p--) begin
+        if (accept[p] && is_record[p] && int'(record_half[p]) == h) begin
+          claim[h] = !half_filling[h];
+          claim_batch[h] = head_batch[p];
+          claim_table[h] = head_table[p];
+        end
+      end
+      claim_number[h] = closes + 4'(claim_batch[h] != closes[PORT_BATCH_W-1:0]);
+    end
+  end
+
+  assign close_taken = accept[0] && head_close[0];
+  assign close_half = head_batch[0][0];
+  assign close_number = closes;
+  assign close_table = head_table[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_filling <= '0;
+      half_closed <= '0;
+      closes <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (half_free[h]) begin
+          half_filling[h] <= 1'b0;
+          half_closed[h] <= 1'b0;
+        end else if (close_taken && int'(close_half) == h) begin
+          half_filling[h] <= 1'b0;
+          half_closed[h] <= 1'b1;
+        end else if (claim[h]) begin
+          half_filling[h] <= 1'b1;
+        end
+      end
+      closes <= closes + 4'(close_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (close_taken && int'(close_half) == h) begin
+        half_batch[h] <= head_batch[0];
+        half_number[h] <= closes;
+        half_table[h] <= head_table[0];
+      end else if (claim[h]) begin
+        half_batch[h] <= claim_batch[h];
+        half_number[h] <= claim_number[h];
+        half_table[h] <= claim_table[h];
+      end
+    end
+  end
+
+  // collector fill counts
+  logic [1:0][PASSED_W-1:0] placed;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      placed[h] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        placed[h] = placed[h] + PASSED_W'(passed[p] && int'(record_half[p]) == h);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      collector_count <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (collector_issue[h]) begin
+          collector_count[h] <= '0;
+        end else begin
+          collector_count[h] <= collector_count[h] + COUNT_W'(placed[h]);
+        end
+      end
+    end
+  end
+
+  // write stage
+  logic [PORTS-1:0]              write_stored;
+  logic [PORTS-1:0]              write_passed;
+  logic [PORTS-1:0][ROW_W-1:0]   write_row;
+  logic [PORTS-1:0][SLOTS-1:0]   write_bank;
+  logic [PORTS-1:0][INDEX_W-1:0] write_place;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_stored <= '0;
+      write_passed <= '0;
+    end else begin
+      write_stored <= stored;
+      write_passed <= passed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_row <= record_row;
+    write_bank <= bank_pick;
+    for (int p = 0; p < PORTS; p++) begin
+      write_place[p] <= collector_place[p][INDEX_W-1:0];
+    end
+  end
+
+  always_comb begin
+    passed_count = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      passed_count = passed_count + PASSED_W'(write_passed[p]);
+    end
+  end
+
+  // slot bank ports
+  logic [SLOTS-1:0][PORTS-1:0]    bank_source;
+  logic [SLOTS-1:0][BANKS_IN-1:0] bank_payload_select;
+
+  always_comb begin
+    for (int b = 0; b < SLOTS; b++) begin
+      bank_write_address[b] = '0;
+      bank_payload_select[b] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        bank_source[b][p] = write_stored[p] && write_bank[p][b];
+        if (bank_source[b][p]) begin
+          bank_write_address[b] = bank_write_address[b] | write_row[p];
+          bank_payload_select[b] = bank_payload_select[b] | taken_bank[p];
+        end
+      end
+      bank_write_enable[b] = |bank_source[b];
+      bank_write_data[b] = '0;
+      for (int i = 0; i < BANKS_IN; i++) begin
+        if (bank_payload_select[b][i]) begin
+          bank_write_data[b] = bank_write_data[b] | taken_payload[i];
+        end
+      end
+    end
+  end
+
+  // collector ports
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        collector_select[h][e] = '0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (write_passed[p] && int'(write_row[p][ROW_W-1]) == h && write_place[p] == INDEX_W'(e)) begin
+            collector_select[h][e] = collector_select[h][e] | taken_bank[p];
+          end
+        end
+      end
+    end
+  end
+
+  // checks
+  logic [SLOTS-1:0] bank_double_write;
+
+  always_comb begin
+    bank_double_write = '0;
+    for (int b = 0; b < SLOTS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int q = 0; q < p; q++) begin
+          bank_double_write[b] = bank_double_write[b] | (stored[p] & stored[q] & bank_pick[p][b] & bank_pick[q][b]);
+        end
+      end
+    end
+  end
+
+  logic [PORTS-1:0] foreign_record;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      foreign_record[p] = stored[p] && (half_closed[record_half[p]] || (half_filling[record_half[p]] && half_batch[record_half[p]] != head_batch[p]));
+    end
+  end
+
+  stored_record_in_own_batch : assert property (@(posedge clk) disable iff (reset) foreign_record == '0);
+
+  one_write_per_bank : assert property (@(posedge clk) disable iff (reset) bank_double_write == '0);
+
+  fill_bit_set_once : assert property (@(posedge clk) disable iff (reset) (fill_set & fill_map) == '0);
+
+  logic [ROWS-1:0] set_in_cleared_row;
+
+  always_comb begin
+    for (int x = 0; x < ROWS; x++) begin
+      set_in_cleared_row[x] = row_clear[x] && fill_set[x] != '0;
+    end
+  end
+
+  no_set_in_cleared_row : assert property (@(posedge clk) disable iff (reset) set_in_cleared_row == '0);
+
+  collector_not_overfilled : assert property (@(posedge clk) disable iff (reset) (collector_issue[0] -> placed[0] == '0) && (collector_issue[1] -> placed[1] == '0));
+
+endmodule
