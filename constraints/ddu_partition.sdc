@@ -1,0 +1,76 @@
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+set period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 1000}]
+if {$mode eq "shift"} {
+    set period 10000
+}
+
+# clk
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# the slot banks have typical views only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
+
+# test controls
+if {$mode eq "func"} {
+    # capture and mission mode: scan muxes and clock gate test enables are off
+    set_case_analysis 0 [get_ports scan_en]
+    # capture and mission mode: no test bypass
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    # shift mode: every flop takes its scan input and every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+    # shift mode: test bypass on, as the top holds it
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads at the boundary
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 5 $outputs
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# port budgets, counted inside the partition
+if {$mode eq "shift"} {
+    set registered [expr {$period - 6000}]
+    set ready [expr {$period - 6000}]
+    set static [expr {$period - 6000}]
+} else {
+    set registered [expr {$period - 150}]
+    set ready [expr {$period - 250}]
+    set static [expr {$mode eq "flow" ? 0 : $period - 150}]
+}
+
+# records, credits and counters
+set north_inputs [get_ports {rec_valid[*] rec_data[*] close_valid close_batch[*] close_table[*] stat_addr[*] stat_clear rst_n scan_in[*]}]
+set north_outputs [get_ports {credit[*] stat_rdata[*] scan_out[*]}]
+set_input_delay {*}$outside -max $registered $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max $registered $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs
+
+# unique keys and inverse map
+set stream_outputs [get_ports {uk_valid uk_data[*] im_valid im_data[*]}]
+set stream_ready [get_ports {uk_ready im_ready}]
+set_output_delay {*}$outside -max $registered $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+set_input_delay {*}$outside -max $ready $stream_ready
+set_input_delay {*}$outside -min 0 $stream_ready
+
+# test controls
+# scan_en and test_mode change only between shift and capture, and sign-off holds them by case
+# analysis, so the layout flow gives them the whole cycle and still builds and sizes their trees
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max $static $test_controls
+set_input_delay {*}$outside -min 0 $test_controls
