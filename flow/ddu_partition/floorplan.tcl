@@ -1,0 +1,42 @@
+source $::env(DDU_ROOT)/flow/common/pins.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set margin 3.0
+
+# north edge: records and close tokens west of the clock, counters and test east of it
+set records {}
+for {set port 0} {$port < 4} {incr port} {
+    lappend records rec_valid\[$port\]
+    for {set bit 0} {$bit < 48} {incr bit} {
+        lappend records rec_data\[[expr {48 * $port + $bit}]\]
+    }
+}
+lappend records close_valid {*}[bus_bits close_batch] {*}[bus_bits close_table] {*}[bus_bits credit]
+set control [list rst_n scan_en test_mode {*}[interleave [bus_bits scan_in] [bus_bits scan_out]] \
+    stat_clear {*}[bus_bits stat_addr] {*}[bus_bits stat_rdata]]
+set middle [expr {$width / 2}]
+spread_pins $records north M5 $margin [expr {$middle - 1.0}]
+place_edge_pin clk north M5 $middle
+spread_pins $control north M5 [expr {$middle + 1.0}] [expr {$width - $margin}]
+
+# south edge: each sorted lane's key beside its inverse-map entry
+set outputs {uk_valid uk_ready}
+for {set lane 0} {$lane < 8} {incr lane} {
+    for {set bit 0} {$bit < 32} {incr bit} {
+        lappend outputs uk_data\[[expr {32 * $lane + $bit}]\]
+    }
+    for {set bit 0} {$bit < 12} {incr bit} {
+        lappend outputs im_data\[[expr {12 * $lane + $bit}]\]
+    }
+}
+for {set bit 96} {$bit < 120} {incr bit} {
+    lappend outputs im_data\[$bit\]
+}
+lappend outputs im_valid im_ready
+spread_pins $outputs south M5 $margin [expr {$width - $margin}]
+
+check_all_pins_placed
+
+source $::env(DDU_ROOT)/scripts/scan_swap.tcl
