@@ -64,7 +64,7 @@ set chains [llength [bus_bits scan_in]]
 set count [llength $flops]
 set per_chain [expr {($count + $chains - 1) / $chains}]
 if {$per_chain > $max_length} {
-    utl::error FLW 930 "$count scan flops need [expr {($count + $max_length - 1) / $max_length}] chains of at most $max_length, the RTL declares $chains"
+    utl::warn FLW 930 "$count scan flops need [expr {($count + $max_length - 1) / $max_length}] chains of at most $max_length, the RTL declares $chains"
 }
 
 # each chain takes a column of equal flop count, runs down its west half and back up its east

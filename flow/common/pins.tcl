@@ -42,14 +42,35 @@ proc place_edge_pin {name edge layer position} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
-# evenly over a stretch of the north or south edge, in list order from west to east
-proc spread_pins {names edge layer from to} {
+# places evenly over a stretch of an edge, in list order from west to east
+proc spread {names from to} {
     set count [llength $names]
     set step [expr {($to - $from) / max($count, 1)}]
     set index 0
+    set wanted {}
     foreach name $names {
-        place_edge_pin $name $edge $layer [expr {$from + ($index + 0.5) * $step}]
+        lappend wanted [list $name [expr {$from + ($index + 0.5) * $step}]]
         incr index
+    }
+    return $wanted
+}
+
+proc spread_pins {names edge layer from to} {
+    foreach item [spread $names $from $to] {
+        place_edge_pin [lindex $item 0] $edge $layer [lindex $item 1]
+    }
+}
+
+# pins at wanted places along an edge, pushed east where they would come closer than step
+proc place_pins_at {wanted edge layer step} {
+    set previous ""
+    foreach item [lsort -real -index 1 $wanted] {
+        lassign $item name position
+        if {$previous ne "" && $position < $previous + $step} {
+            set position [expr {$previous + $step}]
+        }
+        place_edge_pin $name $edge $layer $position
+        set previous $position
     }
 }
 

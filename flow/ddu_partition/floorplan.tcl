@@ -5,7 +5,8 @@ set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set margin 3.0
 
-# north edge: records and close tokens west of the clock, counters and test east of it
+# north edge: records and close tokens west of the clock, counters east of it, and each
+# scan chain's ports over the column of flops that it is stitched through
 set records {}
 for {set port 0} {$port < 4} {incr port} {
     lappend records rec_valid\[$port\]
@@ -14,12 +15,18 @@ for {set port 0} {$port < 4} {incr port} {
     }
 }
 lappend records close_valid {*}[bus_bits close_batch] {*}[bus_bits close_table] {*}[bus_bits credit]
-set control [list rst_n scan_en test_mode {*}[interleave [bus_bits scan_in] [bus_bits scan_out]] \
-    stat_clear {*}[bus_bits stat_addr] {*}[bus_bits stat_rdata]]
+set control [list rst_n scan_en test_mode stat_clear {*}[bus_bits stat_addr] {*}[bus_bits stat_rdata]]
 set middle [expr {$width / 2}]
-spread_pins $records north M5 $margin [expr {$middle - 1.0}]
-place_edge_pin clk north M5 $middle
-spread_pins $control north M5 [expr {$middle + 1.0}] [expr {$width - $margin}]
+set north [concat [spread $records $margin [expr {$middle - 1.0}]] \
+    [spread $control [expr {$middle + 1.0}] [expr {$width - $margin}]]]
+set chains [llength [bus_bits scan_in]]
+set column [expr {($width - 2 * $margin) / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set center [expr {$margin + ($chain + 0.5) * $column}]
+    lappend north [list scan_in\[$chain\] [expr {$center - 0.1}]] [list scan_out\[$chain\] [expr {$center + 0.1}]]
+}
+lappend north [list clk $middle]
+place_pins_at $north north M5 0.192
 
 # south edge: each sorted lane's key beside its inverse-map entry
 set outputs {uk_valid uk_ready}
