@@ -365,7 +365,7 @@ Counters
    * - partition counter 2, pass-through records
      - the number of records that the allocator passes through in a cycle
    * - partition counter 3, batches drained
-     - 1 when the beat carrying [109] enters the output stage at D7
+     - 1 when the beat carrying [109] is issued at D0
    * - partition counter 4, allocation retry cycles
      - 1 in each cycle in which the allocator stops because a record's bank
        was taken by a record of another sub-bucket
@@ -502,7 +502,7 @@ Where requests meet
        ports any eight of them may be the stored ones.
    * - uk and im accepted in different cycles
      - Each stream keeps its own order and takes its beats independently.
-       One stream can run up to eight beats ahead of the other before the
+       One stream can run up to seven beats ahead of the other before the
        partition stops issuing beats.
    * - beats of two batches on one stream
      - as under Order of beats

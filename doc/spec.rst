@@ -319,9 +319,11 @@ passes through. A record whose bank was already chosen in the same cycle by
 a record of another sub-bucket waits. It and every later entry stay in the
 queue for the next cycle, and the cycle is counted as an allocation retry. A
 record whose half still holds an older batch that has not drained also
-waits, without a retry being counted. A close token is taken only as the
-first entry of a cycle, and it ends that cycle's group. It closes the half of
-its batch.
+waits, and so does a record that would pass through while its half's
+collector already holds eight records. Neither wait counts as a retry. A
+close token is taken only as the first entry of a cycle, and it ends that
+cycle's group. It closes the half of its batch, and waits while that half
+still holds an older batch.
 
 The fill-map update takes one cycle and is visible to the next cycle's
 records. The bank choices of the four records are made in parallel from the
@@ -368,7 +370,7 @@ no records gives one empty beat.
    * - D1
      - Bank read data, compare-exchange stage 1.
    * - D2 to D4
-     - Compare-exchange stages 2 to 6, two per cycle.
+     - Compare-exchange stages 2 and 3, then 4 and 5, then 6.
    * - D5
      - Equal-neighbour flags and the unique prefix count.
    * - D6
@@ -380,9 +382,12 @@ no records gives one empty beat.
 A pass-through beat takes the D0 slot and follows a delay line to D7, so it
 never delays a read that has been issued. The sequencer counts the beats that
 are outstanding on each stream (issued and not yet accepted) and issues only
-when both streams have room. From an issue to the count's decrease is eight
-cycles with the streams ready, so eight beats of room per stream sustain one
-issue a cycle.
+when both streams have room. A beat counts from the edge after its issue
+until the edge after its acceptance, so with the streams ready each place of
+room can be used once in nine cycles. The room is seven beats per stream (a
+FIFO of six entries and the output register), which lets the drain issue
+7 x 32 / 9 = 24.9 beats in 32 cycles, above the 22 that the worst balanced
+batch needs (see Throughput). Nine places would sustain one beat a cycle.
 
 The read-out latency is counted from the edge at which ``close_valid`` is
 sampled at the partition pins, with the queue otherwise empty, no
@@ -398,17 +403,17 @@ which the batch's first sub-bucket beat is valid at the port.
    * - 0
      - ``close_valid`` is sampled into the pin register.
    * - 1
-     - The close is written into the input queue.
+     - The close is in the input queue's head registers. In the following
+       cycle the allocator takes it, and the sequencer issues the first read
+       of the half from the fill map.
    * - 2
-     - The allocator has taken the close and marked the half closed.
-   * - 3
-     - The sequencer has registered the first non-empty sub-bucket (D0).
-   * - 4 to 9
+     - D0, with the first non-empty sub-bucket registered.
+   * - 3 to 8
      - D1 to D6.
-   * - 10
+   * - 9
      - D7, with the first beat valid on both streams.
 
-The latency is 10 cycles against the limit of 11. The sub-bucket read alone
+The latency is 9 cycles against the limit of 11. The sub-bucket read alone
 (D0 to D7) is 7 cycles.
 
 Throughput
@@ -429,10 +434,12 @@ largest at n = 16 with 16 + 6 = 22 slots. The worst balanced batch therefore
 needs 22 of its 32 slots. Without packing the same batch would need
 16 + 41 = 57.
 
-With both streams ready, a half has issued its last read at most 3 + 22 =
-25 cycles after its close is sampled, plus one cycle for each pass-through
-beat of the next batch issued in between. With balanced input this is before
-the records of the batch two later arrive, about 32 cycles after the close.
+The drain's room of seven beats in nine cycles gives 24.9 slots in 32
+cycles, so the worst balanced batch also fits the output loop. A half is free
+once its last read has been issued. With balanced input the worst batch's
+half is free about 2 + 22 x 9 / 7 = 30 cycles after its close is sampled,
+before the records of the batch two later arrive, and any delay beyond that
+is absorbed by the input queue and the credits.
 
 The allocator takes at least one entry every cycle and up to four, and a
 cycle ends early only on a bank conflict between different sub-buckets. The
