@@ -117,7 +117,9 @@ top bench. A run marked planned does not exist yet.
      - One scan chain per partition held about 4,400 flip-flops against the
        600 limit.
      - minor
-     - Eight chains per partition, 47 at the top.
+     - Chains per partition are the flip-flop count divided by 600, rounded
+       up, 8 from the estimate and 13 from the first synthesis (7,561
+       flip-flops), with 15 more at the top.
      - scan shift simulation through every chain (planned)
    * - S1
      - A lane's flagged last record was granted ahead of older records of

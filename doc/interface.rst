@@ -135,19 +135,20 @@ Top ports
      - bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 47
+     - C
      -
      - chain inputs
    * - ``scan_out``
      - out
-     - 47
+     - C
      -
      - chain outputs
 
-Scan bit 8k + j is chain j of partition k (k = 0 to 3, j = 0 to 7). Bits 32
-to 45 are the top's ``clk`` chains and bit 46 its ``ring_clk`` chain. The
-RTL drives the top's own ``scan_out`` bits to zero, and the chains are
-stitched in the layout.
+C is ``TOP_SCAN_CHAINS``, 4P + 15, where P is ``PART_SCAN_CHAINS``. Scan bit
+Pk + j is chain j of partition k (k = 0 to 3, j = 0 to P - 1). Bits 4P to
+4P + 13 are the top's ``clk`` chains and bit 4P + 14 its ``ring_clk`` chain.
+With P = 8, C is 47. The RTL drives the top's own ``scan_out`` bits to zero,
+and the chains are stitched in the layout.
 
 Handshake rules
 ---------------
@@ -440,7 +441,7 @@ Partition ports
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8, 8
+     - P, P
      - chain j on bit j, with ``scan_out`` driven to zero in the RTL
 
 Every input except ``uk_ready`` and ``im_ready`` is registered at the pin,

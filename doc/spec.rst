@@ -507,33 +507,52 @@ Floorplan
 The top outline is an L. The die is its bounding box, and the northeast
 quarter of the box is held by the chip-to-chip link engine. That quarter has
 a hard placement blockage, a routing blockage on M1 to M7 and no pins. The
-figures below are first figures. The partition size and the die box are set
-again from the first synthesis so that each partition is placed at 48%
-utilization.
+partition size and the die box are first estimated and then set again from
+the first synthesis so that each partition is placed at 48% utilization. The
+top floorplan derives the die box from the partition's size, so the two stay
+consistent.
 
 A partition is a rectangle at 48% placed utilization. At about 0.2 um2 per
-cell, 25,000 cells take about 4,900 um2, which needs 10,200 um2 of placeable
-area. The eight banks add 8 x 6.08 x 16.8 = 820 um2, so the partition is
-about 11,000 um2, drawn as 100 x 110 um.
+cell, the estimated 25,000 cells take about 4,900 um2, which needs 10,200 um2
+of placeable area. The eight banks add 8 x 6.08 x 16.8 = 820 um2, so the
+first estimate of the partition is about 11,000 um2, drawn as 100 x 110 um.
+The first synthesis gives 26,900 cells and 7,561 flip-flops, which with scan
+flops and tap cells place at 48% in 110 x 120 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Estimate
+     - From the first synthesis
+   * - partition
+     - 100 x 110 um
+     - 110 x 120 um
+   * - partition row
+     - x = 6, 116, 226 and 336 um, channels of 10 um
+     - x = 6.9, 127.9, 248.8 and 369.8 um, channels of 11.0 um
+   * - strip
+     - 18 um, y = 116 to 134 um
+     - 18 um, y = 126.1 to 143.6 um
+   * - bounding box
+     - 442 x 268 um, notch at x >= 221 um, y >= 134 um
+     - about 487.3 x 287.3 um, notch at x >= 243.6 um, y >= 143.6 um
+
+The partitions stand in one row along the south edge in stack order,
+partition 0 westmost, about 6 um from the west and south edges, which leaves
+room for the port buffers. The channels between them are at most 12 um. The
+die width is twice the edge margin plus four partitions and three channels,
+and the half height is the south margin, a partition and the 18 um strip, all
+rounded up or down to the placement and track grids. The northwest quarter
+holds the rest of the top.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Item
-     - First figure
-   * - partition
-     - 100 x 110 um, 48% placed utilization
-   * - partition row
-     - four partitions along the south edge in stack order, partition 0
-       westmost, at x = 6, 116, 226 and 336 um, channels of 10 um (at most
-       12 um), 6 um above the south edge for port buffers
-   * - strip
-     - 18 um of top area between the partitions' north edges (y = 116 um)
-       and the notch or the northwest logic (y = 134 um)
-   * - bounding box
-     - 442 x 268 um (6 + 4 x 100 + 3 x 10 + 6 wide, 2 x (6 + 110 + 18)
-       high), notch at x >= 221 um and y >= 134 um
+   * - Region
+     - Content
    * - northwest quarter
      - input register, salts and ring node at the west edge, hash lanes
        west to east, the eight lane buffers in a row, ranker and X1 at the
@@ -551,7 +570,7 @@ Pins are on the west and south edges only. The loader input, the ring, the
 clocks and resets and the test ports are on the west edge, with the test
 pins below the loader pins. The stack outputs are on the south edge in stack
 order, each stack's pins below its own partition. No pin is on the notch.
-Each stack has 380 south pins (256 + 120 + 4) across its partition's 100 um.
+Each stack has 380 south pins (256 + 120 + 4) across its partition's width.
 A partition has its records, credit, counter, clock, reset and test pins on
 its north edge and its stream pins on its south edge.
 
@@ -568,9 +587,11 @@ Clocking and resets
 -------------------
 
 ``clk`` is the core clock, 1.000 ns in the base revision and 0.952 ns
-(1.050 GHz) in the ECO revision. It enters at the west edge. The top clock
-tree is rooted in the strip near (184, 125) um, because the centroid of the
-L lies inside partition 1. The tree reaches each partition's clock pin at the
+(1.050 GHz) in the ECO revision. It enters at the west edge. The centroid of
+the L lies at 5/12 of the die's width and height, inside partition 1, so the
+top clock tree is rooted in the strip straight above it, at mid-strip. With
+the estimated die this is near (184, 125) um, and with the die from the first
+synthesis near (203, 135) um. The tree reaches each partition's clock pin at the
 middle of its north edge, balanced against the partition's own insertion
 delay. The macros' clock pins hang on the register tree.
 
@@ -603,12 +624,14 @@ synchronizers, so every flip-flop except the synchronizers' is a scan flop.
 
 Chains are stitched by location after global placement, each in one clock
 domain and at most 600 flip-flops long. A partition has ``PART_SCAN_CHAINS``
-(8) chains, enough for 4,800 flip-flops against the estimate of about 4,400.
-The top has 15 chains of its own, 14 in ``clk`` for about 7,500 flip-flops
-(salts, input register, hash pipelines, heads, X1 and X2) against 8,400, and
-one in ``ring_clk``. The top therefore has 4 x 8 + 15 = 47 chains. The first
-synthesis confirms both flip-flop counts, and a count over the chains' room
-adds chains.
+chains, the partition's flip-flop count divided by 600 and rounded up. The
+estimate of about 4,400 flip-flops gave 8 chains (room for 4,800). The first
+synthesis gives 7,561, which needs 13 chains, so ``PART_SCAN_CHAINS`` and
+the scan port widths of both levels follow that count. The top has 15 chains
+of its own, 14 in ``clk`` for about 7,500 flip-flops (salts, input register,
+hash pipelines, heads, X1 and X2) against 8,400, and one in ``ring_clk``.
+The top has 4 x ``PART_SCAN_CHAINS`` + 15 chains, 47 with 8 chains per
+partition and 67 with 13.
 
 Timing budgets
 --------------
