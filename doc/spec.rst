@@ -489,10 +489,10 @@ below.
    :widths: 40 30 30
 
    * - Level
-     - Cells
+     - Cells, estimate
      - Macros
    * - ``ddu_partition``
-     - 25,000 (x4)
+     - 25,000 (x4), 26,900 at the first synthesis
      - 8 (x4)
    * - ``ddu_top`` own logic
      - 17,000
@@ -706,7 +706,8 @@ buffer tree, because a registered ready would lose or repeat beats.
 After netlist freeze, the ECO changes only sizes, threshold voltages, buffers
 and placement, on at most 3% of each level's instances over all rounds, with
 RTL, flip-flops, floorplan, pins, macros and clock tree frozen. That is about
-750 instances in a partition and 510 in the top's own logic. A fix of 48 ps
+800 instances in a partition of 26,900 cells and 510 in the top's own logic
+of 17,000. A fix of 48 ps
 spread over the sorter's near-identical stages alone would take about 750
 cells, so the base is repaired with a setup margin, set from the first routed
 run, that leaves only a few endpoints short of 0.952 ns.
