@@ -1,0 +1,74 @@
+# top level, with the four partitions as hardened blocks
+
+TOP := ddu_top
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_RTL ?= rtl/common/ddu_pkg.sv $(filter-out rtl/common/ddu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/top/*.sv)) rtl/partition/$(PART).sv
+TOP_SDC := constraints/ddu_top.sdc
+TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+TOP_SETTINGS := $(wildcard flow/ddu_top/*.tcl) $(wildcard flow/common/*.tcl) scripts/scan_swap.tcl
+
+# the partition's views: a placement-stage abstract until its routed views exist
+TOP_PART_VIEWS ?= $(TOP_DIR)/abstract
+TOP_PART_LEF = $(TOP_PART_VIEWS)/$(PART).lef
+TOP_PART_LIB_SLOW = $(TOP_PART_VIEWS)/$(PART)_slow.lib
+TOP_PART_LIB_FAST = $(TOP_PART_VIEWS)/$(PART)_fast.lib
+TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_PART_LEF)
+
+# four threads for the top, beside the partition's eight
+$(TOP_DIR)/%: THREADS = 4
+$(TOP_DIR)/%: PNR_THREADS = 4
+
+TOP_ENV = RESULTS_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_DIR)/synth.v) \
+  TOP_SDC=$(abspath $(TOP_SDC)) CLOCK_PERIOD=$(CLOCK_PERIOD) \
+  PART_LEF=$(abspath $(TOP_PART_LEF)) PART_LIB_SLOW=$(abspath $(TOP_PART_LIB_SLOW)) \
+  PART_LIB_FAST=$(abspath $(TOP_PART_LIB_FAST))
+top_stage = mkdir -p $(TOP_DIR)/logs && env $(TOP_ENV) $(PNR_SCRIPT) flow/ddu_top/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1
+
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top
+
+synth-top: $(TOP_DIR)/synth.v
+floorplan-top: $(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.png
+place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.png $(TOP_DIR)/groute.def
+cts-top: $(TOP_DIR)/cts.def $(TOP_DIR)/cts.png
+route-top: $(TOP_DIR)/route.def $(TOP_DIR)/route.png
+gds-top: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+	$(call run_synthesis,$(TOP),$(TOP_RTL),$(TOP_SDC),$@,$(TOP_MACRO_LIBS),$(PART))
+	python3 scripts/count_cells.py $@ > $(TOP_DIR)/synth.counts.txt
+
+# early abstract of the partition, from its databases as they stand, timed from its clock tree
+# once that exists; this never runs the partition's own flow
+TOP_PART_TIMING ?= $(if $(wildcard $(PART_RESULTS)/4_cts.odb),4_cts,3_place)
+$(TOP_DIR)/abstract/$(PART).lef: $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)/$(TOP_PART_TIMING).odb \
+    $(PART_SDC) flow/ddu_top/abstract.tcl
+	mkdir -p $(TOP_DIR)/abstract
+	grep -v set_driving_cell $(PART_SDC) > $(TOP_DIR)/abstract/views.sdc
+	for corner in slow fast; do \
+	  env CORNER_NAME=$$corner VIEWS=$(abspath $(TOP_DIR)/abstract) \
+	    VIEWS_SDC=$(abspath $(TOP_DIR)/abstract/views.sdc) \
+	    DATABASE=$(abspath $(PART_RESULTS)/$(TOP_PART_TIMING).odb) \
+	    $(PNR_SCRIPT) flow/ddu_top/abstract.tcl > $(TOP_DIR)/abstract/$$corner.log 2>&1 || exit 1; \
+	done
+	env CORNER_NAME=slow VIEWS=$(abspath $(TOP_DIR)/abstract) FLOORPLAN=$(abspath $(PART_RESULTS)/2_floorplan.odb) \
+	  $(PNR_SCRIPT) flow/ddu_top/abstract.tcl > $(TOP_DIR)/abstract/lef.log 2>&1
+
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_PART_LEF)
+	$(call top_stage,floorplan)
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def
+	$(call top_stage,place)
+
+$(TOP_DIR)/groute.def: $(TOP_DIR)/place.def
+	$(call top_stage,groute)
+
+$(TOP_DIR)/cts.def: $(TOP_DIR)/place.def
+	$(call top_stage,cts)
+
+$(TOP_DIR)/route.def: $(TOP_DIR)/cts.def
+	$(call top_stage,route)
+
+$(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/ddu_top/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PICTURE=$(abspath $@) RESOLUTION=0.25 \
+	  LEFS='$(abspath $(TOP_LEFS))' $(OPENROAD_SCRIPT) flow/ddu_top/picture.tcl > $(TOP_DIR)/logs/$*.png.log 2>&1

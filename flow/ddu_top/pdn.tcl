@@ -1,0 +1,30 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top grid
+# Rails and M5 straps serve the top's own cells. M6 and M7 straps cover the whole L, the partitions
+# included, and the chip grid lands on the M7 straps, which are the top's supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 cuts at the default pitch break the kit's via spacing rule
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# partitions: their M5 straps are their supply pins, joined from the top's M6 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ddu_partition -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# lane buffers: M4 supply pins, joined from the top's M5 straps
+define_pdn_grid -name lane_buffers -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 0.54 1.0 0.54}
+add_pdn_connect -grid lane_buffers -layers {M4 M5}
+
+pdngen

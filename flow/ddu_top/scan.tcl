@@ -1,0 +1,133 @@
+# top chains by location: scan_in[0..31] belong to the partitions, chains 32 to 45 take the
+# clk flops in columns from west to east, chain 46 the ring_clk flops
+
+set block [ord::get_db_block]
+set max_length 600
+set band [ord::microns_to_dbu 4.32]
+set first_chain 32
+set core_chains 14
+set ring_chain 46
+
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# the port that clocks a pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set next [[$inst findITerm CLK] getNet]
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set next [[$inst findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# serpentine order through horizontal bands, the top band first or last
+proc serpentine {flops band downward} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [location $flop] x y
+        set row [expr {$y / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+    }
+    set order [expr {$downward ? "-decreasing" : "-increasing"}]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer {*}$order -index 0 $keyed]
+    return [lmap item $keyed { lindex $item 2 }]
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# the scan output port is tied low in the RTL until its chain ends there
+proc release_output {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    $bterm disconnect
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    if {![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
+proc stitch {block chain order} {
+    set previous [port_net $block scan_in\[$chain\]]
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$flop getName]_scan]
+            [$flop findITerm QN] connect $previous
+        }
+    }
+    release_output $block scan_out\[$chain\]
+    [$block findBTerm scan_out\[$chain\]] connect $previous
+    utl::info FLW 951 "scan chain $chain: [llength $order] flops"
+}
+
+# scan flops by clock, synchronizers aside
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match *sync_stage* [$inst getName]]} continue
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port eq "clk"} {
+        lappend core_flops $inst
+    } elseif {$port eq "ring_clk"} {
+        lappend ring_flops $inst
+    } else {
+        utl::error FLW 950 "[$inst getName] is clocked by neither clk nor ring_clk"
+    }
+}
+set per_chain [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
+if {$per_chain > $max_length || [llength $ring_flops] > $max_length} {
+    utl::error FLW 952 "[llength $core_flops] clk and [llength $ring_flops] ring_clk scan flops overflow chains of $max_length"
+}
+
+# clk chains in columns of equal flop count, each down its west half and back up its east half
+set by_x [lsort -integer -index 0 [lmap flop $core_flops { list [lindex [location $flop] 0] $flop }]]
+set core_flops [lmap item $by_x { lindex $item 1 }]
+for {set index 0} {$index < $core_chains} {incr index} {
+    set members [lrange $core_flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1] \
+        [serpentine [lrange $members $half end] $band 0]]
+    stitch $block [expr {$first_chain + $index}] $order
+}
+
+# ring_clk chain
+stitch $block $ring_chain [serpentine $ring_flops $band 1]
