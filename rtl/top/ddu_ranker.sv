@@ -1,0 +1,230 @@
+module ddu_ranker
+  import ddu_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset_n,
+
+  input  logic [LANES-1:0]           head_request,
+  input  logic [LANES-1:0][1:0]      head_shard,
+  input  logic [LANES-1:0]           new_request,
+  input  logic [LANES-1:0][1:0]      new_shard,
+  output logic [LANES-1:0]           head_grant,
+  output logic [LANES-1:0]           new_grant,
+  output logic [LANES-1:0][1:0]      head_rank,
+  output logic [LANES-1:0][1:0]      new_rank,
+
+  input  logic [LANES-1:0]           lane_finished,
+  input  logic                       first_head_last,
+  input  logic                       first_head_parity,
+  input  logic [TABLE_W-1:0]         first_head_table,
+  input  logic                       first_new_last,
+  input  logic                       first_new_parity,
+  input  logic [TABLE_W-1:0]         first_new_table,
+
+  input  logic [STACKS-1:0][2:0]     credit_return,
+
+  output logic [STACKS-1:0]          close_valid,
+  output logic [PORT_BATCH_W-1:0]    close_batch,
+  output logic [TABLE_W-1:0]         close_table,
+  output logic [BATCH_W-1:0]         oldest_batch,
+  output logic [BATCH_W-1:0]         oldest_batch_next,
+  output logic                       batch_closed
+);
+
+  // count of set inputs as a thermometer saturated at four: bit k-1 means at least k
+  function automatic logic [3:0] merge_counts(
+    input logic [3:0] a,
+    input logic [3:0] b
+  );
+    logic [3:0] merged;
+    merged[0] = a[0] | b[0];
+    merged[1] = a[1] | b[1] | (a[0] & b[0]);
+    merged[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+    merged[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
+    return merged;
+  endfunction
+
+  function automatic logic [3:0] count_eight(
+    input logic [7:0] bits
+  );
+    logic [3:0] pair [4];
+    logic [3:0] quad [2];
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = {2'b00, bits[2*i] & bits[2*i+1], bits[2*i] | bits[2*i+1]};
+    end
+    quad[0] = merge_counts(pair[0], pair[1]);
+    quad[1] = merge_counts(pair[2], pair[3]);
+    return merge_counts(quad[0], quad[1]);
+  endfunction
+
+  function automatic logic [1:0] rank_code(
+    input logic [2:0] count
+  );
+    return {count[1], (count[0] & !count[1]) | count[2]};
+  endfunction
+
+  logic [2:0]                 start_lane;
+  logic [LANES-1:0][LANES-1:0] ahead;
+
+  logic [STACKS-1:0][5:0]     credits;
+  logic [STACKS-1:0]          close_sent;
+  logic [STACKS-1:0]          close_send;
+  logic                       close_pending;
+  logic [1:0][TABLE_W-1:0]    batch_table;
+  logic [STACKS-1:0][3:0]     limit;
+
+  logic [LANES-1:0][3:0]      head_count;
+  logic [LANES-1:0][3:0]      new_count;
+  logic [LANES-1:0][3:0]      head_limit;
+  logic [LANES-1:0][3:0]      new_limit;
+  logic [STACKS-1:0][3:0]     shard_total;
+  logic [STACKS-1:0][3:0]     shard_granted;
+  logic [STACKS-1:0][5:0]     credits_base;
+
+  // lane j goes ahead of lane i in this cycle's order
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < LANES; j++) begin
+        ahead[i][j] = 3'(j - start_lane) < 3'(i - start_lane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_lane <= 3'd0;
+    end else begin
+      start_lane <= start_lane + 3'd1;
+    end
+  end
+
+  // close token takes its credit first
+  assign close_pending = &lane_finished;
+
+  always_comb begin
+    for (int k = 0; k < STACKS; k++) begin
+      close_send[k] = close_pending & !close_sent[k] & (credits[k] != 6'd0);
+      limit[k][0] = credits[k] > {5'd0, close_send[k]};
+      limit[k][1] = credits[k] > {4'd0, close_send[k], !close_send[k]};
+      limit[k][2] = credits[k] > {4'd0, 1'b1, close_send[k]};
+      limit[k][3] = credits[k] > {3'd0, close_send[k], !close_send[k], !close_send[k]};
+    end
+  end
+
+  // rank within each shard, heads ahead of new records
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANES-1:0] heads_ahead;
+      logic [LANES-1:0] heads_same;
+      logic [LANES-1:0] news_ahead;
+      for (int j = 0; j < LANES; j++) begin
+        heads_ahead[j] = head_request[j] & (head_shard[j] == head_shard[i]) & ahead[i][j];
+        heads_same[j] = head_request[j] & (head_shard[j] == new_shard[i]);
+        news_ahead[j] = new_request[j] & (new_shard[j] == new_shard[i]) & ahead[i][j];
+      end
+      head_count[i] = count_eight(heads_ahead);
+      new_count[i] = merge_counts(count_eight(heads_same), count_eight(news_ahead));
+      head_limit[i] = limit[head_shard[i]];
+      new_limit[i] = limit[new_shard[i]];
+      head_grant[i] = head_request[i] & |(head_limit[i] & ~head_count[i]);
+      new_grant[i] = new_request[i] & |(new_limit[i] & ~new_count[i]);
+      head_rank[i] = rank_code(head_count[i][2:0]);
+      new_rank[i] = rank_code(new_count[i][2:0]);
+    end
+  end
+
+  // grants per shard for the credit count, as a thermometer
+  always_comb begin
+    for (int k = 0; k < STACKS; k++) begin
+      logic [LANES-1:0] heads_in;
+      logic [LANES-1:0] news_in;
+      for (int j = 0; j < LANES; j++) begin
+        heads_in[j] = head_request[j] & (head_shard[j] == k[1:0]);
+        news_in[j] = new_request[j] & (new_shard[j] == k[1:0]);
+      end
+      shard_total[k] = merge_counts(count_eight(heads_in), count_eight(news_in));
+      shard_granted[k] = shard_total[k] & limit[k];
+    end
+  end
+
+  // credits before this cycle's grants, then one select by the grant count
+  always_comb begin
+    for (int k = 0; k < STACKS; k++) begin
+      credits_base[k] = credits[k] - {5'd0, close_send[k]} + {3'd0, credit_return[k]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int k = 0; k < STACKS; k++) begin
+        credits[k] <= 6'(QUEUE_DEPTH);
+      end
+    end else begin
+      for (int k = 0; k < STACKS; k++) begin
+        casez (shard_granted[k])
+          4'b1???: credits[k] <= credits_base[k] - 6'd4;
+          4'b01??: credits[k] <= credits_base[k] - 6'd3;
+          4'b001?: credits[k] <= credits_base[k] - 6'd2;
+          4'b0001: credits[k] <= credits_base[k] - 6'd1;
+          default: credits[k] <= credits_base[k];
+        endcase
+      end
+    end
+  end
+
+  // close tokens and the oldest open batch
+  assign batch_closed = close_pending & &(close_sent | close_send);
+  assign oldest_batch_next = oldest_batch + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      oldest_batch <= '0;
+      close_sent <= '0;
+    end else if (batch_closed) begin
+      oldest_batch <= oldest_batch_next;
+      close_sent <= '0;
+    end else begin
+      close_sent <= close_sent | close_send;
+    end
+  end
+
+  assign close_valid = close_send;
+  assign close_batch = oldest_batch[PORT_BATCH_W-1:0];
+  assign close_table = batch_table[oldest_batch[0]];
+
+  // table of each open batch, from lane 0's last record
+  always_ff @(posedge clk) begin
+    for (int parity = 0; parity < 2; parity++) begin
+      if (head_grant[0] & first_head_last & (first_head_parity == parity[0])) begin
+        batch_table[parity] <= first_head_table;
+      end
+      if (new_grant[0] & first_new_last & (first_new_parity == parity[0])) begin
+        batch_table[parity] <= first_new_table;
+      end
+    end
+  end
+
+  // checks
+  function automatic logic [4:0] grants_in_shard(
+    input logic [1:0] shard
+  );
+    logic [4:0] total;
+    total = '0;
+    for (int j = 0; j < LANES; j++) begin
+      total = total + {4'd0, head_grant[j] & (head_shard[j] == shard)} + {4'd0, new_grant[j] & (new_shard[j] == shard)};
+    end
+    return total;
+  endfunction
+
+  function automatic logic [5:0] granted_count(
+    input logic [3:0] granted
+  );
+    return {5'd0, granted[0]} + {5'd0, granted[1]} + {5'd0, granted[2]} + {5'd0, granted[3]};
+  endfunction
+
+  credits_not_negative: assert property (@(posedge clk) disable iff (!reset_n) (credits[0] <= 6'(QUEUE_DEPTH)) && (credits[1] <= 6'(QUEUE_DEPTH)) && (credits[2] <= 6'(QUEUE_DEPTH)) && (credits[3] <= 6'(QUEUE_DEPTH)));
+  grants_within_credits: assert property (@(posedge clk) disable iff (!reset_n) (granted_count(shard_granted[0]) + {5'd0, close_send[0]} <= credits[0]) && (granted_count(shard_granted[1]) + {5'd0, close_send[1]} <= credits[1]) && (granted_count(shard_granted[2]) + {5'd0, close_send[2]} <= credits[2]) && (granted_count(shard_granted[3]) + {5'd0, close_send[3]} <= credits[3]));
+  grants_within_ports: assert property (@(posedge clk) disable iff (!reset_n) (grants_in_shard(2'd0) <= 5'd4) && (grants_in_shard(2'd1) <= 5'd4) && (grants_in_shard(2'd2) <= 5'd4) && (grants_in_shard(2'd3) <= 5'd4));
+  grants_counted: assert property (@(posedge clk) disable iff (!reset_n) ({1'b0, grants_in_shard(2'd0)} == granted_count(shard_granted[0])) && ({1'b0, grants_in_shard(2'd1)} == granted_count(shard_granted[1])) && ({1'b0, grants_in_shard(2'd2)} == granted_count(shard_granted[2])) && ({1'b0, grants_in_shard(2'd3)} == granted_count(shard_granted[3])));
+
+endmodule

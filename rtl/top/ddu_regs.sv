@@ -1,0 +1,217 @@
+module ddu_regs
+  import ddu_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
+
+  input  logic                      request,
+  input  logic                      request_write,
+  input  logic [7:0]                request_address,
+  input  logic [31:0]               request_data,
+  output logic                      acknowledge,
+  output logic [31:0]               response_data,
+  output logic                      response_error,
+
+  input  logic                      salt_request,
+  input  logic [5:0]                salt_index,
+  output logic [KEY_W-1:0]          salt_data,
+
+  input  logic                      count_beat,
+  input  logic                      count_batch,
+  input  logic                      count_stall,
+  input  logic [1:0]                count_error,
+
+  output logic [2:0]                stat_addr,
+  output logic [STACKS-1:0]         stat_clear,
+  input  logic [STACKS-1:0][31:0]   stat_value
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DECODE,
+    SALT_READ,
+    STAT_WAIT,
+    ACKNOWLEDGE
+  } state_t;
+
+  // stat_addr to captured stat_rdata, through both port registers
+  localparam logic [2:0] STAT_DELAY = 3'd6;
+
+  state_t              state;
+  logic                request_synced;
+  logic                request_seen;
+  logic                request_start;
+  logic                access_write;
+  logic [7:0]          access_address;
+  logic [31:0]         access_data;
+  logic [2:0]          stat_countdown;
+  logic [1:0]          stat_partition;
+
+  logic                is_salt;
+  logic                is_counter;
+  logic                is_stat;
+  logic [1:0]          address_partition;
+
+  logic [KEY_W-1:0]    salts [64];
+  logic [63:0]         salt_clock;
+  logic [63:0]         salt_load;
+  logic                salt_write;
+  logic [KEY_W-1:0]    salt_write_data;
+  logic [5:0]          lookup_index;
+
+  logic [3:0][31:0]    counters;
+  logic [3:0]          counter_clear;
+  logic [3:0][1:0]     counter_increment;
+
+  // request handshake from the ring clock
+  ddu_sync #(.WIDTH(1)) u_request_sync (
+    .clk(clk),
+    .d(request),
+    .q(request_synced)
+  );
+
+  // A request still high after a core reset is treated as already seen, since the
+  // ring node has answered it with an error.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_seen <= 1'b1;
+    end else begin
+      request_seen <= request_synced;
+    end
+  end
+
+  assign request_start = request_synced & !request_seen;
+
+  always_ff @(posedge clk) begin
+    if (request_start) begin
+      access_write <= request_write;
+      access_address <= request_address;
+      access_data <= request_data;
+    end
+  end
+
+  // address decode
+  assign is_salt = access_address <= ADDR_SALT_LAST;
+  assign is_counter = access_address[7:2] == ADDR_BEATS[7:2];
+  assign is_stat = (access_address >= ADDR_PART_BASE) & (access_address < ADDR_PART_BASE + 8'd32) & (access_address[2:0] < 3'(PART_COUNTERS));
+  assign address_partition = 2'(access_address[4:3] - 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      acknowledge <= 1'b0;
+      stat_addr <= 3'd0;
+      stat_clear <= '0;
+      stat_countdown <= 3'd0;
+    end else begin
+      stat_clear <= '0;
+      case (state)
+        IDLE: begin
+          if (request_start) begin
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          if (is_salt & !access_write) begin
+            state <= SALT_READ;
+          end else if (is_stat) begin
+            state <= STAT_WAIT;
+            stat_addr <= access_address[2:0];
+            stat_clear[address_partition] <= access_write;
+            stat_countdown <= STAT_DELAY;
+          end else begin
+            state <= ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+          end
+        end
+        SALT_READ: begin
+          if (!salt_request) begin
+            state <= ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+          end
+        end
+        STAT_WAIT: begin
+          stat_countdown <= stat_countdown - 3'd1;
+          if (stat_countdown == 3'd1) begin
+            state <= ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+          end
+        end
+        default: begin
+          if (!request_synced) begin
+            state <= IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // response, held while acknowledge is high
+  always_ff @(posedge clk) begin
+    case (state)
+      DECODE: begin
+        response_error <= !(is_salt | is_counter | is_stat);
+        response_data <= counters[access_address[1:0]];
+        stat_partition <= address_partition;
+      end
+      SALT_READ: begin
+        response_data <= salt_data;
+      end
+      STAT_WAIT: begin
+        response_data <= stat_value[stat_partition];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // salts, cleared by the core reset
+  assign salt_write = (state == DECODE) & is_salt & access_write;
+  assign salt_write_data = reset_n ? access_data : '0;
+
+  for (genvar n = 0; n < 64; n++) begin : gen_salt
+    assign salt_load[n] = !reset_n | (salt_write & (access_address[5:0] == n[5:0]));
+
+    ddu_clock_gate u_gate (
+      .clk(clk),
+      .enable(salt_load[n]),
+      .scan_en(scan_en),
+      .gated_clk(salt_clock[n])
+    );
+
+    logic [KEY_W-1:0] word;
+
+    always_ff @(posedge salt_clock[n]) begin
+      word <= salt_write_data;
+    end
+
+    assign salts[n] = word;
+  end
+
+  // one read port, shared with the batch salt lookup
+  assign lookup_index = salt_request ? salt_index : access_address[5:0];
+  assign salt_data = salts[lookup_index];
+
+  // top counters, where a write clears
+  assign counter_increment[0] = {1'b0, count_beat};
+  assign counter_increment[1] = {1'b0, count_batch};
+  assign counter_increment[2] = {1'b0, count_stall};
+  assign counter_increment[3] = count_error;
+
+  for (genvar n = 0; n < 4; n++) begin : gen_counter
+    assign counter_clear[n] = (state == DECODE) & is_counter & access_write & (access_address[1:0] == n[1:0]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        counters[n] <= '0;
+      end else if (counter_clear[n]) begin
+        counters[n] <= {30'd0, counter_increment[n]};
+      end else begin
+        counters[n] <= counters[n] + {30'd0, counter_increment[n]};
+      end
+    end
+  end
+
+endmodule
