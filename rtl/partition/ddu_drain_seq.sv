@@ -117,6 +117,17 @@ module ddu_drain_seq
     end
   end
 
+  // accept comes from ready late in the cycle, so both sums are ready before it
+  logic [1:0][OUTSTANDING_W-1:0] outstanding_after_issue;
+  logic [1:0][OUTSTANDING_W-1:0] outstanding_after_accept;
+
+  always_comb begin
+    outstanding_after_issue[0] = uk_outstanding + OUTSTANDING_W'(issue);
+    outstanding_after_issue[1] = im_outstanding + OUTSTANDING_W'(issue);
+    outstanding_after_accept[0] = outstanding_after_issue[0] - 1'b1;
+    outstanding_after_accept[1] = outstanding_after_issue[1] - 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_half <= 1'b0;
@@ -124,8 +135,8 @@ module ddu_drain_seq
       im_outstanding <= '0;
     end else begin
       drain_half <= drain_half ^ issue_last;
-      uk_outstanding <= uk_outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(uk_accept);
-      im_outstanding <= im_outstanding + OUTSTANDING_W'(issue) - OUTSTANDING_W'(im_accept);
+      uk_outstanding <= uk_accept ? outstanding_after_accept[0] : outstanding_after_issue[0];
+      im_outstanding <= im_accept ? outstanding_after_accept[1] : outstanding_after_issue[1];
     end
   end
 

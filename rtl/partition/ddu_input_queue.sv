@@ -13,8 +13,8 @@ module ddu_input_queue
   output logic [PORTS_PER_SHARD-1:0]                           head_close,
   output logic [PORTS_PER_SHARD-1:0][PORT_BATCH_W-1:0]         head_batch,
   output logic [PORTS_PER_SHARD-1:0][TABLE_W-1:0]              head_table,
-  output logic [PORTS_PER_SHARD-1:0][$clog2(SUB_BUCKETS)-1:0]  head_sub_bucket,
-  input  logic [PORTS_PER_SHARD:0]                             take,
+  output logic [PORTS_PER_SHARD-1:0][SUB_BUCKETS-1:0]          head_sub_select,
+  input  logic [PORTS_PER_SHARD-1:0]                           taken,
   output logic [PORTS_PER_SHARD:0][SLOT_W-1:0]                 taken_payload,
   output logic [PORTS_PER_SHARD-1:0][PORTS_PER_SHARD:0]        taken_bank
 );
@@ -29,7 +29,7 @@ module ddu_input_queue
   localparam int ENTRY_W = PORT_REC_W + 1;
   localparam int SUB_W = $clog2(SUB_BUCKETS);
   localparam int SUB_LSB = KEY_W - 2 - SUB_W;
-  localparam int CTRL_W = 1 + PORT_BATCH_W + TABLE_W + SUB_W;
+  localparam int CTRL_W = 1 + PORT_BATCH_W + TABLE_W + SUB_BUCKETS;
   localparam int WINDOW = 2 * PORTS;
 
   function automatic logic [ROW_W-1:0] next_row(input logic [ROW_W-1:0] row);
@@ -49,8 +49,30 @@ module ddu_input_queue
     return sum;
   endfunction
 
+  // sub-bucket decoded here, ahead of the allocator loop
+  // row and place of each bank in a run of entries from a base
+  function automatic logic [BANKS-1:0][ROW_W-1:0] read_rows(input logic [ROW_W-1:0] base_row, input logic [BANK_W-1:0] base_bank);
+    logic [BANKS-1:0][ROW_W-1:0] rows;
+    for (int b = 0; b < BANKS; b++) begin
+      rows[b] = BANK_W'(b) >= base_bank ? base_row : next_row(base_row);
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [BANKS-1:0][BANK_W-1:0] read_offsets(input logic [BANK_W-1:0] base_bank);
+    logic [BANKS-1:0][BANK_W-1:0] offsets;
+    for (int b = 0; b < BANKS; b++) begin
+      offsets[b] = BANK_W'(b) >= base_bank ? BANK_W'(b) - base_bank : BANK_W'(b) + BANK_W'(BANKS) - base_bank;
+    end
+    return offsets;
+  endfunction
+
   function automatic logic [CTRL_W-1:0] entry_ctrl(input logic [ENTRY_W-1:0] entry);
-    return {entry[ENTRY_W-1], entry[PORT_REC_W-1 -: PORT_BATCH_W], entry[SLOT_W-1 -: TABLE_W], entry[SUB_LSB +: SUB_W]};
+    logic [SUB_BUCKETS-1:0] sub_select;
+    for (int s = 0; s < SUB_BUCKETS; s++) begin
+      sub_select[s] = entry[SUB_LSB +: SUB_W] == SUB_W'(s);
+    end
+    return {entry[ENTRY_W-1], entry[PORT_REC_W-1 -: PORT_BATCH_W], entry[SLOT_W-1 -: TABLE_W], sub_select};
   endfunction
 
   // pointers
@@ -147,29 +169,12 @@ module ddu_input_queue
     end
   end
 
-  // entries head+PORTS .. head+2*PORTS-1 for the head window
-  logic [ROW_W-1:0]                  window_base_row;
-  logic [BANK_W-1:0]                 window_base_bank;
-  logic [BANKS-1:0][ROW_W-1:0]       window_read_row;
-  logic [BANKS-1:0][BANK_W-1:0]      window_read_offset;
-  logic [PORTS-1:0][CTRL_W-1:0]      stored_ctrl;
-
-  logic [BANK_W:0] window_base_step;
-
-  assign window_base_step = bank_step(head_bank, (BANK_W + 1)'(PORTS));
-  assign window_base_bank = window_base_step[BANK_W-1:0];
-  assign window_base_row = window_base_step[BANK_W] ? next_row(head_row) : head_row;
+  // entries head+PORTS .. head+2*PORTS-1, read by a plan registered with the head pointer
+  logic [BANKS-1:0][ROW_W-1:0]  window_read_row;
+  logic [BANKS-1:0][BANK_W-1:0] window_read_offset;
+  logic [PORTS-1:0][CTRL_W-1:0] stored_ctrl;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (BANK_W'(b) >= window_base_bank) begin
-        window_read_offset[b] = BANK_W'(b) - window_base_bank;
-        window_read_row[b] = window_base_row;
-      end else begin
-        window_read_offset[b] = BANK_W'(b) + BANK_W'(BANKS) - window_base_bank;
-        window_read_row[b] = next_row(window_base_row);
-      end
-    end
     for (int j = 0; j < PORTS; j++) begin
       stored_ctrl[j] = '0;
       for (int b = 0; b < BANKS; b++) begin
@@ -210,18 +215,18 @@ module ddu_input_queue
     end
   end
 
-  // shift by the entries taken, a late select
+  // shift by the entries taken; the last record's acceptance is latest, so it selects last
   logic [PORTS-1:0][CTRL_W-1:0] head_ctrl_next;
   logic [PORTS-1:0]             head_valid_next;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      head_ctrl_next[i] = '0;
-      head_valid_next[i] = 1'b0;
-      for (int k = 0; k <= PORTS; k++) begin
-        if (take[k]) begin
-          head_ctrl_next[i] = head_ctrl_next[i] | window_ctrl[i+k];
-          head_valid_next[i] = head_valid_next[i] | window_valid[i+k];
+      head_ctrl_next[i] = window_ctrl[i];
+      head_valid_next[i] = window_valid[i];
+      for (int k = 0; k < PORTS; k++) begin
+        if (taken[k]) begin
+          head_ctrl_next[i] = window_ctrl[i+k+1];
+          head_valid_next[i] = window_valid[i+k+1];
         end
       end
     end
@@ -243,8 +248,8 @@ module ddu_input_queue
     for (int i = 0; i < PORTS; i++) begin
       head_close[i] = head_ctrl[i][CTRL_W-1];
       head_batch[i] = head_ctrl[i][CTRL_W-2 -: PORT_BATCH_W];
-      head_table[i] = head_ctrl[i][SUB_W +: TABLE_W];
-      head_sub_bucket[i] = head_ctrl[i][SUB_W-1:0];
+      head_table[i] = head_ctrl[i][SUB_BUCKETS +: TABLE_W];
+      head_sub_select[i] = head_ctrl[i][SUB_BUCKETS-1:0];
     end
   end
 
@@ -255,19 +260,40 @@ module ddu_input_queue
   logic [ROW_W-1:0]        tail_row_next;
   logic [BANK_W-1:0]       tail_bank_next;
 
-  logic [PORTS:0][BANK_W:0] head_step;
-  logic [BANK_W:0]          tail_step;
+  logic [PORTS:0][BANK_W:0]                head_step;
+  logic [PORTS:0][ROW_W-1:0]               head_row_candidate;
+  logic [PORTS:0][BANK_W:0]                window_step;
+  logic [PORTS:0][ROW_W-1:0]               window_row_candidate;
+  logic [PORTS:0][COUNT_W-1:0]             count_candidate;
+  logic [COUNT_W-1:0]                      count_next;
+  logic [BANKS-1:0][ROW_W-1:0]             window_read_row_next;
+  logic [BANKS-1:0][BANK_W-1:0]            window_read_offset_next;
+  logic [BANK_W:0]                         tail_step;
 
   always_comb begin
     taken_count = '0;
-    head_row_next = '0;
-    head_bank_next = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      taken_count = taken_count + ITEM_COUNT_W'(taken[k]);
+    end
     for (int k = 0; k <= PORTS; k++) begin
       head_step[k] = bank_step(head_bank, (BANK_W + 1)'(k));
-      if (take[k]) begin
-        taken_count = taken_count | ITEM_COUNT_W'(k);
-        head_bank_next = head_bank_next | head_step[k][BANK_W-1:0];
-        head_row_next = head_row_next | (head_step[k][BANK_W] ? next_row(head_row) : head_row);
+      head_row_candidate[k] = head_step[k][BANK_W] ? next_row(head_row) : head_row;
+      window_step[k] = bank_step(head_step[k][BANK_W-1:0], (BANK_W + 1)'(PORTS));
+      window_row_candidate[k] = window_step[k][BANK_W] ? next_row(head_row_candidate[k]) : head_row_candidate[k];
+      count_candidate[k] = count + COUNT_W'(item_count) - COUNT_W'(k);
+    end
+    head_row_next = head_row_candidate[0];
+    head_bank_next = head_step[0][BANK_W-1:0];
+    count_next = count_candidate[0];
+    window_read_row_next = read_rows(window_row_candidate[0], window_step[0][BANK_W-1:0]);
+    window_read_offset_next = read_offsets(window_step[0][BANK_W-1:0]);
+    for (int k = 0; k < PORTS; k++) begin
+      if (taken[k]) begin
+        head_row_next = head_row_candidate[k+1];
+        head_bank_next = head_step[k+1][BANK_W-1:0];
+        count_next = count_candidate[k+1];
+        window_read_row_next = read_rows(window_row_candidate[k+1], window_step[k+1][BANK_W-1:0]);
+        window_read_offset_next = read_offsets(window_step[k+1][BANK_W-1:0]);
       end
     end
   end
@@ -283,33 +309,31 @@ module ddu_input_queue
       tail_row <= '0;
       tail_bank <= '0;
       count <= '0;
+      window_read_row <= read_rows('0, BANK_W'(PORTS));
+      window_read_offset <= read_offsets(BANK_W'(PORTS));
     end else begin
       head_row <= head_row_next;
       head_bank <= head_bank_next;
+      window_read_row <= window_read_row_next;
+      window_read_offset <= window_read_offset_next;
       tail_row <= tail_row_next;
       tail_bank <= tail_bank_next;
-      count <= count + COUNT_W'(item_count) - COUNT_W'(taken_count);
+      count <= count_next;
     end
   end
 
   // payload of the entries taken, read one cycle later
-  logic [ROW_W-1:0]             taken_row;
   logic [BANK_W-1:0]            taken_base_bank;
   logic [BANKS-1:0][ROW_W-1:0]  taken_read_row;
   logic [PORTS-1:0][BANK_W:0]   taken_step;
 
   always_ff @(posedge clk) begin
-    taken_row <= head_row;
+    taken_read_row <= read_rows(head_row, head_bank);
     taken_base_bank <= head_bank;
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      if (BANK_W'(b) >= taken_base_bank) begin
-        taken_read_row[b] = taken_row;
-      end else begin
-        taken_read_row[b] = next_row(taken_row);
-      end
       taken_payload[b] = storage[b][taken_read_row[b]][SLOT_W-1:0];
     end
     for (int p = 0; p < PORTS; p++) begin

@@ -20,18 +20,37 @@ module ddu_output_stage #(
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   count;
   logic                 fifo_empty;
-  logic                 load_output;
-  logic                 push;
-  logic                 pop;
 
-  // ready steers the enables directly
   assign fifo_empty = count == '0;
-  assign load_output = (!out_valid || out_ready) && (!fifo_empty || in_valid);
-  assign push = in_valid && (!fifo_empty || (out_valid && !out_ready));
-  assign pop = !fifo_empty && (!out_valid || out_ready);
   assign accept = out_valid && out_ready;
 
-  // fifo storage
+  // next state for either value of ready, which picks one at the end
+  logic [1:0]                load_by_ready;
+  logic [1:0]                push_by_ready;
+  logic [1:0]                pop_by_ready;
+  logic [1:0][COUNT_W-1:0]   count_by_ready;
+  logic [1:0][POINTER_W-1:0] write_by_ready;
+  logic [1:0][POINTER_W-1:0] read_by_ready;
+  logic [1:0]                valid_by_ready;
+  logic [POINTER_W-1:0]      write_advanced;
+  logic [POINTER_W-1:0]      read_advanced;
+
+  assign write_advanced = write_pointer == POINTER_W'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+  assign read_advanced = read_pointer == POINTER_W'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      load_by_ready[r] = (!out_valid || r == 1) && (!fifo_empty || in_valid);
+      push_by_ready[r] = in_valid && (!fifo_empty || (out_valid && r == 0));
+      pop_by_ready[r] = !fifo_empty && (!out_valid || r == 1);
+      count_by_ready[r] = count + COUNT_W'(push_by_ready[r]) - COUNT_W'(pop_by_ready[r]);
+      write_by_ready[r] = push_by_ready[r] ? write_advanced : write_pointer;
+      read_by_ready[r] = pop_by_ready[r] ? read_advanced : read_pointer;
+      valid_by_ready[r] = (out_valid && r == 0) || !fifo_empty || in_valid;
+    end
+  end
+
+  // fifo storage, written whenever a beat arrives so that ready stays off the entry gates
   logic [WIDTH-1:0] fifo_data [DEPTH];
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -40,7 +59,7 @@ module ddu_output_stage #(
 
     ddu_clock_gate u_gate (
       .clk(clk),
-      .enable(push && write_pointer == POINTER_W'(e)),
+      .enable(in_valid && write_pointer == POINTER_W'(e)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -58,13 +77,9 @@ module ddu_output_stage #(
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer == POINTER_W'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer == POINTER_W'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
-      end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      write_pointer <= write_by_ready[out_ready];
+      read_pointer <= read_by_ready[out_ready];
+      count <= count_by_ready[out_ready];
     end
   end
 
@@ -83,7 +98,7 @@ module ddu_output_stage #(
 
   ddu_clock_gate u_output_gate (
     .clk(clk),
-    .enable(load_output),
+    .enable(load_by_ready[out_ready]),
     .scan_en(scan_en),
     .gated_clk(output_clk)
   );
@@ -96,11 +111,11 @@ module ddu_output_stage #(
     if (reset) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= (out_valid && !out_ready) || !fifo_empty || in_valid;
+      out_valid <= valid_by_ready[out_ready];
     end
   end
 
   // checks
-  fifo_never_overflows : assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == COUNT_W'(DEPTH)));
+  fifo_never_overflows : assert property (@(posedge clk) disable iff (reset) !(in_valid && count == COUNT_W'(DEPTH)));
 
 endmodule

@@ -79,8 +79,8 @@ module ddu_partition
   logic [PORTS-1:0]                   head_close;
   logic [PORTS-1:0][PORT_BATCH_W-1:0] head_batch;
   logic [PORTS-1:0][TABLE_W-1:0]      head_table;
-  logic [PORTS-1:0][SUB_W-1:0]        head_sub_bucket;
-  logic [PORTS:0]                     take;
+  logic [PORTS-1:0][SUB_BUCKETS-1:0]  head_sub_select;
+  logic [PORTS-1:0]                   taken;
   logic [PORTS:0][SLOT_W-1:0]         taken_payload;
   logic [PORTS-1:0][PORTS:0]          taken_bank;
 
@@ -97,8 +97,8 @@ module ddu_partition
     .head_close(head_close),
     .head_batch(head_batch),
     .head_table(head_table),
-    .head_sub_bucket(head_sub_bucket),
-    .take(take),
+    .head_sub_select(head_sub_select),
+    .taken(taken),
     .taken_payload(taken_payload),
     .taken_bank(taken_bank)
   );
@@ -108,10 +108,8 @@ module ddu_partition
 
   always_comb begin
     taken_count = '0;
-    for (int k = 0; k <= PORTS; k++) begin
-      if (take[k]) begin
-        taken_count = taken_count | 3'(k);
-      end
+    for (int k = 0; k < PORTS; k++) begin
+      taken_count = taken_count + 3'(taken[k]);
     end
   end
 
@@ -151,8 +149,8 @@ module ddu_partition
     .head_close(head_close),
     .head_batch(head_batch),
     .head_table(head_table),
-    .head_sub_bucket(head_sub_bucket),
-    .take(take),
+    .head_sub_select(head_sub_select),
+    .taken(taken),
     .taken_payload(taken_payload),
     .taken_bank(taken_bank),
     .bank_write_enable(bank_write_enable),

@@ -7,8 +7,8 @@ module ddu_slot_alloc
   input  logic [PORTS_PER_SHARD-1:0]                           head_close,
   input  logic [PORTS_PER_SHARD-1:0][PORT_BATCH_W-1:0]         head_batch,
   input  logic [PORTS_PER_SHARD-1:0][TABLE_W-1:0]              head_table,
-  input  logic [PORTS_PER_SHARD-1:0][$clog2(SUB_BUCKETS)-1:0]  head_sub_bucket,
-  output logic [PORTS_PER_SHARD:0]                             take,
+  input  logic [PORTS_PER_SHARD-1:0][SUB_BUCKETS-1:0]          head_sub_select,
+  output logic [PORTS_PER_SHARD-1:0]                           taken,
   input  logic [PORTS_PER_SHARD:0][SLOT_W-1:0]                 taken_payload,
   input  logic [PORTS_PER_SHARD-1:0][PORTS_PER_SHARD:0]        taken_bank,
   output logic [SLOTS-1:0]                                     bank_write_enable,
@@ -35,10 +35,9 @@ module ddu_slot_alloc
   localparam int PORTS = PORTS_PER_SHARD;
   localparam int BANKS_IN = PORTS + 1;
   localparam int SUB_W = $clog2(SUB_BUCKETS);
+  localparam int SUB_LSB = KEY_W - 2 - SUB_W;
   localparam int ROWS = 2 * SUB_BUCKETS;
-  localparam int ROW_W = SUB_W + 1;
   localparam int RANK_W = $clog2(PORTS);
-  localparam int FREE_W = $clog2(SLOTS + 1);
   localparam int COUNT_W = $clog2(SLOTS + 1);
   localparam int INDEX_W = $clog2(SLOTS);
   localparam int SPAN_W = $clog2(SLOTS + PORTS);
@@ -53,7 +52,6 @@ module ddu_slot_alloc
   // record decode, all from head registers
   logic [PORTS-1:0]                     is_record;
   logic [PORTS-1:0]                     record_half;
-  logic [PORTS-1:0][ROW_W-1:0]          record_row;
   logic [PORTS-1:0][ROWS-1:0]           row_select;
   logic [PORTS-1:0][SLOTS-1:0]          start_select;
   logic [PORTS-1:0][PORTS-1:0]          same_row;
@@ -64,12 +62,12 @@ module ddu_slot_alloc
     for (int p = 0; p < PORTS; p++) begin
       is_record[p] = head_valid[p] && !head_close[p];
       record_half[p] = head_batch[p][0];
-      record_row[p] = {record_half[p], head_sub_bucket[p]};
       for (int x = 0; x < ROWS; x++) begin
-        row_select[p][x] = record_row[p] == ROW_W'(x);
+        row_select[p][x] = int'(record_half[p]) == x / SUB_BUCKETS && head_sub_select[p][x % SUB_BUCKETS];
       end
-      for (int st = 0; st < SLOTS; st++) begin
-        start_select[p][st] = int'(head_sub_bucket[p]) % SLOTS == st;
+      start_select[p] = '0;
+      for (int s = 0; s < SUB_BUCKETS; s++) begin
+        start_select[p][s % SLOTS] = start_select[p][s % SLOTS] | head_sub_select[p][s];
       end
       half_ok[p] = !half_closed[record_half[p]] && (!half_filling[record_half[p]] || half_batch[record_half[p]] == head_batch[p]);
     end
@@ -79,7 +77,7 @@ module ddu_slot_alloc
     for (int p = 0; p < PORTS; p++) begin
       rank[p] = '0;
       for (int q = 0; q < PORTS; q++) begin
-        same_row[p][q] = q < p && is_record[q] && record_row[q] == record_row[p];
+        same_row[p][q] = q < p && is_record[q] && record_half[q] == record_half[p] && (head_sub_select[q] & head_sub_select[p]) != '0;
         rank[p] = rank[p] + RANK_W'(same_row[p][q]);
       end
     end
@@ -99,19 +97,54 @@ module ddu_slot_alloc
     end
   end
 
-  // rank-th free bank from the start bank, or pass through
-  logic [PORTS-1:0][SLOTS-1:0] turned_pick;
-  logic [PORTS-1:0][FREE_W-1:0] free_count;
-  logic [PORTS-1:0]            pass;
+  // rank-th free bank from the start bank, or pass through; free banks are
+  // counted as saturating thermometers in a parallel prefix to keep the loop short
+  function automatic logic [PORTS:1] thermometer_sum(input logic [PORTS:1] low, input logic [PORTS:1] high);
+    logic [PORTS:1] sum;
+    sum = low | high;
+    for (int n = 2; n <= PORTS; n++) begin
+      for (int i = 1; i < n; i++) begin
+        sum[n] = sum[n] | (low[i] & high[n-i]);
+      end
+    end
+    return sum;
+  endfunction
+
+  logic [PORTS-1:0][SLOTS-1:0][PORTS:1] free_upto;
+  logic [PORTS-1:0][SLOTS-1:0][PORTS:0] free_before;
+  logic [PORTS-1:0][PORTS-1:0]          rank_select;
+  logic [PORTS-1:0][SLOTS-1:0]          turned_pick;
+  logic [PORTS-1:0]                     pass;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      free_count[p] = '0;
       for (int j = 0; j < SLOTS; j++) begin
-        turned_pick[p][j] = !turned_row[p][j] && free_count[p] == FREE_W'(rank[p]);
-        free_count[p] = free_count[p] + FREE_W'(!turned_row[p][j]);
+        free_upto[p][j] = {{(PORTS - 1){1'b0}}, !turned_row[p][j]};
       end
-      pass[p] = is_record[p] && free_count[p] <= FREE_W'(rank[p]);
+      for (int d = 1; d < SLOTS; d = d * 2) begin
+        for (int j = SLOTS - 1; j >= d; j--) begin
+          free_upto[p][j] = thermometer_sum(free_upto[p][j-d], free_upto[p][j]);
+        end
+      end
+      free_before[p][0] = {{PORTS{1'b0}}, 1'b1};
+      for (int j = 1; j < SLOTS; j++) begin
+        free_before[p][j] = {free_upto[p][j-1], 1'b1};
+      end
+      for (int r = 0; r < PORTS; r++) begin
+        rank_select[p][r] = rank[p] == RANK_W'(r);
+      end
+      for (int j = 0; j < SLOTS; j++) begin
+        turned_pick[p][j] = 1'b0;
+        for (int r = 0; r < PORTS; r++) begin
+          turned_pick[p][j] = turned_pick[p][j] | (rank_select[p][r] & free_before[p][j][r] & !free_before[p][j][r+1]);
+        end
+        turned_pick[p][j] = turned_pick[p][j] & !turned_row[p][j];
+      end
+      pass[p] = 1'b1;
+      for (int r = 0; r < PORTS; r++) begin
+        pass[p] = pass[p] & !(rank_select[p][r] & free_upto[p][SLOTS-1][r+1]);
+      end
+      pass[p] = pass[p] & is_record[p];
     end
   end
 
@@ -135,25 +168,27 @@ module ddu_slot_alloc
     for (int p = 0; p < PORTS; p++) begin
       conflict[p] = 1'b0;
       for (int q = 0; q < p; q++) begin
-        if (is_record[q] && record_row[q] != record_row[p]) begin
+        if (is_record[q] && !same_row[p][q]) begin
           conflict[p] = conflict[p] | (|(bank_pick[q] & bank_pick[p]));
         end
       end
     end
   end
 
-  // collector places
-  logic [PORTS-1:0][SPAN_W-1:0] collector_place;
-  logic [PORTS-1:0]             room_ok;
+  // collector places, and the count after each prefix of the group
+  logic [PORTS-1:0][SPAN_W-1:0]  collector_place;
+  logic [PORTS-1:0]              room_ok;
+  logic [1:0][PORTS:0][SPAN_W-1:0] collector_prefix;
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      collector_place[p] = SPAN_W'(collector_count[record_half[p]]);
-      for (int q = 0; q < p; q++) begin
-        if (record_half[q] == record_half[p]) begin
-          collector_place[p] = collector_place[p] + SPAN_W'(pass[q]);
-        end
+    for (int h = 0; h < 2; h++) begin
+      collector_prefix[h][0] = SPAN_W'(collector_count[h]);
+      for (int p = 0; p < PORTS; p++) begin
+        collector_prefix[h][p+1] = collector_prefix[h][p] + SPAN_W'(pass[p] && int'(record_half[p]) == h);
       end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      collector_place[p] = collector_prefix[record_half[p]][p];
       room_ok[p] = !pass[p] || collector_place[p] < SPAN_W'(SLOTS);
     end
   end
@@ -182,13 +217,7 @@ module ddu_slot_alloc
     end
   end
 
-  always_comb begin
-    take[0] = !accept[0];
-    for (int k = 1; k < PORTS; k++) begin
-      take[k] = accept[k-1] && !accept[k];
-    end
-    take[PORTS] = accept[PORTS-1];
-  end
+  assign taken = accept;
 
   logic [PORTS-1:0] stored;
   logic [PORTS-1:0] passed;
@@ -214,14 +243,18 @@ module ddu_slot_alloc
   end
 
   // fill map
+  logic [PORTS-1:0][ROWS-1:0] stored_row;
   logic [ROWS-1:0][SLOTS-1:0] fill_set;
 
   always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      stored_row[p] = {ROWS{stored[p]}} & row_select[p];
+    end
     for (int x = 0; x < ROWS; x++) begin
+      fill_set[x] = '0;
       for (int b = 0; b < SLOTS; b++) begin
-        fill_set[x][b] = 1'b0;
         for (int p = 0; p < PORTS; p++) begin
-          fill_set[x][b] = fill_set[x][b] | (stored[p] & row_select[p][x] & turned_pick[p][(b - start_bank(x) + SLOTS) % SLOTS]);
+          fill_set[x][b] = fill_set[x][b] | (stored_row[p][x] & turned_pick[p][(b - start_bank(x) + SLOTS) % SLOTS]);
         end
       end
     end
@@ -244,18 +277,27 @@ module ddu_slot_alloc
   logic [3:0]                   closes;
   logic [1:0][3:0]              claim_number;
 
+  // the first record of a half in the group claims it; records are taken in order,
+  // so the claim needs only that record's acceptance
+  logic [1:0][PORTS-1:0] first_of_half;
+
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      claim[h] = 1'b0;
       claim_batch[h] = '0;
       claim_table[h] = '0;
       for (int p = PORTS - 1; p >= 0; p--) begin
-        if (accept[p] && is_record[p] && int'(record_half[p]) == h) begin
-          claim[h] = !half_filling[h];
+        first_of_half[h][p] = is_record[p] && int'(record_half[p]) == h;
+        if (first_of_half[h][p]) begin
           claim_batch[h] = head_batch[p];
           claim_table[h] = head_table[p];
         end
+        for (int q = 0; q < p; q++) begin
+          if (is_record[q] && int'(record_half[q]) == h) begin
+            first_of_half[h][p] = 1'b0;
+          end
+        end
       end
+      claim[h] = !half_filling[h] && (first_of_half[h] & accept) != '0;
       claim_number[h] = closes + 4'(claim_batch[h] != closes[PORT_BATCH_W-1:0]);
     end
   end
@@ -300,14 +342,16 @@ module ddu_slot_alloc
     end
   end
 
-  // collector fill counts
-  logic [1:0][PASSED_W-1:0] placed;
+  // collector fill counts, the late acceptance picks a prefix sum
+  logic [1:0][SPAN_W-1:0] collector_next;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      placed[h] = '0;
+      collector_next[h] = collector_prefix[h][0];
       for (int p = 0; p < PORTS; p++) begin
-        placed[h] = placed[h] + PASSED_W'(passed[p] && int'(record_half[p]) == h);
+        if (accept[p]) begin
+          collector_next[h] = collector_prefix[h][p+1];
+        end
       end
     end
   end
@@ -320,7 +364,7 @@ module ddu_slot_alloc
         if (collector_issue[h]) begin
           collector_count[h] <= '0;
         end else begin
-          collector_count[h] <= collector_count[h] + COUNT_W'(placed[h]);
+          collector_count[h] <= COUNT_W'(collector_next[h]);
         end
       end
     end
@@ -329,7 +373,7 @@ module ddu_slot_alloc
   // write stage
   logic [PORTS-1:0]              write_stored;
   logic [PORTS-1:0]              write_passed;
-  logic [PORTS-1:0][ROW_W-1:0]   write_row;
+  logic [PORTS-1:0]              write_half;
   logic [PORTS-1:0][SLOTS-1:0]   write_bank;
   logic [PORTS-1:0][INDEX_W-1:0] write_place;
 
@@ -344,7 +388,7 @@ module ddu_slot_alloc
   end
 
   always_ff @(posedge clk) begin
-    write_row <= record_row;
+    write_half <= record_half;
     write_bank <= bank_pick;
     for (int p = 0; p < PORTS; p++) begin
       write_place[p] <= collector_place[p][INDEX_W-1:0];
@@ -358,18 +402,19 @@ module ddu_slot_alloc
     end
   end
 
-  // slot bank ports
+  // slot bank ports, sub-bucket taken from the payload
   logic [SLOTS-1:0][PORTS-1:0]    bank_source;
   logic [SLOTS-1:0][BANKS_IN-1:0] bank_payload_select;
+  logic [SLOTS-1:0]               bank_half;
 
   always_comb begin
     for (int b = 0; b < SLOTS; b++) begin
-      bank_write_address[b] = '0;
+      bank_half[b] = 1'b0;
       bank_payload_select[b] = '0;
       for (int p = 0; p < PORTS; p++) begin
         bank_source[b][p] = write_stored[p] && write_bank[p][b];
         if (bank_source[b][p]) begin
-          bank_write_address[b] = bank_write_address[b] | write_row[p];
+          bank_half[b] = bank_half[b] | write_half[p];
           bank_payload_select[b] = bank_payload_select[b] | taken_bank[p];
         end
       end
@@ -380,6 +425,7 @@ module ddu_slot_alloc
           bank_write_data[b] = bank_write_data[b] | taken_payload[i];
         end
       end
+      bank_write_address[b] = {bank_half[b], bank_write_data[b][SUB_LSB +: SUB_W]};
     end
   end
 
@@ -389,7 +435,7 @@ module ddu_slot_alloc
       for (int e = 0; e < SLOTS; e++) begin
         collector_select[h][e] = '0;
         for (int p = 0; p < PORTS; p++) begin
-          if (write_passed[p] && int'(write_row[p][ROW_W-1]) == h && write_place[p] == INDEX_W'(e)) begin
+          if (write_passed[p] && int'(write_half[p]) == h && write_place[p] == INDEX_W'(e)) begin
             collector_select[h][e] = collector_select[h][e] | taken_bank[p];
           end
         end
@@ -435,6 +481,6 @@ module ddu_slot_alloc
 
   no_set_in_cleared_row : assert property (@(posedge clk) disable iff (reset) set_in_cleared_row == '0);
 
-  collector_not_overfilled : assert property (@(posedge clk) disable iff (reset) (collector_issue[0] -> placed[0] == '0) && (collector_issue[1] -> placed[1] == '0));
+  collector_not_overfilled : assert property (@(posedge clk) disable iff (reset) (collector_issue[0] -> collector_next[0] == collector_prefix[0][0]) && (collector_issue[1] -> collector_next[1] == collector_prefix[1][0]));
 
 endmodule
