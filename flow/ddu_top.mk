@@ -2,7 +2,7 @@
 
 TOP := ddu_top
 TOP_DIR := $(BUILD)/$(TOP)
-TOP_RTL ?= rtl/common/ddu_pkg.sv $(filter-out rtl/common/ddu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+TOP_SYNTH_RTL ?= rtl/common/ddu_pkg.sv $(filter-out rtl/common/ddu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/top/*.sv)) rtl/partition/$(PART).sv
 TOP_SDC := constraints/ddu_top.sdc
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -34,8 +34,8 @@ cts-top: $(TOP_DIR)/cts.def $(TOP_DIR)/cts.png
 route-top: $(TOP_DIR)/route.def $(TOP_DIR)/route.png
 gds-top: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
-	$(call run_synthesis,$(TOP),$(TOP_RTL),$(TOP_SDC),$@,$(TOP_MACRO_LIBS),$(PART))
+$(TOP_DIR)/synth.v: $(TOP_SYNTH_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+	$(call run_synthesis,$(TOP),$(TOP_SYNTH_RTL),$(TOP_SDC),$@,$(TOP_MACRO_LIBS),$(PART))
 	python3 scripts/count_cells.py $@ > $(TOP_DIR)/synth.counts.txt
 
 # early abstract of the partition, from its databases as they stand, timed from its clock tree
@@ -72,3 +72,17 @@ $(TOP_DIR)/route.def: $(TOP_DIR)/cts.def
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/ddu_top/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PICTURE=$(abspath $@) RESOLUTION=0.25 \
 	  LEFS='$(abspath $(TOP_LEFS))' $(OPENROAD_SCRIPT) flow/ddu_top/picture.tcl > $(TOP_DIR)/logs/$*.png.log 2>&1
+
+# GDS: the routed top with the cells' and the partition's layouts; the lane buffers have none
+TOP_PART_GDS ?= $(PART_DIR)/final.gds
+TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PART_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(abspath $(TOP_DIR))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/route.def $(TOP_DIR)/klayout.lyt $(TOP_PART_GDS)
+	env GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$(TOP) -rd in_def=$(abspath $<) \
+	  -rd in_files='$(abspath $(TOP_CELL_GDS) $(TOP_PART_GDS))' -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(TOP_DIR)/klayout.lyt) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1

@@ -11,7 +11,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+# M6 strap pairs keep clear of the partitions' north and south edges, so that the wires to the
+# M5 pins there can drop from M6. The offset puts both edges midway between two pairs.
+set part_box [[$block findInst u_part0] getBBox]
+set south_edge [ord::dbu_to_microns [$part_box yMin]]
+set edge_gap [expr {fmod([ord::dbu_to_microns [$part_box dy]], 5.4)}]
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set m6_offset [expr {fmod($south_edge - (2.892 - $edge_gap / 2) - $core_y + 5.4, 5.4)}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
