@@ -40,8 +40,9 @@ module ddu_regs
 
   state_t              state;
   logic                request_synced;
-  logic                request_seen;
+  logic                request_taken;
   logic                request_start;
+  logic                request_held;
   logic                access_write;
   logic [7:0]          access_address;
   logic [31:0]         access_data;
@@ -71,17 +72,22 @@ module ddu_regs
     .q(request_synced)
   );
 
-  // A request still high after a core reset is treated as already seen, since the
-  // ring node has answered it with an error.
+  // A request is served once per high level. A level that falls before the answer
+  // is ready was given up by the ring node (ring reset, or its error answer after a
+  // core reset), so no acknowledge is raised for it. After a core reset a level that
+  // is still high counts as taken for the same reason.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      request_seen <= 1'b1;
-    end else begin
-      request_seen <= request_synced;
+      request_taken <= 1'b1;
+    end else if (!request_synced) begin
+      request_taken <= 1'b0;
+    end else if (request_start) begin
+      request_taken <= 1'b1;
     end
   end
 
-  assign request_start = request_synced & !request_seen;
+  assign request_start = (state == IDLE) & request_synced & !request_taken;
+  assign request_held = request_synced & request_taken;
 
   always_ff @(posedge clk) begin
     if (request_start) begin
@@ -121,21 +127,21 @@ module ddu_regs
             stat_clear[address_partition] <= access_write;
             stat_countdown <= STAT_DELAY;
           end else begin
-            state <= ACKNOWLEDGE;
-            acknowledge <= 1'b1;
+            state <= request_held ? ACKNOWLEDGE : IDLE;
+            acknowledge <= request_held;
           end
         end
         SALT_READ: begin
           if (!salt_request) begin
-            state <= ACKNOWLEDGE;
-            acknowledge <= 1'b1;
+            state <= request_held ? ACKNOWLEDGE : IDLE;
+            acknowledge <= request_held;
           end
         end
         STAT_WAIT: begin
           stat_countdown <= stat_countdown - 3'd1;
           if (stat_countdown == 3'd1) begin
-            state <= ACKNOWLEDGE;
-            acknowledge <= 1'b1;
+            state <= request_held ? ACKNOWLEDGE : IDLE;
+            acknowledge <= request_held;
           end
         end
         default: begin
