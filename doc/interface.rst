@@ -539,12 +539,12 @@ Core reset alone
 including the salts, the counters, the batch count, the credits and the
 queues. Beats, records and output beats in flight are discarded, and the
 first beat accepted after the reset starts batch 0 with batch number 0. A
-partition leaves reset three cycles after the top's own logic. No record can
-reach it earlier, because a beat needs eight cycles from the input to the
-partition pins.
+partition leaves reset one cycle after the top's own logic. No record can
+reach it earlier, because a record reaches the partition's pin register six
+cycles after its beat is accepted.
 
-``s_axis_tready`` is first high after the third ``clk`` edge that follows
-the rise of ``rst_n``, or the fourth when the first synchronizer stage
+``s_axis_tready`` is first high after the fourth ``clk`` edge that follows
+the rise of ``rst_n``, or the fifth when the first synchronizer stage
 resolves late, so the first beat can be accepted at the next edge.
 
 The ring node keeps running. Requests for other nodes and packets that are
@@ -553,9 +553,10 @@ error response while the ring node sees the core in reset. A request that is
 in flight when ``rst_n`` falls gets an error response unless its acknowledge
 reached the ring node before the core reset did, in which case it gets its
 normal response. A request that gets an error response is never executed
-after the core reset ends. The ring node sees the core's reset state through a two-stage synchronizer
-on ``ring_clk``, so it sees the release at most three ``ring_clk`` periods
-after the core's own logic leaves reset.
+after the core reset ends. The ring node sees the assertion of ``rst_n``
+within three ``ring_clk`` periods and its release four ``ring_clk`` edges
+after ``rst_n`` rises, or five when a synchronizer stage resolves late.
+Requests to core registers accepted on ``ring_in`` after that are executed.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -586,20 +587,20 @@ asynchronous, which gives a margin.
    * - reset synchronizer
      - 2 cycles
    * - reset pipeline to the partitions
-     - 2 cycles
+     - 1 cycle
    * - partition pin register
      - 1 cycle
    * - partition registers take the reset
      - 1 cycle
    * - sum in ``clk``
-     - 7 cycles
+     - 6 cycles
    * - the ring node's view (first ``ring_clk`` edge and two synchronizer
        stages)
      - 3 ``ring_clk`` periods, 15 ns
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles. That is 16.0 ns
 in the base revision and 15.2 ns in the ECO revision, both above the 15 ns
-that the ring node needs and the 7 cycles of the core.
+that the ring node needs and the 6 cycles of the core.
 
 .. list-table::
    :header-rows: 1

@@ -36,8 +36,8 @@ Units
        constant with a carry-save tree and one final adder.
    * - lane buffer (8)
      - top
-     - One ``ddu_lane_ram`` (64 x 64) per lane with a two-entry prefetch in
-       front of its read port.
+     - One ``ddu_lane_ram`` (64 x 64) per lane with a three-entry front
+       queue (the head and two prefetched records) after its read port.
    * - ranker
      - top
      - Ranks 16 candidates within their shards, grants up to four records
@@ -128,9 +128,10 @@ records inside the unit are as follows.
      - Bits
      - Fields
    * - lane record
-     - 55 of 64
-     - [31:0] key, [39:32] position, [45:40] table, [53:46] batch number
-       modulo 256, [54] last record of this lane's batch, [63:55] zero
+     - 52 of 64
+     - [31:0] key, [36:32] beat number, [42:37] table, [50:43] batch number
+       modulo 256, [51] last record of this lane's batch, [63:52] zero, with
+       the position rebuilt as 8 x beat + lane at the crossbar
    * - port record
      - 48
      - [31:0] key, [39:32] position, [45:40] table, [47:46] batch number
@@ -160,18 +161,19 @@ Top pipeline
      - Work
    * - T0
      - Input register next to the west pins. At the first beat of a batch the
-       salt of the beat's table is read and latched for the batch.
+       salt of the beat's table is read and latched for the batch. Fold
+       (``id[63:32] ^ id[31:0]``) and salt XOR.
    * - T1
-     - Fold (``id[63:32] ^ id[31:0]``) and salt XOR.
-   * - T2
      - Signed-digit partial products and the carry-save tree.
-   * - T3
-     - Final adder. The lane record is formed with its position, table,
-       batch number and last flag.
-   * - T4, R
-     - The lane record is a candidate. The ranker (R) ranks the 16
-       candidates and grants in this cycle. A record that is not granted is
-       written into the lane buffer at the end of the cycle.
+   * - T2
+     - Final adder.
+   * - T3, R
+     - The key register holds the lane record with its beat number, table,
+       batch number and last flag. The record is a candidate, and the
+       ranker (R) ranks the 16 candidates and grants in this cycle.
+   * - T4
+     - A record that was not granted is in the lane buffer, or in the front
+       queue when the buffer is empty.
    * - X1
      - Crossbar output register at the inner corner of the L.
    * - X2
@@ -231,8 +233,8 @@ reach a partition before the half of batch o has been closed. The hold above
 keeps records of o + 2 and later in the lanes. The comparison is made on
 8-bit batch numbers because early TLAST can make batches one beat long, so a
 lane can hold records of many batches at once. A lane holds at most 64
-buffered records, two prefetched heads and the five records of T0 to T4, so
-the batches present in the top span fewer than 128 numbers and the modulo-256
+buffered records, three in its front queue and the four of T0 to T3, so the
+batches present in the top span fewer than 128 numbers and the modulo-256
 difference is never ambiguous.
 
 Close tokens
@@ -240,10 +242,10 @@ Close tokens
 
 A lane is finished with batch b when its record flagged last has been
 granted and no record of b remains in its buffer, prefetch or head
-registers. Each lane keeps a count of its records of the oldest open batch
-for this purpose. A record that leaves the hash pipeline can be granted
-ahead of older buffered records of the same batch, so the last flag alone
-does not finish a lane.
+registers. The buffer and front queue keep arrival order, so no record of b
+remains when they are empty or when the head belongs to a later batch. A
+record that leaves the hash pipeline can be granted ahead of older buffered
+records of the same batch, so the last flag alone does not finish a lane.
 
 When all eight lanes are finished with the oldest open batch, a close token
 carrying its number modulo 4 and its table goes to each partition as soon as
@@ -262,7 +264,7 @@ The top keeps one credit counter per partition. It starts at
 granted to that partition in a cycle, and is increased by the partition's
 ``credit`` output, which reports the queue entries freed in a cycle (0 to 4).
 
-The round trip from a grant to the reuse of its credit is eight cycles when
+The round trip from a grant to the reuse of its credit is seven cycles when
 the partition takes every entry as soon as it arrives.
 
 .. list-table::
@@ -284,24 +286,25 @@ the partition takes every entry as soon as it arrives.
    * - 5
      - the partition's ``credit`` output register
    * - 6
-     - the top's credit register next to the partition
+     - the top's credit register next to the partition, with the counter
+       increased at the end of the cycle
    * - 7
-     - the credit return register at the ranker, with the counter increased
-       at the end of the cycle
-   * - 8
      - the credit can be granted again
 
 At most four records and one close token can be granted to a partition per
-cycle, so up to 5 x 8 = 40 entries can be in flight or queued before the
-first credit returns. ``QUEUE_DEPTH`` is set to 40 so that credits never
-limit the ranker while the partition keeps up. A partition that falls behind
+cycle, so up to 5 x 7 = 35 entries can be in flight or queued before the
+first credit returns. ``QUEUE_DEPTH`` is set to 40, which covers the round
+trip with one cycle to spare (for a return register at the ranker, should
+the layout need one), so that credits never limit the ranker while the
+partition keeps up. A partition that falls behind
 holds entries in its queue, the credits run out, records wait in the lane
 buffers and ``s_axis_tready`` is eventually deasserted.
 
 The input stage deasserts ``s_axis_tready`` while any lane buffer has fewer
 than six free entries, because up to six records of a lane can still be
-written after the occupancy is sampled (the five in T0 to T4 and the beat
-accepted in the same cycle).
+written after the occupancy is sampled (the one written at the end of that
+cycle, the four in T0 to T3 and the beat accepted at the edge at which the
+registered ready falls).
 
 Slot allocation
 ---------------
@@ -599,16 +602,19 @@ delay. The macros' clock pins hang on the register tree.
 ring node. Every crossing between the two clocks is a request and
 acknowledge handshake with held data, through the ``ddu_sync`` wrapper. The
 crossings are the request (``ring_clk`` to ``clk``), the acknowledge (``clk``
-to ``ring_clk``) and the core reset state (``clk`` domain to ``ring_clk``).
+to ``ring_clk``) and the core reset state (``rst_n`` to ``ring_clk``).
 The request's address and data and the response's data are held stable while
 they are sampled and are not synchronized.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
 low, asserted asynchronously and released through a two-stage
 ``ddu_reset_sync`` in their own clock. All other registers have a
-synchronous reset or none. The core reset reaches each partition through two
-pipeline registers, one at the synchronizer and one next to the partition,
-and is registered again at the partition's ``rst_n`` pin. What each reset
+synchronous reset or none. The core reset reaches the top's logic through
+one pipeline register after the synchronizer, and each partition through one
+pipeline register next to the partition, after which it is registered again
+at the partition's ``rst_n`` pin. The ring node sees the core reset through
+its own ``ddu_reset_sync`` on ``rst_n`` in ``ring_clk`` followed by a
+``ddu_sync``. What each reset
 does and its minimum length are given in the interface specification.
 
 Clock gates are ICG cells behind ``ddu_clock_gate``, with the test enable on
