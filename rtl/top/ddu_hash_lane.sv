@@ -3,7 +3,7 @@ module ddu_hash_lane
 (
   input  logic             clk,
   input  logic             scan_en,
-  input  logic [63:0]      id,
+  input  logic [KEY_W-1:0] folded,
   input  logic [KEY_W-1:0] salt,
   input  logic             load_t1,
   input  logic             load_t2,
@@ -90,9 +90,9 @@ module ddu_hash_lane
     .gated_clk(t3_clock)
   );
 
-  // t1 fold and salt
+  // t1 salt
   always_ff @(posedge t1_clock) begin
-    salted <= id[63:32] ^ id[31:0] ^ salt;
+    salted <= folded ^ salt;
   end
 
   // t2 partial products and carry-save tree

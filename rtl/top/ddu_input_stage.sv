@@ -16,8 +16,9 @@ module ddu_input_stage
   output logic                       salt_request,
   output logic [5:0]                 salt_index,
   input  logic [KEY_W-1:0]           salt_data,
+  input  logic                       salt_read_wait,
 
-  output logic [LANES*64-1:0]        t0_ids,
+  output logic [LANES*KEY_W-1:0]     t0_folded,
   output logic [KEY_W-1:0]           t0_salt,
   output logic                       t0_valid,
   output logic                       t1_valid,
@@ -46,7 +47,9 @@ module ddu_input_stage
   logic [4:0]           frame_beat;
   logic [BATCH_W-1:0]   batch_number;
   logic [TABLE_W-1:0]   batch_table;
-  logic [KEY_W-1:0]     batch_salt;
+  logic                 salt_clock;
+  logic                 next_first;
+  logic                 load_salt;
 
   logic                 first_beat;
   logic                 final_beat;
@@ -69,11 +72,11 @@ module ddu_input_stage
     if (!reset_n) begin
       tready_reg <= 1'b0;
     end else begin
-      tready_reg <= &lane_room;
+      tready_reg <= &lane_room & !salt_read_wait;
     end
   end
 
-  // pin register
+  // pin register, with each id folded to 32 bits in front of it
   assign load_t0 = s_axis_tvalid & tready_reg;
 
   always_ff @(posedge clk) begin
@@ -92,13 +95,13 @@ module ddu_input_stage
       .gated_clk(t0_clock[lane])
     );
 
-    logic [63:0] id;
+    logic [KEY_W-1:0] folded;
 
     always_ff @(posedge t0_clock[lane]) begin
-      id <= s_axis_tdata[lane*64+:64];
+      folded <= s_axis_tdata[lane*64+32+:32] ^ s_axis_tdata[lane*64+:32];
     end
 
-    assign t0_ids[lane*64+:64] = id;
+    assign t0_folded[lane*KEY_W+:KEY_W] = folded;
   end
 
   always_ff @(posedge t0_clock[0]) begin
@@ -114,10 +117,24 @@ module ddu_input_stage
   assign framing_error = beat_ends_batch & (t0_last ^ final_beat);
   assign table_error = !first_beat & (t0_user != batch_table);
 
-  // the salt is read only on a batch's first beat, so a salt written mid-batch waits for the next batch
-  assign salt_request = t0_valid & first_beat;
-  assign salt_index = t0_user;
-  assign t0_salt = first_beat ? salt_data : batch_salt;
+  // The salt is read from TUSER at the pins in the cycle that accepts a batch's
+  // first beat, so a salt written later waits for the next batch. The read port is
+  // the ring's whenever ready is low.
+  assign next_first = t0_valid ? beat_ends_batch : first_beat;
+  assign salt_request = tready_reg & next_first;
+  assign salt_index = s_axis_tuser;
+  assign load_salt = load_t0 & next_first;
+
+  ddu_clock_gate u_salt_gate (
+    .clk(clk),
+    .enable(load_salt),
+    .scan_en(scan_en),
+    .gated_clk(salt_clock)
+  );
+
+  always_ff @(posedge salt_clock) begin
+    t0_salt <= salt_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -130,9 +147,8 @@ module ddu_input_stage
   end
 
   always_ff @(posedge clk) begin
-    if (salt_request) begin
+    if (t0_valid & first_beat) begin
       batch_table <= t0_user;
-      batch_salt <= salt_data;
     end
   end
 

@@ -16,6 +16,7 @@ module ddu_regs
   input  logic                      salt_request,
   input  logic [5:0]                salt_index,
   output logic [KEY_W-1:0]          salt_data,
+  output logic                      salt_read_wait,
 
   input  logic                      count_beat,
   input  logic                      count_batch,
@@ -196,9 +197,10 @@ module ddu_regs
     assign salts[n] = word;
   end
 
-  // one read port, shared with the batch salt lookup
+  // one read port, shared with the batch salt lookup, which gives way for a cycle
   assign lookup_index = salt_request ? salt_index : access_address[5:0];
   assign salt_data = salts[lookup_index];
+  assign salt_read_wait = state == SALT_READ;
 
   // top counters, where a write clears
   assign counter_increment[0] = {1'b0, count_beat};

@@ -71,7 +71,8 @@ module ddu_top
   logic                                    salt_request;
   logic [5:0]                              salt_index;
   logic [KEY_W-1:0]                        salt_data;
-  logic [LANES*64-1:0]                     t0_ids;
+  logic                                    salt_read_wait;
+  logic [LANES*KEY_W-1:0]                  t0_folded;
   logic [KEY_W-1:0]                        t0_salt;
   logic                                    t0_valid;
   logic                                    t1_valid;
@@ -212,7 +213,8 @@ module ddu_top
     .salt_request(salt_request),
     .salt_index(salt_index),
     .salt_data(salt_data),
-    .t0_ids(t0_ids),
+    .salt_read_wait(salt_read_wait),
+    .t0_folded(t0_folded),
     .t0_salt(t0_salt),
     .t0_valid(t0_valid),
     .t1_valid(t1_valid),
@@ -245,6 +247,7 @@ module ddu_top
     .salt_request(salt_request),
     .salt_index(salt_index),
     .salt_data(salt_data),
+    .salt_read_wait(salt_read_wait),
     .count_beat(count_beat),
     .count_batch(count_batch),
     .count_stall(count_stall),
@@ -277,7 +280,7 @@ module ddu_top
   ddu_hash_lane u_hash0 (
     .clk(clk),
     .scan_en(scan_en),
-    .id(t0_ids[63:0]),
+    .folded(t0_folded[31:0]),
     .salt(t0_salt),
     .load_t1(t0_valid),
     .load_t2(t1_valid),
@@ -288,7 +291,7 @@ module ddu_top
   ddu_hash_lane u_hash1 (
     .clk(clk),
     .scan_en(scan_en),
-    .id(t0_ids[127:64]),
+    .folded(t0_folded[63:32]),
     .salt(t0_salt),
     .load_t1(t0_valid),
     .load_t2(t1_valid),
@@ -299,7 +302,7 @@ module ddu_top
   ddu_hash_lane u_hash2 (
     .clk(clk),
     .scan_en(scan_en),
-    .id(t0_ids[191:128]),
+    .folded(t0_folded[95:64]),
     .salt(t0_salt),
     .load_t1(t0_valid),
     .load_t2(t1_valid),
@@ -310,7 +313,7 @@ module ddu_top
   ddu_hash_lane u_hash3 (
     .clk(clk),
     .scan_en(scan_en),
-    .id(t0_ids[255:192]),
+    .folded(t0_folded[127:96]),
     .salt(t0_salt),
     .load_t1(t0_valid),
     .load_t2(t1_valid),
@@ -321,7 +324,7 @@ module ddu_top
   ddu_hash_lane u_hash4 (
     .clk(clk),
     .scan_en(scan_en),
-    .id(t0_ids[319:256]),
+    .folded(t0_folded[159:128]),
     .salt(t0_salt),
     .load_t1(t0_valid),
     .load_t2(t1_valid),
@@ -332,7 +335,7 @@ module ddu_top
   ddu_hash_lane u_hash5 (
     .clk(clk),
     .scan_en(scan_en),
-    .id(t0_ids[383:320]),
+    .folded(t0_folded[191:160]),
     .salt(t0_salt),
     .load_t1(t0_valid),
     .load_t2(t1_valid),
@@ -343,7 +346,7 @@ module ddu_top
   ddu_hash_lane u_hash6 (
     .clk(clk),
     .scan_en(scan_en),
-    .id(t0_ids[447:384]),
+    .folded(t0_folded[223:192]),
     .salt(t0_salt),
     .load_t1(t0_valid),
     .load_t2(t1_valid),
@@ -354,7 +357,7 @@ module ddu_top
   ddu_hash_lane u_hash7 (
     .clk(clk),
     .scan_en(scan_en),
-    .id(t0_ids[511:448]),
+    .folded(t0_folded[255:224]),
     .salt(t0_salt),
     .load_t1(t0_valid),
     .load_t2(t1_valid),
