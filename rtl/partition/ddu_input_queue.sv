@@ -59,6 +59,16 @@ module ddu_input_queue
     return rows;
   endfunction
 
+  function automatic logic [BANKS-1:0][ROWS-1:0] row_selects(input logic [BANKS-1:0][ROW_W-1:0] rows);
+    logic [BANKS-1:0][ROWS-1:0] selects;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        selects[b][r] = rows[b] == ROW_W'(r);
+      end
+    end
+    return selects;
+  endfunction
+
   function automatic logic [BANKS-1:0][BANK_W-1:0] read_offsets(input logic [BANK_W-1:0] base_bank);
     logic [BANKS-1:0][BANK_W-1:0] offsets;
     for (int b = 0; b < BANKS; b++) begin
@@ -170,16 +180,25 @@ module ddu_input_queue
   end
 
   // entries head+PORTS .. head+2*PORTS-1, read by a plan registered with the head pointer
-  logic [BANKS-1:0][ROW_W-1:0]  window_read_row;
-  logic [BANKS-1:0][BANK_W-1:0] window_read_offset;
-  logic [PORTS-1:0][CTRL_W-1:0] stored_ctrl;
+  logic [BANKS-1:0][ROWS-1:0]    window_read_row;
+  logic [BANKS-1:0][BANK_W-1:0]  window_read_offset;
+  logic [BANKS-1:0][ENTRY_W-1:0] window_entry;
+  logic [PORTS-1:0][CTRL_W-1:0]  stored_ctrl;
 
   always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      window_entry[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        if (window_read_row[b][r]) begin
+          window_entry[b] = window_entry[b] | storage[b][r];
+        end
+      end
+    end
     for (int j = 0; j < PORTS; j++) begin
       stored_ctrl[j] = '0;
       for (int b = 0; b < BANKS; b++) begin
         if (window_read_offset[b] == BANK_W'(j)) begin
-          stored_ctrl[j] = stored_ctrl[j] | entry_ctrl(storage[b][window_read_row[b]]);
+          stored_ctrl[j] = stored_ctrl[j] | entry_ctrl(window_entry[b]);
         end
       end
     end
@@ -266,7 +285,7 @@ module ddu_input_queue
   logic [PORTS:0][ROW_W-1:0]               window_row_candidate;
   logic [PORTS:0][COUNT_W-1:0]             count_candidate;
   logic [COUNT_W-1:0]                      count_next;
-  logic [BANKS-1:0][ROW_W-1:0]             window_read_row_next;
+  logic [BANKS-1:0][ROWS-1:0]              window_read_row_next;
   logic [BANKS-1:0][BANK_W-1:0]            window_read_offset_next;
   logic [BANK_W:0]                         tail_step;
 
@@ -285,14 +304,14 @@ module ddu_input_queue
     head_row_next = head_row_candidate[0];
     head_bank_next = head_step[0][BANK_W-1:0];
     count_next = count_candidate[0];
-    window_read_row_next = read_rows(window_row_candidate[0], window_step[0][BANK_W-1:0]);
+    window_read_row_next = row_selects(read_rows(window_row_candidate[0], window_step[0][BANK_W-1:0]));
     window_read_offset_next = read_offsets(window_step[0][BANK_W-1:0]);
     for (int k = 0; k < PORTS; k++) begin
       if (taken[k]) begin
         head_row_next = head_row_candidate[k+1];
         head_bank_next = head_step[k+1][BANK_W-1:0];
         count_next = count_candidate[k+1];
-        window_read_row_next = read_rows(window_row_candidate[k+1], window_step[k+1][BANK_W-1:0]);
+        window_read_row_next = row_selects(read_rows(window_row_candidate[k+1], window_step[k+1][BANK_W-1:0]));
         window_read_offset_next = read_offsets(window_step[k+1][BANK_W-1:0]);
       end
     end
@@ -309,7 +328,7 @@ module ddu_input_queue
       tail_row <= '0;
       tail_bank <= '0;
       count <= '0;
-      window_read_row <= read_rows('0, BANK_W'(PORTS));
+      window_read_row <= row_selects(read_rows('0, BANK_W'(PORTS)));
       window_read_offset <= read_offsets(BANK_W'(PORTS));
     end else begin
       head_row <= head_row_next;
@@ -324,17 +343,22 @@ module ddu_input_queue
 
   // payload of the entries taken, read one cycle later
   logic [BANK_W-1:0]            taken_base_bank;
-  logic [BANKS-1:0][ROW_W-1:0]  taken_read_row;
+  logic [BANKS-1:0][ROWS-1:0]   taken_read_row;
   logic [PORTS-1:0][BANK_W:0]   taken_step;
 
   always_ff @(posedge clk) begin
-    taken_read_row <= read_rows(head_row, head_bank);
+    taken_read_row <= row_selects(read_rows(head_row, head_bank));
     taken_base_bank <= head_bank;
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      taken_payload[b] = storage[b][taken_read_row[b]][SLOT_W-1:0];
+      taken_payload[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        if (taken_read_row[b][r]) begin
+          taken_payload[b] = taken_payload[b] | storage[b][r][SLOT_W-1:0];
+        end
+      end
     end
     for (int p = 0; p < PORTS; p++) begin
       taken_step[p] = bank_step(taken_base_bank, (BANK_W + 1)'(p));

@@ -55,24 +55,25 @@ module ddu_partition
 
   assign reset = !rst_n_pin;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      rec_valid_pin <= '0;
-      close_valid_pin <= 1'b0;
-      stat_clear_pin <= 1'b0;
-    end else begin
-      rec_valid_pin <= rec_valid;
-      close_valid_pin <= close_valid;
-      stat_clear_pin <= stat_clear;
-    end
-  end
+  // valids sampled at the edge where rst_n is first seen high must count, so the
+  // pin registers take no reset and are ignored while the pinned reset is active
+  logic [PORTS-1:0] rec_valid_taken;
+  logic             close_valid_taken;
+  logic             stat_clear_taken;
 
   always_ff @(posedge clk) begin
+    rec_valid_pin <= rec_valid;
+    close_valid_pin <= close_valid;
+    stat_clear_pin <= stat_clear;
     rec_data_pin <= rec_data;
     close_batch_pin <= close_batch;
     close_table_pin <= close_table;
     stat_addr_pin <= stat_addr;
   end
+
+  assign rec_valid_taken = reset ? '0 : rec_valid_pin;
+  assign close_valid_taken = !reset && close_valid_pin;
+  assign stat_clear_taken = !reset && stat_clear_pin;
 
   // input queue
   logic [PORTS-1:0]                   head_valid;
@@ -88,9 +89,9 @@ module ddu_partition
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .in_valid(rec_valid_pin),
+    .in_valid(rec_valid_taken),
     .in_record(rec_data_pin),
-    .in_close(close_valid_pin),
+    .in_close(close_valid_taken),
     .in_close_batch(close_batch_pin),
     .in_close_table(close_table_pin),
     .head_valid(head_valid),
@@ -333,7 +334,7 @@ module ddu_partition
   always_comb begin
     records_in = '0;
     for (int p = 0; p < PORTS; p++) begin
-      records_in = records_in + PASSED_W'(rec_valid_pin[p]);
+      records_in = records_in + PASSED_W'(rec_valid_taken[p]);
     end
     counter_added[STAT_RECORDS_IN] = 32'(records_in);
     counter_added[STAT_UNIQUE_OUT] = 32'(unique_added);
@@ -347,7 +348,7 @@ module ddu_partition
       counter <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        if (stat_clear_pin && stat_addr_pin == 3'(i)) begin
+        if (stat_clear_taken && stat_addr_pin == 3'(i)) begin
           counter[i] <= counter_added[i];
         end else begin
           counter[i] <= counter[i] + counter_added[i];
