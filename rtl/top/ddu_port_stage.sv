@@ -61,9 +61,13 @@ module ddu_port_stage
       .gated_clk(port_clock[p])
     );
 
+    logic [PORT_REC_W-1:0] record;
+
     always_ff @(posedge port_clock[p]) begin
-      rec_data[p*PORT_REC_W+:PORT_REC_W] <= record_data_in[p*PORT_REC_W+:PORT_REC_W];
+      record <= record_data_in[p*PORT_REC_W+:PORT_REC_W];
     end
+
+    assign rec_data[p*PORT_REC_W+:PORT_REC_W] = record;
   end
 
   always_ff @(posedge clk) begin
