@@ -1,5 +1,5 @@
 # top chains by location: scan_in[0..31] belong to the partitions, chains 32 to 45 take the
-# clk flops in columns from west to east, chain 46 the ring_clk flops
+# clk flops in bands from south to north, chain 46 the ring_clk flops
 
 set block [ord::get_db_block]
 set max_length 600
@@ -118,14 +118,17 @@ if {$per_chain > $max_length || [llength $ring_flops] > $max_length} {
     utl::error FLW 952 "[llength $core_flops] clk and [llength $ring_flops] ring_clk scan flops overflow chains of $max_length"
 }
 
-# clk chains in columns of equal flop count, each down its west half and back up its east half
-set by_x [lsort -integer -index 0 [lmap flop $core_flops { list [lindex [location $flop] 0] $flop }]]
-set core_flops [lmap item $by_x { lindex $item 1 }]
+# clk chains in bands of equal flop count, each out eastwards along its lower half and back
+# along its upper half, so that every chain starts and ends at the scan pins on the west edge
+set by_y [lsort -integer -index 0 [lmap flop $core_flops { list [lindex [location $flop] 1] $flop }]]
+set core_flops [lmap item $by_y { lindex $item 1 }]
 for {set index 0} {$index < $core_chains} {incr index} {
     set members [lrange $core_flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
     set half [expr {[llength $members] / 2}]
-    set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1] \
-        [serpentine [lrange $members $half end] $band 0]]
+    set out [lmap flop [lrange $members 0 [expr {$half - 1}]] { list [lindex [location $flop] 0] $flop }]
+    set back [lmap flop [lrange $members $half end] { list [lindex [location $flop] 0] $flop }]
+    set order [concat [lmap item [lsort -integer -index 0 $out] { lindex $item 1 }] \
+        [lmap item [lsort -integer -decreasing -index 0 $back] { lindex $item 1 }]]
     stitch $block [expr {$first_chain + $index}] $order
 }
 
