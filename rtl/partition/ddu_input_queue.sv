@@ -234,19 +234,23 @@ module ddu_input_queue
     end
   end
 
-  // shift by the entries taken; the last record's acceptance is latest, so it selects last
+  // shift by the entries taken, a one-hot select on the late acceptance
+  logic [PORTS:0]               shift;
   logic [PORTS-1:0][CTRL_W-1:0] head_ctrl_next;
   logic [PORTS-1:0]             head_valid_next;
 
   always_comb begin
+    shift[0] = !taken[0];
+    for (int k = 1; k < PORTS; k++) begin
+      shift[k] = taken[k-1] && !taken[k];
+    end
+    shift[PORTS] = taken[PORTS-1];
     for (int i = 0; i < PORTS; i++) begin
-      head_ctrl_next[i] = window_ctrl[i];
-      head_valid_next[i] = window_valid[i];
-      for (int k = 0; k < PORTS; k++) begin
-        if (taken[k]) begin
-          head_ctrl_next[i] = window_ctrl[i+k+1];
-          head_valid_next[i] = window_valid[i+k+1];
-        end
+      head_ctrl_next[i] = '0;
+      head_valid_next[i] = 1'b0;
+      for (int k = 0; k <= PORTS; k++) begin
+        head_ctrl_next[i] = head_ctrl_next[i] | ({CTRL_W{shift[k]}} & window_ctrl[i+k]);
+        head_valid_next[i] = head_valid_next[i] | (shift[k] & window_valid[i+k]);
       end
     end
   end
@@ -301,18 +305,18 @@ module ddu_input_queue
       window_row_candidate[k] = window_step[k][BANK_W] ? next_row(head_row_candidate[k]) : head_row_candidate[k];
       count_candidate[k] = count + COUNT_W'(item_count) - COUNT_W'(k);
     end
-    head_row_next = head_row_candidate[0];
-    head_bank_next = head_step[0][BANK_W-1:0];
-    count_next = count_candidate[0];
-    window_read_row_next = row_selects(read_rows(window_row_candidate[0], window_step[0][BANK_W-1:0]));
-    window_read_offset_next = read_offsets(window_step[0][BANK_W-1:0]);
-    for (int k = 0; k < PORTS; k++) begin
-      if (taken[k]) begin
-        head_row_next = head_row_candidate[k+1];
-        head_bank_next = head_step[k+1][BANK_W-1:0];
-        count_next = count_candidate[k+1];
-        window_read_row_next = row_selects(read_rows(window_row_candidate[k+1], window_step[k+1][BANK_W-1:0]));
-        window_read_offset_next = read_offsets(window_step[k+1][BANK_W-1:0]);
+    head_row_next = '0;
+    head_bank_next = '0;
+    count_next = '0;
+    window_read_row_next = '0;
+    window_read_offset_next = '0;
+    for (int k = 0; k <= PORTS; k++) begin
+      if (shift[k]) begin
+        head_row_next = head_row_next | head_row_candidate[k];
+        head_bank_next = head_bank_next | head_step[k][BANK_W-1:0];
+        count_next = count_next | count_candidate[k];
+        window_read_row_next = window_read_row_next | row_selects(read_rows(window_row_candidate[k], window_step[k][BANK_W-1:0]));
+        window_read_offset_next = window_read_offset_next | read_offsets(window_step[k][BANK_W-1:0]);
       end
     end
   end
@@ -342,13 +346,22 @@ module ddu_input_queue
   end
 
   // payload of the entries taken, read one cycle later
-  logic [BANK_W-1:0]            taken_base_bank;
   logic [BANKS-1:0][ROWS-1:0]   taken_read_row;
-  logic [PORTS-1:0][BANK_W:0]   taken_step;
+  logic [PORTS-1:0][BANK_W:0]   head_offset_step;
+  logic [PORTS-1:0][BANKS-1:0]  taken_bank_next;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      head_offset_step[p] = bank_step(head_bank, (BANK_W + 1)'(p));
+      for (int b = 0; b < BANKS; b++) begin
+        taken_bank_next[p][b] = head_offset_step[p][BANK_W-1:0] == BANK_W'(b);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     taken_read_row <= row_selects(read_rows(head_row, head_bank));
-    taken_base_bank <= head_bank;
+    taken_bank <= taken_bank_next;
   end
 
   always_comb begin
@@ -358,12 +371,6 @@ module ddu_input_queue
         if (taken_read_row[b][r]) begin
           taken_payload[b] = taken_payload[b] | storage[b][r][SLOT_W-1:0];
         end
-      end
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      taken_step[p] = bank_step(taken_base_bank, (BANK_W + 1)'(p));
-      for (int b = 0; b < BANKS; b++) begin
-        taken_bank[p][b] = taken_step[p][BANK_W-1:0] == BANK_W'(b);
       end
     end
   end
