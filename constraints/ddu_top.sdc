@@ -94,6 +94,12 @@ set test_controls [get_ports {scan_en test_mode}]
 set control_max [expr {$mode eq "flow" ? 0 : $input_max}]
 set_input_delay {*}$core -max $control_max $test_controls
 set_input_delay {*}$core -min 0 $test_controls
+if {$mode eq "flow"} {
+    # they settle for many cycles between shift and capture, while the partitions' own trees for
+    # them take most of a cycle, so the layout flow gives these paths two cycles
+    set_multicycle_path 2 -setup -from $test_controls
+    set_multicycle_path 1 -hold -from $test_controls
+}
 
 # resets
 if {$mode eq "shift"} {
