@@ -74,6 +74,9 @@ module ddu_lane_buffer
   record_t           front_source;
   logic              source_eligible;
   record_t           head_record;
+  logic [1:0]        after_shard;
+  logic              head_entry_eligible;
+  logic              after_entry_eligible;
   logic              view_valid;
   logic              view_eligible;
   logic [1:0]        view_shard;
@@ -180,12 +183,38 @@ module ddu_lane_buffer
 
   assign head_after = (front_head == 2'd2) ? 2'd0 : front_head + 2'd1;
 
-  // head record for the crossbar
+  // head record for the crossbar, and the entry behind it
   always_comb begin
     case (front_head)
-      2'd1: head_record = front[1];
-      2'd2: head_record = front[2];
-      default: head_record = front[0];
+      2'd1: begin
+        head_record = front[1];
+        head_entry_eligible = entry_eligible[1];
+      end
+      2'd2: begin
+        head_record = front[2];
+        head_entry_eligible = entry_eligible[2];
+      end
+      default: begin
+        head_record = front[0];
+        head_entry_eligible = entry_eligible[0];
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (head_after)
+      2'd1: begin
+        after_shard = front[1][KEY_W-1-:2];
+        after_entry_eligible = entry_eligible[1];
+      end
+      2'd2: begin
+        after_shard = front[2][KEY_W-1-:2];
+        after_entry_eligible = entry_eligible[2];
+      end
+      default: begin
+        after_shard = front[0][KEY_W-1-:2];
+        after_entry_eligible = entry_eligible[0];
+      end
     endcase
   end
 
@@ -194,22 +223,10 @@ module ddu_lane_buffer
   // The ranker reads the head's valid, hold test and shard from registers, which
   // take the next head's values with the grants as the last select.
   always_comb begin
-    logic       stays_valid;
-    logic       stays_eligible;
-    logic [1:0] stays_shard;
-    logic       moves_valid;
-    logic       moves_eligible;
-    logic [1:0] moves_shard;
-    stays_valid = front_count != 2'd0;
-    stays_eligible = entry_eligible[front_head];
-    stays_shard = front[front_head][KEY_W-1-:2];
-    moves_valid = front_count[1];
-    moves_eligible = entry_eligible[head_after];
-    moves_shard = front[head_after][KEY_W-1-:2];
-    if (front_pop ? moves_valid : stays_valid) begin
+    if (front_pop ? front_count[1] : (front_count != 2'd0)) begin
       view_valid = 1'b1;
-      view_eligible = front_pop ? moves_eligible : stays_eligible;
-      view_shard = front_pop ? moves_shard : stays_shard;
+      view_eligible = front_pop ? after_entry_eligible : head_entry_eligible;
+      view_shard = front_pop ? after_shard : head_record[KEY_W-1-:2];
     end else begin
       view_valid = front_push;
       view_eligible = source_eligible;
