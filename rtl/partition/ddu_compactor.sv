@@ -24,7 +24,7 @@ module ddu_compactor
   localparam int UK_BEAT_W = SLOTS * KEY_W;
   localparam int IM_BEAT_W = SLOTS * ENTRY_W + 2 * COUNT_W + SUB_W + 2 + TABLE_W + 4;
 
-  // D5: equal neighbours and unique lane of every record
+  // D5 equal neighbours and unique lanes
   logic [SLOTS-1:0]              valid;
   logic [SLOTS-1:0]              equal;
   logic [SLOTS-1:0]              fresh;
@@ -97,7 +97,7 @@ module ddu_compactor
     compact_record_count <= valid_count;
   end
 
-  // D6: keys to their lanes, inverse-map entries
+  // D6 keys to lanes, inverse-map entries
   logic [SLOTS-1:0][KEY_W-1:0]   uk_lane;
   logic [SLOTS-1:0][ENTRY_W-1:0] im_entry;
 

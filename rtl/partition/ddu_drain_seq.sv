@@ -43,7 +43,7 @@ module ddu_drain_seq
 
   assign room = uk_outstanding < OUTSTANDING_W'(OUTSTANDING) && im_outstanding < OUTSTANDING_W'(OUTSTANDING);
 
-  // half being drained, starting in the cycle its close is taken
+  // a drain starts in the cycle its close is taken, which saves a cycle of latency
   logic                drain_half;
   logic                draining;
   logic [TABLE_W-1:0]  drain_table;

@@ -49,7 +49,6 @@ module ddu_input_queue
     return sum;
   endfunction
 
-  // sub-bucket decoded here, ahead of the allocator loop
   // row and place of each bank in a run of entries from a base
   function automatic logic [BANKS-1:0][ROW_W-1:0] read_rows(input logic [ROW_W-1:0] base_row, input logic [BANK_W-1:0] base_bank);
     logic [BANKS-1:0][ROW_W-1:0] rows;
@@ -77,6 +76,7 @@ module ddu_input_queue
     return offsets;
   endfunction
 
+  // sub-bucket decoded here, ahead of the allocator loop
   function automatic logic [CTRL_W-1:0] entry_ctrl(input logic [ENTRY_W-1:0] entry);
     logic [SUB_BUCKETS-1:0] sub_select;
     for (int s = 0; s < SUB_BUCKETS; s++) begin
@@ -179,7 +179,7 @@ module ddu_input_queue
     end
   end
 
-  // entries head+PORTS .. head+2*PORTS-1, read by a plan registered with the head pointer
+  // entries behind the head, read by a registered plan
   logic [BANKS-1:0][ROWS-1:0]    window_read_row;
   logic [BANKS-1:0][BANK_W-1:0]  window_read_offset;
   logic [BANKS-1:0][ENTRY_W-1:0] window_entry;
@@ -234,7 +234,7 @@ module ddu_input_queue
     end
   end
 
-  // shift by the entries taken, a one-hot select on the late acceptance
+  // head shift by entries taken
   logic [PORTS:0]               shift;
   logic [PORTS-1:0][CTRL_W-1:0] head_ctrl_next;
   logic [PORTS-1:0]             head_valid_next;

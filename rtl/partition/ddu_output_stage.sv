@@ -24,7 +24,7 @@ module ddu_output_stage #(
   assign fifo_empty = count == '0;
   assign accept = out_valid && out_ready;
 
-  // next state for either value of ready, which picks one at the end
+  // ready arrives late, so it only picks between two precomputed next states
   logic [1:0]                load_by_ready;
   logic [1:0]                push_by_ready;
   logic [1:0]                pop_by_ready;

@@ -97,8 +97,8 @@ module ddu_slot_alloc
     end
   end
 
-  // rank-th free bank from the start bank, or pass through; free banks are
-  // counted as saturating thermometers in a parallel prefix to keep the loop short
+  // rank-th free bank from the start bank, or pass through. Free banks are
+  // counted as saturating thermometers in a parallel prefix to keep the loop short.
   function automatic logic [PORTS:1] thermometer_sum(input logic [PORTS:1] low, input logic [PORTS:1] high);
     logic [PORTS:1] sum;
     sum = low | high;
@@ -277,8 +277,8 @@ module ddu_slot_alloc
   logic [3:0]                   closes;
   logic [1:0][3:0]              claim_number;
 
-  // the first record of a half in the group claims it; records are taken in order,
-  // so the claim needs only that record's acceptance
+  // the first record of a half in the group claims it. Records are taken in order,
+  // so the claim needs only that record's acceptance.
   logic [1:0][PORTS-1:0] first_of_half;
 
   always_comb begin
