@@ -283,12 +283,12 @@ module ddu_lane_buffer
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(new_valid & !bypass_open & !new_grant & ram_full));
-  head_view_valid: assert property (@(posedge clk) disable iff (!reset_n) head_valid == (front_count != 2'd0));
-  head_view_shard: assert property (@(posedge clk) disable iff (!reset_n) head_valid |-> head_shard == head_key[KEY_W-1-:2]);
-  head_grant_valid: assert property (@(posedge clk) disable iff (!reset_n) head_grant |-> head_valid & head_eligible);
-  new_grant_valid: assert property (@(posedge clk) disable iff (!reset_n) new_grant |-> new_valid);
-  head_within_hold: assert property (@(posedge clk) disable iff (!reset_n) head_grant |-> (8'(head_batch - oldest_batch) < 8'd2));
-  new_within_hold: assert property (@(posedge clk) disable iff (!reset_n) new_grant |-> (8'(new_batch - oldest_batch) < 8'd2));
+  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(new_valid & !bypass_open & !new_grant & ram_full));
+  head_view_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid == (front_count != 2'd0));
+  head_view_shard: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid |-> head_shard == head_key[KEY_W-1-:2]);
+  head_grant_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_grant |-> head_valid & head_eligible);
+  new_grant_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) new_grant |-> new_valid);
+  head_within_hold: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_grant |-> (8'(head_batch - oldest_batch) < 8'd2));
+  new_within_hold: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) new_grant |-> (8'(new_batch - oldest_batch) < 8'd2));
 
 endmodule

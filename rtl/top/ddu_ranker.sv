@@ -206,12 +206,16 @@ module ddu_ranker
 
   // checks
   function automatic logic [4:0] grants_in_shard(
-    input logic [1:0] shard
+    input logic [LANES-1:0]      heads,
+    input logic [LANES-1:0][1:0] heads_shard,
+    input logic [LANES-1:0]      news,
+    input logic [LANES-1:0][1:0] news_shard,
+    input logic [1:0]            shard
   );
     logic [4:0] total;
     total = '0;
     for (int j = 0; j < LANES; j++) begin
-      total = total + {4'd0, head_grant[j] & (head_shard[j] == shard)} + {4'd0, new_grant[j] & (new_shard[j] == shard)};
+      total = total + {4'd0, heads[j] & (heads_shard[j] == shard)} + {4'd0, news[j] & (news_shard[j] == shard)};
     end
     return total;
   endfunction
@@ -222,9 +226,9 @@ module ddu_ranker
     return {5'd0, granted[0]} + {5'd0, granted[1]} + {5'd0, granted[2]} + {5'd0, granted[3]};
   endfunction
 
-  credits_not_negative: assert property (@(posedge clk) disable iff (!reset_n) (credits[0] <= 6'(QUEUE_DEPTH)) && (credits[1] <= 6'(QUEUE_DEPTH)) && (credits[2] <= 6'(QUEUE_DEPTH)) && (credits[3] <= 6'(QUEUE_DEPTH)));
-  grants_within_credits: assert property (@(posedge clk) disable iff (!reset_n) (granted_count(shard_granted[0]) + {5'd0, close_send[0]} <= credits[0]) && (granted_count(shard_granted[1]) + {5'd0, close_send[1]} <= credits[1]) && (granted_count(shard_granted[2]) + {5'd0, close_send[2]} <= credits[2]) && (granted_count(shard_granted[3]) + {5'd0, close_send[3]} <= credits[3]));
-  grants_within_ports: assert property (@(posedge clk) disable iff (!reset_n) (grants_in_shard(2'd0) <= 5'd4) && (grants_in_shard(2'd1) <= 5'd4) && (grants_in_shard(2'd2) <= 5'd4) && (grants_in_shard(2'd3) <= 5'd4));
-  grants_counted: assert property (@(posedge clk) disable iff (!reset_n) ({1'b0, grants_in_shard(2'd0)} == granted_count(shard_granted[0])) && ({1'b0, grants_in_shard(2'd1)} == granted_count(shard_granted[1])) && ({1'b0, grants_in_shard(2'd2)} == granted_count(shard_granted[2])) && ({1'b0, grants_in_shard(2'd3)} == granted_count(shard_granted[3])));
+  credits_not_negative: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (credits[0] <= 6'(QUEUE_DEPTH)) && (credits[1] <= 6'(QUEUE_DEPTH)) && (credits[2] <= 6'(QUEUE_DEPTH)) && (credits[3] <= 6'(QUEUE_DEPTH)));
+  grants_within_credits: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (granted_count(shard_granted[0]) + {5'd0, close_send[0]} <= credits[0]) && (granted_count(shard_granted[1]) + {5'd0, close_send[1]} <= credits[1]) && (granted_count(shard_granted[2]) + {5'd0, close_send[2]} <= credits[2]) && (granted_count(shard_granted[3]) + {5'd0, close_send[3]} <= credits[3]));
+  grants_within_ports: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (grants_in_shard(head_grant, head_shard, new_grant, new_shard, 2'd0) <= 5'd4) && (grants_in_shard(head_grant, head_shard, new_grant, new_shard, 2'd1) <= 5'd4) && (grants_in_shard(head_grant, head_shard, new_grant, new_shard, 2'd2) <= 5'd4) && (grants_in_shard(head_grant, head_shard, new_grant, new_shard, 2'd3) <= 5'd4));
+  grants_counted: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ({1'b0, grants_in_shard(head_grant, head_shard, new_grant, new_shard, 2'd0)} == granted_count(shard_granted[0])) && ({1'b0, grants_in_shard(head_grant, head_shard, new_grant, new_shard, 2'd1)} == granted_count(shard_granted[1])) && ({1'b0, grants_in_shard(head_grant, head_shard, new_grant, new_shard, 2'd2)} == granted_count(shard_granted[2])) && ({1'b0, grants_in_shard(head_grant, head_shard, new_grant, new_shard, 2'd3)} == granted_count(shard_granted[3])));
 
 endmodule
