@@ -28,7 +28,7 @@
   "model": "model/ddu_model.py",
   "macros": ["fakeregfile_64x64", "fakeregfile_32x46", "ddu_partition"],
   "platform": "asap7",
-  "flow": {"config": "flow/ddu_top/config.mk", "sdc": ["constraints/ddu_top.sdc"]},
+  "flow": {"config": "flow/ddu_top.mk", "sdc": ["constraints/ddu_top.sdc"]},
   "goal": {"figure": "bench_batch_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
