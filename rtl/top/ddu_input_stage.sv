@@ -114,7 +114,7 @@ module ddu_input_stage
   assign final_beat = frame_beat == 5'd31;
   assign beat_ends_batch = t0_last | final_beat;
   assign beat_table = first_beat ? t0_user : batch_table;
-  assign framing_error = beat_ends_batch & (t0_last ^ final_beat);
+  assign framing_error = t0_last ^ final_beat;
   assign table_error = !first_beat & (t0_user != batch_table);
 
   // The salt is read from TUSER at the pins in the cycle that accepts a batch's
