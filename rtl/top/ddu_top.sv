@@ -768,8 +768,8 @@ module ddu_top
     .im_data(im0_data),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0])
+    .scan_in(scan_in[0*PART_SCAN_CHAINS+:PART_SCAN_CHAINS]),
+    .scan_out(scan_out[0*PART_SCAN_CHAINS+:PART_SCAN_CHAINS])
   );
 
   ddu_partition u_part1 (
@@ -792,8 +792,8 @@ module ddu_top
     .im_data(im1_data),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8])
+    .scan_in(scan_in[1*PART_SCAN_CHAINS+:PART_SCAN_CHAINS]),
+    .scan_out(scan_out[1*PART_SCAN_CHAINS+:PART_SCAN_CHAINS])
   );
 
   ddu_partition u_part2 (
@@ -816,8 +816,8 @@ module ddu_top
     .im_data(im2_data),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16])
+    .scan_in(scan_in[2*PART_SCAN_CHAINS+:PART_SCAN_CHAINS]),
+    .scan_out(scan_out[2*PART_SCAN_CHAINS+:PART_SCAN_CHAINS])
   );
 
   ddu_partition u_part3 (
@@ -840,8 +840,8 @@ module ddu_top
     .im_data(im3_data),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24])
+    .scan_in(scan_in[3*PART_SCAN_CHAINS+:PART_SCAN_CHAINS]),
+    .scan_out(scan_out[3*PART_SCAN_CHAINS+:PART_SCAN_CHAINS])
   );
 
 endmodule
