@@ -1,0 +1,71 @@
+include = "signoff/ddu_top.limits.toml"
+name = "ddu_top-$variant"
+design = "design.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/ddu_top/synth.v"
+def = "build/ddu_top/route.def"
+gds = "build/ddu_top/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "ddu_partition"
+lef = "build/ddu_partition/views/ddu_partition.lef"
+gds = "build/ddu_partition/final.gds"
+lib = { slow = "build/ddu_partition/views/ddu_partition_slow.lib", fast = "build/ddu_partition/views/ddu_partition_fast.lib", typical = "build/ddu_partition/views/ddu_partition_typical.lib" }
+report = "build/signoff/ddu_partition-base/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddu_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# resets, raw pins into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through two-stage synchronizers"
+
+# ring request into the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+reason = "request level of the four-phase handshake from ring_clk"
+
+# acknowledge and core reset state into the ring clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "core_reset_n"]
+reason = "acknowledge level of the handshake, and the core's reset state that turns ring requests into error responses"
+
+# held request fields, taken once the request level is synchronized
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "held by the ring node from the request until the acknowledge returns"
+
+# held response fields, taken once the acknowledge is synchronized
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "held by the registers from the acknowledge until the request falls"
