@@ -199,10 +199,14 @@ module ddu_slot_alloc
   logic [PORTS-1:0] accept;
   logic             clear;
 
+  // a close ends its group, so that records behind it see the half it closed
+  logic [PORTS-1:0] behind_close;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       close_ok[p] = p == 0 && half_ok[p];
-      if (!head_valid[p]) begin
+      behind_close[p] = p != 0 && head_close[0];
+      if (!head_valid[p] || behind_close[p]) begin
         hold[p] = 1'b1;
       end else if (head_close[p]) begin
         hold[p] = !close_ok[p];
@@ -466,6 +470,8 @@ module ddu_slot_alloc
   end
 
   stored_record_in_own_batch : assert property (@(posedge clk) disable iff (reset) foreign_record == '0);
+
+  close_ends_group : assert property (@(posedge clk) disable iff (reset) close_taken -> accept[PORTS-1:1] == '0);
 
   one_write_per_bank : assert property (@(posedge clk) disable iff (reset) bank_double_write == '0);
 
