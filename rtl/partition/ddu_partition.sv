@@ -32,7 +32,7 @@ module ddu_partition
   localparam int ROWS = 2 * SUB_BUCKETS;
   localparam int COUNT_W = $clog2(SLOTS + 1);
   localparam int PASSED_W = $clog2(PORTS + 1);
-  localparam int OUTPUT_FIFO_DEPTH = 5;
+  localparam int OUTPUT_FIFO_DEPTH = 6;
   localparam int TAG_W = 1 + 1 + SUB_W + TABLE_W + 4;
   localparam int COUNTERS = PART_COUNTERS;
 
