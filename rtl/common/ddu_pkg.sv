@@ -22,7 +22,7 @@ package ddu_pkg;
   localparam int QUEUE_DEPTH = 40;
 
   // scan chains
-  localparam int PART_SCAN_CHAINS = 13;
+  localparam int PART_SCAN_CHAINS = 14;
   localparam int TOP_OWN_SCAN_CHAINS = 15;
   localparam int TOP_SCAN_CHAINS = STACKS * PART_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
