@@ -46,6 +46,9 @@ SIM := poppy
 SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
 
+# four-state run of a small bench on two threads, plusargs follow: $(call sim_four_state,TOP,FILE LIST)
+sim_four_state = $(SIM_RUN) --threads 2 --build-threads 2 --timescale 1ns/1ps --top $(1) -f $(abspath $(2))
+
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
