@@ -43,9 +43,9 @@ set outside [at_mean_arrival clk]
 
 # port budgets, counted inside the partition
 if {$mode eq "shift"} {
-    set registered [expr {$period - 6000}]
-    set ready [expr {$period - 6000}]
-    set static [expr {$period - 6000}]
+    set registered 4000
+    set ready 4000
+    set static 4000
 } else {
     set registered [expr {$period - 150}]
     set ready [expr {$period - 250}]
@@ -53,10 +53,12 @@ if {$mode eq "shift"} {
 }
 
 # records, credits and counters
-set north_inputs [get_ports {rec_valid[*] rec_data[*] close_valid close_batch[*] close_table[*] stat_addr[*] stat_clear rst_n scan_in[*]}]
-set north_outputs [get_ports {credit[*] stat_rdata[*] scan_out[*]}]
+# the top drives these from registers beside the partition, so their data changes no earlier
+# than a register's clock-to-output (over 20 ps at the fast corner) after the mean arrival
+set north_inputs [get_ports {rec_valid[*] rec_data[*] close_valid close_batch[*] close_table[*] stat_addr[*] stat_clear rst_n}]
+set north_outputs [get_ports {credit[*] stat_rdata[*]}]
 set_input_delay {*}$outside -max $registered $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
+set_input_delay {*}$outside -min 20 $north_inputs
 set_output_delay {*}$outside -max $registered $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
@@ -67,6 +69,20 @@ set_output_delay {*}$outside -max $registered $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 set_input_delay {*}$outside -max $ready $stream_ready
 set_input_delay {*}$outside -min 0 $stream_ready
+
+# scan chains, straight from and to the top's test ports
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $registered $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $registered $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+if {$mode ne "shift"} {
+    # outside shift the scan inputs reach only scan-data pins that no capture reads
+    set_false_path -setup -from $scan_inputs
+    # outside shift nothing samples the scan outputs
+    set_false_path -setup -to $scan_outputs
+}
 
 # test controls
 # scan_en and test_mode change only between shift and capture, and sign-off holds them by case
