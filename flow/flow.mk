@@ -15,6 +15,7 @@ layout_picture = env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(1)) PICTURE=$(abs
 
 # $(call report_timing,DATABASE,REPORT,LIBERTY FILES,SDC,STAGE)
 report_timing = env DATABASE=$(abspath $(1)) LIBS='$(3)' SDC=$(abspath $(4)) STAGE=$(5) SIGNOFF_MODE=func \
+  SPEF=$(abspath $(basename $(2)).spef) \
   PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/common/report_timing.tcl > $(2) 2>&1
 
 SLOW_CELL_LIBS = $(foreach vt,LVT RVT, \
@@ -23,6 +24,8 @@ SLOW_CELL_LIBS = $(foreach vt,LVT RVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -38,7 +41,11 @@ PART_RTL ?= rtl/common/ddu_pkg.sv rtl/common/ddu_clock_gate.sv $(sort $(wildcard
 PART_SDC := constraints/ddu_partition.sdc
 PART_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 PART_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
-PART_SETTINGS := flow/ddu_partition/config.mk $(wildcard flow/ddu_partition/*.tcl) $(wildcard flow/common/*.tcl)
+PART_FLOORPLAN_SETTINGS := flow/ddu_partition/config.mk flow/ddu_partition/floorplan.tcl flow/ddu_partition/macros.tcl \
+  flow/ddu_partition/taps.tcl flow/ddu_partition/pdn.tcl flow/common/pins.tcl scripts/scan_swap.tcl
+PART_PLACE_SETTINGS := flow/ddu_partition/scan.tcl flow/ddu_partition/place.tcl scripts/scan_stitch.tcl
+PART_CTS_SETTINGS := flow/ddu_partition/clock_before.tcl flow/ddu_partition/clock_after.tcl \
+  flow/ddu_partition/parasitics.tcl flow/common/clock.tcl
 CLOCK_PERIOD ?= 1000
 
 # the platform sets its own barred cells, so these go on the command line
@@ -53,8 +60,8 @@ PART_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ddu_partition/config.mk \
 synth-partition: $(PART_DIR)/synth.v
 floorplan-partition: $(PART_DIR)/floorplan.def
 place-partition: $(PART_DIR)/place.def $(PART_DIR)/place.png $(PART_DIR)/place.timing.txt
-cts-partition: $(PART_DIR)/cts.def
-route-partition: $(PART_DIR)/route.def
+cts-partition: $(PART_DIR)/cts.def $(PART_DIR)/cts.timing.txt $(PART_DIR)/cts.hold.txt
+route-partition: $(PART_DIR)/route.def $(PART_DIR)/route.timing.txt $(PART_DIR)/route.hold.txt
 gds-partition: $(PART_DIR)/final.gds
 views-partition: $(PART_DIR)/views/$(PART).lef
 
@@ -62,14 +69,14 @@ $(PART_DIR)/synth.v: $(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT)
 	$(call run_synthesis,$(PART),$(PART_RTL),$(PART_SDC),$@,$(PART_MACRO_LIBS),)
 	python3 scripts/count_cells.py $@ > $(PART_DIR)/synth.counts.txt
 
-$(PART_DIR)/floorplan.def: $(PART_DIR)/synth.v $(PART_SDC) $(PART_SETTINGS) scripts/scan_swap.tcl
+$(PART_DIR)/floorplan.def: $(PART_DIR)/synth.v $(PART_SDC) $(PART_FLOORPLAN_SETTINGS)
 	mkdir -p $(PART_RESULTS)
 	cp $(PART_DIR)/synth.v $(PART_RESULTS)/1_2_yosys.v
 	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
 	$(PART_FLOW) do-1_synth do-floorplan > $(PART_DIR)/floorplan.flow.log 2>&1 || (tail -40 $(PART_DIR)/floorplan.flow.log; exit 1)
 	$(call export_def,$(PART_RESULTS)/2_floorplan.odb,$@)
 
-$(PART_DIR)/place.def: $(PART_DIR)/floorplan.def scripts/scan_stitch.tcl
+$(PART_DIR)/place.def: $(PART_DIR)/floorplan.def $(PART_PLACE_SETTINGS)
 	$(PART_FLOW) do-place > $(PART_DIR)/place.flow.log 2>&1 || (tail -40 $(PART_DIR)/place.flow.log; exit 1)
 	$(call export_def,$(PART_RESULTS)/3_place.odb,$@)
 
@@ -79,25 +86,38 @@ $(PART_DIR)/place.png: $(PART_DIR)/place.def flow/common/picture.tcl
 $(PART_DIR)/place.timing.txt: $(PART_DIR)/place.def flow/common/report_timing.tcl
 	$(call report_timing,$(PART_RESULTS)/3_place.odb,$@,$(SLOW_CELL_LIBS) $(PART_MACRO_LIBS),$(PART_SDC),place)
 
-$(PART_DIR)/cts.def: $(PART_DIR)/place.def
+$(PART_DIR)/cts.def: $(PART_DIR)/place.def $(PART_CTS_SETTINGS)
 	$(PART_FLOW) do-cts > $(PART_DIR)/cts.flow.log 2>&1 || (tail -40 $(PART_DIR)/cts.flow.log; exit 1)
 	$(call export_def,$(PART_RESULTS)/4_cts.odb,$@)
+
+$(PART_DIR)/cts.timing.txt: $(PART_DIR)/cts.def flow/common/report_timing.tcl
+	$(call report_timing,$(PART_RESULTS)/4_cts.odb,$@,$(SLOW_CELL_LIBS) $(PART_MACRO_LIBS),$(PART_SDC),cts)
+
+$(PART_DIR)/cts.hold.txt: $(PART_DIR)/cts.def flow/common/report_timing.tcl
+	$(call report_timing,$(PART_RESULTS)/4_cts.odb,$@,$(FAST_CELL_LIBS) $(PART_MACRO_LIBS),$(PART_SDC),cts)
 
 $(PART_DIR)/route.def: $(PART_DIR)/cts.def
 	$(PART_FLOW) do-route > $(PART_DIR)/route.flow.log 2>&1 || (tail -40 $(PART_DIR)/route.flow.log; exit 1)
 	$(call export_def,$(PART_RESULTS)/5_route.odb,$@)
 
+$(PART_DIR)/route.timing.txt: $(PART_DIR)/route.def flow/common/report_timing.tcl
+	$(call report_timing,$(PART_RESULTS)/5_route.odb,$@,$(SLOW_CELL_LIBS) $(PART_MACRO_LIBS),$(PART_SDC),route)
+
+$(PART_DIR)/route.hold.txt: $(PART_DIR)/route.def flow/common/report_timing.tcl
+	$(call report_timing,$(PART_RESULTS)/5_route.odb,$@,$(FAST_CELL_LIBS) $(PART_MACRO_LIBS),$(PART_SDC),route)
+
 $(PART_DIR)/final.gds: $(PART_DIR)/route.def
-	$(PART_FLOW) do-finish > $(PART_DIR)/finish.flow.log 2>&1 || (tail -40 $(PART_DIR)/finish.flow.log; exit 1)
+	$(PART_FLOW) do-finish do-gds > $(PART_DIR)/finish.flow.log 2>&1 || (tail -40 $(PART_DIR)/finish.flow.log; exit 1)
 	$(call export_def,$(PART_RESULTS)/6_final.odb,$(PART_DIR)/final.def)
 	cp $(PART_RESULTS)/6_final.gds $@
 	cp $(PART_RESULTS)/6_final.v $(PART_DIR)/final.v
 
-$(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC)
+$(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partition/views.tcl
 	mkdir -p $(PART_DIR)/views
 	grep -v set_driving_cell $(PART_SDC) > $(PART_DIR)/views/views.sdc
 	for corner in slow fast typical; do \
-	  env CORNER_NAME=$$corner VIEWS_SDC=$(abspath $(PART_DIR)/views/views.sdc) \
+	  env CORNER_NAME=$$corner VIEWS_SDC=$(abspath $(PART_DIR)/views/views.sdc) SIGNOFF_MODE=func \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
 	    DATABASE=$(abspath $(PART_RESULTS)/6_final.odb) VIEWS=$(abspath $(PART_DIR)/views) \
 	    $(PNR_SCRIPT) flow/ddu_partition/views.tcl > $(PART_DIR)/views/$$corner.log 2>&1 || exit 1; \
 	done

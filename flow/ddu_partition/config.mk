@@ -42,7 +42,7 @@ export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN ?= 10
 
 # clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(DDU_FLOW)/clock_before.tcl
 export POST_CTS_TCL = $(DDU_FLOW)/clock_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -52,3 +52,11 @@ foreach bank $banks {
     utl::info FLW 921 "[$bank getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) $orient"
     incr index
 }
+
+# the strips along the row carry the wires that leave the channels, so placement keeps off them
+set strip [ord::microns_to_dbu 2.0]
+set top [expr {$y + $bank_height}]
+foreach {y0 y1} [list [expr {$y - $strip}] $y $top [expr {$top + $strip}]] {
+    set edge [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] $y1]
+    $edge setSoft
+}
