@@ -12,3 +12,4 @@ help:
 
 include flow/flow.mk
 include tb/bench.mk
+include flow/checks.mk
