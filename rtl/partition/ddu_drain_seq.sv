@@ -191,6 +191,6 @@ module ddu_drain_seq
   end
 
   // checks
-  outstanding_in_range : assert property (@(posedge clk) disable iff (reset) uk_outstanding <= OUTSTANDING_W'(OUTSTANDING) && im_outstanding <= OUTSTANDING_W'(OUTSTANDING));
+  outstanding_in_range : assert property (@(posedge clk) disable iff (reset !== 1'b0) uk_outstanding <= OUTSTANDING_W'(OUTSTANDING) && im_outstanding <= OUTSTANDING_W'(OUTSTANDING));
 
 endmodule

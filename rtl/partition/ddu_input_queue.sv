@@ -376,8 +376,8 @@ module ddu_input_queue
   end
 
   // checks
-  queue_never_overflows : assert property (@(posedge clk) disable iff (reset) filled <= (COUNT_W + 1)'(QUEUE_DEPTH));
+  queue_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) filled <= (COUNT_W + 1)'(QUEUE_DEPTH));
 
-  take_only_valid_heads : assert property (@(posedge clk) disable iff (reset) COUNT_W'(taken_count) <= count);
+  take_only_valid_heads : assert property (@(posedge clk) disable iff (reset !== 1'b0) COUNT_W'(taken_count) <= count);
 
 endmodule

@@ -116,6 +116,6 @@ module ddu_output_stage #(
   end
 
   // checks
-  fifo_never_overflows : assert property (@(posedge clk) disable iff (reset) !(in_valid && count == COUNT_W'(DEPTH)));
+  fifo_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && count == COUNT_W'(DEPTH)));
 
 endmodule
