@@ -13,10 +13,8 @@ module ddu_input_stage
 
   input  logic [LANES-1:0]           lane_room,
 
-  output logic                       salt_request,
   output logic [5:0]                 salt_index,
   input  logic [KEY_W-1:0]           salt_data,
-  input  logic                       salt_read_wait,
 
   output logic [LANES*KEY_W-1:0]     t0_folded,
   output logic [KEY_W-1:0]           t0_salt,
@@ -72,7 +70,7 @@ module ddu_input_stage
     if (!reset_n) begin
       tready_reg <= 1'b0;
     end else begin
-      tready_reg <= &lane_room & !salt_read_wait;
+      tready_reg <= &lane_room;
     end
   end
 
@@ -118,10 +116,8 @@ module ddu_input_stage
   assign table_error = !first_beat & (t0_user != batch_table);
 
   // The salt is read from TUSER at the pins in the cycle that accepts a batch's
-  // first beat, so a salt written later waits for the next batch. The read port is
-  // the ring's whenever ready is low.
+  // first beat, so a salt written later waits for the next batch.
   assign next_first = t0_valid ? beat_ends_batch : first_beat;
-  assign salt_request = tready_reg & next_first;
   assign salt_index = s_axis_tuser;
   assign load_salt = load_t0 & next_first;
 

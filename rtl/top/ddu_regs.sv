@@ -13,10 +13,8 @@ module ddu_regs
   output logic [31:0]               response_data,
   output logic                      response_error,
 
-  input  logic                      salt_request,
   input  logic [5:0]                salt_index,
   output logic [KEY_W-1:0]          salt_data,
-  output logic                      salt_read_wait,
 
   input  logic                      count_beat,
   input  logic                      count_batch,
@@ -31,7 +29,6 @@ module ddu_regs
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
-    SALT_READ,
     STAT_WAIT,
     ACKNOWLEDGE
   } state_t;
@@ -60,7 +57,6 @@ module ddu_regs
   logic [63:0]         salt_load;
   logic                salt_write;
   logic [KEY_W-1:0]    salt_write_data;
-  logic [5:0]          lookup_index;
 
   logic [3:0][31:0]    counters;
   logic [3:0]          counter_clear;
@@ -120,20 +116,12 @@ module ddu_regs
           end
         end
         DECODE: begin
-          if (is_salt & !access_write) begin
-            state <= SALT_READ;
-          end else if (is_stat) begin
+          if (is_stat) begin
             state <= STAT_WAIT;
             stat_addr <= access_address[2:0];
             stat_clear[address_partition] <= access_write;
             stat_countdown <= STAT_DELAY;
           end else begin
-            state <= request_held ? ACKNOWLEDGE : IDLE;
-            acknowledge <= request_held;
-          end
-        end
-        SALT_READ: begin
-          if (!salt_request) begin
             state <= request_held ? ACKNOWLEDGE : IDLE;
             acknowledge <= request_held;
           end
@@ -160,11 +148,8 @@ module ddu_regs
     case (state)
       DECODE: begin
         response_error <= !(is_salt | is_counter | is_stat);
-        response_data <= counters[access_address[1:0]];
+        response_data <= is_salt ? salts[access_address[5:0]] : counters[access_address[1:0]];
         stat_partition <= address_partition;
-      end
-      SALT_READ: begin
-        response_data <= salt_data;
       end
       STAT_WAIT: begin
         response_data <= stat_value[stat_partition];
@@ -197,10 +182,9 @@ module ddu_regs
     assign salts[n] = word;
   end
 
-  // one read port, shared with the batch salt lookup, which gives way for a cycle
-  assign lookup_index = salt_request ? salt_index : access_address[5:0];
-  assign salt_data = salts[lookup_index];
-  assign salt_read_wait = state == SALT_READ;
+  // The ring reads the salts through its own mux on the held address, so TUSER
+  // reaches only the input stage's salt register and ready never waits for a read.
+  assign salt_data = salts[salt_index];
 
   // top counters, where a write clears
   assign counter_increment[0] = {1'b0, count_beat};

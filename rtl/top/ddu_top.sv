@@ -68,10 +68,8 @@ module ddu_top
   // input stage
   logic                                    tready_reg;
   logic [LANES-1:0]                        lane_room;
-  logic                                    salt_request;
   logic [5:0]                              salt_index;
   logic [KEY_W-1:0]                        salt_data;
-  logic                                    salt_read_wait;
   logic [LANES*KEY_W-1:0]                  t0_folded;
   logic [KEY_W-1:0]                        t0_salt;
   logic                                    t0_valid;
@@ -210,10 +208,8 @@ module ddu_top
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tlast(s_axis_tlast),
     .lane_room(lane_room),
-    .salt_request(salt_request),
     .salt_index(salt_index),
     .salt_data(salt_data),
-    .salt_read_wait(salt_read_wait),
     .t0_folded(t0_folded),
     .t0_salt(t0_salt),
     .t0_valid(t0_valid),
@@ -244,10 +240,8 @@ module ddu_top
     .acknowledge(acknowledge),
     .response_data(response_data),
     .response_error(response_error),
-    .salt_request(salt_request),
     .salt_index(salt_index),
     .salt_data(salt_data),
-    .salt_read_wait(salt_read_wait),
     .count_beat(count_beat),
     .count_batch(count_batch),
     .count_stall(count_stall),
