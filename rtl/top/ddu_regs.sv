@@ -23,7 +23,8 @@ module ddu_regs
 
   output logic [2:0]                stat_addr,
   output logic [STACKS-1:0]         stat_clear,
-  input  logic [STACKS-1:0][31:0]   stat_value
+  output logic [1:0]                stat_partition,
+  input  logic [31:0]               stat_value
 );
 
   typedef enum logic [2:0] {
@@ -33,8 +34,8 @@ module ddu_regs
     ACKNOWLEDGE
   } state_t;
 
-  // stat_addr to captured stat_rdata, through both port registers
-  localparam logic [2:0] STAT_DELAY = 3'd6;
+  // stat_addr to captured stat_rdata, through both port registers and the corner stage
+  localparam logic [2:0] STAT_DELAY = 3'd7;
 
   state_t              state;
   logic                request_synced;
@@ -45,7 +46,6 @@ module ddu_regs
   logic [7:0]          access_address;
   logic [31:0]         access_data;
   logic [2:0]          stat_countdown;
-  logic [1:0]          stat_partition;
 
   logic                is_salt;
   logic                is_counter;
@@ -152,7 +152,7 @@ module ddu_regs
         stat_partition <= address_partition;
       end
       STAT_WAIT: begin
-        response_data <= stat_value[stat_partition];
+        response_data <= stat_value;
       end
       default: begin
       end

@@ -139,6 +139,9 @@ module ddu_top
   logic [STACKS-1:0]                       partition_stat_clear;
   logic [STACKS-1:0][31:0]                 stat_rdata;
   logic [STACKS-1:0][31:0]                 stat_value;
+  logic [1:0]                              stat_partition;
+  logic [1:0]                              stat_corner_partition;
+  logic [31:0]                             stat_corner_value;
   logic [STACKS-1:0]                       uk_valid;
   logic [STACKS-1:0]                       im_valid;
 
@@ -248,8 +251,16 @@ module ddu_top
     .count_error(count_error),
     .stat_addr(stat_addr),
     .stat_clear(stat_clear),
-    .stat_value(stat_value)
+    .stat_partition(stat_partition),
+    .stat_value(stat_corner_value)
   );
+
+  // The counter read returns through one register at the inner corner, because the
+  // port stages of the eastern partitions lie too far from the registers for one cycle.
+  always_ff @(posedge clk) begin
+    stat_corner_partition <= stat_partition;
+    stat_corner_value <= stat_value[stat_corner_partition];
+  end
 
   ddu_ring_node u_ring_node (
     .ring_clk(ring_clk),
