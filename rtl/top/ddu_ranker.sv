@@ -67,6 +67,7 @@ module ddu_ranker
   logic [LANES-1:0][LANES-1:0] ahead;
 
   logic [STACKS-1:0][5:0]     credits;
+  logic [STACKS-1:0][2:0]     credit_returned;
   logic [STACKS-1:0]          close_sent;
   logic [STACKS-1:0]          close_send;
   logic                       close_pending;
@@ -147,10 +148,20 @@ module ddu_ranker
     end
   end
 
+  // The returned credits are registered here again, because they come a long way from
+  // the port stages and the adder after them would not fit behind the wire.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_returned <= '0;
+    end else begin
+      credit_returned <= credit_return;
+    end
+  end
+
   // credits before this cycle's grants, then one select by the grant count
   always_comb begin
     for (int k = 0; k < STACKS; k++) begin
-      credits_base[k] = credits[k] - {5'd0, close_send[k]} + {3'd0, credit_return[k]};
+      credits_base[k] = credits[k] - {5'd0, close_send[k]} + {3'd0, credit_returned[k]};
     end
   end
 
