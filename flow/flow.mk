@@ -55,7 +55,8 @@ PART_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ddu_partition/config.mk \
   WORK_HOME=$(abspath $(PART_DIR)) FLOW_VARIANT=$(PART_VARIANT) CLOCK_PERIOD=$(CLOCK_PERIOD) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition gds-partition views-partition
+.PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition gds-partition views-partition \
+  ir-partition
 
 synth-partition: $(PART_DIR)/synth.v
 floorplan-partition: $(PART_DIR)/floorplan.def
@@ -64,6 +65,7 @@ cts-partition: $(PART_DIR)/cts.def $(PART_DIR)/cts.timing.txt $(PART_DIR)/cts.ho
 route-partition: $(PART_DIR)/route.def $(PART_DIR)/route.timing.txt $(PART_DIR)/route.hold.txt
 gds-partition: $(PART_DIR)/final.gds
 views-partition: $(PART_DIR)/views/$(PART).lef
+ir-partition: $(PART_DIR)/ir.txt
 
 $(PART_DIR)/synth.v: $(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT)
 	$(call run_synthesis,$(PART),$(PART_RTL),$(PART_SDC),$@,$(PART_MACRO_LIBS),)
@@ -111,6 +113,10 @@ $(PART_DIR)/final.gds: $(PART_DIR)/route.def
 	$(call export_def,$(PART_RESULTS)/6_final.odb,$(PART_DIR)/final.def)
 	cp $(PART_RESULTS)/6_final.gds $@
 	cp $(PART_RESULTS)/6_final.v $(PART_DIR)/final.v
+
+$(PART_DIR)/ir.txt: $(PART_DIR)/final.gds flow/ddu_partition/ir.tcl
+	env DATABASE=$(abspath $(PART_RESULTS)/6_final.odb) SDC=$(abspath $(PART_SDC)) SIGNOFF_MODE=func \
+	  PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(abspath $(PART_DIR)) $(PNR_SCRIPT) flow/ddu_partition/ir.tcl > $@ 2>&1
 
 $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partition/views.tcl
 	mkdir -p $(PART_DIR)/views
