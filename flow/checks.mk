@@ -31,3 +31,27 @@ check-x-reset:
 	@printf '%s\n' $(abspath $(CHECK_X_SOURCES)) > $(CHECK_X_DIR)/files.f
 	@$(call check_log,python3 scripts/check_reset_x.py --files $(CHECK_X_DIR)/files.f --out $(CHECK_X_DIR) \
 	  --simulator '$(call sim_four_state,x_after_reset_tb,$(CHECK_X_DIR)/files.f)',$(CHECK_DIR)/x_reset.log)
+
+# scan shift through every chain of the layout flow's netlists as they stand
+# the top runs with the partition's netlist inside, or with a model of its chains from the last
+# partition run when that netlist is missing
+SCAN_SHIFT_DIR := $(CHECK_DIR)/scan_shift
+SCAN_PACKAGE ?= rtl/common/ddu_pkg.sv
+SCAN_PART_NETLIST ?= $(or $(firstword $(wildcard $(PART_DIR)/final.v $(PART_DIR)/place.v)),$(PART_DIR)/final.v)
+SCAN_TOP_NETLIST ?= $(or $(firstword $(wildcard $(TOP_DIR)/route.v $(TOP_DIR)/cts.v $(TOP_DIR)/place.v)),$(TOP_DIR)/route.v)
+
+# $(call scan_shift,LEVEL,NETLIST,MACRO MODELS)
+scan_shift = python3 scripts/scan_shift.py --level $(1) --netlist $(2) --package $(SCAN_PACKAGE) \
+  --cells '$(PLATFORM_DIR)/verilog/stdcell/*.v' --macros $(3) --out $(SCAN_SHIFT_DIR)/$(1) \
+  --simulator '$(call sim_four_state,scan_shift_tb,$(SCAN_SHIFT_DIR)/$(1)/files.f)'
+
+.PHONY: check-scan-partition check-scan-top
+
+check-scan-partition:
+	@$(call check_log,$(call scan_shift,partition,$(SCAN_PART_NETLIST),macros/fakeregfile_32x46.v),\
+	  $(CHECK_DIR)/scan_partition.log)
+
+check-scan-top:
+	@$(call check_log,$(call scan_shift,top,$(SCAN_TOP_NETLIST),macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v) \
+	  --partition $(SCAN_PART_NETLIST) --partition-chains $(SCAN_SHIFT_DIR)/partition/chains.json,\
+	  $(CHECK_DIR)/scan_top.log)
