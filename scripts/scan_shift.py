@@ -607,6 +607,9 @@ def chain_model(block):
     return lines
 
 
+# The cells run without delays. A simulator that lets a deep clock leaf see the new QN of a flop on
+# a shallower leaf in the same time step shows that chain one flop short; the team's simulator
+# settles the clock tree first, and Icarus does not.
 def bench(module, chains, clock_ports):
     count = len(chains)
     lengths = [chain["length"] if not chain["error"] else -1 for chain in chains]
