@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each layout run that decided something. Setup figures are at SS
+0.63 V 100 C with 5% OCV and 30 ps uncertainty against the 1.000 ns clock,
+from the flow's own reports after extraction or estimation at that stage. Hold
+is at FF. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 9 9 9 9 8 10 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow (edges)
+     - DRC
+     - Cells
+     - Record
+   * - p1
+     - partition
+     - placement
+     - -6.3
+     - -6.3
+     - not timed
+     - not routed
+     - not routed
+     - 28,518 synth.
+     - :doc:`p1_first_pass`
+   * - p1
+     - partition
+     - detailed route
+     - -29.3
+     - -5,024
+     - -1.9
+     - 1
+     - 0
+     - 33,639
+     - :doc:`p1_first_pass`
+   * - t1
+     - top
+     - placement
+     - -44.9
+     - -98.9
+     - -3.7
+     - not routed
+     - not routed
+     - 32,835
+     - :doc:`t1_first_pass`
+   * - t1
+     - top
+     - detailed route
+     - -15.2
+     - -15.2
+     - +5.0
+     - 3
+     - 0
+     - 48,343
+     - :doc:`t1_first_pass`
+
+Run t1 used an abstract of the partition made from its floorplan and clock
+tree databases, so its figures are estimates for the top alone.
