@@ -24,16 +24,17 @@ module ddu_output_stage #(
   assign fifo_empty = count == '0;
   assign accept = out_valid && out_ready;
 
-  // ready arrives late, so it only picks between two precomputed next states
-  logic [1:0]                load_by_ready;
-  logic [1:0]                push_by_ready;
-  logic [1:0]                pop_by_ready;
-  logic [1:0][COUNT_W-1:0]   count_by_ready;
-  logic [1:0][POINTER_W-1:0] write_by_ready;
-  logic [1:0][POINTER_W-1:0] read_by_ready;
-  logic [1:0]                valid_by_ready;
-  logic [POINTER_W-1:0]      write_advanced;
-  logic [POINTER_W-1:0]      read_advanced;
+  // ready arrives late, so it only picks between two precomputed next states.
+  // the load flags are kept as wires, or synthesis moves ready deeper into the enable logic
+  (* keep *) logic [1:0]                load_by_ready;
+  logic [1:0]                           push_by_ready;
+  logic [1:0]                           pop_by_ready;
+  logic [1:0][COUNT_W-1:0]              count_by_ready;
+  logic [1:0][POINTER_W-1:0]            write_by_ready;
+  logic [1:0][POINTER_W-1:0]            read_by_ready;
+  logic [1:0]                           valid_by_ready;
+  logic [POINTER_W-1:0]                 write_advanced;
+  logic [POINTER_W-1:0]                 read_advanced;
 
   assign write_advanced = write_pointer == POINTER_W'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
   assign read_advanced = read_pointer == POINTER_W'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
@@ -84,8 +85,12 @@ module ddu_output_stage #(
   end
 
   // output register
-  logic             output_clk;
+  // ready drives the select of each bit through a buffer tree, because a clock gate's early
+  // clock and enable setup would take most of the ready budget
   logic [WIDTH-1:0] fifo_head;
+  logic [WIDTH-1:0] loaded_data;
+  logic [WIDTH-1:0] accepted_data;
+  logic [WIDTH-1:0] stalled_data;
 
   always_comb begin
     fifo_head = '0;
@@ -96,15 +101,12 @@ module ddu_output_stage #(
     end
   end
 
-  ddu_clock_gate u_output_gate (
-    .clk(clk),
-    .enable(load_by_ready[out_ready]),
-    .scan_en(scan_en),
-    .gated_clk(output_clk)
-  );
+  assign loaded_data = fifo_empty ? in_data : fifo_head;
+  assign accepted_data = load_by_ready[1] ? loaded_data : out_data;
+  assign stalled_data = load_by_ready[0] ? loaded_data : out_data;
 
-  always_ff @(posedge output_clk) begin
-    out_data <= fifo_empty ? in_data : fifo_head;
+  always_ff @(posedge clk) begin
+    out_data <= out_ready ? accepted_data : stalled_data;
   end
 
   always_ff @(posedge clk) begin
