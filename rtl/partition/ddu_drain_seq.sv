@@ -117,15 +117,27 @@ module ddu_drain_seq
     end
   end
 
-  // accept comes from ready late in the cycle, so both sums are ready before it
-  logic [1:0][OUTSTANDING_W-1:0] outstanding_after_issue;
-  logic [1:0][OUTSTANDING_W-1:0] outstanding_after_accept;
+  // accept comes from ready late in the cycle, so it only picks between counts built before it.
+  // both counts are kept as wires, or synthesis folds accept back into the sum
+  logic [1:0]                               stream_accept;
+  logic [1:0][OUTSTANDING_W-1:0]            outstanding;
+  logic [1:0][OUTSTANDING_W-1:0]            outstanding_up;
+  logic [1:0][OUTSTANDING_W-1:0]            outstanding_down;
+  (* keep *) logic [1:0][OUTSTANDING_W-1:0] outstanding_if_accepted;
+  (* keep *) logic [1:0][OUTSTANDING_W-1:0] outstanding_if_held;
+  logic [1:0][OUTSTANDING_W-1:0]            outstanding_next;
+
+  assign stream_accept = {im_accept, uk_accept};
+  assign outstanding = {im_outstanding, uk_outstanding};
 
   always_comb begin
-    outstanding_after_issue[0] = uk_outstanding + OUTSTANDING_W'(issue);
-    outstanding_after_issue[1] = im_outstanding + OUTSTANDING_W'(issue);
-    outstanding_after_accept[0] = outstanding_after_issue[0] - 1'b1;
-    outstanding_after_accept[1] = outstanding_after_issue[1] - 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      outstanding_up[k] = outstanding[k] + 1'b1;
+      outstanding_down[k] = outstanding[k] - 1'b1;
+      outstanding_if_accepted[k] = issue ? outstanding[k] : outstanding_down[k];
+      outstanding_if_held[k] = issue ? outstanding_up[k] : outstanding[k];
+      outstanding_next[k] = stream_accept[k] ? outstanding_if_accepted[k] : outstanding_if_held[k];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -135,8 +147,8 @@ module ddu_drain_seq
       im_outstanding <= '0;
     end else begin
       drain_half <= drain_half ^ issue_last;
-      uk_outstanding <= uk_accept ? outstanding_after_accept[0] : outstanding_after_issue[0];
-      im_outstanding <= im_accept ? outstanding_after_accept[1] : outstanding_after_issue[1];
+      uk_outstanding <= outstanding_next[0];
+      im_outstanding <= outstanding_next[1];
     end
   end
 

@@ -24,18 +24,22 @@ module ddu_output_stage #(
   assign fifo_empty = count == '0;
   assign accept = out_valid && out_ready;
 
-  // ready arrives late, so it only picks between two precomputed next states.
-  // the load flags are kept as wires, or synthesis moves ready deeper into the enable logic
+  // ready arrives late, so it only picks between two next states built from registers.
+  // the next states are kept as wires, or synthesis folds ready back into the sums and enables
   (* keep *) logic [1:0]                load_by_ready;
   logic [1:0]                           push_by_ready;
   logic [1:0]                           pop_by_ready;
-  logic [1:0][COUNT_W-1:0]              count_by_ready;
-  logic [1:0][POINTER_W-1:0]            write_by_ready;
-  logic [1:0][POINTER_W-1:0]            read_by_ready;
-  logic [1:0]                           valid_by_ready;
+  (* keep *) logic [1:0][COUNT_W-1:0]   count_by_ready;
+  (* keep *) logic [1:0][POINTER_W-1:0] write_by_ready;
+  (* keep *) logic [1:0][POINTER_W-1:0] read_by_ready;
+  (* keep *) logic [1:0]                valid_by_ready;
+  logic [COUNT_W-1:0]                   count_up;
+  logic [COUNT_W-1:0]                   count_down;
   logic [POINTER_W-1:0]                 write_advanced;
   logic [POINTER_W-1:0]                 read_advanced;
 
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
   assign write_advanced = write_pointer == POINTER_W'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
   assign read_advanced = read_pointer == POINTER_W'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
 
@@ -44,7 +48,13 @@ module ddu_output_stage #(
       load_by_ready[r] = (!out_valid || r == 1) && (!fifo_empty || in_valid);
       push_by_ready[r] = in_valid && (!fifo_empty || (out_valid && r == 0));
       pop_by_ready[r] = !fifo_empty && (!out_valid || r == 1);
-      count_by_ready[r] = count + COUNT_W'(push_by_ready[r]) - COUNT_W'(pop_by_ready[r]);
+      if (push_by_ready[r] && !pop_by_ready[r]) begin
+        count_by_ready[r] = count_up;
+      end else if (pop_by_ready[r] && !push_by_ready[r]) begin
+        count_by_ready[r] = count_down;
+      end else begin
+        count_by_ready[r] = count;
+      end
       write_by_ready[r] = push_by_ready[r] ? write_advanced : write_pointer;
       read_by_ready[r] = pop_by_ready[r] ? read_advanced : read_pointer;
       valid_by_ready[r] = (out_valid && r == 0) || !fifo_empty || in_valid;
@@ -78,9 +88,9 @@ module ddu_output_stage #(
       read_pointer <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_by_ready[out_ready];
-      read_pointer <= read_by_ready[out_ready];
-      count <= count_by_ready[out_ready];
+      write_pointer <= out_ready ? write_by_ready[1] : write_by_ready[0];
+      read_pointer <= out_ready ? read_by_ready[1] : read_by_ready[0];
+      count <= out_ready ? count_by_ready[1] : count_by_ready[0];
     end
   end
 
@@ -113,7 +123,7 @@ module ddu_output_stage #(
     if (reset) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_by_ready[out_ready];
+      out_valid <= out_ready ? valid_by_ready[1] : valid_by_ready[0];
     end
   end
 
