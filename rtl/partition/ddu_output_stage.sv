@@ -20,6 +20,13 @@ module ddu_output_stage #(
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   count;
   logic                 fifo_empty;
+  logic                 out_valid_n;
+  logic [WIDTH-1:0]     out_data_n;
+
+  // the port registers hold the complement, so that the inverted output of each flop drives
+  // its port without an inverter in the 150 ps output budget
+  assign out_valid = !out_valid_n;
+  assign out_data = ~out_data_n;
 
   assign fifo_empty = count == '0;
   assign accept = out_valid && out_ready;
@@ -32,7 +39,7 @@ module ddu_output_stage #(
   (* keep *) logic [1:0][COUNT_W-1:0]   count_by_ready;
   (* keep *) logic [1:0][POINTER_W-1:0] write_by_ready;
   (* keep *) logic [1:0][POINTER_W-1:0] read_by_ready;
-  (* keep *) logic [1:0]                valid_by_ready;
+  (* keep *) logic [1:0]                valid_n_by_ready;
   logic [COUNT_W-1:0]                   count_up;
   logic [COUNT_W-1:0]                   count_down;
   logic [POINTER_W-1:0]                 write_advanced;
@@ -57,7 +64,7 @@ module ddu_output_stage #(
       end
       write_by_ready[r] = push_by_ready[r] ? write_advanced : write_pointer;
       read_by_ready[r] = pop_by_ready[r] ? read_advanced : read_pointer;
-      valid_by_ready[r] = (out_valid && r == 0) || !fifo_empty || in_valid;
+      valid_n_by_ready[r] = !((out_valid && r == 0) || !fifo_empty || in_valid);
     end
   end
 
@@ -116,14 +123,14 @@ module ddu_output_stage #(
   assign stalled_data = load_by_ready[0] ? loaded_data : out_data;
 
   always_ff @(posedge clk) begin
-    out_data <= out_ready ? accepted_data : stalled_data;
+    out_data_n <= ~(out_ready ? accepted_data : stalled_data);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
+      out_valid_n <= 1'b1;
     end else begin
-      out_valid <= out_ready ? valid_by_ready[1] : valid_by_ready[0];
+      out_valid_n <= out_ready ? valid_n_by_ready[1] : valid_n_by_ready[0];
     end
   end
 

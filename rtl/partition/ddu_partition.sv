@@ -105,7 +105,10 @@ module ddu_partition
   );
 
   // credits
+  // the port registers hold the complement, so that the inverted output of each flop drives
+  // its port without an inverter in the 150 ps output budget
   logic [2:0] taken_count;
+  logic [2:0] credit_n;
 
   always_comb begin
     taken_count = '0;
@@ -116,11 +119,13 @@ module ddu_partition
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit <= '0;
+      credit_n <= '1;
     end else begin
-      credit <= taken_count;
+      credit_n <= ~taken_count;
     end
   end
+
+  assign credit = ~credit_n;
 
   // slot allocator
   logic [SLOTS-1:0]                 bank_write_enable;
@@ -358,6 +363,7 @@ module ddu_partition
   end
 
   logic [31:0] counter_selected;
+  logic [31:0] stat_rdata_n;
 
   always_comb begin
     counter_selected = '0;
@@ -370,10 +376,12 @@ module ddu_partition
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stat_rdata <= '0;
+      stat_rdata_n <= '1;
     end else begin
-      stat_rdata <= counter_selected;
+      stat_rdata_n <= ~counter_selected;
     end
   end
+
+  assign stat_rdata = ~stat_rdata_n;
 
 endmodule
