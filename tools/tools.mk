@@ -52,3 +52,10 @@ sim_four_state = $(SIM_RUN) --threads 2 --build-threads 2 --timescale 1ns/1ps --
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
+
+# proof of a netlist against its RTL in a folder of its own, options follow:
+# $(call equivalence,TOP,RTL FILES,NETLIST,LIBERTY FILES,FOLDER)
+# a budget under about 950 s made the placed partition end without an answer
+EQUIV_WALL ?= 1800
+equivalence = python3 tools/equivalence.py --top $(1) --rtl '$(2)' --netlist $(3) --libs '$(4)' --work $(5) \
+  --wall $(EQUIV_WALL) --threads $(THREADS) --ref-command '$(SYNTH) ref' --check-command '$(EQUIV_RUN)'

@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+# findings of gatesyn ref that may need golden_x: dont_care, which the job never sets by itself
+LOOSE_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Prove a netlist equal to its RTL with eqcheck.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--rtl", required=True, help="source files, package first")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--libs", required=True, help="Liberty files of the cells and macros")
+    parser.add_argument("--work", required=True, help="folder of the job; its inputs go one folder below")
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--constant", action="append", default=[], help="NAME=0 or NAME=1")
+    parser.add_argument("--remove-port", action="append", default=[], help="an output taken off both designs")
+    parser.add_argument("--blackbox", action="append", default=[], help="a module compared at its pins")
+    parser.add_argument("--wall", type=int, default=900, help="budget in seconds")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--ref-command", default="gatesyn ref")
+    parser.add_argument("--check-command", default="eqcheck --config")
+    return parser.parse_args()
+
+
+def run(command, cwd, log):
+    with open(log, "w") as output:
+        return subprocess.run(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT).returncode
+
+
+def without_ports(text, top, ports):
+    """The netlist with each named output of the top turned into an internal wire."""
+    header = re.search(r"\bmodule\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S)
+    if not header:
+        sys.exit(f"equivalence: the netlist has no module {top}")
+    names = [name.strip() for name in header.group(1).split(",")]
+    kept = [name for name in names if name not in ports]
+    end = text.index("endmodule", header.end())
+    body = text[header.end():end]
+    for port in ports:
+        if port not in names:
+            sys.exit(f"equivalence: the netlist has no output {port}")
+        body, count = re.subn(r"^(\s*)output\b([^;]*\b%s\s*;)" % re.escape(port), r"\1wire\2", body, count=1,
+                              flags=re.M)
+        if count != 1:
+            sys.exit(f"equivalence: the netlist declares no output {port}")
+    return (text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):header.end()] + body
+            + text[end:])
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    arguments = parse_arguments()
+    work = os.path.realpath(arguments.work)
+    inputs = os.path.join(work, "in")
+    outputs = os.path.join(work, "out")
+    for folder in (inputs, outputs):
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(folder)
+    libs = [os.path.realpath(lib) for lib in arguments.libs.split()]
+    sources = [os.path.realpath(path) for path in arguments.rtl.split()]
+
+    # reference
+    command = arguments.ref_command.split() + ["--top", arguments.top, "-o", "in/ref.v", "--findings",
+                                               "in/ref.findings", "--threads", str(arguments.threads)]
+    for lib in libs:
+        command += ["--lib", lib]
+    for box in arguments.blackbox:
+        command += ["--blackbox", box]
+    for port in arguments.remove_port:
+        command += ["--remove-port", port]
+    if run(command + sources, work, os.path.join(outputs, "ref.log")) != 0:
+        print(open(os.path.join(outputs, "ref.log")).read()[-3000:])
+        sys.exit("equivalence: the reference could not be written")
+    findings = [line.split()[0] for line in open(os.path.join(inputs, "ref.findings")) if line.strip()]
+    loose = sorted({kind for kind in findings if kind in LOOSE_FINDINGS})
+
+    # candidate, a copy without the removed ports
+    with open(os.path.realpath(arguments.netlist)) as netlist:
+        text = netlist.read()
+    with open(os.path.join(inputs, "net.v"), "w") as candidate:
+        candidate.write(without_ports(text, arguments.top, arguments.remove_port))
+
+    # job
+    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in arguments.constant))
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
+        f"liberty_files: {quoted(libs)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted(arguments.clock)}",
+    ]
+    if constants:
+        lines.append(f"constants: {{{constants}}}")
+    if len(arguments.clock) > 1:
+        lines.append("control_rule: off")
+    lines += [
+        f"threads: {arguments.threads}",
+        f"budget_wall_s: {arguments.wall}",
+        "report_json: 'out/report.json'",
+        "log_file: 'out/eqcheck.log'",
+    ]
+    with open(os.path.join(work, "job.yaml"), "w") as job:
+        job.write("\n".join(lines) + "\n")
+    if loose:
+        print(f"equivalence: the reference holds {', '.join(loose)} (in/ref.findings), and the netlist must still agree "
+              "whatever an x of the reference holds")
+
+    # check; only exit 0 is a proof
+    start = time.time()
+    status = run(arguments.check_command.split() + ["job.yaml"], work, os.path.join(outputs, "run.log"))
+    seconds = time.time() - start
+    verdicts = [line.rstrip() for line in open(os.path.join(outputs, "run.log"))
+                if "Verdict" in line or "diagnosis" in line or "error" in line.lower()]
+    for line in verdicts[-12:]:
+        print(line)
+    with open(os.path.join(outputs, "result.txt"), "w") as result:
+        result.write(f"exit {status}\nseconds {seconds:.1f}\n")
+    print(f"equivalence of {arguments.netlist} against the RTL of {arguments.top}: exit {status} in {seconds:.0f} s")
+    sys.exit(0 if status == 0 else max(status, 1))
+
+
+if __name__ == "__main__":
+    main()
