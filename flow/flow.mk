@@ -9,6 +9,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(PNR_FLOW_VAR
 export_def = env DATABASE=$(abspath $(1)) DEF=$(abspath $(2)) $(PNR_SCRIPT) flow/common/export_def.tcl \
   > $(basename $(2)).def.log 2>&1
 
+# $(call export_netlist,DATABASE,NETLIST)
+export_netlist = env DATABASE=$(abspath $(1)) NETLIST=$(abspath $(2)) $(PNR_SCRIPT) flow/common/export_netlist.tcl \
+  > $(2).log 2>&1
+
 # $(call layout_picture,DEF,PNG,LEF FILES)
 layout_picture = env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(1)) PICTURE=$(abspath $(2)) LEFS='$(3)' \
   $(OPENROAD_SCRIPT) flow/common/picture.tcl > $(basename $(2)).log 2>&1
@@ -80,6 +84,8 @@ $(PART_DIR)/floorplan.def: $(PART_DIR)/synth.v $(PART_SDC) $(PART_FLOORPLAN_SETT
 
 $(PART_DIR)/place.def: $(PART_DIR)/floorplan.def $(PART_PLACE_SETTINGS)
 	$(PART_FLOW) do-place > $(PART_DIR)/place.flow.log 2>&1 || (tail -40 $(PART_DIR)/place.flow.log; exit 1)
+	$(call check_place,$(PART_RESULTS)/3_place.odb,$(PART_SDC),$(SLOW_CELL_LIBS) $(PART_MACRO_LIBS),$(PART_DIR)/place.check)
+	$(call export_netlist,$(PART_RESULTS)/3_place.odb,$(PART_DIR)/place.v)
 	$(call export_def,$(PART_RESULTS)/3_place.odb,$@)
 
 $(PART_DIR)/place.png: $(PART_DIR)/place.def flow/common/picture.tcl
@@ -129,3 +135,4 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partit
 	done
 
 -include flow/ddu_top.mk
+include flow/place_checks.mk flow/equiv.mk

@@ -1,0 +1,27 @@
+# equivalence of each level's netlists with the RTL
+
+# The netlists are read as they stand and are not prerequisites, so that a proof never starts the
+# layout flow. A missing netlist fails the proof.
+EQUIV_DIR := $(BUILD)/equiv
+
+# the partition in capture mode, with its stitched scan outputs left out of both designs
+PART_EQUIV_LIBS = $(SLOW_CELL_LIBS) $(PART_MACRO_LIBS)
+PART_EQUIV_OPTIONS := --clock clk --constant scan_en=0 --remove-port scan_out
+
+# the top around its partitions, which are compared at their pins
+TOP_EQUIV_LIBS = $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS)
+TOP_EQUIV_OPTIONS := --clock clk --clock ring_clk --constant scan_en=0 --blackbox $(PART)
+
+.PHONY: equiv-partition-place equiv-partition-final equiv-top-synth
+
+equiv-partition-place:
+	$(call equivalence,$(PART),$(PART_RTL),$(PART_DIR)/place.v,$(PART_EQUIV_LIBS),$(EQUIV_DIR)/partition_place) \
+	  $(PART_EQUIV_OPTIONS)
+
+equiv-partition-final:
+	$(call equivalence,$(PART),$(PART_RTL),$(PART_DIR)/final.v,$(PART_EQUIV_LIBS),$(EQUIV_DIR)/partition_final) \
+	  $(PART_EQUIV_OPTIONS)
+
+equiv-top-synth:
+	$(call equivalence,$(TOP),$(TOP_SYNTH_RTL),$(TOP_DIR)/synth.v,$(TOP_EQUIV_LIBS),$(EQUIV_DIR)/top_synth) \
+	  $(TOP_EQUIV_OPTIONS)
