@@ -28,8 +28,8 @@ Units
      - Function
    * - input stage
      - top
-     - Registers the beat next to the west pins, frames batches, checks
-       TLAST and TUSER, and latches the salt of each batch.
+     - Registers the folded beat next to the west pins, frames batches,
+       checks TLAST and TUSER, and latches the salt of each batch.
    * - hash lane (8)
      - top
      - Folds an ID to 32 bits, XORs the salt and multiplies by the hash
@@ -51,7 +51,8 @@ Units
    * - registers
      - top
      - The 64 salts and the top's counters in ``clk``, and the read and clear
-       path to the partitions' counters.
+       path to the partitions' counters, which returns through a register
+       at the inner corner.
    * - ring node
      - top
      - Decodes and forwards ring packets in ``ring_clk`` and reaches the
@@ -83,8 +84,8 @@ Units
        beats.
    * - output stage
      - partition
-     - A FIFO and an output register for each of the uk and im streams,
-       with independent handshakes.
+     - A six-entry FIFO and an output register for each of the uk and im
+       streams, with independent handshakes.
 
 Data flow
 ---------
@@ -160,9 +161,10 @@ Top pipeline
    * - Stage
      - Work
    * - T0
-     - Input register next to the west pins. At the first beat of a batch the
-       salt of the beat's table is read and latched for the batch. Fold
-       (``id[63:32] ^ id[31:0]``) and salt XOR.
+     - Input register next to the west pins. Each ID is folded to 32 bits
+       (``id[63:32] ^ id[31:0]``) in front of the register. The edge that
+       accepts the first beat of a batch also loads the salt register with
+       the salt of the beat's TUSER. Salt XOR.
    * - T1
      - Signed-digit partial products and the carry-save tree.
    * - T2
@@ -179,12 +181,18 @@ Top pipeline
    * - X2
      - Port register next to the partition, which drives its north pins.
 
+The salt store has two read multiplexers. One is addressed by TUSER at the
+pins and feeds only the input stage's salt register. The other is addressed
+by the held address of a ring request, so a ring read of a salt never holds
+``s_axis_tready`` low.
+
 Hash
 ----
 
 The key is ``((id[63:32] ^ id[31:0]) ^ salt) * 0x9E3779B1`` modulo 2^32. The
-salt is the value of the salt register of the batch's table (see the
-interface specification for when a salt write takes effect).
+salt is the value of the salt register of the batch's table at the edge that
+accepts the batch's first beat (see the interface specification for when a
+salt write takes effect).
 
 The constant multiply uses the signed-digit recoding of *Um levantamento de
 alguns métodos e implementações de operações de multiplicação e divisão e sua
@@ -249,7 +257,8 @@ records of the same batch, so the last flag alone does not finish a lane.
 
 When all eight lanes are finished with the oldest open batch, a close token
 carrying its number modulo 4 and its table goes to each partition as soon as
-that partition has a credit. A close token takes its credit before the
+that partition has a credit. The table is the one carried by lane 0's record
+flagged last, because every beat of a batch has an ID in lane 0. A close token takes its credit before the
 records of the same cycle. The batch is closed, and the oldest open batch
 advances, when all four tokens have been sent. Close tokens follow the same
 X1 and X2 stages as records, and within one cycle a partition enqueues its
@@ -264,7 +273,7 @@ The top keeps one credit counter per partition. It starts at
 granted to that partition in a cycle, and is increased by the partition's
 ``credit`` output, which reports the queue entries freed in a cycle (0 to 4).
 
-The round trip from a grant to the reuse of its credit is seven cycles when
+The round trip from a grant to the reuse of its credit is eight cycles when
 the partition takes every entry as soon as it arrives.
 
 .. list-table::
@@ -286,19 +295,23 @@ the partition takes every entry as soon as it arrives.
    * - 5
      - the partition's ``credit`` output register
    * - 6
-     - the top's credit register next to the partition, with the counter
-       increased at the end of the cycle
+     - the top's credit register next to the partition
    * - 7
+     - the credit register beside the ranker, with the counter increased at
+       the end of the cycle
+   * - 8
      - the credit can be granted again
 
-At most four records and one close token can be granted to a partition per
-cycle, so up to 5 x 7 = 35 entries can be in flight or queued before the
-first credit returns. ``QUEUE_DEPTH`` is set to 40, which covers the round
-trip with one cycle to spare (for a return register at the ranker, should
-the layout need one), so that credits never limit the ranker while the
-partition keeps up. A partition that falls behind
-holds entries in its queue, the credits run out, records wait in the lane
-buffers and ``s_axis_tready`` is eventually deasserted.
+The register beside the ranker keeps the returned credit of the eastern
+partitions, which crosses about 200 um, off the credit adder in the same
+cycle (run t1 found that path short). At most four records and one close token can be granted to a
+partition per cycle, so up to 5 x 8 = 40 entries can be in flight or queued
+before the first credit returns. ``QUEUE_DEPTH`` is 40, which covers the round
+trip exactly, with no spare cycle. Another register anywhere in the loop
+would let the credits limit the ranker while the partition keeps up, and must
+come with a deeper queue. A partition that falls behind holds entries in its
+queue, the credits run out, records wait in the lane buffers and
+``s_axis_tready`` is eventually deasserted.
 
 The input stage deasserts ``s_axis_tready`` while any lane buffer has fewer
 than six free entries, because up to six records of a lane can still be
@@ -325,8 +338,10 @@ record whose half still holds an older batch that has not drained also
 waits, and so does a record that would pass through while its half's
 collector already holds eight records. Neither wait counts as a retry. A
 close token is taken only as the first entry of a cycle, and it ends that
-cycle's group. It closes the half of its batch, and waits while that half
-still holds an older batch.
+cycle's group, so the entries behind it wait for the next cycle and are
+checked against the half state that the close leaves. This wait does not
+count as a retry. A close closes the half of its batch, and waits while that
+half still holds an older batch.
 
 The fill-map update takes one cycle and is visible to the next cycle's
 records. The bank choices of the four records are made in parallel from the
@@ -417,7 +432,40 @@ which the batch's first sub-bucket beat is valid at the port.
      - D7, with the first beat valid on both streams.
 
 The latency is 9 cycles against the limit of 11. The sub-bucket read alone
-(D0 to D7) is 7 cycles.
+(D0 to D7) is 7 cycles. The partition testbench measures it in its
+``latency`` run (``readout_latency_cycles``).
+
+Output stage
+------------
+
+Each stream has a FIFO of six entries in front of its output register. A beat
+that leaves D6 goes straight into the output register when the register is
+free or is being accepted and the FIFO is empty, and into the FIFO otherwise.
+A FIFO entry is written whenever a beat arrives, through its own clock gate,
+so that ready never reaches an entry's gate.
+
+The ready inputs have 250 ps inside the partition and are the only inputs
+that are not registered at the pin. A registered ready would lose a beat when
+ready falls or repeat one while it stays high. The output stage meets the
+budget as follows.
+
+* Every bit of the output register is loaded through a multiplexer whose
+  select is driven by ready through a buffer tree. A clock gate in its place
+  would have its clock pin about 100 ps ahead of the registers and need 44 ps
+  of enable setup, which left the ready paths short in run p1.
+* The next values of the FIFO pointers, the FIFO count, the output valid and
+  the drain sequencer's outstanding counts are computed from registers for
+  both outcomes, a taken and a held beat, and ready only selects between
+  them.
+* The registers that drive ``uk_data``, ``uk_valid``, ``im_data``,
+  ``im_valid``, ``credit`` and ``stat_rdata`` hold the complement of the
+  port's value. The kit's flip-flops have only an inverted output, so that
+  output drives the port buffer directly and the inverter moves to the data
+  input, out of the 150 ps output budget (run p1 missed it by 29.3 ps with the
+  inverter after the flip-flop).
+
+None of this is visible at the ports, which behave cycle for cycle as the
+interface specification states.
 
 Throughput
 ----------
@@ -485,24 +533,46 @@ Size
 
 ``SLOTS`` sets the sorter width, the bank count and the beat widths. It is
 8, and may be 4 to 16 if the first synthesis is far from the estimates
-below.
+below. The synthesized counts are those of runs p1 and t1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 22 14 18
 
    * - Level
      - Cells, estimate
+     - Cells, synthesis
+     - Flip-flops
      - Macros
    * - ``ddu_partition``
-     - 25,000 (x4), 26,900 at the first synthesis
+     - 25,000 (x4)
+     - 28,518 (x4), run p1
+     - 8,078
      - 8 (x4)
    * - ``ddu_top`` own logic
      - 17,000
+     - 26,093, run t1
+     - 7,029
      - 8
    * - total
      - 117,000
+     - 140,165
+     - 39,341
      - 40
+
+The partition is 14% over its estimate. Three quarters of its flip-flops are
+in the 40-entry input queue (1,960), the two output FIFOs with their output
+registers (2,652, with six entries each) and the sorter pipeline (1,407).
+``SLOTS`` stays at 8, because 4 would halve the sorter but double the
+sub-bucket reads per batch, and 16 would double the banks and the sorter.
+
+The top's own logic is 53% over its estimate, while its flip-flops are close
+to the 7,500 assumed for its scan chains. The excess is combinational. The
+crossbar has sixteen port multiplexers, each selecting one of sixteen 42-bit
+candidates, and the salt store has 2,048 flip-flops behind a 64-to-1 read
+multiplexer of 32 bits. Run t1 synthesized one salt multiplexer shared by the
+input stage and the ring. The ring's own multiplexer, which replaced the
+sharing, adds to the count, and the next top run records it.
 
 Floorplan
 ---------
@@ -519,35 +589,49 @@ A partition is a rectangle at 48% placed utilization. At about 0.2 um2 per
 cell, the estimated 25,000 cells take about 4,900 um2, which needs 10,200 um2
 of placeable area. The eight banks add 8 x 6.08 x 16.8 = 820 um2, so the
 first estimate of the partition is about 11,000 um2, drawn as 100 x 110 um.
-The first synthesis gives 26,900 cells and 7,561 flip-flops, which with scan
-flops and tap cells place at 48% in 110 x 120 um.
+The first synthesis, with 7,561 flip-flops, placed at 48% in 110 x 120 um. The
+RTL as built, with 28,518 cells and 8,078 flip-flops, places at 48% in
+112 x 122 um (run p1).
+
+Run t1 laid out the top against an abstract of the 110 x 120 um partition.
+The last column applies the same rules to the 112 x 122 um partition of run
+p1, which the next top run uses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 16 28 28 28
 
    * - Item
      - Estimate
-     - From the first synthesis
+     - Run t1
+     - With the p1 partition
    * - partition
      - 100 x 110 um
      - 110 x 120 um
+     - 112 x 122 um
    * - partition row
      - x = 6, 116, 226 and 336 um, channels of 10 um
-     - x = 6.9, 127.9, 248.8 and 369.8 um, channels of 11.0 um
+     - x = 6.9, 127.9, 248.8 and 369.8 um, channels of 10.96 um
+     - x = 6.9, 129.6, 252.3 and 375.0 um, channels of 10.69 um
    * - strip
      - 18 um, y = 116 to 134 um
-     - 18 um, y = 126.1 to 143.6 um
+     - 17.5 um, y = 126.1 to 143.6 um
+     - 17.66 um, y = 128.1 to 145.8 um
    * - bounding box
      - 442 x 268 um, notch at x >= 221 um, y >= 134 um
-     - about 487.3 x 287.3 um, notch at x >= 243.6 um, y >= 143.6 um
+     - 487.3 x 287.3 um, notch at x >= 243.6 um, y >= 143.6 um
+     - 494.2 x 291.6 um, notch at x >= 247.1 um, y >= 145.8 um
 
 The partitions stand in one row along the south edge in stack order,
-partition 0 westmost, about 6 um from the west and south edges, which leaves
-room for the port buffers. The channels between them are at most 12 um. The
-die width is twice the edge margin plus four partitions and three channels,
-and the half height is the south margin, a partition and the 18 um strip, all
-rounded up or down to the placement and track grids. The northwest quarter
+partition 0 westmost, 6.9 um from the west edge and 6.1 um from the south
+edge, which leaves room for the port buffers. Partition origins lie on a
+1.728 um grid, which the site and the tracks of every routing layer share, so
+that the partitions' pins fall on the top's tracks. The partition pitch is the
+partition width plus 10 um, rounded up to that grid, so a channel is 10 to
+11.7 um wide, within the 12 um limit. The die width is twice the west margin
+plus four partitions and three channels, rounded up to 0.864 um, and the half
+height is the south margin, a partition and an 18 um strip, rounded down to
+0.54 um, which leaves the strip slightly under 18 um. The northwest quarter
 holds the rest of the top.
 
 .. list-table::
@@ -563,9 +647,12 @@ holds the rest of the top.
 
 The X1 register sits at the inner corner, nearest all four partitions.
 Partitions 2 and 3 lie wholly under the notch, so their north pins are
-reached only through the strip. Their port buses run east along the strip
-and on M6 over partition 2. Inside a partition the eight banks stand in one
-row across the middle with their pins facing the channels. The input queue,
+reached only through the strip. Their port buses run east along the strip.
+Run t1 routed them in the strip alone, without the M6 crossing over
+partition 2 that the floorplan allows for. The X2 port registers of each partition stand in a fence 4.32 um
+deep along its north edge, so every partition input leaves a register a few
+microns from its pin. Inside a partition the eight banks stand in one
+row across the middle, in pairs that face each other over four channels. The input queue,
 allocator and fill map lie north of the banks, and the sorter, compactor and
 output stage south of them, so data moves north to south.
 
@@ -578,13 +665,23 @@ A partition has its records, credit, counter, clock, reset and test pins on
 its north edge and its stream pins on its south edge.
 
 Layers are M1 to M5 inside a partition and M1 to M7 at the top, signal and
-supply alike. The partition grid has M1 and M2 rails and M5 straps, which are
-its supply pins. The top grid has rails and M5 straps in its own area and M6
-and M7 straps over the whole L except the notch. The chip grid lands on the
-top's M7 straps. Static IR drop is limited to 3% per rail, shared as 1% inside
-a partition and 2% in the top, because the drops of the two levels add. The
-analysis takes 1.0 mW for each 32 x 46 macro (8 mW per partition) and 1.5 mW
-for each 64 x 64 macro (12 mW at the top).
+supply alike. The partition grid has M1 and M2 rails and M5 straps at a
+4.32 um pitch, which are its supply pins. The top grid has rails and M5 straps
+at a 5.4 um pitch in its own area, and M6 straps (5.4 um) and M7 straps
+(10.8 um) over the whole L except the notch. The M6 straps keep clear of the
+partitions' north and south edges, so that the wires to the partition pins
+there can drop from M6. The top's M6 straps join the partitions' M5 straps,
+and the chip grid lands on the top's M7 straps.
+
+Static IR drop is limited to 3% per rail, shared as 1% inside a partition and
+2% in the top, because the drops of the two levels add. The analysis takes
+1.0 mW for each 32 x 46 macro (8 mW per partition) and 1.5 mW for each
+64 x 64 macro (12 mW at the top). The cells' power rests on an assumed input
+activity of 20%, because no workload activity has been read in yet. Under
+that assumption the routed partition drops 0.81% on VDD and 0.83% on VSS at
+the typical corner, fed from its M5 straps (run p1), so the 4.32 um strap
+pitch holds the drop within the partition's share. The top's drop has not
+been analysed yet.
 
 Clocking and resets
 -------------------
@@ -593,10 +690,13 @@ Clocking and resets
 (1.050 GHz) in the ECO revision. It enters at the west edge. The centroid of
 the L lies at 5/12 of the die's width and height, inside partition 1, so the
 top clock tree is rooted in the strip straight above it, at mid-strip. With
-the estimated die this is near (184, 125) um, and with the die from the first
-synthesis near (203, 135) um. The tree reaches each partition's clock pin at the
-middle of its north edge, balanced against the partition's own insertion
-delay. The macros' clock pins hang on the register tree.
+the estimated die this is near (184, 125) um, in run t1 at (203, 135) um, and
+with the p1 partition at (205.9, 137.0) um. The tree reaches each
+partition's clock pin at the middle of its north edge, balanced against the
+partition's own insertion delay, which is 226.5 to 241.9 ps at the slow
+corner in run p1. The macros' clock pins hang on the register tree, the lane
+buffers' on the leaf that clocks most of their own lane's registers and the
+slot banks' on the nearest ungated leaf.
 
 ``ring_clk`` runs at 200 MHz, asynchronous to ``clk``, and clocks only the
 ring node. Every crossing between the two clocks is a request and
@@ -630,14 +730,30 @@ synchronizers, so every flip-flop except the synchronizers' is a scan flop.
 
 Chains are stitched by location after global placement, each in one clock
 domain and at most 600 flip-flops long. A partition has ``PART_SCAN_CHAINS``
-chains, the partition's flip-flop count divided by 600 and rounded up. The
-estimate of about 4,400 flip-flops gave 8 chains (room for 4,800). The first
-synthesis gives 7,561, which needs 13 chains, so ``PART_SCAN_CHAINS`` and
-the scan port widths of both levels follow that count. The top has 15 chains
-of its own, 14 in ``clk`` for about 7,500 flip-flops (salts, input register,
-hash pipelines, heads, X1 and X2) against 8,400, and one in ``ring_clk``.
-The top has 4 x ``PART_SCAN_CHAINS`` + 15 chains, 47 with 8 chains per
-partition and 67 with 13.
+chains, its flip-flop count divided by 600 and rounded up. The 8,078
+flip-flops of run p1 need 14 chains, so ``PART_SCAN_CHAINS`` is 14, and the
+chains are stitched 577 flip-flops each. Each chain's ports stand on the
+partition's north edge over the column of flip-flops that it runs through.
+
+The top has ``TOP_OWN_SCAN_CHAINS`` = 15 chains of its own, 14 in ``clk`` and
+one in ``ring_clk``. The 14 ``clk`` chains have room for 8,400 flip-flops
+against the 7,029 of run t1 (salts, input register, hash pipelines, lane
+heads, ranker, X1 and X2). They are stitched in bands that run east and back,
+so that every chain starts and ends beside its scan pins on the west edge.
+``TOP_SCAN_CHAINS`` is 4 x 14 + 15 = 71, numbered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Top chain
+     - Flip-flops
+   * - 14k + j (k = 0 to 3, j = 0 to 13)
+     - chain j of partition k, 0 to 55
+   * - 56 to 69
+     - the top's ``clk`` flip-flops
+   * - 70
+     - the ring node's ``ring_clk`` flip-flops
 
 Timing budgets
 --------------
@@ -661,7 +777,11 @@ Timing budgets
      - 4.0 ns
    * - partition boundary
      - pin to first register and last register to pin at most 150 ps inside
-       the partition, 250 ps for ``uk_ready`` and ``im_ready``
+       the partition, 250 ps for ``uk_ready`` and ``im_ready``, from the mean
+       clock arrival, and a minimum input delay of 20 ps on the north inputs
+   * - test controls
+     - ``scan_en`` and ``test_mode`` held by case analysis in sign-off (0 in
+       ``func``, 1 in ``shift``), and given two cycles in the layout flow
    * - reset gating
      - ``rst_n`` and ``ring_rst_n`` through the gates to the five handshake
        outputs, a maximum delay of one period of the port's clock that
@@ -678,8 +798,8 @@ Timing budgets
      - at most 3% of each level's instances, counted over all rounds against
        the frozen base
    * - base repair margin
-     - a setup margin in the base flow's repair, set from the first routed
-       run
+     - a setup margin in the base flow's repair, set from the routed runs
+       (run p1 repaired with none)
 
 The port and boundary budgets leave the following for the top's own paths.
 
@@ -705,15 +825,22 @@ The port and boundary budgets leave the following for the top's own paths.
      - 820 ps
      - 772 ps
 
-The ready pins are the only partition inputs that are not registered at the
-pin. Each drives its stream's FIFO pop and output-register enables through a
-buffer tree, because a registered ready would lose or repeat beats.
+The north inputs of a partition (records, close token, counter select and
+clear, and ``rst_n``) come from the X2 registers beside it, so their data
+cannot change earlier than a register's clock-to-output after the clock. The
+partition's constraints give them a minimum input delay of 20 ps for that
+reason. With no minimum, hold repair at the fast corner padded the record
+inputs past their 150 ps setup budget at the slow corner. The top must keep
+these inputs driven straight from its fenced X2 registers, with no logic
+between, so that the 20 ps holds. The ready inputs meet their 250 ps budget
+as described under Output stage.
 
 After netlist freeze, the ECO changes only sizes, threshold voltages, buffers
 and placement, on at most 3% of each level's instances over all rounds, with
 RTL, flip-flops, floorplan, pins, macros and clock tree frozen. That is about
-800 instances in a partition of 26,900 cells and 510 in the top's own logic
-of 17,000. A fix of 48 ps
+1,000 instances in the routed partition of run p1 (33,639 cells). The top's
+allowance is taken from its routed base, since run t1 carried 14,132 hold
+buffers from the abstract's clock spread. A fix of 48 ps
 spread over the sorter's near-identical stages alone would take about 750
 cells, so the base is repaired with a setup margin, set from the first routed
 run, that leaves only a few endpoints short of 0.952 ns.
