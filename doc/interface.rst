@@ -147,7 +147,8 @@ Top ports
 C is ``TOP_SCAN_CHAINS``, 4P + 15, where P is ``PART_SCAN_CHAINS``. Scan bit
 Pk + j is chain j of partition k (k = 0 to 3, j = 0 to P - 1). Bits 4P to
 4P + 13 are the top's ``clk`` chains and bit 4P + 14 its ``ring_clk`` chain.
-With P = 8, C is 47. The RTL drives the top's own ``scan_out`` bits to zero,
+P is 14, so C is 71, bits 56 to 69 are the ``clk`` chains and bit 70 is the
+``ring_clk`` chain. The RTL drives the top's own ``scan_out`` bits to zero,
 and the chains are stitched in the layout.
 
 Handshake rules
@@ -180,8 +181,9 @@ whichever comes first. The batch belongs to the table given by
 ``s_axis_tuser`` on its first beat and keeps it to its end. The ID in lane i
 of beat n (n counted from 0) has position 8n + i in the batch.
 
-A batch's salt is the salt register of its table as it stands in the cycle
-after its first beat is accepted. The key of an ID is
+A batch's salt is the salt register of its table as it stands at the edge
+that accepts the batch's first beat. A salt write that lands on that same
+edge applies from the next batch. The key of an ID is
 ``(((id[63:32] ^ id[31:0]) ^ salt) * 0x9E3779B1)`` modulo 2^32. Key bits
 [31:30] give the stack and bits [29:26] the sub-bucket.
 
@@ -457,9 +459,10 @@ after reset. A close token is sent only after every record of its batch.
 
 The partition's ``rst_n`` is synchronous and must be held low for at least
 two cycles, one for the pin register and one for the registers behind it.
-While it is low, ``uk_valid``, ``im_valid`` and ``credit`` are zero from the
-second edge that samples it, and the record, close and counter inputs are
-ignored.
+While it is low, ``uk_valid``, ``im_valid``, ``credit`` and ``stat_rdata``
+are zero from the second edge that samples it, and the record, close and
+counter inputs are ignored. Records and a close token sampled at the first
+edge that samples ``rst_n`` high are taken.
 
 ``stat_rdata`` shows the counter selected by ``stat_addr`` two cycles after
 ``stat_addr`` changes at the pin. A ``stat_clear`` sampled with
