@@ -32,3 +32,32 @@ early: $(PART_DIR)/place.def $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/ci/ddu_top.early
 
 ci: test-model signoff-quick place-partition equiv-partition-place early check-floorplan-partition
+
+# every level from a clean checkout to GDS, the sign-off command on each, then the
+# project's own checks; every step runs, and the target fails if any of them failed
+SIGNOFF_STEPS = \
+  "gds-partition views-partition" \
+  "signoff-partition" \
+  "gds-top" \
+  "signoff-top" \
+  "check-flat-timing" \
+  "check-scan-partition check-scan-top" \
+  "check-x-reset" \
+  "check-floorplan-partition CHECK_PART_DEF=$(PART_DIR)/final.def" \
+  "check-floorplan-top CHECK_TOP_DEF=$(TOP_DIR)/route.def"
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+.PHONY: signoff-partition signoff-top
+signoff-partition:
+	$(SIGNOFF) run signoff/ddu_partition.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/ddu_top.toml
