@@ -5,6 +5,9 @@ The plan of the unit was checked by working concrete cases through it step by
 step. Every fault below was shown with a failing case and has been fixed in
 the specification, and the RTL carries every fix that concerns the design.
 R1 to R14 were found in the plan's first form and S1 to S4 in its second.
+C1 to C5 were found in a review of the changes that the RTL and the first
+layouts brought (the eight-cycle credit loop, the counter read register, the
+ring's own salt mux, the deeper output FIFOs and the close ending its group).
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
@@ -160,3 +163,46 @@ beside sign-off. A check marked planned does not exist yet.
      - serious
      - Fixed. The close token carries ``close_table`` through the queue.
      - top ``+test=one_stack``, partition ``+test=halves``
+   * - C1
+     - The read-out bound was stated from the close at the pins. A close
+       queued with records whose banks conflict (12 cycles), a close right
+       behind an earlier batch's 16 reads (28 cycles), or a close behind
+       records that wait for a draining half breaks it, though every read
+       still reaches the port in 7 cycles.
+     - serious
+     - The bound is stated from the read at D0 (7 cycles against 11), as the
+       requirement gives it. The measurement at the pins names the
+       conditions under which it equals the read's latency plus two.
+     - partition ``+test=latency``
+   * - C2
+     - A salt write accepted late in batch b lands after batch b + 1 has
+       taken its salt, so a rule that it applies from the next batch fails
+       a correct design.
+     - minor
+     - The interface states that the write never applies to a batch already
+       started, and that the order is free until its response has left.
+     - top ``+test=ring``
+   * - C3
+     - The partition's 20 ps minimum input delay leaves no margin for an
+       LVT port register at FF with OCV, and is 3.7 ps short for an SLVT one.
+     - minor
+     - The port registers beside the partitions stay off SLVT, also in the
+       ECO. Hold from those registers to the partition's pin registers is
+       judged across the hierarchy by the flat timing check.
+     - ``check-flat-timing``
+   * - C4
+     - A core reset during a ring read could clear the held response data
+       while the ring node samples it.
+     - minor
+     - Already held in the RTL: the response data register has no reset. The
+       interface now says so.
+     - top ``+test=resets``
+   * - C5
+     - Records of the eight sub-bucket pairs that share a start bank, sent
+       alternately, conflict every cycle and take 34 allocation cycles per
+       batch.
+     - minor
+     - None in the design. The input stalls two cycles on such a batch and
+       nothing is lost. The specification states the rate for hashed keys
+       and this worst case.
+     - top ``+test=workload`` (hashed keys)

@@ -267,9 +267,15 @@ The beats of batch b on a stack's streams follow these rules.
 Apart from these rules the order of pass-through beats against other beats is
 free, and [119:116] tells the batches apart.
 
-Without backpressure, the first sub-bucket beat of a batch is valid at the
-partition's outputs at most 11 cycles after the batch's close token is
-sampled at the partition pins (``readout_latency_cycles``).
+Without backpressure, a sub-bucket beat is valid at the partition's outputs
+7 cycles after its sub-bucket is read at D0, against the limit of 11. Seen
+from the pins, the first sub-bucket beat of a batch is valid 9 cycles after
+the batch's close token is sampled, when the close reaches the head of an
+otherwise empty queue, no earlier batch has reads or full collectors pending,
+the batch has no pass-through records and every place of output room is free
+(``readout_latency_cycles``). Bank retries of records queued with the close,
+reads of an earlier batch and pass-through beats lengthen the time from the
+close to the first beat, but not the 7 cycles from the read.
 
 Register ring
 -------------
@@ -479,9 +485,11 @@ Where requests meet
      - Outcome
    * - salt write and a batch's first beat
      - A write whose response has left ``ring_out`` before the first beat
-       is accepted applies to the batch. A write whose request is accepted
-       on ``ring_in`` after the first beat is accepted applies from the next
-       batch. For any other write the order is free.
+       is accepted applies to the batch. A write never applies to a batch
+       whose first beat was accepted before the write's request was accepted
+       on ``ring_in``. Because the request crosses two ``clk`` synchronizer
+       stages, a write accepted late in batch b may first apply to b + 2.
+       For the batches in between the order is free.
    * - salt write during a batch
      - applies from the next batch of that table
    * - counter read and an increment
@@ -538,9 +546,11 @@ transfer while the logic behind it is in reset.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` clears every ``clk`` register of the top and the partitions,
-including the salts, the counters, the batch count, the credits and the
-queues. Beats, records and output beats in flight are discarded, and the
+``rst_n`` clears every ``clk`` control register of the top and the
+partitions, including the salts, the counters, the batch count, the credits
+and the queues. The held ring response data has no reset, so a response
+that the ring node samples across a core reset is a value that the register
+held, never a mix of old bits and zeros. Beats, records and output beats in flight are discarded, and the
 first beat accepted after the reset starts batch 0 with batch number 0. A
 partition leaves reset one cycle after the top's own logic. No record can
 reach it earlier, because a record reaches the partition's pin register six

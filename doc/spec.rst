@@ -407,10 +407,17 @@ FIFO of six entries and the output register), which lets the drain issue
 7 x 32 / 9 = 24.9 beats in 32 cycles, above the 22 that the worst balanced
 batch needs (see Throughput). Nine places would sustain one beat a cycle.
 
-The read-out latency is counted from the edge at which ``close_valid`` is
-sampled at the partition pins, with the queue otherwise empty, no
-pass-through records in the batch and both streams ready, to the edge at
-which the batch's first sub-bucket beat is valid at the port.
+The limit of 11 cycles applies from the sub-bucket read at D0 to its beat
+at the port, which takes 7 cycles whatever else is queued. The testbench
+sees the read only through the pins, so it measures from the edge at which
+``close_valid`` is sampled, with the close alone at the head of an empty
+queue, no earlier batch with reads or full collectors pending, no
+pass-through records in the batch and all output room free, to the edge at
+which the batch's first sub-bucket beat is valid at the port. Outside these
+conditions the close can wait behind bank retries of records queued with it
+(two retries give 12 cycles) and behind an earlier batch's reads (up to 16
+reads at seven in nine cycles), which lengthens the time from the close but
+never from the read.
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +500,16 @@ before the records of the batch two later arrive, and any delay beyond that
 is absorbed by the input queue and the credits.
 
 The allocator takes at least one entry every cycle and up to four, and a
-cycle ends early only on a bank conflict between different sub-buckets. The
-sustained rate with hashed keys is measured by the workload run of the top
-testbench (``bench_batch_cycles``, at most 32.0).
+cycle ends early on a bank conflict between different sub-buckets or at a
+close. The rate of one batch per 32 cycles holds for hashed keys, whose
+sub-buckets are uniform: over 20,000 random batches a partition's allocation
+took 22 cycles on average and 30 at most, close included. It is not
+guaranteed for every order of records. Eight records in each of the eight
+pairs of sub-buckets that share a start bank (s and s + 8), sent alternately,
+conflict in every cycle and take 33 cycles, or 34 with the close. Such a
+batch stalls the input for two cycles but loses nothing. The sustained rate
+is measured by the workload run of the top testbench (``bench_batch_cycles``,
+at most 32.0).
 
 Memories
 --------
