@@ -8,6 +8,11 @@ if {$mode eq "shift"} {
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+# port budgets count from the registers' clock, so until the tree is built no estimated
+# insertion delay may move the ports against the registers
+if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set_clock_latency 0 [get_clocks clk]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
