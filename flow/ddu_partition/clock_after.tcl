@@ -17,11 +17,6 @@ set ports [port_registers $block {clk uk_ready im_ready scan_en test_mode}]
 use_low_vt $ports
 utl::info FLW 942 "[llength $ports] port registers in LVT"
 
-# output registers a buffer ahead of the mean, because a QN flop, its inverter and the port
-# buffer take more than the 150 ps budget less uncertainty and variation
-set outputs [port_registers $block {scan_out} OUTPUT]
-utl::info FLW 943 "[advance_registers $block $outputs] output registers on early leaves"
-
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(DDU_SDC)

@@ -37,6 +37,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DDU_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(DDU_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DDU_FLOW)/place.tcl
 export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN ?= 10

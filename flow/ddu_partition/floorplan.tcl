@@ -28,9 +28,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 lappend north [list clk $middle]
 place_pins_at $north north M5 0.192
 
-# south edge: each sorted lane's key beside its inverse-map entry
-set outputs {uk_valid uk_ready}
+# south edge: each sorted lane's key beside its inverse-map entry, and the readies in the
+# middle, since each fans out to output registers across the whole edge
+set outputs {uk_valid}
 for {set lane 0} {$lane < 8} {incr lane} {
+    if {$lane == 4} {
+        lappend outputs uk_ready im_ready
+    }
     for {set bit 0} {$bit < 32} {incr bit} {
         lappend outputs uk_data\[[expr {32 * $lane + $bit}]\]
     }
@@ -41,7 +45,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 for {set bit 96} {$bit < 120} {incr bit} {
     lappend outputs im_data\[$bit\]
 }
-lappend outputs im_valid im_ready
+lappend outputs im_valid
 spread_pins $outputs south M5 $margin [expr {$width - $margin}]
 
 check_all_pins_placed
