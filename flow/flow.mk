@@ -105,7 +105,7 @@ $(PART_DIR)/cts.timing.txt: $(PART_DIR)/cts.def flow/common/report_timing.tcl
 $(PART_DIR)/cts.hold.txt: $(PART_DIR)/cts.def flow/common/report_timing.tcl
 	$(call report_timing,$(PART_RESULTS)/4_cts.odb,$@,$(FAST_CELL_LIBS) $(PART_MACRO_LIBS),$(PART_SDC),cts)
 
-$(PART_DIR)/route.def: $(PART_DIR)/cts.def
+$(PART_DIR)/route.def: $(PART_DIR)/cts.def flow/ddu_partition/route.tcl
 	$(PART_FLOW) do-route > $(PART_DIR)/route.flow.log 2>&1 || (tail -40 $(PART_DIR)/route.flow.log; exit 1)
 	$(call export_def,$(PART_RESULTS)/5_route.odb,$@)
 

@@ -50,4 +50,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYER_PARASITICS_FILE = $(DDU_FLOW)/parasitics.tcl
 
 # routing and finish
+export POST_DETAIL_ROUTE_TCL = $(DDU_FLOW)/route.tcl
+export ROUTED_HOLD_MARGIN ?= 4
 export SKIP_REPORT_METRICS ?= 0
