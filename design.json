@@ -19,7 +19,7 @@
     "top": "ddu_top_tb",
     "files": ["tb/ddu_tb_pkg.sv", "tb/ddu_top_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/balanced/*.hex"],
+    "data": ["tests/cases/balanced/*.hex", "tests/cases/short_batches/*.hex"],
     "seconds": 30,
     "plusargs": ["+test=workload", "+test=skew", "+test=full_queue", "+test=one_stack", "+test=ready_random",
                  "+test=duplicates", "+test=resets", "+test=framing", "+test=ring", "+test=tail_in_buffer"]

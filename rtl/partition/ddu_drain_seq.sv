@@ -203,6 +203,18 @@ module ddu_drain_seq
   end
 
   // checks
-  outstanding_in_range : assert property (@(posedge clk) disable iff (reset !== 1'b0) uk_outstanding <= OUTSTANDING_W'(OUTSTANDING) && im_outstanding <= OUTSTANDING_W'(OUTSTANDING));
+  // They start at the first reset, because the power-up state is arbitrary and
+  // the pipelined reset reaches this level a few edges after the top's.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  outstanding_in_range : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) uk_outstanding <= OUTSTANDING_W'(OUTSTANDING) && im_outstanding <= OUTSTANDING_W'(OUTSTANDING));
+`endif
 
 endmodule

@@ -376,8 +376,20 @@ module ddu_input_queue
   end
 
   // checks
-  queue_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) filled <= (COUNT_W + 1)'(QUEUE_DEPTH));
+  // They start at the first reset, because the power-up state is arbitrary and
+  // the pipelined reset reaches this level a few edges after the top's.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
 
-  take_only_valid_heads : assert property (@(posedge clk) disable iff (reset !== 1'b0) COUNT_W'(taken_count) <= count);
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  queue_never_overflows : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) filled <= (COUNT_W + 1)'(QUEUE_DEPTH));
+
+  take_only_valid_heads : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) COUNT_W'(taken_count) <= count);
+`endif
 
 endmodule

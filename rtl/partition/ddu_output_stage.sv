@@ -135,6 +135,18 @@ module ddu_output_stage #(
   end
 
   // checks
-  fifo_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && count == COUNT_W'(DEPTH)));
+  // They start at the first reset, because the power-up state is arbitrary and
+  // the pipelined reset reaches this level a few edges after the top's.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  fifo_never_overflows : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(in_valid && count == COUNT_W'(DEPTH)));
+`endif
 
 endmodule

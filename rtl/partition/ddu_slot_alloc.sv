@@ -448,6 +448,17 @@ module ddu_slot_alloc
   end
 
   // checks
+  // They start at the first reset, because the power-up state is arbitrary and
+  // the pipelined reset reaches this level a few edges after the top's.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [SLOTS-1:0] bank_double_write;
 
   always_comb begin
@@ -469,13 +480,13 @@ module ddu_slot_alloc
     end
   end
 
-  stored_record_in_own_batch : assert property (@(posedge clk) disable iff (reset !== 1'b0) foreign_record == '0);
+  stored_record_in_own_batch : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) foreign_record == '0);
 
-  close_ends_group : assert property (@(posedge clk) disable iff (reset !== 1'b0) close_taken -> accept[PORTS-1:1] == '0);
+  close_ends_group : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) close_taken -> accept[PORTS-1:1] == '0);
 
-  one_write_per_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0) bank_double_write == '0);
+  one_write_per_bank : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) bank_double_write == '0);
 
-  fill_bit_set_once : assert property (@(posedge clk) disable iff (reset !== 1'b0) (fill_set & fill_map) == '0);
+  fill_bit_set_once : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) (fill_set & fill_map) == '0);
 
   logic [ROWS-1:0] set_in_cleared_row;
 
@@ -485,8 +496,9 @@ module ddu_slot_alloc
     end
   end
 
-  no_set_in_cleared_row : assert property (@(posedge clk) disable iff (reset !== 1'b0) set_in_cleared_row == '0);
+  no_set_in_cleared_row : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) set_in_cleared_row == '0);
 
-  collector_not_overfilled : assert property (@(posedge clk) disable iff (reset !== 1'b0) (collector_issue[0] -> collector_next[0] == collector_prefix[0][0]) && (collector_issue[1] -> collector_next[1] == collector_prefix[1][0]));
+  collector_not_overfilled : assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) (collector_issue[0] -> collector_next[0] == collector_prefix[0][0]) && (collector_issue[1] -> collector_next[1] == collector_prefix[1][0]));
+`endif
 
 endmodule
