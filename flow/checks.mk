@@ -55,3 +55,65 @@ check-scan-top:
 	@$(call check_log,$(call scan_shift,top,$(SCAN_TOP_NETLIST),macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v) \
 	  --partition $(SCAN_PART_NETLIST) --partition-chains $(SCAN_SHIFT_DIR)/partition/chains.json,\
 	  $(CHECK_DIR)/scan_top.log)
+
+# flat timing of the top with every copy of the partition inside, each with its own parasitics,
+# in both modes at the slow and the fast corner
+# A level takes the netlist and parasitics of its last whole sign-off run where they exist, and
+# the layout flow's until then.
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
+FLAT_CLOCK_PERIOD ?= $(CLOCK_PERIOD)
+FLAT_TOP_RUN ?= $(BUILD)/signoff/$(TOP)-base
+FLAT_PART_RUN ?= $(BUILD)/signoff/$(PART)-base
+
+# $(call flat_signed,RUN): the run's folder if it holds a netlist and both corners' parasitics
+flat_signed = $(if $(filter 3,$(words $(wildcard $(1)/layout/final.v $(1)/parasitics/SS.spef $(1)/parasitics/FF.spef))),$(1))
+
+FLAT_TOP_SIGNED := $(call flat_signed,$(FLAT_TOP_RUN))
+FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SIGNED),$(FLAT_TOP_RUN)/layout/final.v,$(or $(wildcard $(TOP_DIR)/final.v),$(TOP_DIR)/route.v))
+FLAT_TOP_SPEF_slow ?= $(if $(FLAT_TOP_SIGNED),$(FLAT_TOP_RUN)/parasitics/SS.spef,$(TOP_DIR)/route.spef)
+FLAT_TOP_SPEF_fast ?= $(if $(FLAT_TOP_SIGNED),$(FLAT_TOP_RUN)/parasitics/FF.spef,$(TOP_DIR)/route.spef)
+
+FLAT_PART_SIGNED := $(call flat_signed,$(FLAT_PART_RUN))
+FLAT_PART_NETLIST ?= $(if $(FLAT_PART_SIGNED),$(FLAT_PART_RUN)/layout/final.v,$(PART_DIR)/final.v)
+FLAT_PART_SPEF_slow ?= $(if $(FLAT_PART_SIGNED),$(FLAT_PART_RUN)/parasitics/SS.spef,$(PART_DIR)/route.timing.spef)
+FLAT_PART_SPEF_fast ?= $(if $(FLAT_PART_SIGNED),$(FLAT_PART_RUN)/parasitics/FF.spef,$(PART_DIR)/route.hold.spef)
+
+# The clock gates' arc from CLK to GCLK holds only while ENA or SE is 1. With scan_en held at 1 by
+# case analysis, OpenSTA then passes no clock edge through them and leaves their registers
+# untimed, so the sessions read copies of the sequential libraries without that condition.
+FLAT_LIB_DIR := $(FLAT_DIR)/liberty
+flat_cell_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(FLAT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+FLAT_LIBS_slow = $(call flat_cell_libs,$(SLOW_CELL_LIBS)) $(PART_MACRO_LIBS) $(TOP_MACRO_LIBS)
+FLAT_LIBS_fast = $(call flat_cell_libs,$(FAST_CELL_LIBS)) $(PART_MACRO_LIBS) $(TOP_MACRO_LIBS)
+
+$(FLAT_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/' $< > $@
+
+# $(call flat_timing,MODE,CORNER,LOG,ENVIRONMENT): one session, exits non-zero on any fault
+flat_timing = env LIBS='$(abspath $(FLAT_LIBS_$(2)))' TOP=$(TOP) BLOCK=$(PART) \
+  TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) BLOCK_NETLIST=$(abspath $(FLAT_PART_NETLIST)) \
+  TOP_SPEF=$(abspath $(FLAT_TOP_SPEF_$(2))) BLOCK_SPEF=$(abspath $(FLAT_PART_SPEF_$(2))) \
+  SDC=$(abspath $(TOP_SDC)) SIGNOFF_MODE=$(1) CORNER_NAME=$(2) CLOCK_PERIOD=$(FLAT_CLOCK_PERIOD) \
+  TYPICAL_ONLY='fakeregfile_32x46 fakeregfile_64x64' PATHS=$(abspath $(basename $(3)).paths.txt) $(4) \
+  $(PNR_SCRIPT) flow/common/flat_timing.tcl > $(3) 2>&1
+
+# the lines of a session's log that tell its result
+flat_summary = grep -E '^(fault:|worst |flat timing )' $(1)
+
+.PHONY: check-flat-timing
+
+check-flat-timing: PNR_THREADS = 2
+
+# $(call flat_session,MODE.CORNER)
+flat_session = $(call flat_timing,$(basename $(1)),$(subst .,,$(suffix $(1))),$(FLAT_DIR)/$(1).log)
+
+# every session runs, and the target fails if any of them failed
+check-flat-timing: $(FLAT_LIBS_slow) $(FLAT_LIBS_fast)
+	@mkdir -p $(FLAT_DIR)
+	@failed=""; \
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(session)) || failed="$$failed $(session)"; \
+	  $(call flat_summary,$(FLAT_DIR)/$(session).log);) \
+	if [ -n "$$failed" ]; then echo "check-flat-timing: failed:$$failed"; exit 1; fi; \
+	echo "check-flat-timing: every session passed"
