@@ -102,9 +102,9 @@ flat_timing = env LIBS='$(abspath $(FLAT_LIBS_$(2)))' TOP=$(TOP) BLOCK=$(PART) \
 # the lines of a session's log that tell its result
 flat_summary = grep -E '^(fault:|worst |flat timing )' $(1)
 
-.PHONY: check-flat-timing
+.PHONY: check-flat-timing check-flat-timing-selftest
 
-check-flat-timing: PNR_THREADS = 2
+check-flat-timing check-flat-timing-selftest: PNR_THREADS = 2
 
 # $(call flat_session,MODE.CORNER)
 flat_session = $(call flat_timing,$(basename $(1)),$(subst .,,$(suffix $(1))),$(FLAT_DIR)/$(1).log)
@@ -117,3 +117,20 @@ check-flat-timing: $(FLAT_LIBS_slow) $(FLAT_LIBS_fast)
 	  $(call flat_summary,$(FLAT_DIR)/$(session).log);) \
 	if [ -n "$$failed" ]; then echo "check-flat-timing: failed:$$failed"; exit 1; fi; \
 	echo "check-flat-timing: every session passed"
+
+# the check must fail with half the clock period, and with a missing SPEF
+FLAT_HALF_PERIOD = $(shell expr $(FLAT_CLOCK_PERIOD) / 2)
+
+check-flat-timing-selftest: $(FLAT_LIBS_slow)
+	@mkdir -p $(FLAT_DIR)/selftest
+	@if $(call flat_timing,func,slow,$(FLAT_DIR)/selftest/half_period.log,CLOCK_PERIOD=$(FLAT_HALF_PERIOD)); then \
+	  echo "check-flat-timing-selftest: passed at a period of $(FLAT_HALF_PERIOD)"; exit 1; fi; \
+	$(call flat_summary,$(FLAT_DIR)/selftest/half_period.log); \
+	grep -q '^fault: setup: ' $(FLAT_DIR)/selftest/half_period.log || \
+	  { echo "check-flat-timing-selftest: a period of $(FLAT_HALF_PERIOD) failed, but not on setup"; exit 1; }
+	@if $(call flat_timing,func,slow,$(FLAT_DIR)/selftest/missing_spef.log,BLOCK_SPEF=$(abspath $(FLAT_DIR)/selftest/missing.spef)); then \
+	  echo "check-flat-timing-selftest: passed without the partition's parasitics"; exit 1; fi; \
+	$(call flat_summary,$(FLAT_DIR)/selftest/missing_spef.log); \
+	grep -q '^fault: read: missing ' $(FLAT_DIR)/selftest/missing_spef.log || \
+	  { echo "check-flat-timing-selftest: a missing SPEF failed, but not as missing"; exit 1; }
+	@echo "check-flat-timing-selftest: both bad inputs failed"
