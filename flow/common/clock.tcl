@@ -27,7 +27,7 @@ proc clock_leaf_drivers {block} {
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
             foreach load [[$iterm getNet] getITerms] {
-                if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+                if {[string match SDF* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
                     lappend leaves $inst
                     break
                 }
