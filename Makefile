@@ -12,6 +12,7 @@ all: signoff
 help:
 	@echo "targets: test-model bench synth-partition place-partition route-partition gds-partition"
 	@echo "         synth-top place-top route-top gds-top signoff-quick early ci signoff"
+	@echo "         equiv-partition-place equiv-partition-final equiv-top-synth check-place-faults"
 
 include flow/flow.mk
 include tb/bench.mk
@@ -31,13 +32,14 @@ early: $(PART_DIR)/place.def $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/ddu_partition.toml --early $(PART_DIR)/place.def --out $(BUILD)/ci/ddu_partition.early
 	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/ci/ddu_top.early
 
-ci: test-model signoff-quick place-partition equiv-partition-place early check-floorplan-partition
+ci: test-model signoff-quick place-partition equiv-partition-place early equiv-top-synth check-floorplan-partition
 
 # every level from a clean checkout to GDS, the sign-off command on each, then the
 # project's own checks; every step runs, and the target fails if any of them failed
 SIGNOFF_STEPS = \
   "gds-partition views-partition" \
   "signoff-partition" \
+  "equiv-partition-final" \
   "gds-top" \
   "signoff-top" \
   "check-flat-timing" \
