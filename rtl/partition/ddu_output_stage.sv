@@ -104,10 +104,10 @@ module ddu_output_stage #(
   // output register
   // ready drives the select of each bit through a buffer tree, because a clock gate's early
   // clock and enable setup would take most of the ready budget
-  logic [WIDTH-1:0] fifo_head;
-  logic [WIDTH-1:0] loaded_data;
-  logic [WIDTH-1:0] accepted_data;
-  logic [WIDTH-1:0] stalled_data;
+  logic [WIDTH-1:0]            fifo_head;
+  logic [WIDTH-1:0]            loaded_data;
+  (* keep *) logic [WIDTH-1:0] accepted_data_n;
+  (* keep *) logic [WIDTH-1:0] stalled_data_n;
 
   always_comb begin
     fifo_head = '0;
@@ -119,11 +119,12 @@ module ddu_output_stage #(
   end
 
   assign loaded_data = fifo_empty ? in_data : fifo_head;
-  assign accepted_data = load_by_ready[1] ? loaded_data : out_data;
-  assign stalled_data = load_by_ready[0] ? loaded_data : out_data;
+  assign accepted_data_n = load_by_ready[1] ? ~loaded_data : out_data_n;
+  assign stalled_data_n = load_by_ready[0] ? ~loaded_data : out_data_n;
 
+  // both candidates are kept as wires, so that ready meets only the last mux of each bit
   always_ff @(posedge clk) begin
-    out_data_n <= ~(out_ready ? accepted_data : stalled_data);
+    out_data_n <= out_ready ? accepted_data_n : stalled_data_n;
   end
 
   always_ff @(posedge clk) begin
