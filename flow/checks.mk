@@ -91,12 +91,17 @@ $(FLAT_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(dir $@)
 	sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/' $< > $@
 
+# A timer that links from LEF only, such as OpenROAD, also needs the LEF files of the cells and
+# macros in FLAT_LEFS, and never the partition's, which would stand in for its netlist.
+FLAT_LEFS ?=
+
 # $(call flat_timing,MODE,CORNER,LOG,ENVIRONMENT): one session, exits non-zero on any fault
 flat_timing = env LIBS='$(abspath $(FLAT_LIBS_$(2)))' TOP=$(TOP) BLOCK=$(PART) \
   TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) BLOCK_NETLIST=$(abspath $(FLAT_PART_NETLIST)) \
   TOP_SPEF=$(abspath $(FLAT_TOP_SPEF_$(2))) BLOCK_SPEF=$(abspath $(FLAT_PART_SPEF_$(2))) \
   SDC=$(abspath $(TOP_SDC)) SIGNOFF_MODE=$(1) CORNER_NAME=$(2) CLOCK_PERIOD=$(FLAT_CLOCK_PERIOD) \
-  TYPICAL_ONLY='fakeregfile_32x46 fakeregfile_64x64' PATHS=$(abspath $(basename $(3)).paths.txt) $(4) \
+  TYPICAL_ONLY='fakeregfile_32x46 fakeregfile_64x64' PATHS=$(abspath $(basename $(3)).paths.txt) \
+  $(if $(FLAT_LEFS),LEFS='$(abspath $(FLAT_LEFS))') $(4) \
   $(PNR_SCRIPT) flow/common/flat_timing.tcl > $(3) 2>&1
 
 # the lines of a session's log that tell its result

@@ -20,6 +20,15 @@ proc some {items} {
     return $items
 }
 
+# Runs a script at the top level with its printout kept in ::printed, and returns its error or
+# nothing. The printout is taken by with_output_to_variable, which in some timers runs its body
+# in a scope of its own and gives no error back.
+proc quietly {script} {
+    set ::code 0
+    with_output_to_variable ::printed [list uplevel #0 "set ::code \[catch [list $script] ::failure\]"]
+    expr {$::code ? $::failure : ""}
+}
+
 # a few lines of what a command printed, and how many of them were warnings
 proc quoted {text} {
     set lines [split [string trim $text] \n]
@@ -49,6 +58,13 @@ if {[llength $::faults]} verdict
 foreach lib $::env(LIBS) {
     if {[catch { read_liberty $lib } message]} { fault read "$lib: $message" }
 }
+
+# a timer that links from LEF alone gets the cells' and macros' LEF files
+if {[info exists ::env(LEFS)]} {
+    foreach lef $::env(LEFS) {
+        if {[catch { read_lef $lef } message]} { fault read "$lef: $message" }
+    }
+}
 if {[catch {
     read_verilog $::env(BLOCK_NETLIST)
     read_verilog $::env(TOP_NETLIST)
@@ -58,16 +74,21 @@ if {[catch {
 }
 
 # the block is a module of the same design, so its copies are linked flat with the top
+# A timer whose network is always hierarchical has no -hier option.
 puts "\n== link"
-if {[catch { with_output_to_variable printed { link_design -hier $top } } message]} {
-    fault link "$top does not link: $message"
+if {[quietly {link_design -hier $top}] ne "" && [set failure [quietly {link_design $top}]] ne ""} {
+    fault link "$top does not link: $failure"
     verdict
 }
 quoted $printed
+if {[catch { get_cells -hier * } cells] || ![llength $cells]} {
+    fault link "$top does not link"
+    verdict
+}
 
 # physical-only cells have neither Liberty nor pins, every other cell needs both
 set masters [dict create]
-foreach cell [get_cells -hier *] {
+foreach cell $cells {
     if {![get_property $cell is_hierarchical]} { dict lappend masters [get_property $cell ref_name] $cell }
 }
 set empty 0
@@ -101,29 +122,30 @@ foreach copy $copies {
 
 # a net inside a copy that carries one of its inputs is driven from the top
 set undriven {}
-with_output_to_variable ignored {
+set failure [quietly {
     foreach net [get_nets -hier *] {
         if {[dict exists $boundary [get_full_name $net]] && [dict get $boundary [get_full_name $net]] eq "input"} continue
         if {[llength [get_pins -quiet -of_objects $net -filter "direction == output"]]} continue
         if {[llength [get_ports -quiet -of_objects $net -filter "direction == input"]]} continue
         if {[llength [get_pins -quiet -of_objects $net]]} { lappend undriven [get_full_name $net] }
     }
-}
+}]
+if {$failure ne ""} { fault section "no check of drivers: $failure" }
 if {[llength $undriven]} {
     fault link "[llength $undriven] nets have loads but no driver: [some $undriven]"
 }
 
 # parasitics, the top's own and each copy's under its instance
 puts "\n== parasitics"
-if {[catch { with_output_to_variable printed { read_spef $::env(TOP_SPEF) } } message]} {
-    fault read "$::env(TOP_SPEF): $message"
+if {[set failure [quietly {read_spef $::env(TOP_SPEF)}]] ne ""} {
+    fault read "$::env(TOP_SPEF): $failure"
 } elseif {[set warned [quoted $printed]]} {
     fault read "$warned warnings while reading $::env(TOP_SPEF)"
 }
 foreach copy $copies {
     set path [get_full_name $copy]
-    if {[catch { with_output_to_variable printed { read_spef -path $path $::env(BLOCK_SPEF) } } message]} {
-        fault read "$::env(BLOCK_SPEF) at $path: $message"
+    if {[set failure [quietly {read_spef -path $path $::env(BLOCK_SPEF)}]] ne ""} {
+        fault read "$::env(BLOCK_SPEF) at $path: $failure"
     } elseif {[set warned [quoted $printed]]} {
         fault read "$warned warnings while reading $::env(BLOCK_SPEF) at $path"
     }
@@ -153,15 +175,16 @@ report_clock_properties
 
 puts "\n== annotation"
 # drivers of nets without loads need no parasitics
-with_output_to_variable printed { report_parasitic_annotation -report_unannotated }
-if {[llength [regexp -all -inline {Found \d+ } $printed]] != 2} {
+quietly {report_parasitic_annotation -report_unannotated}
+set annotation $printed
+if {[llength [regexp -all -inline {Found \d+ } $annotation]] != 2} {
     fault section "no count of unannotated drivers"
 }
 # a net inside a copy that carries one of its outputs has its loads in the top
 set listed 0
 set missing {}
-with_output_to_variable ignored {
-    foreach line [split $printed \n] {
+set failure [quietly {
+    foreach line [split $annotation \n] {
         set name [string trim $line]
         if {$name eq "" || [regexp {^Found \d+} $name]} continue
         incr listed
@@ -174,7 +197,8 @@ with_output_to_variable ignored {
         }
         lappend missing $name
     }
-}
+}]
+if {$failure ne ""} { fault section "no check of annotation: $failure" }
 puts "[expr {$listed - [llength $missing]}] of $listed drivers without full parasitics have no loads"
 if {[llength $missing]} {
     fault annotation "[llength $missing] drivers of loaded nets lack parasitics in full or in part: [some $missing]"
