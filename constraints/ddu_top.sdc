@@ -76,16 +76,17 @@ set_output_delay {*}$ring -max $ring_max $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan chains, the last one on ring_clk
-set core_scan_inputs [get_ports {scan_in[*]} -filter "name != scan_in\[46\]"]
-set core_scan_outputs [get_ports {scan_out[*]} -filter "name != scan_out\[46\]"]
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_inputs [get_ports {scan_in[*]} -filter "name != scan_in\[$ring_chain\]"]
+set core_scan_outputs [get_ports {scan_out[*]} -filter "name != scan_out\[$ring_chain\]"]
 set_input_delay {*}$core -max $input_max $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $output_max $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$ring -max $input_max [get_ports {scan_in[46]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[46]}]
-set_output_delay {*}$ring -max $output_max [get_ports {scan_out[46]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[46]}]
+set_input_delay {*}$ring -max $input_max [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max $output_max [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # test controls
 # scan_en and test_mode change only between shift and capture, and sign-off holds them by case

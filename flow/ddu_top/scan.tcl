@@ -1,12 +1,35 @@
-# top chains by location: scan_in[0..31] belong to the partitions, chains 32 to 45 take the
-# clk flops in bands from south to north, chain 46 the ring_clk flops
+# top chains by location: the partitions' chains come first, then the top's clk chains, which take
+# the clk flops in bands from south to north, and last the ring_clk chain
 
 set block [ord::get_db_block]
 set max_length 600
 set band [ord::microns_to_dbu 4.32]
-set first_chain 32
-set core_chains 14
-set ring_chain 46
+
+# chain counts from the package
+proc package_parameters {path} {
+    set values {}
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {localparam\s+int\s+(\w+)\s*=\s*([^;]+);} $line -> name value]} continue
+        dict for {known number} $values {
+            regsub -all "\\m$known\\M" $value $number value
+        }
+        if {![catch {expr $value} number]} {
+            dict set values $name $number
+        }
+    }
+    close $file
+    return $values
+}
+set package [package_parameters [file join [file dirname [info script]] .. .. rtl common ddu_pkg.sv]]
+set first_chain [expr {[dict get $package STACKS] * [dict get $package PART_SCAN_CHAINS]}]
+set core_chains [expr {[dict get $package TOP_OWN_SCAN_CHAINS] - 1}]
+set ring_chain [expr {[dict get $package TOP_SCAN_CHAINS] - 1}]
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
+if {$scan_ports != $ring_chain + 1} {
+    utl::error FLW 953 "the netlist has $scan_ports scan inputs, the package [expr {$ring_chain + 1}]"
+}
+utl::info FLW 954 "partition chains 0 to [expr {$first_chain - 1}], clk chains $first_chain to [expr {$first_chain + $core_chains - 1}], ring_clk chain $ring_chain"
 
 proc location {inst} {
     set box [$inst getBBox]
