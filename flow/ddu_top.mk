@@ -8,8 +8,10 @@ TOP_SDC := constraints/ddu_top.sdc
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TOP_SETTINGS := $(wildcard flow/ddu_top/*.tcl) $(wildcard flow/common/*.tcl) scripts/scan_swap.tcl
 
-# the partition's views: a placement-stage abstract until its routed views exist
-TOP_PART_VIEWS ?= $(TOP_DIR)/abstract
+# the partition's routed views, else a placement-stage abstract
+# They are named by absolute path, so that make takes them as they stand and never starts the
+# partition's own flow from the top.
+TOP_PART_VIEWS ?= $(abspath $(if $(wildcard $(PART_DIR)/views/$(PART).lef),$(PART_DIR)/views,$(TOP_DIR)/abstract))
 TOP_PART_LEF = $(TOP_PART_VIEWS)/$(PART).lef
 TOP_PART_LIB_SLOW = $(TOP_PART_VIEWS)/$(PART)_slow.lib
 TOP_PART_LIB_FAST = $(TOP_PART_VIEWS)/$(PART)_fast.lib
@@ -41,7 +43,7 @@ $(TOP_DIR)/synth.v: $(TOP_SYNTH_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
 # early abstract of the partition, from its databases as they stand, timed from its clock tree
 # once that exists; this never runs the partition's own flow
 TOP_PART_TIMING ?= $(if $(wildcard $(PART_RESULTS)/4_cts.odb),4_cts,3_place)
-$(TOP_DIR)/abstract/$(PART).lef: $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)/$(TOP_PART_TIMING).odb \
+$(abspath $(TOP_DIR)/abstract)/$(PART).lef: $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)/$(TOP_PART_TIMING).odb \
     $(PART_SDC) flow/ddu_top/abstract.tcl
 	mkdir -p $(TOP_DIR)/abstract
 	grep -v set_driving_cell $(PART_SDC) > $(TOP_DIR)/abstract/views.sdc
@@ -54,7 +56,8 @@ $(TOP_DIR)/abstract/$(PART).lef: $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)
 	env CORNER_NAME=slow VIEWS=$(abspath $(TOP_DIR)/abstract) FLOORPLAN=$(abspath $(PART_RESULTS)/2_floorplan.odb) \
 	  $(PNR_SCRIPT) flow/ddu_top/abstract.tcl > $(TOP_DIR)/abstract/lef.log 2>&1
 
-$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_PART_LEF)
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_PART_LEF) $(TOP_PART_LIB_SLOW) \
+    $(TOP_PART_LIB_FAST)
 	$(call top_stage,floorplan)
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def
@@ -73,8 +76,8 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/ddu_top/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PICTURE=$(abspath $@) RESOLUTION=0.25 \
 	  LEFS='$(abspath $(TOP_LEFS))' $(OPENROAD_SCRIPT) flow/ddu_top/picture.tcl > $(TOP_DIR)/logs/$*.png.log 2>&1
 
-# GDS: the routed top with the cells' and the partition's layouts; the lane buffers have none
-TOP_PART_GDS ?= $(PART_DIR)/final.gds
+# GDS: the routed top with the cells' and the partition's layouts; the register files have none
+TOP_PART_GDS ?= $(abspath $(PART_DIR)/final.gds)
 TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PART_LEF)
@@ -82,7 +85,7 @@ $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PART_LEF)
 	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(abspath $(TOP_DIR))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/route.def $(TOP_DIR)/klayout.lyt $(TOP_PART_GDS)
-	env GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$(TOP) -rd in_def=$(abspath $<) \
+	env GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(abspath $<) \
 	  -rd in_files='$(abspath $(TOP_CELL_GDS) $(TOP_PART_GDS))' -rd seal_file= -rd layer_map= \
 	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(TOP_DIR)/klayout.lyt) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1
