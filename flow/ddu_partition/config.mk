@@ -40,7 +40,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DDU_FLOW)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(DDU_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DDU_FLOW)/place.tcl
 export SETUP_SLACK_MARGIN ?= 0
-export HOLD_SLACK_MARGIN ?= 10
+export HOLD_SLACK_MARGIN ?= 4
 
 # clock tree
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
@@ -51,5 +51,5 @@ export LAYER_PARASITICS_FILE = $(DDU_FLOW)/parasitics.tcl
 
 # routing and finish
 export POST_DETAIL_ROUTE_TCL = $(DDU_FLOW)/route.tcl
-export ROUTED_HOLD_MARGIN ?= 4
+export ROUTED_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
 export SKIP_REPORT_METRICS ?= 0

@@ -98,7 +98,7 @@ proc direct_outputs {block register_cell buffer_cell load_cell} {
             set iterm
         }]
         if {[llength $loads]} {
-            set fanout [odb::dbInst_create $block [$db findMaster $load_cell] [$register getName]_loads]
+            set fanout [odb::dbInst_create $block [$db findMaster $load_cell] [$register getName]_load_buffer]
             set net [odb::dbNet_create $block [$register getName]_loads]
             foreach iterm $loads {
                 $iterm disconnect

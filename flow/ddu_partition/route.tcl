@@ -7,7 +7,7 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 
-# hold padding from global routing was set on estimated wires, which missed the port paths by a
+# hold padding before routing was set on estimated wires, which missed the input ports by a
 # few ps at the fast corner; repair both checks again on the routed wires
 proc connections {block} {
     set found {}
