@@ -22,6 +22,11 @@ sdc = ["constraints/ddu_partition.sdc"]
 name = "shift"
 sdc = ["constraints/ddu_partition.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass; the port keeps the test interface of every level alike, and the top drives it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
