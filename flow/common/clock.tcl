@@ -113,3 +113,50 @@ proc driver_of {net} {
     }
     return ""
 }
+
+# registers moved to a new leaf one buffer nearer the root, so that they are clocked that much
+# earlier than the rest of the tree
+proc advance_registers {block registers} {
+    set groups {}
+    foreach inst $registers {
+        set net [[$inst findITerm CLK] getNet]
+        dict lappend groups [$net getName] $inst
+    }
+    set moved 0
+    dict for {name insts} $groups {
+        set leaf [driver_of [$block findNet $name]]
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+        set parent [driver_of [[$leaf findITerm A] getNet]]
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+        set source [[$parent findITerm A] getNet]
+
+        set buffer [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_early]
+        set early [odb::dbNet_create $block [$leaf getName]_early]
+        $early setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $early
+        set x 0
+        set y 0
+        foreach inst $insts {
+            set iterm [$inst findITerm CLK]
+            $iterm disconnect
+            $iterm connect $early
+            lassign [$inst getLocation] ix iy
+            incr x $ix
+            incr y $iy
+        }
+        $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+        $buffer setPlacementStatus PLACED
+        incr moved [llength $insts]
+        remove_idle_buffer $leaf
+        remove_idle_buffer $parent
+    }
+    return $moved
+}
+
+proc remove_idle_buffer {inst} {
+    set out [[$inst findITerm Y] getNet]
+    if {[llength [$out getITerms]] > 1 || [llength [$out getBTerms]]} return
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
