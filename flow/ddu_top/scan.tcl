@@ -95,15 +95,19 @@ proc release_output {block name} {
     if {[llength [$net getBTerms]]} {
         return
     }
+    # synthesis may share one tie among several constants, which keep it
+    set ties {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
+        if {![string match TIE* [[$inst getMaster] getName]]} {
+            return
         }
+        lappend ties $inst
     }
-    if {![llength [$net getITerms]]} {
-        odb::dbNet_destroy $net
+    foreach inst $ties {
+        odb::dbInst_destroy $inst
     }
+    odb::dbNet_destroy $net
 }
 
 proc stitch {block chain order} {
