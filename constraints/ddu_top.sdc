@@ -108,6 +108,9 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core -min 0 [get_ports rst_n]
     set_input_delay {*}$ring -max $ring_max [get_ports ring_rst_n]
     set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+    # test_mode bypasses the reset synchronizers in shift, so what their own stages hold is not
+    # used there and the removal of their asynchronous resets is not checked
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [get_pins {*reset*sync.sync_stage*_reg*/RESETN}]
 } else {
     # rst_n is asserted asynchronously and released through its synchronizer, so only its wire
     # to the synchronizer is bounded, to one core cycle, and it has no hold check
