@@ -54,13 +54,19 @@ utl::info FLW 965 [format "clock root at (%.1f, %.1f) um" [ord::dbu_to_microns $
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 25
 
-# each lane buffer on the ungated leaf that clocks most of its own lane's registers, which launch
-# its address and data and take its read data, so that no hold padding is needed between them
+# lane buffers on the tree
+# Each lane buffer is clocked beside an ungated leaf that clocks its own lane's registers, which
+# launch its address and data and take its read data, so that little hold padding is needed
+# between them. Of the leaves within 40 um of the macro's clock pins the one with the most of
+# these registers is taken, else the nearest, since a long wire would clock the macro late. A
+# buffer of its own beside the macro, fed from the net ahead of that leaf, keeps the macro's
+# clock pins off the slew at the leaf's registers.
 set leaves [clock_leaf_drivers $block]
 foreach ram $lane_rams {
-    regexp {^[^.]+} [$ram getName] lane
+    set name [$ram getName]
+    regexp {^[^.]+} $name lane
+    lassign [[$ram findITerm rclk] getAvgXY] found pin_x pin_y
     set best ""
-    set best_count 0
     foreach leaf $leaves {
         set net [[$leaf findITerm Y] getNet]
         set count 0
@@ -69,24 +75,135 @@ foreach ram $lane_rams {
                 incr count
             }
         }
-        if {$count > $best_count} {
+        if {!$count} continue
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set near [expr {$distance < [ord::microns_to_dbu 40.0]}]
+        set score [list $near [expr {$near ? $count : -$distance}]]
+        if {$best eq "" || [lindex $score 0] > [lindex $best_score 0] ||
+            ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
             set best $net
+            set best_score $score
             set best_count $count
+            set best_distance $distance
         }
     }
+    set feed [[[driver_of $best] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${lane}_ram_clock_buffer]
+    set ram_clock [odb::dbNet_create $block ${lane}_ram_clock]
+    $ram_clock setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $ram_clock
     foreach pin {rclk wclk} {
-        [$ram findITerm $pin] connect $best
+        [$ram findITerm $pin] connect $ram_clock
     }
-    utl::info FLW 966 "[$ram getName] clocked from [$best getName] with $best_count registers of $lane"
+    $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 2.0]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 966 [format "%s clocked beside %s with %d registers of %s, %.1f um away" $name [$best getName] \
+        $best_count $lane [ord::dbu_to_microns $best_distance]]
 }
+global_connect
+estimate_parasitics -placement
 
 # port delays now count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# partitions on the tree
+# The tree builder balances each partition by the longest clock tree path of its model, while
+# the partition's port budgets count from the mean arrival of its registers, which can lie far
+# earlier. A short chain of buffers beside each partition's clock pin then clocks it later, by
+# the length that best evens the hold slack at the fast corner on both sides of its boundary:
+# the paths into its pins, and those from its pins to the top's ports. The paths from its pins
+# to the top's registers are left out, since their port registers take hold cells in any case.
+proc worst_hold {args} {
+    set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1 {*}$args]
+    if {![llength $paths]} {
+        return 1000.0
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc boundary_hold {name} {
+    set cell [get_cells $name]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    estimate_parasitics -placement
+    return [list [worst_hold -to $inputs] [worst_hold -through $outputs -to [all_outputs]]]
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ddu_partition"} {
+        lappend partitions $inst
+    }
+}
+foreach part $partitions {
+    set name [$part getName]
+    regexp {[0-9]+$} $name k
+    set pin [$part findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set source [$pin getNet]
+
+    # chains of none to eight equal buffers, the most even kept
+    lassign [boundary_hold $name] into out_of
+    set best [list 2 0]
+    set best_slack [expr {min($into, $out_of)}]
+    set best_sides [list $into $out_of]
+    foreach size {2 4} {
+        set chain {}
+        set net $source
+        for {set length 1} {$length <= 8} {incr length} {
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx${size}_ASAP7_75t_L] ${name}_clock_delay$length]
+            set next [odb::dbNet_create $block ${name}_clock$length]
+            $next setSigType CLOCK
+            $pin disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $next
+            $pin connect $next
+            $buffer setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu 1.0]}]
+            $buffer setPlacementStatus PLACED
+            lappend chain $buffer $next
+            set net $next
+            lassign [boundary_hold $name] into out_of
+            if {min($into, $out_of) > $best_slack} {
+                set best [list $size $length]
+                set best_slack [expr {min($into, $out_of)}]
+                set best_sides [list $into $out_of]
+            }
+        }
+        $pin disconnect
+        foreach {buffer next} $chain {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $next
+        }
+        $pin connect $source
+    }
+
+    lassign $best size length
+    set net $source
+    for {set index 1} {$index <= $length} {incr index} {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx${size}_ASAP7_75t_L] ${name}_clock_delay$index]
+        set next [odb::dbNet_create $block ${name}_clock$index]
+        $next setSigType CLOCK
+        $pin disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $pin connect $next
+        $buffer setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu 1.0]}]
+        $buffer setPlacementStatus PLACED
+        [$block findGroup port_stage$k] addInst $buffer
+        set net $next
+    }
+    utl::info FLW 968 [format "%s clock through %d BUFx%s, hold slack %.1f ps into it and %.1f ps from it to the ports" \
+        $name $length $size {*}$best_sides]
+}
+global_connect
+estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 check_placement
 

@@ -62,6 +62,17 @@ for {set k 0} {$k < 4} {incr k} {
 }
 set strip_y [expr {$part_y0 + $part_height}]
 
+# no M6 along the partitions' pin edges
+# The partition's abstract covers its edge band on M5 up to the pins, so a via dropped onto a pin
+# from M6 above the partition touches that cover. Wires reach the pins on M5 from outside instead.
+set pin_band [ord::microns_to_dbu 0.54]
+for {set k 0} {$k < 4} {incr k} {
+    set box [[$block findInst u_part$k] getBBox]
+    foreach {low high} [list [$box yMin] [expr {[$box yMin] + $pin_band}] [expr {[$box yMax] - $pin_band}] [$box yMax]] {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] [$box xMin] $low [$box xMax] $high
+    }
+}
+
 # lane buffers
 # One row under the north edge of the northwest quarter, lane 0 westmost, with the pins facing
 # west towards the hash lanes. The row ends short of the inner corner, which the ranker and

@@ -7,8 +7,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # global routes, and repair on their wires
 global_route -congestion_report_file $results/route.congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -few_cells
+repair_timing -hold -hold_margin 5 -hold_missed_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -29,5 +29,9 @@ save_stage route
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/route.spef
+# the timer sees the extraction only once it is read back
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/route.spef
+}
 source [file join [file dirname [info script]] reports.tcl]
 report_stage route
