@@ -131,7 +131,7 @@ proc advance_registers {block registers} {
         set source [[$parent findITerm A] getNet]
 
         set buffer [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_early]
-        set early [odb::dbNet_create $block [$leaf getName]_early]
+        set early [odb::dbNet_create $block [$leaf getName]_early_clock]
         $early setSigType CLOCK
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $early
