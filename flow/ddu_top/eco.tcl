@@ -1,0 +1,13 @@
+# top settings of the ECO round
+set eco_layers {M2 M7}
+set eco_clock_layers {M4 M7}
+
+# the partitions' 20 ps minimum input delay rests on the clock-to-output of the port registers
+# beside them, which SLVT would cut
+set eco_off_slvt {u_port*}
+
+# hold at the margin of the base flow's routed repair, at the ends under it
+set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+set eco_hold_margin 5
+
+source [file join [file dirname [info script]] .. common eco.tcl]
