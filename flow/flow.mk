@@ -137,3 +137,4 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partit
 
 -include flow/ddu_top.mk
 include flow/place_checks.mk flow/equiv.mk
+include flow/eco.mk
