@@ -40,6 +40,16 @@ is at FF. Area is standard-cell area without the macros.
      - 0
      - 33,639
      - :doc:`p1_first_pass`
+   * - p2
+     - partition
+     - detailed route
+     - -4.6
+     - -33.8
+     - -2.0
+     - 0
+     - 0
+     - 34,569
+     - :doc:`p2_port_paths`
    * - t1
      - top
      - placement
