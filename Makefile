@@ -46,7 +46,11 @@ SIGNOFF_STEPS = \
   "check-scan-partition check-scan-top" \
   "check-x-reset" \
   "check-floorplan-partition CHECK_PART_DEF=$(PART_DIR)/final.def" \
-  "check-floorplan-top CHECK_TOP_DEF=$(TOP_DIR)/route.def"
+  "check-floorplan-top CHECK_TOP_DEF=$(TOP_DIR)/route.def" \
+  "eco-partition equiv-partition-eco" \
+  "signoff-partition-eco" \
+  "eco-top equiv-top-eco" \
+  "signoff-top-eco"
 
 signoff:
 	@failed=""; \
@@ -57,9 +61,16 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-.PHONY: signoff-partition signoff-top
+.PHONY: signoff-partition signoff-top signoff-partition-eco signoff-top-eco
 signoff-partition:
 	$(SIGNOFF) run signoff/ddu_partition.toml
 
 signoff-top:
 	$(SIGNOFF) run signoff/ddu_top.toml
+
+# the 1.050 GHz revision, by timing ECO on the routed base of each level
+signoff-partition-eco:
+	$(SIGNOFF) run signoff/ddu_partition.toml -D variant=eco
+
+signoff-top-eco:
+	$(SIGNOFF) run signoff/ddu_top.toml -D variant=eco

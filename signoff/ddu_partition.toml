@@ -1,26 +1,12 @@
-include = "signoff/ddu_partition.limits.toml"
+include = ["signoff/ddu_partition.limits.toml", "signoff/ddu_partition.$variant.toml"]
 name = "ddu_partition-$variant"
-design = "designs/ddu_partition.json"
 
 [vars]
 variant = "base"
 
-[files]
-synth = "build/ddu_partition/synth.v"
-def = "build/ddu_partition/final.def"
-gds = "build/ddu_partition/final.gds"
-
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ddu_partition.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ddu_partition.sdc"]
 
 [[allow]]
 what = "unread_input"
@@ -32,30 +18,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
-
-
-# stream readies reach the output-register enables, 250 ps inside
-[[timing.port]]
-name = "*_ready"
-modes = ["func"]
-input_ns = [0.0, 0.75]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-# north inputs and outputs: registers beside the partition at the top, 150 ps inside
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.02, 0.85]
-output_ns = [0.0, 0.85]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-# every port in scan shift; the north inputs keep their 20 ps minimum, since they come from registers
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.02, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0

@@ -1,14 +1,8 @@
-include = "signoff/ddu_top.limits.toml"
+include = ["signoff/ddu_top.limits.toml", "signoff/ddu_top.$variant.toml"]
 name = "ddu_top-$variant"
-design = "design.json"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/ddu_top/synth.v"
-def = "build/ddu_top/route.def"
-gds = "build/ddu_top/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -17,21 +11,6 @@ model = ["macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "ddu_partition"
-lef = "build/ddu_partition/views/ddu_partition.lef"
-gds = "build/ddu_partition/final.gds"
-lib = { slow = "build/ddu_partition/views/ddu_partition_slow.lib", fast = "build/ddu_partition/views/ddu_partition_fast.lib", typical = "build/ddu_partition/views/ddu_partition_typical.lib" }
-report = "build/signoff/ddu_partition-base/report.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ddu_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ddu_top.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

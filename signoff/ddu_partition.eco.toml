@@ -1,0 +1,49 @@
+design = "designs/ddu_partition_eco.json"
+
+[files]
+synth = "build/ddu_partition/synth.v"
+def = "build/ddu_partition/eco/final.def"
+gds = "build/ddu_partition/eco/final.gds"
+
+# the routed base as it was frozen
+[frozen]
+start = "build/ddu_partition/final.def"
+keep = ["logic", "pins", "outline", "clock_tree", "pin_order"]
+reason = "timing ECO on the routed base: sizes, threshold voltages and buffers, and the cells that they move"
+
+# the core clock at 1.050 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/ddu_partition.sdc"]
+vars = { CLOCK_PERIOD = "952" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddu_partition.sdc"]
+vars = { CLOCK_PERIOD = "952" }
+
+# stream readies reach the output-register enables, 250 ps inside a 0.952 ns cycle
+[[timing.port]]
+name = "*_ready"
+modes = ["func"]
+input_ns = [0.0, 0.702]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# north inputs and outputs: registers beside the partition at the top, 150 ps inside a 0.952 ns cycle
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.802]
+output_ns = [0.0, 0.802]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# every port in scan shift; the north inputs keep their 20 ps minimum, since they come from registers
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
