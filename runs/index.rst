@@ -70,6 +70,26 @@ is at FF. Area is standard-cell area without the macros.
      - 0
      - 48,343
      - :doc:`t1_first_pass`
+   * - e1
+     - partition
+     - ECO at 0.952 ns
+     - -0.0
+     - -0.0
+     - -1.4
+     - 0
+     - 0
+     - 229 changed
+     - :doc:`e1_eco_dry_run`
+   * - e1
+     - top
+     - ECO at 0.952 ns
+     - +6.0
+     - 0
+     - +3.3
+     - 0
+     - 38
+     - 53 changed
+     - :doc:`e1_eco_dry_run`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
