@@ -115,14 +115,14 @@ proc driver_of {net} {
 }
 
 # registers moved to a new leaf one buffer nearer the root, so that they are clocked that much
-# earlier than the rest of the tree
+# earlier than the rest of the tree; returns the new leaves
 proc advance_registers {block registers} {
+    set buffers {}
     set groups {}
     foreach inst $registers {
         set net [[$inst findITerm CLK] getNet]
         dict lappend groups [$net getName] $inst
     }
-    set moved 0
     dict for {name insts} $groups {
         set leaf [driver_of [$block findNet $name]]
         if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
@@ -147,11 +147,11 @@ proc advance_registers {block registers} {
         }
         $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
         $buffer setPlacementStatus PLACED
-        incr moved [llength $insts]
+        lappend buffers $buffer
         remove_idle_buffer $leaf
         remove_idle_buffer $parent
     }
-    return $moved
+    return $buffers
 }
 
 proc remove_idle_buffer {inst} {
@@ -159,4 +159,114 @@ proc remove_idle_buffer {inst} {
     if {[llength [$out getITerms]] > 1 || [llength [$out getBTerms]]} return
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
+}
+
+# least setup or hold slack at the data pins of the registers on a leaf
+proc leaf_margin {leaf} {
+    set worst ""
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set pin [get_pins [[$iterm getInst] getName]/D]
+        set margin [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+        if {$worst eq "" || $margin < $worst} {
+            set worst $margin
+        }
+    }
+    return $worst
+}
+
+# each leaf takes the size that leaves its registers the widest margin over setup and hold; a
+# leaf's size moves the leaves beside it, so the sizes are chosen twice
+proc balance_leaves {leaves {masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+        BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}}} {
+    set db [ord::get_db]
+    foreach pass {1 2} {
+        foreach leaf $leaves {
+            set best [$leaf getMaster]
+            set best_margin [leaf_margin $leaf]
+            foreach name $masters {
+                $leaf swapMaster [$db findMaster $name]
+                set margin [leaf_margin $leaf]
+                if {$margin > $best_margin} {
+                    set best [$leaf getMaster]
+                    set best_margin $margin
+                }
+            }
+            $leaf swapMaster $best
+        }
+    }
+    set worst ""
+    foreach leaf $leaves {
+        set margin [leaf_margin $leaf]
+        utl::info FLW 948 [format "%s: %s, %.1f ps" [$leaf getName] [[$leaf getMaster] getName] $margin]
+        if {$worst eq "" || $margin < $worst} {
+            set worst $margin
+        }
+    }
+    return $worst
+}
+
+# the registers on the leaves and the repeaters between them and their input ports
+proc leaf_port_cells {leaves} {
+    set found {}
+    foreach leaf $leaves {
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            lappend found [$iterm getInst]
+            set net [[[$iterm getInst] findITerm D] getNet]
+            while {![llength [$net getBTerms]]} {
+                set driver [driver_of $net]
+                if {$driver eq "" || ![is_repeater $driver]} break
+                lappend found $driver
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# the buffer that a register's data comes through from its input port
+proc port_buffer {register} {
+    set net [[$register findITerm D] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater $driver]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {[llength [$net getBTerms]]} {
+            return $driver
+        }
+    }
+}
+
+# each port buffer of the registers on the leaves takes the size and threshold voltage that leave
+# its register the widest margin over setup and hold
+proc balance_port_buffers {leaves masters} {
+    set db [ord::get_db]
+    set worst ""
+    foreach leaf $leaves {
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set register [$iterm getInst]
+            set buffer [port_buffer $register]
+            if {$buffer eq ""} continue
+            set pin [get_pins [$register getName]/D]
+            set best [$buffer getMaster]
+            set best_margin [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+            foreach name $masters {
+                $buffer swapMaster [$db findMaster $name]
+                set margin [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+                if {$margin > $best_margin} {
+                    set best [$buffer getMaster]
+                    set best_margin $margin
+                }
+            }
+            $buffer swapMaster $best
+            if {$worst eq "" || $best_margin < $worst} {
+                set worst $best_margin
+            }
+        }
+    }
+    return $worst
 }

@@ -48,13 +48,21 @@ foreach bterm [$block getBTerms] {
     }
 }
 set inputs [port_registers $block $skip INPUT]
-utl::info FLW 943 "[advance_registers $block $inputs] input registers on early leaves"
+set early [advance_registers $block $inputs]
+utl::info FLW 943 "[llength $inputs] input registers on [llength $early] early leaves"
 global_connect
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(DDU_SDC)
 estimate_parasitics -placement
+use_low_vt [leaf_port_cells $early]
+
+# the early leaves took the size of the leaves they replaced, which spread them over 9 ps at SS
+# against a window of about 10 ps between input setup at SS and hold at FF, so each is sized
+# for its own registers
+set margin [balance_leaves $early]
+utl::info FLW 949 [format "early leaves sized, %.1f ps of slack left on the input registers" $margin]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -52,4 +52,5 @@ export LAYER_PARASITICS_FILE = $(DDU_FLOW)/parasitics.tcl
 # routing and finish
 export POST_DETAIL_ROUTE_TCL = $(DDU_FLOW)/route.tcl
 export ROUTED_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
+export ROUTED_SETUP_MARGIN ?= 3
 export SKIP_REPORT_METRICS ?= 0
