@@ -87,6 +87,15 @@ set_input_delay {*}$ring -max $input_max [get_ports "scan_in\[$ring_chain\]"]
 set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
 set_output_delay {*}$ring -max $output_max [get_ports "scan_out\[$ring_chain\]"]
 set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
+if {$mode ne "shift"} {
+    # outside shift the scan inputs reach only scan-data pins that no capture reads: equivalence of
+    # the stitched netlist against the RTL with scan_en held at 0 finds no register that depends on
+    # scan_in, so only their setup is dropped and their hold stays checked
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    # outside shift nothing samples the scan outputs: the RTL ties every scan_out low and the
+    # stitched chains drive them only for shift, so they carry no function and keep only hold
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # test controls
 # scan_en and test_mode change only between shift and capture, and sign-off holds them by case
