@@ -73,6 +73,17 @@ for {set k 0} {$k < 4} {incr k} {
     }
 }
 
+# no M3 or M4 over the partitions
+# The abstract leaves slivers of M3 and M4 free inside the pin edges, where the router reached the
+# M5 pins from below and broke spacing to the partition's cover. The pins are reached on M5 alone.
+for {set k 0} {$k < 4} {incr k} {
+    set box [[$block findInst u_part$k] getBBox]
+    foreach layer {M3 M4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax]
+    }
+}
+
 # lane buffers
 # One row under the north edge of the northwest quarter, lane 0 westmost, with the pins facing
 # west towards the hash lanes. The row ends short of the inner corner, which the ranker and
