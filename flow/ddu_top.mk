@@ -38,7 +38,7 @@ synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.png
 place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.png $(TOP_DIR)/groute.def
 cts-top: $(TOP_DIR)/cts.def $(TOP_DIR)/cts.png
-route-top: $(TOP_DIR)/route.def $(TOP_DIR)/route.png
+route-top: $(TOP_DIR)/route.def $(TOP_DIR)/route.png $(TOP_DIR)/route.func.summary.txt $(TOP_DIR)/route.shift.summary.txt
 gds-top: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/synth.v: $(TOP_SYNTH_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
@@ -85,6 +85,10 @@ $(TOP_DIR)/cts.def: $(TOP_DIR)/place.def
 
 $(TOP_DIR)/route.def: $(TOP_DIR)/cts.def
 	$(call top_stage,route)
+
+# routed timing of each sign-off mode, from the route's extraction
+$(TOP_DIR)/route.%.summary.txt: $(TOP_DIR)/route.def flow/ddu_top/modes.tcl
+	env $(TOP_ENV) REPORT_MODE=$* $(PNR_SCRIPT) flow/ddu_top/modes.tcl > $(TOP_DIR)/logs/route.$*.log 2>&1
 
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/ddu_top/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) PICTURE=$(abspath $@) RESOLUTION=0.25 \

@@ -60,7 +60,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 # between them. Of the leaves within 40 um of the macro's clock pins the one with the most of
 # these registers is taken, else the nearest, since a long wire would clock the macro late. A
 # buffer of its own beside the macro, fed from the net ahead of that leaf, keeps the macro's
-# clock pins off the slew at the leaf's registers.
+# clock pins off the slew at the leaf's registers. It is a strong one, since the two clock pins
+# take 50 fF, on which a BUFx4 clocked the macro 90 ps after the hash registers that write it.
 set leaves [clock_leaf_drivers $block]
 foreach ram $lane_rams {
     set name [$ram getName]
@@ -89,7 +90,7 @@ foreach ram $lane_rams {
         }
     }
     set feed [[[driver_of $best] findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${lane}_ram_clock_buffer]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${lane}_ram_clock_buffer]
     set ram_clock [odb::dbNet_create $block ${lane}_ram_clock]
     $ram_clock setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -111,13 +112,7 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# partitions on the tree
-# The tree builder balances each partition by the longest clock tree path of its model, while
-# the partition's port budgets count from the mean arrival of its registers, which can lie far
-# earlier. A short chain of buffers beside each partition's clock pin then clocks it later, by
-# the length that best evens the hold slack at the fast corner on both sides of its boundary:
-# the paths into its pins, and those from its pins to the top's ports. The paths from its pins
-# to the top's registers are left out, since their port registers take hold cells in any case.
+# worst slack at the fast corner for hold and at the slow one for setup
 proc worst_hold {args} {
     set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1 {*}$args]
     if {![llength $paths]} {
@@ -126,6 +121,177 @@ proc worst_hold {args} {
     return [get_property [lindex $paths 0] slack]
 }
 
+proc worst_setup {args} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 {*}$args]
+    if {![llength $paths]} {
+        return 1000.0
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# input and salting registers on an early branch
+# The loader's data may change right at the mean clock arrival, while the T0 registers sit behind
+# their clock gates on late leaves, so hold at the fast corner would take some hundreds of buffers
+# on the pins' paths. Clocking T0 alone earlier only moves that padding to its single gate of
+# salting into T1, so the clock gates of T0 and T1 are clocked together from an early branch of
+# their own: one strong buffer fed from the tree net above them that leaves the fewest data paths
+# into or out of these registers short of hold, and one buffer for each lane's pair of gates. T1
+# feeds the carry-save tree, whose shortest paths take the earlier launch. The pins keep 30 ps of
+# setup at the slow corner on placement estimates. Their paths are a gate or two, and the one that
+# limits, TVALID into the gates' enables, is left to setup repair.
+
+# registers clocked by a gate, through the buffers that the tree put behind it
+proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                lappend registers $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+# data ends that miss hold, the scan chains' aside, which take their own padding
+proc data_hold_misses {args} {
+    set misses 0
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max 0 {*}$args] {
+        if {[get_name [get_property $path endpoint]] ne "SI"} {
+            incr misses
+        }
+    }
+    return $misses
+}
+
+set lanes {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp {^u_input\.gen_pin_gate\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane] ||
+        [regexp {^u_hash([0-9]+)\.u_t1_gate\.} [$inst getName] -> lane]} {
+        dict lappend lanes $lane $inst
+    }
+}
+set into {}
+set out_of {}
+set registers 0
+set gates {}
+set sources {}
+set feeds {}
+set x 0
+set y 0
+dict for {lane pair} $lanes {
+    foreach gate $pair {
+        lappend into [sta::db_to_sta_pin [$gate findITerm ENA]]
+        foreach register [gated_registers $gate] {
+            lappend into [sta::db_to_sta_pin [$register findITerm D]]
+            lappend out_of [sta::db_to_sta_pin [$register findITerm CLK]]
+            incr registers
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        incr x $gate_x
+        incr y $gate_y
+        set source [[$gate findITerm CLK] getNet]
+        lappend gates $gate
+        lappend sources $source
+
+        # the tree nets above the gate
+        set net $source
+        for {set level 1} {$level <= 8} {incr level} {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+            if {$net ni $feeds} {
+                lappend feeds $net
+            }
+        }
+    }
+}
+
+estimate_parasitics -placement
+set best_feed ""
+set best_misses [expr {[data_hold_misses -to $into] + [data_hold_misses -from $out_of]}]
+set best_setup [worst_setup -to $into]
+set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] u_input_early_clock_buffer]
+set early [odb::dbNet_create $block u_input_early_clock]
+$early setSigType CLOCK
+[$root findITerm Y] connect $early
+$root setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+$root setPlacementStatus PLACED
+set branches {}
+dict for {lane pair} $lanes {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] u_input_early_clock_buffer$lane]
+    set net [odb::dbNet_create $block u_input_early_clock$lane]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $early
+    [$buffer findITerm Y] connect $net
+    set lane_x 0
+    set lane_y 0
+    foreach gate $pair {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+        lassign [$gate getLocation] gate_x gate_y
+        incr lane_x $gate_x
+        incr lane_y $gate_y
+    }
+    $buffer setLocation [expr {$lane_x / [llength $pair]}] [expr {$lane_y / [llength $pair]}]
+    $buffer setPlacementStatus PLACED
+    lappend branches $buffer $net
+}
+foreach feed $feeds {
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $feed
+    estimate_parasitics -placement
+    set misses [expr {[data_hold_misses -to $into] + [data_hold_misses -from $out_of]}]
+    set setup [worst_setup -to $into]
+    if {$setup >= 30.0 && $misses < $best_misses} {
+        set best_feed $feed
+        set best_misses $misses
+        set best_setup $setup
+    }
+}
+[$root findITerm A] disconnect
+if {$best_feed ne ""} {
+    [$root findITerm A] connect $best_feed
+    set fed [$best_feed getName]
+} else {
+    foreach gate $gates source $sources {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $source
+    }
+    foreach {buffer net} $branches {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $early
+    set fed "their own leaves"
+}
+utl::info FLW 969 [format "%d T0 and T1 clock gates of %d registers fed from %s, %d data ends short of hold into or out of them, setup %.1f ps into them" \
+    [llength $gates] $registers $fed $best_misses $best_setup]
+
+global_connect
+
+# the mean arrival again, now that the T0 registers have moved
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# partitions on the tree
+# The tree builder balances each partition by the longest clock tree path of its model, while
+# the partition's port budgets count from the mean arrival of its registers, which can lie far
+# earlier. A short chain of buffers beside each partition's clock pin then clocks it later, by
+# the length that best evens the hold slack at the fast corner on both sides of its boundary:
+# the paths into its pins, and those from its pins to the top's ports. The paths from its pins
+# to the top's registers are left out, since their port registers take hold cells in any case.
 proc boundary_hold {name} {
     set cell [get_cells $name]
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
@@ -200,10 +366,11 @@ foreach part $partitions {
     utl::info FLW 968 [format "%s clock through %d BUFx%s, hold slack %.1f ps into it and %.1f ps from it to the ports" \
         $name $length $size {*}$best_sides]
 }
+
 global_connect
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement
 
@@ -212,4 +379,15 @@ source [file join [file dirname [info script]] reports.tcl]
 report_stage cts
 report_clock_skew -setup -corner slow > $results/cts.skew.txt
 report_clock_latency > $results/cts.latency.txt
+
+# hold in shift
+# Shift has its own port references and bypasses the reset synchronizers, so a second pass with
+# its constraints pads the ends that miss there.
+use_mode shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5 -hold_missed_only
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage cts.shift
 save_stage cts

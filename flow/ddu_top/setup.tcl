@@ -50,3 +50,12 @@ proc save_stage {name} {
     write_def $results/$name.def
     write_verilog $results/$name.v
 }
+
+# a sign-off mode's constraints in place of the flow's own, once a session: the first mode takes
+# over the corners of the flow's and drops its constraints
+proc use_mode {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    set_mode $mode
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_design route
+
+# one sign-off mode on the routed wires, which the timer sees only once the extraction is read
+use_mode $::env(REPORT_MODE)
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/route.spef
+}
+source [file join [file dirname [info script]] reports.tcl]
+report_stage route.$::env(REPORT_MODE)
