@@ -90,6 +90,16 @@ is at FF. Area is standard-cell area without the macros.
      - 38
      - 53 changed
      - :doc:`e1_eco_dry_run`
+   * - p3
+     - partition
+     - detailed route
+     - +0.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 34,397
+     - :doc:`p3_north_inputs`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
