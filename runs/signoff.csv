@@ -12,3 +12,16 @@ ddu_partition-base,setup_slack_ns,0.004416
 ddu_partition-base,synth_cells,29504
 ddu_partition-base,timed_endpoints,34212
 ddu_partition-base,wire_length_um,250706
+ddu_partition-eco,bench_readout_latency_cycles,9
+ddu_partition-eco,cell_area_um2,5883.26
+ddu_partition-eco,core_area_um2,13137.5
+ddu_partition-eco,die_area_um2,13664
+ddu_partition-eco,excepted_endpoints,28
+ddu_partition-eco,exceptions,6
+ddu_partition-eco,hold_slack_ns,0.007993
+ddu_partition-eco,period_ns,0.952
+ddu_partition-eco,power_mw,59.2356
+ddu_partition-eco,setup_slack_ns,0.007911
+ddu_partition-eco,synth_cells,29504
+ddu_partition-eco,timed_endpoints,34212
+ddu_partition-eco,wire_length_um,250707
