@@ -100,6 +100,16 @@ is at FF. Area is standard-cell area without the macros.
      - 0
      - 34,397
      - :doc:`p3_north_inputs`
+   * - e2
+     - partition
+     - ECO at 0.952 ns
+     - +4.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 146 changed
+     - :doc:`e2_eco_1050`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
