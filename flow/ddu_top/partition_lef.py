@@ -7,7 +7,10 @@ metal where there is none and marks the wires that reach those pins. Within a wi
 edge pin the cover is replaced by the shapes of the routed partition, so every real wire and
 strap there stays covered, and the cover elsewhere is kept as published. Both files come from
 the same routed partition as its GDS, so the router keeps the LEF's spacing to metal that is
-really there, and the merged GDS is checked against the partition's own layout.
+really there, and the merged GDS is checked against the partition's own layout. The windows
+reach 0.1 um beside a pin, past the 0.072 um that a wide shape needs, and 0.3 um in from the
+edge, past the pins' own stubs, so that the top's wires meet the pins without running inside the
+partition.
 """
 
 import argparse
@@ -81,8 +84,8 @@ def main():
     parser.add_argument("--metal", required=True, help="abstract of the routed partition without growth")
     parser.add_argument("--out", required=True)
     parser.add_argument("--layer", default="M5")
-    parser.add_argument("--depth", type=float, default=1.2, help="window depth from the edge, um")
-    parser.add_argument("--margin", type=float, default=0.2, help="window beyond each side of a pin, um")
+    parser.add_argument("--depth", type=float, default=0.3, help="window depth from the edge, um")
+    parser.add_argument("--margin", type=float, default=0.1, help="window beyond each side of a pin, um")
     options = parser.parse_args()
 
     text, (width, height), pins, cover, order, (start, end) = read_macro(options.published)
