@@ -134,11 +134,14 @@ proc worst_setup {args} {
 # their clock gates on late leaves, so hold at the fast corner would take some hundreds of buffers
 # on the pins' paths. Clocking T0 alone earlier only moves that padding to its single gate of
 # salting into T1, so the clock gates of T0 and T1 are clocked together from an early branch of
-# their own: one strong buffer fed from the tree net above them that leaves the fewest data paths
-# into or out of these registers short of hold, and one buffer for each lane's pair of gates. T1
-# feeds the carry-save tree, whose shortest paths take the earlier launch. The pins keep 30 ps of
-# setup at the slow corner on placement estimates. Their paths are a gate or two, and the one that
-# limits, TVALID into the gates' enables, is left to setup repair.
+# their own: one strong buffer fed from the tree net above them that leaves the data paths into
+# or out of these registers least short of hold in all, and one buffer for each lane's pair of
+# gates. T1 feeds the carry-save tree, whose shortest paths take the earlier launch. The T0
+# registers are port registers, which sign-off holds within 50 ps of the mean clock arrival, so
+# each lane's buffer is sized to clock them no more than 45 ps early at the slow corner, and a
+# feed that can't keep every lane within that is not taken. The pins keep 20 ps of setup there
+# on placement estimates. Their paths are a gate or two, and the one that limits, TVALID into the
+# gates' enables, is left to setup repair.
 
 # registers clocked by a gate, through the buffers that the tree put behind it
 proc gated_registers {gate} {
@@ -160,16 +163,27 @@ proc gated_registers {gate} {
     return $registers
 }
 
-# data ends that miss hold, the scan chains' aside, which take their own padding
-proc data_hold_misses {args} {
-    set misses 0
+# total hold shortfall of the data ends, the scan chains' aside, which take their own padding
+proc data_hold_shortfall {args} {
+    set shortfall 0.0
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
                       -slack_max 0 {*}$args] {
         if {[get_name [get_property $path endpoint]] ne "SI"} {
-            incr misses
+            set shortfall [expr {$shortfall - [get_property $path slack]}]
         }
     }
-    return $misses
+    return $shortfall
+}
+
+# mean of a pin's early and late clock arrival at a corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        utl::error FLW 970 "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
 }
 
 set lanes {}
@@ -182,6 +196,7 @@ foreach inst [$block getInsts] {
 }
 set into {}
 set out_of {}
+set port_clocks {}
 set registers 0
 set gates {}
 set sources {}
@@ -194,6 +209,9 @@ dict for {lane pair} $lanes {
         foreach register [gated_registers $gate] {
             lappend into [sta::db_to_sta_pin [$register findITerm D]]
             lappend out_of [sta::db_to_sta_pin [$register findITerm CLK]]
+            if {[string match u_input* [$gate getName]]} {
+                dict lappend port_clocks $lane [sta::db_to_sta_pin [$register findITerm CLK]]
+            }
             incr registers
         }
         lassign [$gate getLocation] gate_x gate_y
@@ -217,8 +235,9 @@ dict for {lane pair} $lanes {
 }
 
 estimate_parasitics -placement
+set earliest [expr {[mean_clock_arrival clk slow] - 45.0}]
 set best_feed ""
-set best_misses [expr {[data_hold_misses -to $into] + [data_hold_misses -from $out_of]}]
+set best_shortfall [expr {[data_hold_shortfall -to $into] + [data_hold_shortfall -from $out_of]}]
 set best_setup [worst_setup -to $into]
 set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] u_input_early_clock_buffer]
 set early [odb::dbNet_create $block u_input_early_clock]
@@ -227,6 +246,7 @@ $early setSigType CLOCK
 $root setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
 $root setPlacementStatus PLACED
 set branches {}
+set branch_of {}
 dict for {lane pair} $lanes {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] u_input_early_clock_buffer$lane]
     set net [odb::dbNet_create $block u_input_early_clock$lane]
@@ -244,23 +264,53 @@ dict for {lane pair} $lanes {
     }
     $buffer setLocation [expr {$lane_x / [llength $pair]}] [expr {$lane_y / [llength $pair]}]
     $buffer setPlacementStatus PLACED
+    dict set branch_of $lane $buffer
     lappend branches $buffer $net
 }
+
+# each lane's buffer, strongest first, as early as the port skew lets it be
+proc size_lanes {} {
+    global branch_of port_clocks earliest db
+    set sizes {}
+    dict for {lane buffer} $branch_of {
+        set fits 0
+        foreach size {BUFx12f BUFx8 BUFx4 BUFx3 BUFx2} {
+            $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+            estimate_parasitics -placement
+            set first [tcl::mathfunc::min {*}[lmap pin [dict get $port_clocks $lane] { clock_arrival $pin slow }]]
+            if {$first >= $earliest} {
+                set fits 1
+                break
+            }
+        }
+        if {!$fits} {
+            return ""
+        }
+        dict set sizes $lane $size
+    }
+    return $sizes
+}
+
 foreach feed $feeds {
     [$root findITerm A] disconnect
     [$root findITerm A] connect $feed
-    estimate_parasitics -placement
-    set misses [expr {[data_hold_misses -to $into] + [data_hold_misses -from $out_of]}]
+    set sizes [size_lanes]
+    if {$sizes eq ""} continue
+    set shortfall [expr {[data_hold_shortfall -to $into] + [data_hold_shortfall -from $out_of]}]
     set setup [worst_setup -to $into]
-    if {$setup >= 30.0 && $misses < $best_misses} {
+    if {$setup >= 20.0 && $shortfall < $best_shortfall} {
         set best_feed $feed
-        set best_misses $misses
+        set best_shortfall $shortfall
         set best_setup $setup
+        set best_sizes $sizes
     }
 }
 [$root findITerm A] disconnect
 if {$best_feed ne ""} {
     [$root findITerm A] connect $best_feed
+    dict for {lane size} $best_sizes {
+        [dict get $branch_of $lane] swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+    }
     set fed [$best_feed getName]
 } else {
     foreach gate $gates source $sources {
@@ -275,8 +325,8 @@ if {$best_feed ne ""} {
     odb::dbNet_destroy $early
     set fed "their own leaves"
 }
-utl::info FLW 969 [format "%d T0 and T1 clock gates of %d registers fed from %s, %d data ends short of hold into or out of them, setup %.1f ps into them" \
-    [llength $gates] $registers $fed $best_misses $best_setup]
+utl::info FLW 969 [format "%d T0 and T1 clock gates of %d registers fed from %s, data paths into or out of them %.0f ps short of hold in all, setup %.1f ps into them" \
+    [llength $gates] $registers $fed $best_shortfall $best_setup]
 
 global_connect
 

@@ -35,7 +35,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $resul
 # The shift pass leaves slew and load alone, since under its long period it would buffer core
 # paths with the weakest cells and cost them setup in func.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules -exact]
-repair_routed_timing -hold_margin 5 -hold_args {-hold_missed_only} -extract_args $extraction
+repair_routed_timing -setup_margin 5 -hold_margin 5 -hold_args {-hold_missed_only} -extract_args $extraction
 use_mode shift
 repair_routed_timing -skip_design -hold_margin 5 -hold_args {-hold_missed_only} -extract_args $extraction
 save_stage route
