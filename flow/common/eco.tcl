@@ -19,6 +19,19 @@ foreach corner {slow fast} {
 set_dont_use $::env(ECO_DONT_USE)
 set block [ord::get_db_block]
 
+# A net can keep the name of a port that was moved off it (a tie net left by scan stitching).
+# Readers of the DEF then join it to the port, so it takes a name of its own.
+foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port eq "NULL" || [$port getNet] eq $net} continue
+    set name net_[regsub -all {[^A-Za-z0-9]} [$net getName] _]
+    while {[$block findNet $name] ne "NULL"} {
+        append name _
+    }
+    utl::info FLW 975 "round $round: net [$net getName] renamed $name, apart from its port"
+    $net rename $name
+}
+
 # the cell name without its threshold voltage, which is all that the layout sees
 proc footprint {master} {
     regsub {_(SL|L|R)$} $master {} name
