@@ -110,6 +110,16 @@ is at FF. Area is standard-cell area without the macros.
      - 0
      - 146 changed
      - :doc:`e2_eco_1050`
+   * - e2
+     - top
+     - ECO at 0.952 ns
+     - +3.8
+     - 0
+     - +3.5
+     - 0
+     - 319 in sign-off, all on base wires
+     - 128 changed
+     - :doc:`e2_eco_1050`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
