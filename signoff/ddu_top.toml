@@ -31,16 +31,17 @@ scheme = "synchroniser"
 from = ["u_ring_node.request"]
 reason = "request level of the four-phase handshake from ring_clk"
 
-# acknowledge and core reset state into the ring clock
+# acknowledge into the ring clock
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.acknowledge", "core_reset_n"]
-reason = "acknowledge level of the handshake, and the core's reset state that turns ring requests into error responses"
+from = ["u_regs.acknowledge"]
+reason = "acknowledge level of the four-phase handshake from clk"
 
 # held request fields, taken once the request level is synchronized
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+from = ["u_ring_node.packet"]
+to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_data"]
 reason = "held by the ring node from the request until the acknowledge returns"
 
 # held response fields, taken once the acknowledge is synchronized
@@ -48,3 +49,11 @@ reason = "held by the ring node from the request until the acknowledge returns"
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "held by the registers from the acknowledge until the request falls"
+
+# scan inputs in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in the functional mode, so the scan inputs reach only scan-data pins that no register takes; they are clocked in shift"
