@@ -92,6 +92,11 @@ proc release_output {block name} {
         return
     }
     $bterm disconnect
+    # a net that stays behind takes a name of its own, since the port's name on an inner net
+    # reads as the port itself in the netlist and the parasitics
+    if {[string map {\\ {}} [$net getName]] eq $name} {
+        $net rename [regsub -all {\W} $name _]tie
+    }
     if {[llength [$net getBTerms]]} {
         return
     }
