@@ -120,6 +120,16 @@ is at FF. Area is standard-cell area without the macros.
      - 319 in sign-off, all on base wires
      - 128 changed
      - :doc:`e2_eco_1050`
+   * - t3
+     - top
+     - whole sign-off
+     - +39.0
+     - 0
+     - +2.2
+     - 0
+     - 269
+     - 37,342
+     - :doc:`t3_whole_signoff`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
