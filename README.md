@@ -9,27 +9,39 @@ inverse-map entries for every 256-ID batch. It is built in ASAP7 as one top
 level, `ddu_top`, with four copies of one hardened partition, `ddu_partition`,
 and 40 register-file macros.
 
-![Placed top level](runs/ddu_top_r1_place.png)
+![Routed top level with its four partitions](runs/ddu_top_t3_route.png)
 
-The design is **not signed off**. The open items stand in `signoff/pending`.
+The design is **not signed off**. The partition passes the whole sign-off in
+both revisions (SIGNOFF PASS at 1.000 GHz and, after one timing ECO round, at
+1.050 GHz). The top level meets setup and hold at every corner and mode but
+fails five checks of its first whole run, and its ECO database has not had a
+whole run. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, base | 1.000 GHz at SS 0.63 V 100 C, 5% OCV | see below | |
-| Core clock, ECO | 1.050 GHz by timing ECO | not reached | |
+| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +4.4 ps at SS, hold +8.0 ps at FF | run p3 |
+| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +7.9 ps at SS, hold +8.0 ps at FF | run e2 |
+| Sign-off, top, 1.000 GHz | SIGNOFF PASS | FAIL on 5 checks; setup +39.0 ps at SS, hold +2.2 ps at FF | run t3 |
+| Sign-off, top, 1.050 GHz | SIGNOFF PASS | not run whole; setup +3.8 ps in the flow | run e2 |
+| ECO changes | at most 3% of each level's instances | partition 146 (0.42%), top 128 (0.34%) | run e2 |
 | Throughput | one 256-ID batch per 32 cycles | 32.00 cycles | top bench, `+test=workload` |
 | Read-out latency | at most 11 cycles | 7 from the read, 9 from the close | partition bench, `+test=latency` |
-| Partition size | about 25,000 cells, 8 macros | 28,518 cells at synthesis | run p1 |
-| Top's own logic | about 17,000 cells, 8 macros | 26,093 cells at synthesis | run t1 |
-| Partition utilization | 48% | 48% placed | run p1 |
-| Channels | at most 12 um | 10.96 um | run t1 |
-| SLVT share | at most 25% per level | 0% | runs p1, t1 |
-| Static IR drop | 1% partition, 2% top | 0.81% partition (assumed activity) | run p1 |
+| Partition size | about 25,000 cells, 8 macros | 29,502 logic cells, 8 macros | run p3 |
+| Top's own logic | about 17,000 cells, 8 macros | 27,079 cells at synthesis, 8 macros | run t3 |
+| Partition utilization | 48% | 49.9% placed, 51.5% routed | run p3 |
+| Channels | at most 12 um | 10.69 um | run t3 |
+| SLVT share | at most 25% per level | 0% base, 0.4% and 0.2% after the ECO | runs p3, e2 |
+| Static IR drop | 1% partition, 2% top | 0.69% partition, 1.99% top | runs p3, t3 |
+| Power (workload) | none | 56.8 mW a partition, 291.4 mW in all | runs p3, t3 |
 
 Every figure names the run that made it. The runs and their records are in
-`runs/`.
+`runs/`: run p3 is the layout of commit 4b8b45a, run e2 the ECO scripts of
+commit 6e0a78d on that base, and run t3 the top layout of commit 4acbad8. The
+top's slack counts the partitions by their timing views; the project's own flat
+timing check (`make check-flat-timing`) times all five levels together.
 
 ## Building
 
