@@ -16,11 +16,7 @@ TOP_PART_LEF = $(TOP_PART_VIEWS)/$(PART).lef
 TOP_PART_LIB_SLOW = $(TOP_PART_VIEWS)/$(PART)_slow.lib
 TOP_PART_LIB_FAST = $(TOP_PART_VIEWS)/$(PART)_fast.lib
 
-# the routed views come with the top's own copy of their abstract, whose pin layer cover is cut
-# back around the edge pins to the partition's routed metal
-TOP_PART_DEF ?= $(abspath $(PART_DIR)/final.def)
-TOP_PART_ABSTRACT = $(if $(wildcard $(PART_DIR)/views/$(PART).lef),$(abspath $(TOP_DIR)/partition/$(PART).lef),$(TOP_PART_LEF))
-TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_PART_ABSTRACT)
+TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_PART_LEF)
 
 # four threads for the top, beside the partition's eight
 $(TOP_DIR)/%: THREADS = 4
@@ -28,7 +24,7 @@ $(TOP_DIR)/%: PNR_THREADS = 4
 
 TOP_ENV = RESULTS_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_DIR)/synth.v) \
   TOP_SDC=$(abspath $(TOP_SDC)) CLOCK_PERIOD=$(CLOCK_PERIOD) \
-  PART_LEF=$(TOP_PART_ABSTRACT) PART_LIB_SLOW=$(abspath $(TOP_PART_LIB_SLOW)) \
+  PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(abspath $(TOP_PART_LIB_SLOW)) \
   PART_LIB_FAST=$(abspath $(TOP_PART_LIB_FAST))
 top_stage = mkdir -p $(TOP_DIR)/logs && env $(TOP_ENV) $(PNR_SCRIPT) flow/ddu_top/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1
 
@@ -61,16 +57,7 @@ $(abspath $(TOP_DIR)/abstract)/$(PART).lef: $(PART_RESULTS)/2_floorplan.odb $(PA
 	env CORNER_NAME=slow VIEWS=$(abspath $(TOP_DIR)/abstract) FLOORPLAN=$(abspath $(PART_RESULTS)/2_floorplan.odb) \
 	  $(PNR_SCRIPT) flow/ddu_top/abstract.tcl > $(TOP_DIR)/abstract/lef.log 2>&1
 
-$(abspath $(TOP_DIR)/partition/$(PART).lef): PNR_THREADS = 4
-$(abspath $(TOP_DIR)/partition/$(PART).lef): $(TOP_PART_LEF) $(TOP_PART_DEF) flow/ddu_top/partition_metal.tcl \
-    flow/ddu_top/partition_lef.py
-	mkdir -p $(TOP_DIR)/partition
-	env PART_DEF=$(TOP_PART_DEF) METAL_LEF=$(abspath $(TOP_DIR)/partition/metal.lef) \
-	  $(PNR_SCRIPT) flow/ddu_top/partition_metal.tcl > $(TOP_DIR)/partition/metal.log 2>&1
-	python3 flow/ddu_top/partition_lef.py --published $(TOP_PART_LEF) --metal $(TOP_DIR)/partition/metal.lef \
-	  --out $@ > $(TOP_DIR)/partition/lef.log
-
-$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_PART_ABSTRACT) $(TOP_PART_LIB_SLOW) \
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_PART_LEF) $(TOP_PART_LIB_SLOW) \
     $(TOP_PART_LIB_FAST)
 	$(call top_stage,floorplan)
 
@@ -98,7 +85,7 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/ddu_top/picture.tcl
 TOP_PART_GDS ?= $(abspath $(PART_DIR)/final.gds)
 TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PART_ABSTRACT)
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PART_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(abspath $(TOP_DIR))
 

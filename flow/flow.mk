@@ -13,6 +13,12 @@ export_def = env DATABASE=$(abspath $(1)) DEF=$(abspath $(2)) $(PNR_SCRIPT) flow
 export_netlist = env DATABASE=$(abspath $(1)) NETLIST=$(abspath $(2)) $(PNR_SCRIPT) flow/common/export_netlist.tcl \
   > $(2).log 2>&1
 
+# $(call partition_abstract,ROUTED DEF,VIEWS FOLDER): the views' cover.lef becomes the published abstract
+partition_abstract = env PART_DEF=$(abspath $(1)) METAL_LEF=$(abspath $(2))/metal.lef \
+  $(PNR_SCRIPT) flow/ddu_partition/routed_metal.tcl > $(2)/metal.log 2>&1 && \
+  python3 flow/ddu_partition/abstract_windows.py --cover $(2)/cover.lef --metal $(2)/metal.lef \
+  --out $(2)/$(PART).lef > $(2)/abstract.log
+
 # $(call layout_picture,DEF,PNG,LEF FILES)
 layout_picture = env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(1)) PICTURE=$(abspath $(2)) LEFS='$(3)' \
   $(OPENROAD_SCRIPT) flow/common/picture.tcl > $(basename $(2)).log 2>&1
@@ -125,7 +131,9 @@ $(PART_DIR)/ir.txt: $(PART_DIR)/final.gds flow/ddu_partition/ir.tcl
 	env DATABASE=$(abspath $(PART_RESULTS)/6_final.odb) SDC=$(abspath $(PART_SDC)) SIGNOFF_MODE=func \
 	  PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(abspath $(PART_DIR)) $(PNR_SCRIPT) flow/ddu_partition/ir.tcl > $@ 2>&1
 
-$(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partition/views.tcl
+# timing views one corner a session, and the abstract with its pin windows cut to the routed metal
+$(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partition/views.tcl \
+    flow/ddu_partition/routed_metal.tcl flow/ddu_partition/abstract_windows.py
 	mkdir -p $(PART_DIR)/views
 	grep -v set_driving_cell $(PART_SDC) > $(PART_DIR)/views/views.sdc
 	for corner in slow fast typical; do \
@@ -134,6 +142,7 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partit
 	    DATABASE=$(abspath $(PART_RESULTS)/6_final.odb) VIEWS=$(abspath $(PART_DIR)/views) \
 	    $(PNR_SCRIPT) flow/ddu_partition/views.tcl > $(PART_DIR)/views/$$corner.log 2>&1 || exit 1; \
 	done
+	$(call partition_abstract,$(PART_DIR)/final.def,$(PART_DIR)/views)
 
 -include flow/ddu_top.mk
 include flow/place_checks.mk flow/equiv.mk

@@ -1,16 +1,15 @@
-"""The top's copy of the partition's abstract, with the pin layer's cover cut back around the
-edge pins to the partition's own metal.
+"""The partition's published abstract: the layout tool's abstract with the pin layer's cover cut
+back around the edge pins to the partition's own routed metal.
 
-The published abstract covers each pin edge with one band on the pin layer and grows the wires
-behind the pins into wide blocks that end a spacing short of some pins. The router then sees wide
+The tool's abstract covers each pin edge with one band on the pin layer and grows the wires
+behind the pins into wide blocks that end a spacing short of some pins. A router then sees wide
 metal where there is none and marks the wires that reach those pins. Within a window around each
 edge pin the cover is replaced by the shapes of the routed partition, so every real wire and
-strap there stays covered, and the cover elsewhere is kept as published. Both files come from
-the same routed partition as its GDS, so the router keeps the LEF's spacing to metal that is
-really there, and the merged GDS is checked against the partition's own layout. The windows
-reach 0.1 um beside a pin, past the 0.072 um that a wide shape needs, and 0.3 um in from the
-edge, past the pins' own stubs, so that the top's wires meet the pins without running inside the
-partition.
+strap there stays covered, and the cover elsewhere is kept as written. Both files come from the
+same routed partition as its GDS, so the top's router and its checks keep spacing to metal that
+is really there. The windows reach 0.1 um beside a pin, past the 0.072 um that a wide shape
+needs, and 0.3 um in from the edge, past the pins' own stubs, so that the top's wires meet the
+pins without running inside the partition.
 """
 
 import argparse
@@ -80,7 +79,7 @@ def clip(rect, window):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--published", required=True)
+    parser.add_argument("--cover", required=True, help="the layout tool's abstract of the routed partition")
     parser.add_argument("--metal", required=True, help="abstract of the routed partition without growth")
     parser.add_argument("--out", required=True)
     parser.add_argument("--layer", default="M5")
@@ -88,10 +87,10 @@ def main():
     parser.add_argument("--margin", type=float, default=0.1, help="window beyond each side of a pin, um")
     options = parser.parse_args()
 
-    text, (width, height), pins, cover, order, (start, end) = read_macro(options.published)
+    text, (width, height), pins, cover, order, (start, end) = read_macro(options.cover)
     _, size, _, metal, _, _ = read_macro(options.metal)
     if size != (width, height):
-        raise SystemExit(f"the metal abstract is {size[0]} x {size[1]} um, the published one {width} x {height} um")
+        raise SystemExit(f"the metal abstract is {size[0]} x {size[1]} um, the cover {width} x {height} um")
 
     # windows around the pins on the north and south edges
     windows = []

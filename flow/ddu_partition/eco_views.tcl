@@ -13,6 +13,6 @@ read_spef $::env(VIEWS)/ddu_partition_$corner.spef
 
 write_timing_model -library_name ddu_partition_$corner -cell_name ddu_partition $::env(VIEWS)/ddu_partition_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef $::env(VIEWS)/ddu_partition.lef
+    write_abstract_lef $::env(VIEWS)/cover.lef
     write_verilog $::env(VIEWS)/ddu_partition.v
 }

@@ -1,4 +1,4 @@
-# the partition's routed metal shape by shape, read by partition_lef.py beside its published abstract
+# routed metal shape by shape, for the pin windows of the published abstract
 set lefs $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lefs/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
