@@ -109,7 +109,9 @@ foreach name $lane_rams lane {0 1 2 3 4 5 6 7} {
 }
 
 # taps and end caps, rows cut around the macros
-tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# The partitions are tapped with the LVT tap, so the top uses the same cell: a well check of the
+# merged layout counts as taps only the tap cells that the top itself places.
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.08 -halo_width_y 0.54
 
 # pins
