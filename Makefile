@@ -45,7 +45,7 @@ SIGNOFF_STEPS = \
   "check-flat-timing" \
   "check-scan-partition check-scan-top" \
   "check-x-reset" \
-  "check-floorplan-partition CHECK_PART_DEF=$(PART_DIR)/final.def" \
+  "check-floorplan-partition check-floorplan-partition-routed" \
   "check-floorplan-top CHECK_TOP_DEF=$(TOP_DIR)/route.def" \
   "eco-partition equiv-partition-eco" \
   "signoff-partition-eco" \

@@ -13,13 +13,18 @@ CHECK_X_SOURCES = rtl/common/ddu_pkg.sv $(filter-out rtl/common/ddu_pkg.sv,$(sor
 # $(call check_log,COMMAND,LOG): runs, keeps the log and shows it
 check_log = mkdir -p $(CHECK_DIR) && { $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status; }
 
-.PHONY: check-floorplan-partition check-floorplan-top check-x-reset
+.PHONY: check-floorplan-partition check-floorplan-partition-routed check-floorplan-top check-x-reset
 
 # The DEFs are read as they stand and are not prerequisites, so that a check never starts the
 # layout flow. A missing DEF fails the check.
 check-floorplan-partition:
 	@$(call check_log,python3 scripts/check_floorplan.py --level partition --def $(CHECK_PART_DEF) \
 	  $(addprefix --lef ,$(PART_LEFS)) --settings flow/ddu_partition/config.mk,$(CHECK_DIR)/floorplan_partition.log)
+
+# the routed partition: every item again, with its utilization given beside the placed figure
+check-floorplan-partition-routed:
+	@$(call check_log,python3 scripts/check_floorplan.py --level partition --def $(PART_DIR)/final.def \
+	  $(addprefix --lef ,$(PART_LEFS)) --settings flow/ddu_partition/config.mk,$(CHECK_DIR)/floorplan_partition_routed.log)
 
 check-floorplan-top:
 	@$(call check_log,python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP_DEF) \

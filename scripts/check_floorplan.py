@@ -1164,10 +1164,16 @@ def check_utilization(report, design, masters, sites):
         master = masters[design.components[name]["master"]]
         used += master.width * master.height
     utilization = 100.0 * used / core_area
+    text = "%.1f%%: %d standard cells, %d taps and %d macros over a %.1f x %.1f um core" % (
+        utilization, len(logic), len(taps), len(macros), core[2] - core[0], core[3] - core[1])
+
+    # the target holds on the placed database; the tree and hold repair come on top of it
+    routed = any(net["wires"] for net in design.nets.values() if net["use"] not in ("POWER", "GROUND"))
+    if routed:
+        print("NOTE utilization after routing: %s, the target is held on the placed database" % text)
+        return
     report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           "%.1f%%: %d standard cells, %d taps and %d macros over a %.1f x %.1f um core, target %.0f%% within "
-           "%.0f points" % (utilization, len(logic), len(taps), len(macros), core[2] - core[0], core[3] - core[1],
-                            UTILIZATION, UTILIZATION_TOLERANCE))
+           "%s, target %.0f%% within %.0f points" % (text, UTILIZATION, UTILIZATION_TOLERANCE))
 
 
 def macro_pin_side(master, orient):
