@@ -12,9 +12,11 @@ LOOSE_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Prove a netlist equal to its RTL with eqcheck.")
+    parser = argparse.ArgumentParser(description="Prove a netlist equal to its RTL, or to an earlier netlist, with eqcheck.")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--rtl", required=True, help="source files, package first")
+    reference = parser.add_mutually_exclusive_group(required=True)
+    reference.add_argument("--rtl", help="source files, package first")
+    reference.add_argument("--reference-netlist", help="a netlist of the same cells that the netlist must equal")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--libs", required=True, help="Liberty files of the cells and macros")
     parser.add_argument("--work", required=True, help="folder of the job; its inputs go one folder below")
@@ -22,6 +24,8 @@ def parse_arguments():
     parser.add_argument("--constant", action="append", default=[], help="NAME=0 or NAME=1")
     parser.add_argument("--remove-port", action="append", default=[], help="an output taken off both designs")
     parser.add_argument("--blackbox", action="append", default=[], help="a module compared at its pins")
+    parser.add_argument("--box-source", action="append", default=[],
+                        help="with --reference-netlist: Verilog that defines each --blackbox module, for its ports")
     parser.add_argument("--wall", type=int, default=900, help="budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--ref-command", default="gatesyn ref")
@@ -54,22 +58,41 @@ def without_ports(text, top, ports):
             + text[end:])
 
 
+def without_unconnected(text):
+    """The netlist without instances that connect no pin, and their count."""
+    return re.subn(r"^[ \t]*[A-Za-z_][\w$]*[ \t]+\S+[ \t]*\([ \t]*\)[ \t]*;[ \t]*\n", "", text, flags=re.M)
+
+
+def box_declarations(modules, sources):
+    """Each named module as an empty black box with the ports that its first definition declares."""
+    boxes = {}
+    for path in sources:
+        with open(path) as source:
+            text = source.read()
+        for module in modules:
+            if module in boxes:
+                continue
+            found = re.search(r"\bmodule\s+%s\s*\((.*?)\);(.*?)\bendmodule" % re.escape(module), text, re.S)
+            if not found:
+                continue
+            declarations = re.findall(r"^\s*((?:input|output|inout)\b[^;]*;)", found.group(2), re.M)
+            if not declarations:
+                sys.exit(f"equivalence: {path} declares no port of {module}")
+            boxes[module] = ("(* blackbox *)\nmodule %s(%s);\n%s\nendmodule\n"
+                             % (module, " ".join(found.group(1).split()),
+                                "\n".join("  " + " ".join(line.split()) for line in declarations)))
+    missing = [module for module in modules if module not in boxes]
+    if missing:
+        sys.exit(f"equivalence: no --box-source defines {', '.join(missing)}")
+    return "".join(boxes[module] for module in modules)
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def main():
-    arguments = parse_arguments()
-    work = os.path.realpath(arguments.work)
-    inputs = os.path.join(work, "in")
-    outputs = os.path.join(work, "out")
-    for folder in (inputs, outputs):
-        shutil.rmtree(folder, ignore_errors=True)
-        os.makedirs(folder)
-    libs = [os.path.realpath(lib) for lib in arguments.libs.split()]
-    sources = [os.path.realpath(path) for path in arguments.rtl.split()]
-
-    # reference
+# each returns the files of both designs and the job's claim
+def rtl_reference(arguments, work, inputs, outputs, libs):
     command = arguments.ref_command.split() + ["--top", arguments.top, "-o", "in/ref.v", "--findings",
                                                "in/ref.findings", "--threads", str(arguments.threads)]
     for lib in libs:
@@ -78,35 +101,72 @@ def main():
         command += ["--blackbox", box]
     for port in arguments.remove_port:
         command += ["--remove-port", port]
+    sources = [os.path.realpath(path) for path in arguments.rtl.split()]
     if run(command + sources, work, os.path.join(outputs, "ref.log")) != 0:
         print(open(os.path.join(outputs, "ref.log")).read()[-3000:])
         sys.exit("equivalence: the reference could not be written")
     findings = [line.split()[0] for line in open(os.path.join(inputs, "ref.findings")) if line.strip()]
     loose = sorted({kind for kind in findings if kind in LOOSE_FINDINGS})
+    if loose:
+        print(f"equivalence: the reference holds {', '.join(loose)} (in/ref.findings), and the netlist must still agree "
+              "whatever an x of the reference holds")
 
-    # candidate, a copy without the removed ports
     with open(os.path.realpath(arguments.netlist)) as netlist:
         text = netlist.read()
     with open(os.path.join(inputs, "net.v"), "w") as candidate:
         candidate.write(without_ports(text, arguments.top, arguments.remove_port))
 
+    designs = [["in/ref.v", "in/ref.v.boxes"], ["in/net.v", "in/ref.v.boxes"]]
+    return designs, ["mode: replace", "golden_x: free", "coarse_cells: true"]
+
+
+# Both netlists hold the same registers under the same names, so they are paired one to one from the
+# first frame. The check may drop or guess nothing, so fill, decap and tap cells are taken out here.
+def netlist_reference(arguments, inputs):
+    for name, path in (("ref.v", arguments.reference_netlist), ("net.v", arguments.netlist)):
+        with open(os.path.realpath(path)) as netlist:
+            text, dropped = without_unconnected(netlist.read())
+        with open(os.path.join(inputs, name), "w") as copy:
+            copy.write(without_ports(text, arguments.top, arguments.remove_port))
+        print(f"equivalence: {dropped} instances that connect no pin taken out of {path}")
+    designs = [["in/ref.v"], ["in/net.v"]]
+    if arguments.blackbox:
+        with open(os.path.join(inputs, "boxes.v"), "w") as boxes:
+            boxes.write(box_declarations(arguments.blackbox, [os.path.realpath(path) for path in arguments.box_source]))
+        designs = [files + ["in/boxes.v"] for files in designs]
+    return designs, ["mode: strict", "registers: paired", "no_guess: true"]
+
+
+def main():
+    arguments = parse_arguments()
+    for path in [arguments.netlist, arguments.reference_netlist] + arguments.box_source:
+        if path and not os.path.isfile(path):
+            sys.exit(f"equivalence: {path} is missing")
+    work = os.path.realpath(arguments.work)
+    inputs = os.path.join(work, "in")
+    outputs = os.path.join(work, "out")
+    for folder in (inputs, outputs):
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(folder)
+    libs = [os.path.realpath(lib) for lib in arguments.libs.split()]
+
+    if arguments.reference_netlist:
+        designs, claim = netlist_reference(arguments, inputs)
+        against = arguments.reference_netlist
+    else:
+        designs, claim = rtl_reference(arguments, work, inputs, outputs, libs)
+        against = f"the RTL of {arguments.top}"
+
     # job
-    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in arguments.constant))
-    lines = [
-        "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+    lines = ["input_paths:"] + [f"  - {quoted(files)}" for files in designs] + [
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(libs)}",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
-        f"clock: {quoted(arguments.clock)}",
-    ]
+    ] + claim + [f"clock: {quoted(arguments.clock)}"]
+    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in arguments.constant))
     if constants:
         lines.append(f"constants: {{{constants}}}")
-    if len(arguments.clock) > 1:
+    if len(arguments.clock) > 1 and not arguments.reference_netlist:
         lines.append("control_rule: off")
     lines += [
         f"threads: {arguments.threads}",
@@ -116,9 +176,6 @@ def main():
     ]
     with open(os.path.join(work, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
-    if loose:
-        print(f"equivalence: the reference holds {', '.join(loose)} (in/ref.findings), and the netlist must still agree "
-              "whatever an x of the reference holds")
 
     # check; only exit 0 is a proof
     start = time.time()
@@ -130,7 +187,7 @@ def main():
         print(line)
     with open(os.path.join(outputs, "result.txt"), "w") as result:
         result.write(f"exit {status}\nseconds {seconds:.1f}\n")
-    print(f"equivalence of {arguments.netlist} against the RTL of {arguments.top}: exit {status} in {seconds:.0f} s")
+    print(f"equivalence of {arguments.netlist} against {against}: exit {status} in {seconds:.0f} s")
     sys.exit(0 if status == 0 else max(status, 1))
 
 

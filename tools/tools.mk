@@ -59,3 +59,8 @@ EQUIV_RUN = $(EQUIV) --config
 EQUIV_WALL ?= 1800
 equivalence = python3 tools/equivalence.py --top $(1) --rtl '$(2)' --netlist $(3) --libs '$(4)' --work $(5) \
   --wall $(EQUIV_WALL) --threads $(THREADS) --ref-command '$(SYNTH) ref' --check-command '$(EQUIV_RUN)'
+
+# proof of a netlist against an earlier netlist of the same registers, options follow:
+# $(call netlist_equivalence,TOP,REFERENCE NETLIST,NETLIST,LIBERTY FILES,FOLDER)
+netlist_equivalence = python3 tools/equivalence.py --top $(1) --reference-netlist $(2) --netlist $(3) --libs '$(4)' \
+  --work $(5) --wall $(EQUIV_WALL) --threads $(THREADS) --check-command '$(EQUIV_RUN)'
