@@ -1,7 +1,9 @@
 # timing ECO rounds on each level's routed base, at the faster clock of the next stepping
 
 ECO_PERIOD ?= 952
-ROUNDS ?= 1
+# rounds of each level: the top's first round left 0.1 ps of setup open
+PART_ROUNDS ?= 1
+TOP_ROUNDS ?= 2
 ECO_SHARE ?= 3
 ECO_SLVT_SHARE ?= 25
 # repair aims 5 ps past zero, since the new wires of changed cells are estimates until the route
@@ -14,7 +16,7 @@ ECO_FAST_CELL_LIBS = $(subst _SS_,_FF_,$(ECO_SLOW_CELL_LIBS))
 ECO_TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(ECO_SLOW_CELL_LIBS))
 ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 ECO_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-ECO_ROUND_LIST = $(shell seq 1 $(ROUNDS))
+ECO_ROUND_LIST = $(shell seq 1 $(if $(filter PART,$(1)),$(PART_ROUNDS),$(TOP_ROUNDS)))
 
 # partition
 # The base database is named by absolute path, so that make takes it as it stands and never
@@ -54,7 +56,7 @@ $$($(1)_ECO)/round$(2).odb: $$($(1)_ECO)/round$(shell expr $(2) - 1).odb $$($(1)
     $$($(1)_ECO_INPUTS)
 	$$(call eco_round,$(1),$(2))
 endef
-$(foreach level,PART TOP,$(foreach round,$(ECO_ROUND_LIST),$(eval $(call eco_round_rule,$(level),$(round)))))
+$(foreach level,PART TOP,$(foreach round,$(call ECO_ROUND_LIST,$(level)),$(eval $(call eco_round_rule,$(level),$(round)))))
 
 # $(call eco_gds,LEVEL,TOP,DEF,GDS,OTHER GDS)
 eco_gds = env GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(2) -rd in_def=$(abspath $(3)) \
@@ -70,7 +72,7 @@ $(PART_ECO)/round0.odb: $(PART_ECO_BASE)
 	mkdir -p $(PART_ECO)
 	cp $< $@
 
-$(PART_ECO)/final.odb: $(PART_ECO)/round$(ROUNDS).odb
+$(PART_ECO)/final.odb: $(PART_ECO)/round$(PART_ROUNDS).odb
 	cp $< $@
 
 $(PART_ECO)/final.def: $(PART_ECO)/final.odb
@@ -100,7 +102,8 @@ $(PART_ECO)/final.hold.txt: $(PART_ECO)/final.odb flow/common/report_timing.tcl
 	CLOCK_PERIOD=$(ECO_PERIOD) $(call report_timing,$<,$@,$(PART_ECO_FAST_LIBS),$(PART_SDC),route)
 
 # the partition's views for the top's ECO, one session a corner
-$(PART_ECO)/views/$(PART).lef: $(PART_ECO)/final.odb $(PART_SDC) flow/ddu_partition/eco_views.tcl
+$(PART_ECO)/views/$(PART).lef: $(PART_ECO)/final.odb $(PART_ECO)/final.def $(PART_SDC) flow/ddu_partition/eco_views.tcl \
+    flow/ddu_partition/routed_metal.tcl flow/ddu_partition/abstract_windows.py
 	mkdir -p $(PART_ECO)/views
 	grep -v set_driving_cell $(PART_SDC) > $(PART_ECO)/views/views.sdc
 	for corner in slow fast typical; do \
@@ -114,6 +117,7 @@ $(PART_ECO)/views/$(PART).lef: $(PART_ECO)/final.odb $(PART_SDC) flow/ddu_partit
 	    VIEWS=$(abspath $(PART_ECO)/views) \
 	    $(PNR_SCRIPT) flow/ddu_partition/eco_views.tcl > $(PART_ECO)/views/$$corner.log 2>&1 || exit 1; \
 	done
+	$(call partition_abstract,$(PART_ECO)/final.def,$(PART_ECO)/views)
 
 eco-top: $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.gds $(TOP_ECO)/base.timing.txt \
   $(TOP_ECO)/base.hold.txt $(TOP_ECO)/final.timing.txt $(TOP_ECO)/final.hold.txt
@@ -122,7 +126,7 @@ $(TOP_ECO)/round0.odb: $(TOP_ECO_BASE)
 	mkdir -p $(TOP_ECO)
 	cp $< $@
 
-$(TOP_ECO)/final.odb: $(TOP_ECO)/round$(ROUNDS).odb
+$(TOP_ECO)/final.odb: $(TOP_ECO)/round$(TOP_ROUNDS).odb
 	cp $< $@
 
 $(TOP_ECO)/final.def: $(TOP_ECO)/final.odb
@@ -162,3 +166,60 @@ equiv-partition-eco:
 equiv-top-eco:
 	$(call equivalence,$(TOP),$(TOP_SYNTH_RTL),$(TOP_ECO)/final.v,$(ECO_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS),$(TOP_ECO)/equiv) \
 	  $(TOP_EQUIV_OPTIONS) --remove-port scan_out
+
+# the ECO netlists against the frozen base's routed netlists, register by register
+# Both sides hold the same stitched scan chains, so nothing is held constant and no port is taken
+# off: shift and capture are compared alike. Macros, and at the top the partitions, are compared
+# at their pins.
+.PHONY: equiv-partition-eco-base equiv-top-eco-base
+
+equiv-partition-eco-base:
+	$(call netlist_equivalence,$(PART),$(PART_DIR)/final.v,$(PART_ECO)/final.v,\
+	  $(ECO_SLOW_CELL_LIBS) $(PART_MACRO_LIBS),$(PART_ECO)/equiv_base) --clock clk
+
+equiv-top-eco-base:
+	$(call netlist_equivalence,$(TOP),$(TOP_DIR)/route.v,$(TOP_ECO)/final.v,\
+	  $(ECO_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS),$(TOP_ECO)/equiv_base) --clock clk --clock ring_clk \
+	  --blackbox $(PART) --box-source $(PART_DIR)/final.v
+
+# every macro of each level, and the partitions at the top, where the frozen base placed them
+.PHONY: check-macros-partition-eco check-macros-top-eco
+
+check-macros-partition-eco:
+	@$(call check_log,python3 scripts/check_macros_frozen.py --base $(PART_DIR)/final.def --eco $(PART_ECO)/final.def \
+	  $(addprefix --lef ,$(PART_LEFS)),$(CHECK_DIR)/macros_partition_eco.log)
+
+check-macros-top-eco:
+	@$(call check_log,python3 scripts/check_macros_frozen.py --base $(TOP_DIR)/route.def --eco $(TOP_ECO)/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_ECO_PART_VIEWS)/$(PART).lef),\
+	  $(CHECK_DIR)/macros_top_eco.log)
+
+# changed instances of every round, kept in the repository under eco/LEVEL
+# Each round's DEF is written from its database where it is missing or older, and the rounds are
+# never run from here.
+ECO_RECORDS ?= eco
+PART_ECO_BASE_DEF = $(PART_DIR)/final.def
+TOP_ECO_BASE_DEF = $(TOP_DIR)/route.def
+PART_ECO_RECORD_LEFS = $(PART_LEFS)
+TOP_ECO_RECORD_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_ECO_PART_VIEWS)/$(PART).lef
+
+# $(call eco_records,LEVEL,TARGET,FOLDER), LEVEL being PART or TOP
+eco_records = for round in $(call ECO_ROUND_LIST,$(1)); do \
+    test -f $($(1)_ECO)/round$$round.odb || \
+      { echo "$(2): $($(1)_ECO)/round$$round.odb is missing; run the ECO rounds first"; exit 1; }; \
+    test $($(1)_ECO)/round$$round.def -nt $($(1)_ECO)/round$$round.odb || \
+      $(call export_def,$($(1)_ECO)/round$$round.odb,$($(1)_ECO)/round$$round.def) || exit 1; \
+  done; \
+  python3 scripts/eco_records.py --level $($(1)) --base $($(1)_ECO_BASE_DEF) --rounds $($(1)_ECO) --count $($(1)_ROUNDS) \
+    $(addprefix --lef ,$($(1)_ECO_RECORD_LEFS)) --share $(ECO_SHARE) --slvt-share $(ECO_SLVT_SHARE) \
+    --target $(2) --out $(3)
+
+.PHONY: eco-records eco-records-partition eco-records-top
+
+eco-records: eco-records-partition eco-records-top
+
+eco-records-partition:
+	@$(call eco_records,PART,$@,$(ECO_RECORDS)/$(PART))
+
+eco-records-top:
+	@$(call eco_records,TOP,$@,$(ECO_RECORDS)/$(TOP))

@@ -16,8 +16,13 @@ report = "build/signoff/ddu_partition-eco/report.json"
 # the routed base as it was frozen
 [frozen]
 start = "build/ddu_top/route.def"
-keep = ["logic", "pins", "outline", "clock_tree", "pin_order"]
-reason = "timing ECO on the routed base: sizes, threshold voltages and buffers, and the cells that they move"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "timing ECO on the routed base: sizes, threshold voltages and buffers, and the cells that they move; ports, pin shapes and order, outline and clock tree stay as the base has them"
+
+# timed at 1.050 GHz, never at the base clock
+[[goal]]
+figure = "period_ns"
+max = 0.952
 
 # the core clock at 1.050 GHz
 [[mode]]
