@@ -17,6 +17,7 @@ help:
 include flow/flow.mk
 include tb/bench.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # reference model and check scripts
 test-model:
@@ -50,7 +51,10 @@ SIGNOFF_STEPS = \
   "eco-partition equiv-partition-eco" \
   "signoff-partition-eco" \
   "eco-top equiv-top-eco" \
-  "signoff-top-eco"
+  "signoff-top-eco" \
+  "equiv-partition-eco-base equiv-top-eco-base" \
+  "check-macros-partition-eco check-macros-top-eco" \
+  "eco-records"
 
 signoff:
 	@failed=""; \
@@ -74,3 +78,7 @@ signoff-partition-eco:
 
 signoff-top-eco:
 	$(SIGNOFF) run signoff/ddu_top.toml -D variant=eco
+
+# both revisions of each level for delivery, from the results as they stand
+.PHONY: handoff
+handoff: handoff-partition-base handoff-partition-eco handoff-top-base handoff-top-eco
