@@ -45,7 +45,7 @@ SIGNOFF_STEPS = \
   "signoff-top" \
   "check-flat-timing" \
   "check-scan-partition check-scan-top" \
-  "check-x-reset" \
+  "check-x-reset bench-top-scan-glitch" \
   "check-floorplan-partition check-floorplan-partition-routed" \
   "check-floorplan-top CHECK_TOP_DEF=$(TOP_DIR)/route.def" \
   "eco-partition equiv-partition-eco" \

@@ -22,7 +22,8 @@
     "data": ["tests/cases/balanced/*.hex", "tests/cases/short_batches/*.hex"],
     "seconds": 30,
     "plusargs": ["+test=workload", "+test=skew", "+test=full_queue", "+test=one_stack", "+test=ready_random",
-                 "+test=duplicates", "+test=resets", "+test=framing", "+test=ring", "+test=tail_in_buffer"]
+                 "+test=duplicates", "+test=resets", "+test=framing", "+test=ring", "+test=tail_in_buffer",
+                 "+test=worst_order"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ddu_model.py",
