@@ -202,7 +202,9 @@ beside sign-off. A check marked planned does not exist yet.
        alternately, conflict every cycle and take 34 allocation cycles per
        batch.
      - minor
-     - None in the design. The input stalls two cycles on such a batch and
-       nothing is lost. The specification states the rate for hashed keys
-       and this worst case.
-     - top ``+test=workload`` (hashed keys)
+     - None in the design. One such batch stalls the input two cycles. A
+       continuous stream of them runs at 47.79 cycles a batch, and nothing
+       is lost. The specification states the rate for hashed keys and this
+       worst case, which stays an open item.
+     - top ``+test=worst_order`` (``bench_batch_cycles_worst_order``),
+       ``+test=workload`` (hashed keys)

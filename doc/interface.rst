@@ -151,6 +151,13 @@ P is 14, so C is 71, bits 56 to 69 are the ``clk`` chains and bit 70 is the
 ``ring_clk`` chain. The RTL drives the top's own ``scan_out`` bits to zero,
 and the chains are stitched in the layout.
 
+``scan_en`` and ``test_mode`` change only from a rising ``clk`` edge, and each
+value stands over at least two rising ``clk`` edges. Two changes of one signal
+therefore have at least two rising edges between them, and neither changes at
+a rising edge. The layout constraints rely on this when they give paths from
+these ports two cycles of setup with the hold check at the launch edge. The
+top testbench asserts it in every run.
+
 Handshake rules
 ---------------
 
@@ -170,7 +177,10 @@ Every valid and ready pair follows these rules.
   ``ring_rst_n`` for the ring). No transfer is completed at an edge that
   comes one period of the port's clock or more after the reset pin falls. A
   transfer at an earlier edge may complete, and what it carried is then
-  discarded by the reset.
+  discarded by the reset. The period covers the delay from the reset pin to
+  the port, which the constraints bound to one period of the port's clock.
+  In simulation without delays no transfer completes at an edge at which
+  the reset pin is low.
 
 Input stream
 ------------

@@ -506,10 +506,17 @@ sub-buckets are uniform: over 20,000 random batches a partition's allocation
 took 22 cycles on average and 30 at most, close included. It is not
 guaranteed for every order of records. Eight records in each of the eight
 pairs of sub-buckets that share a start bank (s and s + 8), sent alternately,
-conflict in every cycle and take 33 cycles, or 34 with the close. Such a
-batch stalls the input for two cycles but loses nothing. The sustained rate
-is measured by the workload run of the top testbench (``bench_batch_cycles``,
-at most 32.0).
+conflict in every cycle and take 33 cycles, or 34 with the close. One such
+batch stalls the input for two cycles but loses nothing. A continuous stream
+of them, with the two lanes of each stack trading s and s + 8 at every beat,
+runs at 47.79 cycles a batch at the top (``bench_batch_cycles_worst_order``,
+the top testbench's worst_order run, reported and not held to 32). Records of
+batch b + 2 then reach the head of a partition's queue while their half still
+drains batch b, allocation waits for them in order, and the records of
+b + 1 behind them lose about 19 cycles a batch. With fixed lanes for s and
+s + 8 the order does not survive the ranker and the rate stays at 32. The
+sustained rate for hashed keys is measured by the workload run of the top
+testbench (``bench_batch_cycles``, at most 32.0).
 
 Memories
 --------
@@ -603,13 +610,20 @@ A partition is a rectangle at 48% placed utilization. At about 0.2 um2 per
 cell, the estimated 25,000 cells take about 4,900 um2, which needs 10,200 um2
 of placeable area. The eight banks add 8 x 6.08 x 16.8 = 820 um2, so the
 first estimate of the partition is about 11,000 um2, drawn as 100 x 110 um.
-The first synthesis, with 7,561 flip-flops, placed at 48% in 110 x 120 um. The
-RTL as built, with 28,518 cells and 8,078 flip-flops, places at 48% in
-112 x 122 um (run p1).
+The first synthesis, with 7,561 flip-flops, placed at 48% in 110 x 120 um,
+and the RTL as built, with 28,518 cells and 8,078 flip-flops, at 48% in
+112 x 122 um (run p1). Port, load and repair buffers then filled that outline
+to 49.9% (run p3). The partition is now sized from the placed area of run p3,
+6,553 um2 of cells, taps and banks, which fills a 114 x 124 um partition to
+48.3% (run p4).
+
+Utilization is the area of the standard cells, taps and banks over the area
+of the core rows, on the placed database after placement's repair and before
+the clock tree. The target is 48% within one point. The clock tree and hold
+repair come on top of it, and the routed partition of run p4 reads 50.0%.
 
 Run t1 laid out the top against an abstract of the 110 x 120 um partition.
-The last column applies the same rules to the 112 x 122 um partition of run
-p1, which the next top run uses.
+The last column gives the top of run t4 around the 114 x 124 um partition.
 
 .. list-table::
    :header-rows: 1
@@ -618,23 +632,23 @@ p1, which the next top run uses.
    * - Item
      - Estimate
      - Run t1
-     - With the p1 partition
+     - Run t4
    * - partition
      - 100 x 110 um
      - 110 x 120 um
-     - 112 x 122 um
+     - 114 x 124 um
    * - partition row
      - x = 6, 116, 226 and 336 um, channels of 10 um
      - x = 6.9, 127.9, 248.8 and 369.8 um, channels of 10.96 um
-     - x = 6.9, 129.6, 252.3 and 375.0 um, channels of 10.69 um
+     - x = 6.9, 131.3, 255.7 and 380.2 um, channels of 10.42 um
    * - strip
      - 18 um, y = 116 to 134 um
      - 17.5 um, y = 126.1 to 143.6 um
-     - 17.66 um, y = 128.1 to 145.8 um
+     - 17.82 um, y = 130.1 to 148.0 um
    * - bounding box
      - 442 x 268 um, notch at x >= 221 um, y >= 134 um
      - 487.3 x 287.3 um, notch at x >= 243.6 um, y >= 143.6 um
-     - 494.2 x 291.6 um, notch at x >= 247.1 um, y >= 145.8 um
+     - 501.1 x 295.9 um (148,291 um2), notch at x >= 250.6 um, y >= 148.0 um
 
 The partitions stand in one row along the south edge in stack order,
 partition 0 westmost, 6.9 um from the west edge and 6.1 um from the south
@@ -680,12 +694,17 @@ its north edge and its stream pins on its south edge.
 
 Layers are M1 to M5 inside a partition and M1 to M7 at the top, signal and
 supply alike. The partition grid has M1 and M2 rails and M5 straps at a
-4.32 um pitch, which are its supply pins. The top grid has rails and M5 straps
-at a 5.4 um pitch in its own area, and M6 straps (5.4 um) and M7 straps
-(10.8 um) over the whole L except the notch. The M6 straps keep clear of the
-partitions' north and south edges, so that the wires to the partition pins
-there can drop from M6. The top's M6 straps join the partitions' M5 straps,
-and the chip grid lands on the top's M7 straps.
+2.16 um pitch, which are its supply pins, so that every bank lies under two
+straps or more. The top grid has rails and M5 straps at a 5.4 um pitch in its
+own area, M5 straps at 1.08 um over each lane buffer, and M6 straps (5.4 um)
+and M7 straps (10.8 um) over the whole L except the notch. A lane buffer draws
+7 mW through its M4 bars, and at the 5.4 um pitch only one or two straps
+crossed its 8.4 um width. The M6 strap pairs stand symmetrically about the
+partitions' north and south edges, about 2.3 um from each, so that the wires
+to the partition pins there can drop from M6 and no top M5 strap ends beside
+a pin. The top's M6 straps join the partitions' M5 straps, and the chip grid
+lands on the top's M7 straps. Every level uses the LVT tap cell, so that the
+merged layout's well check counts the partitions' taps.
 
 Static IR drop is limited to 3% per rail, shared as 1% inside a partition and
 2% in the top, because the drops of the two levels add. The analysis takes
