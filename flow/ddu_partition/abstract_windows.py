@@ -30,7 +30,7 @@ def read_macro(path):
             if words[:1] == ["LAYER"]:
                 layer = words[1]
             elif words[:1] == ["RECT"]:
-                pins.append((layer, tuple(float(value) for value in words[1:5])))
+                pins.append((match.group(1), layer, tuple(float(value) for value in words[1:5])))
     start = text.index("\n  OBS\n")
     end = text.index("\n  END\n", start)
     cover = {}
@@ -73,6 +73,10 @@ def subtract(rect, window):
     return pieces
 
 
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
 def clip(rect, window):
     return (max(rect[0], window[0]), max(rect[1], window[1]), min(rect[2], window[2]), min(rect[3], window[3]))
 
@@ -94,7 +98,7 @@ def main():
 
     # windows around the pins on the north and south edges
     windows = []
-    for layer, (x0, y0, x1, y1) in pins:
+    for _, layer, (x0, y0, x1, y1) in pins:
         if layer != options.layer:
             continue
         if y0 <= 0.0:
@@ -107,12 +111,28 @@ def main():
     kept = cover[options.layer]
     for window in windows:
         kept = [piece for rect in kept for piece in subtract(rect, window)]
+    # a routed shape that touches a pin is that pin's own net, so it joins the pin, not the cover
+    pin_rects = [(name, rect) for name, layer, rect in pins if layer == options.layer]
     shapes = set()
+    grown = {}
     for rect in metal.get(options.layer, []):
         for window in windows:
-            if overlaps(rect, window):
-                shapes.add(clip(rect, window))
+            if not overlaps(rect, window):
+                continue
+            piece = clip(rect, window)
+            owners = [(name, pin) for name, pin in pin_rects if touches(piece, pin)]
+            if not owners:
+                shapes.add(piece)
+            elif all(piece != pin for _, pin in owners):
+                grown.setdefault(owners[0][0], set()).add(piece)
     cover[options.layer] = kept + sorted(shapes)
+
+    for name, pieces in grown.items():
+        match = re.search(r"^  PIN %s\n.*?\n      LAYER %s ;\n" % (re.escape(name), options.layer), text, re.S | re.M)
+        extra = "".join("        RECT  " + " ".join(microns(value) for value in rect) + " ;\n" for rect in sorted(pieces))
+        text = text[:match.end()] + extra + text[match.end():]
+    start = text.index("\n  OBS\n")
+    end = text.index("\n  END\n", start)
 
     lines = ["", "  OBS"]
     for layer in order:
@@ -121,7 +141,8 @@ def main():
             lines.append("     RECT  " + " ".join(microns(value) for value in rect) + " ;")
     with open(options.out, "w") as out:
         out.write(text[:start] + "\n".join(lines) + text[end:])
-    print(f"{len(windows)} pin windows on {options.layer}: {len(kept)} cover pieces kept, {len(shapes)} routed shapes added")
+    print(f"{len(windows)} pin windows on {options.layer}: {len(kept)} cover pieces kept, {len(shapes)} routed shapes "
+          f"added, {sum(len(pieces) for pieces in grown.values())} wire ends joined to {len(grown)} pins")
 
 
 if __name__ == "__main__":
