@@ -12,7 +12,8 @@ set_global_routing_layer_adjustment M2-M7 0.1
 global_route -congestion_report_file $results/route.congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -few_cells
+# Sizing alone: with buffering allowed, one near miss of 0.2 ps brought 8,015 new buffers.
+repair_timing -setup -few_cells -skip_buffering
 detailed_placement
 global_route -end_incremental
 
