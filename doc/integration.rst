@@ -16,76 +16,103 @@ time and test the block.
 Views
 -----
 
-Every view is built by ``make`` from the checkout. Files go under
-``build/`` and are not committed.
+Every view is built by ``make handoff`` from the results in ``build/`` as
+they stand, for both revisions (``base`` and ``eco``) and both levels, into
+``build/handoff/<revision>/<level>/``. The views are not committed. The four
+targets below can also be run alone. Each clears its folder and writes it
+again, and never starts the layout flow or the ECO rounds. When a result is
+missing, the target stops and names the ``make`` target that builds it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 22 48
+   :widths: 26 36 38
+
+   * - Target
+     - Folder
+     - Results built by
+   * - ``handoff-partition-base``
+     - ``build/handoff/base/ddu_partition``
+     - ``make gds-partition views-partition``
+   * - ``handoff-partition-eco``
+     - ``build/handoff/eco/ddu_partition``
+     - ``make eco-partition``
+   * - ``handoff-top-base``
+     - ``build/handoff/base/ddu_top``
+     - ``make gds-top``
+   * - ``handoff-top-eco``
+     - ``build/handoff/eco/ddu_top``
+     - ``make eco-top``
+
+Each folder holds the following files, named after its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
    * - View
-     - Level
-     - Target
-     - File
+     - Partition
+     - Top
+   * - database
+     - ``ddu_partition.odb``
+     - ``ddu_top.odb``
+   * - DEF
+     - ``ddu_partition.def``
+     - ``ddu_top.def``
    * - GDS
-     - top
-     - ``gds-top``
-     - ``build/ddu_top/final.gds``, with the partitions' layouts merged
-   * - netlist
-     - top
-     - ``route-top``
-     - ``build/ddu_top/route.v``
-   * - SPEF
-     - top
-     - ``route-top``
-     - ``build/ddu_top/route.spef``
-   * - SDC
-     - top
-     - none
-     - ``constraints/ddu_top.sdc``
-   * - GDS
-     - partition
-     - ``gds-partition``
-     - ``build/ddu_partition/final.gds``
-   * - netlist
-     - partition
-     - ``gds-partition``
-     - ``build/ddu_partition/final.v``
+     - ``ddu_partition.gds``
+     - ``ddu_top.gds``, with the four partitions' layouts of the same
+       revision merged
    * - LEF
-     - partition
-     - ``views-partition``
-     - ``build/ddu_partition/views/ddu_partition.lef``
+     - ``ddu_partition.lef``
+     - ``ddu_top.lef``
    * - Liberty
-     - partition
-     - ``views-partition``
-     - ``build/ddu_partition/views/ddu_partition_slow.lib``, ``_fast.lib``
-       and ``_typical.lib``
+     - ``ddu_partition_slow.lib``, ``_fast.lib`` and ``_typical.lib``
+     - ``ddu_top_slow.lib``, ``_fast.lib`` and ``_typical.lib``
+   * - netlist
+     - ``ddu_partition.v``
+     - ``ddu_top.v``
    * - SPEF
-     - partition
-     - ``views-partition``
-     - ``build/ddu_partition/views/ddu_partition_slow.spef``, ``_fast.spef``
-       and ``_typical.spef``
+     - ``ddu_partition_slow.spef``, ``_fast.spef`` and ``_typical.spef``
+     - ``ddu_top_slow.spef``, ``_fast.spef`` and ``_typical.spef``
    * - SDC
-     - partition
-     - none
-     - ``constraints/ddu_partition.sdc``
+     - ``ddu_partition_func.sdc`` and ``ddu_partition_shift.sdc``
+     - ``ddu_top_func.sdc`` and ``ddu_top_shift.sdc``
+   * - pin order
+     - ``ddu_partition_pins.csv``
+     - ``ddu_top_pins.csv``
+   * - checksums
+     - ``SHA256SUMS``
+     - ``SHA256SUMS``
+   * - ECO records, ECO revision only
+     - ``eco/round1.txt`` and ``eco/summary.txt``
+     - ``eco/round1.txt``, ``eco/round2.txt`` and ``eco/summary.txt``
 
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF, and the
-typical corner TT. The partition's Liberty views are written one corner a
-session from its routed database and its constraints, with the parasitics
-extracted at that corner.
+typical corner TT. The Liberty and SPEF views of both levels are written one
+corner a session from the routed database in ``func``, with the parasitics
+extracted at that corner. The top's views time the partitions by the
+partition's Liberty views of the same revision. The partition's LEF is the
+abstract that the top is routed against. Its M5 cover is cut back at each
+edge pin to the routed metal, and the metal that touches a pin belongs to
+that pin (runs t4 to t6).
 
-Both constraint files select their mode from the environment variable
-``SIGNOFF_MODE`` (``func``, ``shift``, or ``flow`` for the layout flow) and
-take the ``clk`` period in picoseconds from ``CLOCK_PERIOD`` (1000 in the
-base revision, 952 in the ECO revision). Their port budgets are measured from
-the mean arrival of the clock at the block's registers, which they take from
-the sign-off installation's SDC helper (``at_mean_arrival``). A chip flow that
-reads them needs that helper, or the same budgets written against its own
-clock arrival.
+The SDC files are written from each revision's routed database, one mode a
+session, as plain SDC with the mode and the ``clk`` period (1.000 ns in the
+base revision, 0.952 ns in the ECO revision) already applied. A chip flow
+therefore needs neither the environment variables nor the sign-off
+installation's SDC helper that the sources in ``constraints/`` read. As in
+the sources, the port budgets are measured from the mean arrival of the
+clock at the block's registers. The layout flow's own mode (``flow``) is not
+handed off.
+
+The pin order file lists every signal pin with its edge, its position along
+the edge and its layer. ``SHA256SUMS`` holds the checksum of every other
+file under the folder. The ECO records list the changed instances of each
+round and their totals against the frozen base, and are the same files that
+are committed under ``eco/ddu_partition/`` and ``eco/ddu_top/``.
 
 The kit's 64 x 64 and 32 x 46 register files have no layout, so their cells
-are empty in both GDS files, and the chip must merge the memories' own
+are empty in every GDS file, and the chip must merge the memories' own
 layouts in their place.
 
 Clocks and resets
@@ -131,45 +158,54 @@ port's output delay.
 
 The top's clock tree is rooted in the strip above partition 1 and reaches
 each partition's clock pin at the middle of its north edge. The partition's
-own insertion delay is 226.5 to 241.9 ps at the slow corner (run p1). The
-insertion delay of the whole block, from the ``clk`` pin, is given by the
-top's Liberty view once that view exists.
+own insertion delay is 213 ps at the slow corner, with a skew of 50 ps
+(run p4). The insertion delay of the whole block, from the ``clk`` pin, is
+given by the top's Liberty views of each revision.
 
 Outline and the link engine's quarter
 -------------------------------------
 
 The block's outline is an L. Its bounding box is set from the partition's
-size by the rules of the design specification, and the northeast quarter of
-the box belongs to the link engine.
+size by the rules of the Delaware-DDU design specification, Floorplan, and
+the northeast quarter of the box belongs to the link engine. The outline
+below is that of run t4 onward, around the partition of run p4. The ECO
+freezes the floorplan, so both revisions share it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 28 72
 
    * - Item
-     - Run t1 (110 x 120 um partition)
-     - With the p1 partition (112 x 122 um)
+     - Value
+   * - partition
+     - 114 x 124 um (14,136 um2), 48.3% placed and 50.0% routed
+       utilization (run p4)
+   * - partition origins
+     - x = 6.912, 131.328, 255.744 and 380.160 um, y = 6.144 um
+   * - channels
+     - 10.416 um
+   * - strip
+     - 17.8 um, above the partitions' north edges
    * - bounding box
-     - 487.3 x 287.3 um
-     - 494.2 x 291.6 um
+     - 501.12 x 295.92 um (148,291 um2, against a goal of at most
+       153,000 um2)
    * - link engine's quarter
-     - x >= 243.6 um, y >= 143.6 um
-     - x >= 247.1 um, y >= 145.8 um
+     - x >= 250.56 um, y >= 147.96 um
 
-The second column applies the floorplan's rules to the routed partition of
-run p1 and is the outline that the next top run builds. Inside the quarter
-the block has no rows, cells, signal wires, supply straps or pins, and it
-carries a hard placement blockage and routing obstructions on M1 to M7. The
-row just below the quarter is also cut short at the quarter's west edge,
-because its upper rail would reach into it. ``check-floorplan-top`` checks
-all of this on the placed or routed DEF. The block uses no layer above M7.
+Inside the quarter the block has no rows, cells, signal wires, supply straps
+or pins, and it carries a hard placement blockage and routing obstructions on
+M1 to M7. The row just below the quarter is also cut short at the quarter's
+west edge, because its upper rail would reach into it.
+``check-floorplan-top`` checks all of this on the placed or routed DEF. The
+block uses no layer above M7.
 
 Pins
 ----
 
 Pins are on the west and south edges only, and none is on an edge of the
-quarter. The order below is set by the floorplan scripts, and the routed DEF
-gives each pin's place.
+quarter. The order below is set by the floorplan scripts and is the same in
+both revisions. The pin order file of each revision gives each pin's edge,
+position and layer.
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +231,9 @@ gives each pin's place.
        drives or takes it.
 
 The west edge holds 769 pins, evenly spaced at a whole number of M4 tracks
-(0.192 um), with a gap of about 2 um between the four groups. The south edge holds 380
-pins for each stack (256 + 120 + 4), 1,520 in all. The ``clk`` pin faces the
-strip, where the clock tree's root stands.
+(0.192 um), with a gap of about 2 um between the four groups. The south edge
+holds 380 pins for each stack (256 + 120 + 4), 1,520 in all. The ``clk`` pin
+faces the strip, where the clock tree's root stands.
 
 Supplies and IR drop
 --------------------
@@ -205,16 +241,43 @@ Supplies and IR drop
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
 M7 straps of the top's grid, 0.544 um wide at a 10.8 um pitch, which cover
 the whole L except the link engine's quarter. The chip grid lands on these
-straps. Below them the top has M6 straps at a 5.4 um pitch over the whole L,
-M5 straps and M1 and M2 rails in its own area, and the M6 straps join the
-partitions' M5 strap pins (4.32 um pitch).
+straps. Below them the top has M6 straps at a 5.4 um pitch over the same
+area, placed in pairs symmetrically about the partitions' north and south
+edges, about 2.3 um from each. The top's M5 straps are at a 5.4 um pitch in
+its own area and at 1.08 um over each lane buffer, which has a macro grid of
+its own, and M1 and M2 rails serve its cells. The M6 straps join the
+partitions' M5 strap pins (2.16 um pitch). Every level uses the LVT tap cell
+(``TAPCELL_ASAP7_75t_L``), so the merged layout's well check counts the
+partitions' taps.
 
 Static IR drop is limited to 3% per rail, measured from the block's supply
 pins, so the chip grid's own drop down to them is outside the block's
-budget. The 3% is shared as 1%
-inside a partition and 2% in the top, because the drops of the two levels
-add. The routed partition drops 0.81% on VDD and 0.83% on VSS at the typical
-corner (run p1). The top's drop has not been analysed yet.
+budget. The 3% is shared as 1% inside a partition and 2% in the top, because
+the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level, base revision
+     - Share
+     - Drop
+     - Run
+   * - partition
+     - 1%
+     - 0.68%
+     - p4
+   * - top, ``VDD``
+     - 2%
+     - 0.98%
+     - t4
+   * - top, ``VSS``
+     - 2%
+     - 1.17%
+     - t4
+
+The base figures are at 1.000 GHz under the sign-off's workload. The drops
+of the ECO revision at 1.050 GHz are given in the records of the ECO runs.
 
 Scan and test modes
 -------------------
@@ -239,9 +302,12 @@ Scan and test modes
 ``test_mode`` bypasses the reset synchronizers, so in ``shift`` the reset
 pins reach the registers directly and every flip-flop but the synchronizer
 stages is a scan flop. ``scan_en`` is also the test enable of every clock
-gate. Both are static between shift and capture, and the top's layout gives
-their paths two ``clk`` cycles, so the tester must change them at least two
-cycles before the next capture or shift edge.
+gate. Both change only from a rising ``clk`` edge, and each value must stand
+over at least two rising ``clk`` edges. The top testbench asserts this in
+every run. The layout flow's own constraint mode relies on it when it gives
+paths from these pins two ``clk`` cycles of setup with the hold check at the
+launch edge, while sign-off and the handed-off SDC hold them by case
+analysis (0 in ``func``, 1 in ``shift``).
 
 The block has 71 chains of at most 600 flip-flops. Chain 14k + j is chain j
 of partition k (k = 0 to 3, j = 0 to 13), 577 flip-flops each. Chains 56 to
@@ -249,8 +315,9 @@ of partition k (k = 0 to 3, j = 0 to 13), 577 flip-flops each. Chains 56 to
 ``ring_clk`` flip-flops, so ``scan_in[70]`` and ``scan_out[70]`` are timed
 against ``ring_clk``. The top's own chains start and end beside their pins
 on the west edge, and the partitions' chains run from the west edge to each
-partition's north edge and back. ``check-scan-partition`` and ``check-scan-top`` trace every chain in
-the netlists and shift a pattern through each in simulation.
+partition's north edge and back. ``check-scan-partition`` and
+``check-scan-top`` trace every chain in the netlists and shift a pattern
+through each in simulation.
 
 Port timing
 -----------
@@ -305,6 +372,52 @@ and a 5 fF load on every output.
 The loader's budget assumes the loader stands beside the west edge, and the
 output budget assumes the gather engines lie across the die.
 
+In the ECO revision the ``clk`` period is 0.952 ns, and the top's port
+budgets stay as in the table. The top's constraints set them in picoseconds
+whatever the period, and the sign-off limits give 0.38 ns of input delay and
+0.475 ns of output delay against ``clk`` for both revisions. The chip's side
+of each ``clk`` port keeps its time, so the 48 ps is taken from the block's
+own paths (the Delaware-DDU design specification, Timing budgets). The reset
+gating follows the period, as above.
+
+The partition's boundary budgets are counted from the period and leave
+150 ps inside the partition, or 250 ps for the two ready inputs. The north
+inputs keep a minimum input delay of 20 ps, because the top drives them from
+registers beside the partition. In ``shift`` every partition port has 4.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Partition ports, external delay in ``func``
+     - 1.000 ns
+     - 0.952 ns
+   * - north inputs and outputs, ``uk_valid``, ``uk_data``, ``im_valid``,
+       ``im_data``, ``scan_in``, ``scan_out``
+     - 850 ps
+     - 802 ps
+   * - ``uk_ready``, ``im_ready``
+     - 750 ps
+     - 702 ps
+
+ECO revision
+------------
+
+The ECO revision is a timing ECO at a ``clk`` period of 0.952 ns on the
+routed base of each level. It sizes cells, swaps threshold voltages, adds
+buffers and moves cells. SLVT cells are allowed, up to 25% of the cells of
+each level. The RTL, the flip-flops, the floorplan, the pins, the macros and
+the clock tree are frozen, so the outline, the pin order and the supply grid
+are those of the base. At most 3% of each level's instances may change,
+counted over all rounds against the frozen base, and the records of the
+rounds are kept under ``eco/``. Each ECO netlist is proved equal to the
+routed netlist of the frozen base and to the RTL.
+
+The top's ECO is made on the partition's ECO views, and the top's ECO GDS
+holds the partition's ECO layout, so the views of the two revisions must not
+be mixed. The base revision is timed at 1.000 ns only, and a chip that runs
+``clk`` at 1.050 GHz must take the ECO revision.
+
 What the chip provides
 ----------------------
 
@@ -316,7 +429,8 @@ What the chip provides
   applies to that batch.
 * ``clk`` and ``ring_clk`` at the west edge, with the resets at their
   minimum lengths as above.
-* ``scan_en`` and ``test_mode`` held low in mission mode.
+* ``scan_en`` and ``test_mode`` held low in mission mode, and changed in test
+  only as described under Scan and test modes.
 * The link engine's quarter is the chip's to fill, on every layer.
 
 Estimates
@@ -326,30 +440,15 @@ The following figures are estimates and will move with the sign-off runs.
 
 * Macro timing. The kit gives the 64 x 64 and 32 x 46 register files
   typical-corner views only, so every path through a macro is timed on those
-  views with a 10% derate at every corner. The partition's Liberty views
+  views with a 10% derate at every corner. The Liberty views of both levels
   inherit this.
-* IR drop. The cells' power in the partition's analysis rests on an assumed
-  input activity of 20%, not on a simulated workload, with 1.0 mW for each
-  32 x 46 macro and 1.5 mW for each 64 x 64 macro.
-* Top layout. Run t1 was laid out against an abstract of the 110 x 120 um
-  partition built from its floorplan and clock-tree databases, so its
-  outline, timing and cell counts are estimates for the top alone. Its
-  14,132 hold buffers follow from the abstract's clock spread.
+* Power and IR drop. The cells' power rests on the simulated workload of the
+  sign-off run, and each macro is charged the fixed power of the sign-off
+  limits, 1.0 mW for each 32 x 46 macro and 1.5 mW for each 64 x 64 macro.
 
 Open items
 ----------
 
-Every check that sign-off finds open is listed in ``signoff/pending``, one
-row each, which the sign-off runs of both levels fill. The items known now
-are these.
-
-* The top has no LEF or Liberty view of its own yet, and ``make`` has no
-  target that writes them.
-* The partition has not been routed again since run p1, whose routed setup
-  slack was -29.3 ps on its port paths before the output registers were
-  changed to meet the budget.
-* The top has not been laid out against the routed 112 x 122 um partition.
-* The top's static IR drop has not been analysed.
-* Neither level has been through the full sign-off run, and the equivalence
-  of the routed netlists has not been run.
-* The ECO revision at 1.050 GHz has not been started.
+What sign-off still finds open is listed in ``signoff/pending``, one row for
+each item with its figure and cause, and the project's README gives the
+state of each level's sign-off in both revisions.
