@@ -707,14 +707,12 @@ lands on the top's M7 straps. Every level uses the LVT tap cell, so that the
 merged layout's well check counts the partitions' taps.
 
 Static IR drop is limited to 3% per rail, shared as 1% inside a partition and
-2% in the top, because the drops of the two levels add. The analysis takes
-1.0 mW for each 32 x 46 macro (8 mW per partition) and 1.5 mW for each
-64 x 64 macro (12 mW at the top). The cells' power rests on an assumed input
-activity of 20%, because no workload activity has been read in yet. Under
-that assumption the routed partition drops 0.81% on VDD and 0.83% on VSS at
-the typical corner, fed from its M5 straps (run p1), so the 4.32 um strap
-pitch holds the drop within the partition's share. The top's drop has not
-been analysed yet.
+2% in the top, because the drops of the two levels add. Sign-off takes each
+level's power from a simulated workload, adds 1.0 mW for each 32 x 46 macro
+and 1.5 mW for each 64 x 64 macro, and feeds the grid from the level's supply
+pins. The routed partition drops 0.68% (run p4). The top dropped 1.99% in run
+t3, nearly all of it at the lane buffers, and 0.98% on VDD and 1.17% on VSS
+once each buffer had straps of its own (run t4).
 
 Clocking and resets
 -------------------
@@ -723,11 +721,10 @@ Clocking and resets
 (1.050 GHz) in the ECO revision. It enters at the west edge. The centroid of
 the L lies at 5/12 of the die's width and height, inside partition 1, so the
 top clock tree is rooted in the strip straight above it, at mid-strip. With
-the estimated die this is near (184, 125) um, in run t1 at (203, 135) um, and
-with the p1 partition at (205.9, 137.0) um. The tree reaches each
-partition's clock pin at the middle of its north edge, balanced against the
-partition's own insertion delay, which is 226.5 to 241.9 ps at the slow
-corner in run p1. The macros' clock pins hang on the register tree, the lane
+the estimated die this is near (184, 125) um, and in run t4 at about
+(209, 139) um. The tree reaches each partition's clock pin at the middle of
+its north edge, balanced against the partition's own insertion delay, which
+is 213 ps at the slow corner with 50 ps of skew in run p4. The macros' clock pins hang on the register tree, the lane
 buffers' on the leaf that clocks most of their own lane's registers and the
 slot banks' on the nearest ungated leaf.
 
