@@ -1,9 +1,9 @@
 # timing ECO rounds on each level's routed base, at the faster clock of the next stepping
 
 ECO_PERIOD ?= 952
-# rounds of each level: the top's first round left 0.1 ps of setup open
+# rounds of each level
 PART_ROUNDS ?= 1
-TOP_ROUNDS ?= 2
+TOP_ROUNDS ?= 1
 ECO_SHARE ?= 3
 ECO_SLVT_SHARE ?= 25
 # repair aims 5 ps past zero, since the new wires of changed cells are estimates until the route

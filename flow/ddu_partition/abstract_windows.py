@@ -73,6 +73,12 @@ def subtract(rect, window):
     return pieces
 
 
+def reaches_inner_edge(piece, window, height, clearance=0.05):
+    if window[1] <= 0.0:
+        return piece[3] > window[3] - clearance
+    return window[3] >= height and piece[1] < window[1] + clearance
+
+
 def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
@@ -111,7 +117,9 @@ def main():
     kept = cover[options.layer]
     for window in windows:
         kept = [piece for rect in kept for piece in subtract(rect, window)]
-    # a routed shape that touches a pin is that pin's own net, so it joins the pin, not the cover
+    # A routed shape that touches a pin is that pin's own net, so it joins the pin, not the cover.
+    # Where it runs on to within 0.05 um of the window's inner edge, a top wire that ends with it
+    # would have the cover inside its end-of-line keep-out (0.031 um), so that piece is left open.
     pin_rects = [(name, rect) for name, layer, rect in pins if layer == options.layer]
     shapes = set()
     grown = {}
@@ -123,7 +131,7 @@ def main():
             owners = [(name, pin) for name, pin in pin_rects if touches(piece, pin)]
             if not owners:
                 shapes.add(piece)
-            elif all(piece != pin for _, pin in owners):
+            elif all(piece != pin for _, pin in owners) and not reaches_inner_edge(piece, window, height):
                 grown.setdefault(owners[0][0], set()).add(piece)
     cover[options.layer] = kept + sorted(shapes)
 
