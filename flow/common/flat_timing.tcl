@@ -192,6 +192,8 @@ set failure [quietly {
         if {![llength $driver]} { set driver [get_ports -quiet $name] }
         if {[llength $driver]} {
             set net [get_nets -quiet -of_objects $driver]
+            # an output pin left open, such as a full adder's unused carry, drives nothing
+            if {![llength $net]} continue
             set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
             if {!$loads && ![dict exists $boundary [get_full_name $net]]} continue
         }
