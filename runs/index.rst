@@ -4,7 +4,9 @@ Runs
 One row for each layout run that decided something. Setup figures are at SS
 0.63 V 100 C with 5% OCV and 30 ps uncertainty against the 1.000 ns clock,
 from the flow's own reports after extraction or estimation at that stage. Hold
-is at FF. Area is standard-cell area without the macros.
+is at FF. Area is standard-cell area without the macros. Rows whose stage is
+a whole sign-off give the sign-off command's own figures, and their DRC
+column its routing markers.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +132,66 @@ is at FF. Area is standard-cell area without the macros.
      - 269
      - 37,342
      - :doc:`t3_whole_signoff`
+   * - p4
+     - partition
+     - whole sign-off
+     - +5.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 34,901
+     - :doc:`p4_outline`
+   * - t4
+     - top
+     - whole sign-off
+     - +20.7
+     - 0
+     - +2.4
+     - 0
+     - 3,984 in sign-off, pin metal as cover
+     - 37,193
+     - :doc:`t4_top_classes`
+   * - t6
+     - top
+     - whole sign-off
+     - +49.5
+     - 0
+     - +2.2
+     - 0
+     - 104 in sign-off, at pin window edges
+     - 36,473
+     - :doc:`t4_top_classes`
+   * - t7
+     - top
+     - whole sign-off
+     - +26.1
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 37,096
+     - :doc:`t4_top_classes`
+   * - e3
+     - partition
+     - ECO at 0.952 ns, sign-off
+     - +5.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 44 changed
+     - :doc:`e3_eco_1050`
+   * - e3
+     - top
+     - ECO at 0.952 ns, sign-off
+     - +6.4
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 147 changed
+     - :doc:`e3_eco_1050`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.

@@ -1,4 +1,4 @@
-Top, open sign-off classes of run t3 (t4 to t6)
+Top, open sign-off classes of run t3 (t4 to t7)
 ===============================================
 
 Run t3 failed five checks of the top's sign-off. Runs t4 to t6 took them one
@@ -33,7 +33,19 @@ partition, and that metal includes the pin's own shape and the wire that
 leaves it (445 windows hold a shape equal to the pin, 210 a wire that extends
 it). Sign-off read the pins' own metal as an obstruction of another net. The
 abstract now joins each routed shape that touches a pin to that pin, so only
-metal of other nets is cover. Run t6 reads this abstract.
+metal of other nets is cover.
+
+Run t6 read that abstract and left 104 markers, all at the inner edge of a
+pin window (0.3 um inside the partition)::
+
+   Lef58EolKeepOut/M5: inst:u_part0 and net1270 at 55.248 6.444 um
+
+Where the partition's wire runs on from the pin past the window, the joined
+piece ended at the window's edge, against the cover beyond it, and the top's
+router ended its wire there, with the cover inside the wire's 0.031 um
+end-of-line keep-out. A routed piece now joins its pin only if it ends at
+least 0.05 um short of the window's inner edge (73 of 656 pins), and is left
+open otherwise. Run t7 passed the routing check with no marker.
 
 A second cause showed up in the flow after the partition grew. The top's M6
 strap pairs were offset so that both partition edges fell midway between two
@@ -117,6 +129,20 @@ assertion::
 
 The rule stands in the interface specification beside the test ports.
 
+Repair after global routing
+---------------------------
+
+The top's layout of t5 had 44,036 cells against 36,473 before. The setup
+repair after global routing had met its one failing endpoint (-0.2 ps) by
+resizing five cells and then, in its finishing pass, inserted 8,015 buffers::
+
+   [INFO RSZ-0040] Inserted 8015 buffers.
+   [INFO RSZ-0051] Resized 7779 instances: 6158 up, 0 up match, 422 down, 1199 VT
+
+That repair now sizes cells only. In a trial on the same database it resized
+five cells and met the endpoint with 16 ps to spare. Run t6 was signed off
+on the repaired flow.
+
 Figures
 -------
 
@@ -126,25 +152,53 @@ Figures
    * - Figure
      - t3
      - t4
+     - t6
+     - t7
    * - Die (um)
      - 494.2 x 291.6
+     - 501.1 x 295.9
+     - 501.1 x 295.9
      - 501.1 x 295.9
    * - Setup WNS at SS (ps)
      - +39.0
      - +20.7
+     - +49.5
+     - +26.1
    * - Hold WNS at FF (ps)
      - +2.2
      - +2.4
+     - +2.2
+     - +1.7
    * - Power (mW)
      - 291.4
      - 290.4
+     - 290.7
+     - 290.5
+   * - IR drop, VDD and VSS
+     - 1.99%, under it
+     - 0.98%, 1.17%
+     - not kept
+     - 1.09%, 1.17%
    * - Wire length (um)
      - 520,574
      - 526,070
+     - 514,120
+     - 529,360
    * - Router markers in the flow
+     - 0
+     - 0
      - 0
      - 0
    * - Failed checks
      - structure, equiv, rtl, routing, lvs
      - routing (the pin metal as cover), and the pending rows that no longer
        failed
+     - routing (wire ends at the window edges)
+     - none: ``SIGNOFF PASS ddu_top-base: 29 passed``
+
+Run t7 is the routed base of the 1.050 GHz ECO (:doc:`e3_eco_1050`). Its flat
+timing across all five levels passed in both modes at both corners, with
+setup +26.1 ps at SS and hold +1.7 ps at FF.
+
+.. image:: ddu_top_t7_route.png
+   :width: 640
