@@ -192,6 +192,26 @@ column its routing markers.
      - 0
      - 147 changed
      - :doc:`e3_eco_1050`
+   * - r1
+     - partition
+     - release, whole sign-off, both revisions
+     - +5.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 34,901
+     - :doc:`r1_release`
+   * - r1
+     - top
+     - release, whole sign-off, both revisions
+     - +26.1 (+6.4 at 0.952 ns)
+     - 0
+     - +1.7 (+1.6)
+     - 0
+     - 0
+     - 37,096
+     - :doc:`r1_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
