@@ -73,12 +73,20 @@ module ddu_slot_alloc
     end
   end
 
+  // rank: earlier records of the same row in the group; sharing: all records of the
+  // group in that row, itself included, less one
+  logic [PORTS-1:0][PORTS-1:0]          row_mate;
+  logic [PORTS-1:0][RANK_W-1:0]         sharing;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       rank[p] = '0;
+      sharing[p] = '0;
       for (int q = 0; q < PORTS; q++) begin
-        same_row[p][q] = q < p && is_record[q] && record_half[q] == record_half[p] && (head_sub_select[q] & head_sub_select[p]) != '0;
+        row_mate[p][q] = q != p && is_record[q] && record_half[q] == record_half[p] && (head_sub_select[q] & head_sub_select[p]) != '0;
+        same_row[p][q] = q < p && row_mate[p][q];
         rank[p] = rank[p] + RANK_W'(same_row[p][q]);
+        sharing[p] = sharing[p] + RANK_W'(row_mate[p][q]);
       end
     end
   end
@@ -97,12 +105,20 @@ module ddu_slot_alloc
     end
   end
 
-  // rank-th free bank from the start bank, or pass through. Free banks are
-  // counted as saturating thermometers in a parallel prefix to keep the loop short.
-  function automatic logic [PORTS:1] thermometer_sum(input logic [PORTS:1] low, input logic [PORTS:1] high);
-    logic [PORTS:1] sum;
+  // Candidate slots. Free slots of a row are numbered from 0, cyclically from the start
+  // bank. The record at place p of the group, with rank r among the m records of its
+  // row in the group, may take free slots r, r + m, r + 2m and so on, p + 1 of them at
+  // most, so that records of one row never share a candidate. It takes the first
+  // candidate whose bank is not a candidate of an earlier stored record of another
+  // row. Those candidate sets are excluded as a whole, so the banks taken in a cycle
+  // differ without a chain from one record's choice to the next. Free slots are
+  // counted as saturating thermometers in a parallel prefix.
+  localparam int THERM = SLOTS - 1;
+
+  function automatic logic [THERM:1] thermometer_sum(input logic [THERM:1] low, input logic [THERM:1] high);
+    logic [THERM:1] sum;
     sum = low | high;
-    for (int n = 2; n <= PORTS; n++) begin
+    for (int n = 2; n <= THERM; n++) begin
       for (int i = 1; i < n; i++) begin
         sum[n] = sum[n] | (low[i] & high[n-i]);
       end
@@ -110,36 +126,67 @@ module ddu_slot_alloc
     return sum;
   endfunction
 
-  logic [PORTS-1:0][SLOTS-1:0][PORTS:1] free_upto;
-  logic [PORTS-1:0][SLOTS-1:0][PORTS:0] free_before;
-  logic [PORTS-1:0][PORTS-1:0]          rank_select;
-  logic [PORTS-1:0][SLOTS-1:0]          turned_pick;
-  logic [PORTS-1:0]                     pass;
+  function automatic logic [SLOTS-1:0] to_banks(input logic [SLOTS-1:0] start, input logic [SLOTS-1:0] turned);
+    logic [SLOTS-1:0] banks;
+    for (int b = 0; b < SLOTS; b++) begin
+      banks[b] = 1'b0;
+      for (int st = 0; st < SLOTS; st++) begin
+        banks[b] = banks[b] | (start[st] & turned[(b - st + SLOTS) % SLOTS]);
+      end
+    end
+    return banks;
+  endfunction
+
+  logic [PORTS-1:0][SLOTS-1:0][THERM:1]          free_upto;
+  logic [PORTS-1:0][SLOTS-1:0][THERM+1:0]        free_before;
+  logic [PORTS-1:0][PORTS-1:0]                   rank_select;
+  logic [PORTS-1:0][PORTS-1:0]                   sharing_select;
+  logic [PORTS-1:0][PORTS-1:0][SLOTS-1:0]        turned_candidate;
+  logic [PORTS-1:0][PORTS-1:0][SLOTS-1:0]        candidate_bank;
+  logic [PORTS-1:0][SLOTS-1:0]                   candidate_set;
+  logic [PORTS-1:0]                              pass;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int j = 0; j < SLOTS; j++) begin
-        free_upto[p][j] = {{(PORTS - 1){1'b0}}, !turned_row[p][j]};
+        free_upto[p][j] = {{(THERM - 1){1'b0}}, !turned_row[p][j]};
       end
       for (int d = 1; d < SLOTS; d = d * 2) begin
         for (int j = SLOTS - 1; j >= d; j--) begin
           free_upto[p][j] = thermometer_sum(free_upto[p][j-d], free_upto[p][j]);
         end
       end
-      free_before[p][0] = {{PORTS{1'b0}}, 1'b1};
+      // free slots before each place, bit n set when at least n; bit THERM + 1 stays clear
+      free_before[p][0] = {{(THERM + 1){1'b0}}, 1'b1};
       for (int j = 1; j < SLOTS; j++) begin
-        free_before[p][j] = {free_upto[p][j-1], 1'b1};
+        free_before[p][j] = {1'b0, free_upto[p][j-1], 1'b1};
       end
       for (int r = 0; r < PORTS; r++) begin
         rank_select[p][r] = rank[p] == RANK_W'(r);
+        sharing_select[p][r] = sharing[p] == RANK_W'(r);
       end
-      for (int j = 0; j < SLOTS; j++) begin
-        turned_pick[p][j] = 1'b0;
-        for (int r = 0; r < PORTS; r++) begin
-          turned_pick[p][j] = turned_pick[p][j] | (rank_select[p][r] & free_before[p][j][r] & !free_before[p][j][r+1]);
+      // candidate k is free slot r + m k, the one with that many free slots before it
+      for (int k = 0; k < PORTS; k++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          turned_candidate[p][k][j] = 1'b0;
+          if (k <= p) begin
+            for (int m = 1; m <= PORTS; m++) begin
+              for (int r = 0; r < m; r++) begin
+                if (r + m * k <= THERM) begin
+                  turned_candidate[p][k][j] = turned_candidate[p][k][j] | (sharing_select[p][m-1] & rank_select[p][r] & free_before[p][j][r+m*k] & !free_before[p][j][r+m*k+1]);
+                end
+              end
+            end
+          end
+          turned_candidate[p][k][j] = turned_candidate[p][k][j] & !turned_row[p][j];
         end
-        turned_pick[p][j] = turned_pick[p][j] & !turned_row[p][j];
+        candidate_bank[p][k] = to_banks(start_select[p], turned_candidate[p][k]);
       end
+      candidate_set[p] = '0;
+      for (int k = 0; k < PORTS; k++) begin
+        candidate_set[p] = candidate_set[p] | candidate_bank[p][k];
+      end
+      // no free slot from the rank on: the row is full after the earlier records of it
       pass[p] = 1'b1;
       for (int r = 0; r < PORTS; r++) begin
         pass[p] = pass[p] & !(rank_select[p][r] & free_upto[p][SLOTS-1][r+1]);
@@ -148,30 +195,41 @@ module ddu_slot_alloc
     end
   end
 
-  logic [PORTS-1:0][SLOTS-1:0] bank_pick;
+  // banks that earlier stored records of other rows in the group may take
+  logic [PORTS-1:0][SLOTS-1:0]  excluded;
+  logic [PORTS-1:0][PORTS-1:0]  candidate_open;
+  logic [PORTS-1:0][PORTS-1:0]  candidate_taken;
+  logic [PORTS-1:0][SLOTS-1:0]  bank_pick;
+  logic [PORTS-1:0][SLOTS-1:0]  turned_pick;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      for (int b = 0; b < SLOTS; b++) begin
-        bank_pick[p][b] = 1'b0;
-        for (int st = 0; st < SLOTS; st++) begin
-          bank_pick[p][b] = bank_pick[p][b] | (start_select[p][st] & turned_pick[p][(b - st + SLOTS) % SLOTS]);
+      excluded[p] = '0;
+      for (int q = 0; q < p; q++) begin
+        excluded[p] = excluded[p] | ({SLOTS{is_record[q] && !pass[q] && !same_row[p][q]}} & candidate_set[q]);
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        candidate_open[p][k] = (candidate_bank[p][k] != '0) && (candidate_bank[p][k] & excluded[p]) == '0;
+      end
+      bank_pick[p] = '0;
+      turned_pick[p] = '0;
+      for (int k = 0; k < PORTS; k++) begin
+        candidate_taken[p][k] = candidate_open[p][k];
+        for (int i = 0; i < k; i++) begin
+          candidate_taken[p][k] = candidate_taken[p][k] & !candidate_open[p][i];
         end
+        bank_pick[p] = bank_pick[p] | ({SLOTS{candidate_taken[p][k]}} & candidate_bank[p][k]);
+        turned_pick[p] = turned_pick[p] | ({SLOTS{candidate_taken[p][k]}} & turned_candidate[p][k]);
       end
     end
   end
 
-  // bank taken by an earlier record of another row
+  // a record to store with every candidate excluded waits
   logic [PORTS-1:0] conflict;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      conflict[p] = 1'b0;
-      for (int q = 0; q < p; q++) begin
-        if (is_record[q] && !same_row[p][q]) begin
-          conflict[p] = conflict[p] | (|(bank_pick[q] & bank_pick[p]));
-        end
-      end
+      conflict[p] = is_record[p] && !pass[p] && candidate_open[p] == '0;
     end
   end
 
