@@ -57,11 +57,11 @@ if {$mode eq "shift"} {
     set static [expr {$mode eq "flow" ? 0 : $period - 150}]
 }
 
-# records, credits and counters
+# records, credits, drain pulses and counters
 # the top drives these from registers beside the partition, so their data changes no earlier
 # than a register's clock-to-output (over 20 ps at the fast corner) after the mean arrival
 set north_inputs [get_ports {rec_valid[*] rec_data[*] close_valid close_batch[*] close_table[*] stat_addr[*] stat_clear rst_n}]
-set north_outputs [get_ports {credit[*] stat_rdata[*]}]
+set north_outputs [get_ports {credit[*] drained stat_rdata[*]}]
 set_input_delay {*}$outside -max $registered $north_inputs
 set_input_delay {*}$outside -min 20 $north_inputs
 set_output_delay {*}$outside -max $registered $north_outputs

@@ -30,7 +30,7 @@ FLOPS = ("DFF", "SDF")
 SCAN_FLOPS = ("SDF",)
 
 PARTITION_SIDES = [
-    ("north", r"(rec_valid|rec_data|close_valid|close_batch|close_table|credit|stat_addr|stat_clear|stat_rdata"
+    ("north", r"(rec_valid|rec_data|close_valid|close_batch|close_table|credit|drained|stat_addr|stat_clear|stat_rdata"
               r"|clk|rst_n|scan_en|test_mode|scan_in|scan_out)(\[\d+\])?"),
     ("south", r"(uk_valid|uk_ready|uk_data|im_valid|im_ready|im_data)(\[\d+\])?"),
 ]

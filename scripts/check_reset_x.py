@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 TOP_OUTPUTS = r"(s_axis_tready|uk\d_valid|im\d_valid|ring_in_ready|ring_out_valid)"
-PARTITION_OUTPUTS = r"partition (uk_valid|im_valid|credit)"
+PARTITION_OUTPUTS = r"partition (uk_valid|im_valid|credit|drained)"
 
 # every reset at the minimum length of the interface specification, then two runs that the bench must
 # catch: a core reset of 3 cycles, shorter than the 6 that the core needs, and a partition that is never

@@ -50,6 +50,7 @@ module x_after_reset_tb;
   logic [PORT_BATCH_W-1:0]               close_batch = '0;
   logic [TABLE_W-1:0]                    close_table = '0;
   logic [2:0]                            credit;
+  logic                                  drained;
   logic [2:0]                            stat_addr = '0;
   logic                                  stat_clear = 1'b0;
   logic [31:0]                           stat_rdata;
@@ -124,6 +125,7 @@ module x_after_reset_tb;
     .close_batch(close_batch),
     .close_table(close_table),
     .credit(credit),
+    .drained(drained),
     .stat_addr(stat_addr),
     .stat_clear(stat_clear),
     .stat_rdata(stat_rdata),
@@ -185,6 +187,7 @@ module x_after_reset_tb;
     sample("partition uk_valid", {2'b00, part_uk_valid}, partition_watched);
     sample("partition im_valid", {2'b00, part_im_valid}, partition_watched);
     sample("partition credit", credit, partition_watched);
+    sample("partition drained", {2'b00, drained}, partition_watched);
   end
 
   // idle after the last release, then the verdict

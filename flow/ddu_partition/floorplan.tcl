@@ -14,7 +14,7 @@ for {set port 0} {$port < 4} {incr port} {
         lappend records rec_data\[[expr {48 * $port + $bit}]\]
     }
 }
-lappend records close_valid {*}[bus_bits close_batch] {*}[bus_bits close_table] {*}[bus_bits credit]
+lappend records close_valid {*}[bus_bits close_batch] {*}[bus_bits close_table] {*}[bus_bits credit] drained
 set control [list rst_n scan_en test_mode stat_clear {*}[bus_bits stat_addr] {*}[bus_bits stat_rdata]]
 set middle [expr {$width / 2}]
 set north [concat [spread $records $margin [expr {$middle - 1.0}]] \

@@ -9,6 +9,7 @@ module ddu_partition
   input  logic [PORT_BATCH_W-1:0]                 close_batch,
   input  logic [TABLE_W-1:0]                      close_table,
   output logic [2:0]                              credit,
+  output logic                                    drained,
   input  logic [2:0]                              stat_addr,
   input  logic                                    stat_clear,
   output logic [31:0]                             stat_rdata,
@@ -238,6 +239,20 @@ module ddu_partition
     .beat_table(beat_table),
     .beat_number(beat_number)
   );
+
+  // one pulse for each batch whose half is free again, which lets the top send the
+  // records of the batch two later; held as its complement like the credit
+  logic drained_n;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drained_n <= 1'b1;
+    end else begin
+      drained_n <= !(|half_free);
+    end
+  end
+
+  assign drained = !drained_n;
 
   // slot banks
   logic [SLOTS-1:0][SLOT_W-1:0] bank_read_data;

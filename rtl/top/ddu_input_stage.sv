@@ -24,6 +24,8 @@ module ddu_input_stage
 
   input  logic [BATCH_W-1:0]         oldest_batch,
   input  logic [BATCH_W-1:0]         oldest_batch_next,
+  input  logic                       allow_oldest,
+  input  logic                       allow_next,
   output logic                       t3_valid,
   output logic                       t3_eligible,
   output logic [4:0]                 t3_beat,
@@ -172,13 +174,13 @@ module ddu_input_stage
     t2_last <= t1_last;
   end
 
-  // the hold test uses the previous oldest batch, which can only be more cautious
+  // the hold test uses the previous oldest batch and drains, which can only be more cautious
   always_ff @(posedge clk) begin
     t3_beat <= t2_beat;
     t3_table <= t2_table;
     t3_batch <= t2_batch;
     t3_last <= t2_last;
-    t3_eligible <= (t2_batch == oldest_batch) | (t2_batch == oldest_batch_next);
+    t3_eligible <= ((t2_batch == oldest_batch) & allow_oldest) | ((t2_batch == oldest_batch_next) & allow_next);
   end
 
   // counter events

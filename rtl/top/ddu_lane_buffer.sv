@@ -16,6 +16,8 @@ module ddu_lane_buffer
   input  logic [BATCH_W-1:0] oldest_batch,
   input  logic [BATCH_W-1:0] oldest_batch_next,
   input  logic               batch_closed,
+  input  logic               allow_oldest,
+  input  logic               allow_next,
 
   output logic               head_valid,
   output logic               head_eligible,
@@ -137,7 +139,7 @@ module ddu_lane_buffer
   assign front_push = read_pending | (bypass_open & new_valid & !new_grant);
   assign front_pop = head_grant;
   assign front_source = read_pending ? ram_record : new_record;
-  assign source_eligible = (front_source[RECORD_W-2-:BATCH_W] == oldest_batch) | (front_source[RECORD_W-2-:BATCH_W] == oldest_batch_next);
+  assign source_eligible = ((front_source[RECORD_W-2-:BATCH_W] == oldest_batch) & allow_oldest) | ((front_source[RECORD_W-2-:BATCH_W] == oldest_batch_next) & allow_next);
 
   for (genvar entry = 0; entry < FRONT; entry++) begin : gen_front
     assign front_load[entry] = front_write & (front_tail == entry[1:0]);
@@ -157,8 +159,8 @@ module ddu_lane_buffer
 
     assign front[entry] = stored;
 
-    // the hold test uses this cycle's oldest batch, which can only be more cautious
-    assign entry_eligible[entry] = (stored[RECORD_W-2-:BATCH_W] == oldest_batch) | (stored[RECORD_W-2-:BATCH_W] == oldest_batch_next);
+    // the hold test uses this cycle's oldest batch and drains, which can only be more cautious
+    assign entry_eligible[entry] = ((stored[RECORD_W-2-:BATCH_W] == oldest_batch) & allow_oldest) | ((stored[RECORD_W-2-:BATCH_W] == oldest_batch_next) & allow_next);
   end
 
   always_ff @(posedge clk) begin

@@ -24,8 +24,10 @@ module ddu_port_stage
   output logic                                stat_clear,
 
   input  logic [2:0]                          credit,
+  input  logic                                drained,
   input  logic [31:0]                         stat_rdata,
   output logic [2:0]                          credit_return,
+  output logic                                drained_return,
   output logic [31:0]                         stat_value
 );
 
@@ -44,12 +46,14 @@ module ddu_port_stage
       stat_addr <= 3'd0;
       stat_clear <= 1'b0;
       credit_return <= 3'd0;
+      drained_return <= 1'b0;
     end else begin
       rec_valid <= record_valid_in;
       close_valid <= close_valid_in;
       stat_addr <= stat_addr_in;
       stat_clear <= stat_clear_in;
       credit_return <= credit;
+      drained_return <= drained;
     end
   end
 

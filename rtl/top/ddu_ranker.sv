@@ -22,13 +22,16 @@ module ddu_ranker
   input  logic [TABLE_W-1:0]         first_new_table,
 
   input  logic [STACKS-1:0][2:0]     credit_return,
+  input  logic [STACKS-1:0]          drained_return,
 
   output logic [STACKS-1:0]          close_valid,
   output logic [PORT_BATCH_W-1:0]    close_batch,
   output logic [TABLE_W-1:0]         close_table,
   output logic [BATCH_W-1:0]         oldest_batch,
   output logic [BATCH_W-1:0]         oldest_batch_next,
-  output logic                       batch_closed
+  output logic                       batch_closed,
+  output logic                       allow_oldest,
+  output logic                       allow_next
 );
 
   // count of set inputs as a thermometer saturated at four: bit k-1 means at least k
@@ -215,7 +218,41 @@ module ddu_ranker
     end
   end
 
+  // Drain hold. A record of batch b goes to the half that batch b - 2 used, so it is
+  // eligible only once every partition has freed that half. lag counts the closed
+  // batches that a partition has not drained yet: the oldest open batch is eligible
+  // with a lag of one at most, the next with none. The drain pulses are registered
+  // here again, as the credits are.
+  logic [STACKS-1:0]      drained_seen;
+  logic [STACKS-1:0][1:0] lag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drained_seen <= '0;
+      lag <= '0;
+    end else begin
+      drained_seen <= drained_return;
+      for (int k = 0; k < STACKS; k++) begin
+        lag[k] <= lag[k] + 2'(batch_closed) - 2'(drained_seen[k]);
+      end
+    end
+  end
+
+  always_comb begin
+    allow_oldest = 1'b1;
+    allow_next = 1'b1;
+    for (int k = 0; k < STACKS; k++) begin
+      allow_oldest = allow_oldest & (lag[k] <= 2'd1);
+      allow_next = allow_next & (lag[k] == 2'd0);
+    end
+  end
+
   // checks
+  // a partition drains only what was closed, and a batch closes only once the one
+  // before the last has been drained everywhere
+  lag_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (lag[0] <= 2'd2) && (lag[1] <= 2'd2) && (lag[2] <= 2'd2) && (lag[3] <= 2'd2));
+  drain_follows_close: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ((lag[0] != 2'd0) || !drained_seen[0] || batch_closed) && ((lag[1] != 2'd0) || !drained_seen[1] || batch_closed) && ((lag[2] != 2'd0) || !drained_seen[2] || batch_closed) && ((lag[3] != 2'd0) || !drained_seen[3] || batch_closed));
+
   function automatic logic [4:0] grants_in_shard(
     input logic [LANES-1:0]      heads,
     input logic [LANES-1:0][1:0] heads_shard,

@@ -112,10 +112,13 @@ module ddu_top
   logic [BATCH_W-1:0]                      oldest_batch;
   logic [BATCH_W-1:0]                      oldest_batch_next;
   logic                                    batch_closed;
+  logic                                    allow_oldest;
+  logic                                    allow_next;
   logic [STACKS-1:0]                       ranker_close_valid;
   logic [PORT_BATCH_W-1:0]                 ranker_close_batch;
   logic [TABLE_W-1:0]                      ranker_close_table;
   logic [STACKS-1:0][2:0]                  credit_return;
+  logic [STACKS-1:0]                       drained_return;
 
   // crossbar
   logic [CANDIDATES-1:0]                   candidate_request;
@@ -135,6 +138,7 @@ module ddu_top
   logic [STACKS-1:0][PORT_BATCH_W-1:0]     close_batch;
   logic [STACKS-1:0][TABLE_W-1:0]          close_table;
   logic [STACKS-1:0][2:0]                  credit;
+  logic [STACKS-1:0]                       drained;
   logic [STACKS-1:0][2:0]                  partition_stat_addr;
   logic [STACKS-1:0]                       partition_stat_clear;
   logic [STACKS-1:0][31:0]                 stat_rdata;
@@ -220,6 +224,8 @@ module ddu_top
     .t2_valid(t2_valid),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next),
     .t3_valid(t3_valid),
     .t3_eligible(t3_eligible),
     .t3_beat(t3_beat),
@@ -385,6 +391,8 @@ module ddu_top
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
     .batch_closed(batch_closed),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next),
     .head_valid(head_valid[0]),
     .head_eligible(head_eligible[0]),
     .head_shard(head_shard[0]),
@@ -412,6 +420,8 @@ module ddu_top
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
     .batch_closed(batch_closed),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next),
     .head_valid(head_valid[1]),
     .head_eligible(head_eligible[1]),
     .head_shard(head_shard[1]),
@@ -439,6 +449,8 @@ module ddu_top
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
     .batch_closed(batch_closed),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next),
     .head_valid(head_valid[2]),
     .head_eligible(head_eligible[2]),
     .head_shard(head_shard[2]),
@@ -466,6 +478,8 @@ module ddu_top
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
     .batch_closed(batch_closed),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next),
     .head_valid(head_valid[3]),
     .head_eligible(head_eligible[3]),
     .head_shard(head_shard[3]),
@@ -493,6 +507,8 @@ module ddu_top
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
     .batch_closed(batch_closed),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next),
     .head_valid(head_valid[4]),
     .head_eligible(head_eligible[4]),
     .head_shard(head_shard[4]),
@@ -520,6 +536,8 @@ module ddu_top
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
     .batch_closed(batch_closed),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next),
     .head_valid(head_valid[5]),
     .head_eligible(head_eligible[5]),
     .head_shard(head_shard[5]),
@@ -547,6 +565,8 @@ module ddu_top
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
     .batch_closed(batch_closed),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next),
     .head_valid(head_valid[6]),
     .head_eligible(head_eligible[6]),
     .head_shard(head_shard[6]),
@@ -574,6 +594,8 @@ module ddu_top
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
     .batch_closed(batch_closed),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next),
     .head_valid(head_valid[7]),
     .head_eligible(head_eligible[7]),
     .head_shard(head_shard[7]),
@@ -620,12 +642,15 @@ module ddu_top
     .first_new_parity(t3_batch[0]),
     .first_new_table(t3_table),
     .credit_return(credit_return),
+    .drained_return(drained_return),
     .close_valid(ranker_close_valid),
     .close_batch(ranker_close_batch),
     .close_table(ranker_close_table),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed)
+    .batch_closed(batch_closed),
+    .allow_oldest(allow_oldest),
+    .allow_next(allow_next)
   );
 
   // x1 at the inner corner
@@ -669,8 +694,10 @@ module ddu_top
     .stat_addr(partition_stat_addr[0]),
     .stat_clear(partition_stat_clear[0]),
     .credit(credit[0]),
+    .drained(drained[0]),
     .stat_rdata(stat_rdata[0]),
     .credit_return(credit_return[0]),
+    .drained_return(drained_return[0]),
     .stat_value(stat_value[0])
   );
 
@@ -695,8 +722,10 @@ module ddu_top
     .stat_addr(partition_stat_addr[1]),
     .stat_clear(partition_stat_clear[1]),
     .credit(credit[1]),
+    .drained(drained[1]),
     .stat_rdata(stat_rdata[1]),
     .credit_return(credit_return[1]),
+    .drained_return(drained_return[1]),
     .stat_value(stat_value[1])
   );
 
@@ -721,8 +750,10 @@ module ddu_top
     .stat_addr(partition_stat_addr[2]),
     .stat_clear(partition_stat_clear[2]),
     .credit(credit[2]),
+    .drained(drained[2]),
     .stat_rdata(stat_rdata[2]),
     .credit_return(credit_return[2]),
+    .drained_return(drained_return[2]),
     .stat_value(stat_value[2])
   );
 
@@ -747,8 +778,10 @@ module ddu_top
     .stat_addr(partition_stat_addr[3]),
     .stat_clear(partition_stat_clear[3]),
     .credit(credit[3]),
+    .drained(drained[3]),
     .stat_rdata(stat_rdata[3]),
     .credit_return(credit_return[3]),
+    .drained_return(drained_return[3]),
     .stat_value(stat_value[3])
   );
 
@@ -762,6 +795,7 @@ module ddu_top
     .close_batch(close_batch[0]),
     .close_table(close_table[0]),
     .credit(credit[0]),
+    .drained(drained[0]),
     .stat_addr(partition_stat_addr[0]),
     .stat_clear(partition_stat_clear[0]),
     .stat_rdata(stat_rdata[0]),
@@ -786,6 +820,7 @@ module ddu_top
     .close_batch(close_batch[1]),
     .close_table(close_table[1]),
     .credit(credit[1]),
+    .drained(drained[1]),
     .stat_addr(partition_stat_addr[1]),
     .stat_clear(partition_stat_clear[1]),
     .stat_rdata(stat_rdata[1]),
@@ -810,6 +845,7 @@ module ddu_top
     .close_batch(close_batch[2]),
     .close_table(close_table[2]),
     .credit(credit[2]),
+    .drained(drained[2]),
     .stat_addr(partition_stat_addr[2]),
     .stat_clear(partition_stat_clear[2]),
     .stat_rdata(stat_rdata[2]),
@@ -834,6 +870,7 @@ module ddu_top
     .close_batch(close_batch[3]),
     .close_table(close_table[3]),
     .credit(credit[3]),
+    .drained(drained[3]),
     .stat_addr(partition_stat_addr[3]),
     .stat_clear(partition_stat_clear[3]),
     .stat_rdata(stat_rdata[3]),
