@@ -34,7 +34,7 @@ early: $(PART_DIR)/place.def $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/ddu_partition.toml --early $(PART_DIR)/place.def --out $(BUILD)/ci/ddu_partition.early
 	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/ci/ddu_top.early
 
-ci: test-model signoff-quick place-partition equiv-partition-place early equiv-top-synth check-floorplan-partition
+ci: test-model check-bench-ports signoff-quick place-partition equiv-partition-place early equiv-top-synth check-floorplan-partition
 
 # every level from a clean checkout to GDS, the sign-off command on each, then the
 # project's own checks; every step runs, and the target fails if any of them failed
@@ -46,7 +46,7 @@ SIGNOFF_STEPS = \
   "signoff-top" \
   "check-flat-timing" \
   "check-scan-partition check-scan-top" \
-  "check-x-reset bench-top-scan-glitch" \
+  "check-x-reset bench-top-scan-glitch check-bench-ports" \
   "check-floorplan-partition check-floorplan-partition-routed" \
   "check-floorplan-top CHECK_TOP_DEF=$(TOP_DIR)/route.def" \
   "eco-partition equiv-partition-eco" \

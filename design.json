@@ -17,13 +17,13 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "ddu_top_tb",
-    "files": ["tb/ddu_tb_pkg.sv", "tb/ddu_top_tb.sv"],
+    "files": ["tb/ddu_tb_pkg.sv", "tb/ddu_worst_order_pkg.sv", "tb/ddu_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases/balanced/*.hex", "tests/cases/short_batches/*.hex"],
     "seconds": 30,
     "plusargs": ["+test=workload", "+test=skew", "+test=full_queue", "+test=one_stack", "+test=ready_random",
                  "+test=duplicates", "+test=resets", "+test=framing", "+test=ring", "+test=tail_in_buffer",
-                 "+test=worst_order"]
+                 "+test=worst_order", "+test=pairs_order", "+test=conflict_random"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ddu_model.py",
