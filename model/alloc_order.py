@@ -18,6 +18,7 @@ beat's two records on the way, so an order is judged by its best case over swaps
 
     python3 model/alloc_order.py              search with the default seeds and print
     python3 model/alloc_order.py --emit FILE  also write the worst order as a bench package
+    python3 model/alloc_order.py --rule 1.0   search the rule of release 1.0 instead
 """
 
 import argparse
@@ -66,6 +67,31 @@ def allocate_group(fill, heads):
     return len(heads), banks, False
 
 
+def allocate_group_1_0(fill, heads):
+    """the rule of release 1.0: the r-th free slot of the row only, and a wait when an
+    earlier record of another row has chosen its bank"""
+    rank = {}
+    banks = []
+    chosen = []  # (sub, bank) of the stored records so far
+    for place, sub in enumerate(heads):
+        free = free_slots(fill[sub], sub % SLOTS)
+        r = rank.get(sub, 0)
+        rank[sub] = r + 1
+        if r >= len(free):
+            banks.append(None)
+            continue
+        bank = free[r]
+        if any(bank == other_bank and other != sub for other, other_bank in chosen):
+            return place, banks, True
+        banks.append(bank)
+        chosen.append((sub, bank))
+    return len(heads), banks, False
+
+
+RULES = {"1.1": allocate_group, "1.0": allocate_group_1_0}
+RULE = ["1.1"]
+
+
 def alloc_cycles(order):
     """cycles to allocate one batch with all of its records queued, and its retries;
     the close takes one more cycle"""
@@ -75,7 +101,7 @@ def alloc_cycles(order):
     retries = 0
     while queue:
         heads = queue[:GROUP]
-        taken, banks, waited = allocate_group(fill, heads)
+        taken, banks, waited = RULES[RULE[0]](fill, heads)
         used = set()
         for sub, bank in zip(heads[:taken], banks):
             if bank is not None:
@@ -262,7 +288,8 @@ def search(seed, iterations=20000):
 
 
 def _search(args):
-    return search(*args)
+    RULE[0] = args[2]
+    return search(args[0], args[1])
 
 
 def emit(path, order, value, seeds, iterations):
@@ -286,10 +313,13 @@ def main():
     parser.add_argument("--iterations", type=int, default=20000)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--emit", help="bench package to write with the worst order")
+    parser.add_argument("--rule", choices=sorted(RULES), default="1.1",
+                        help="the allocation rule of this release (1.1) or of release 1.0")
     args = parser.parse_args()
     seeds = list(range(1, args.seeds + 1))
     with multiprocessing.Pool(args.jobs) as pool:
-        results = pool.map(_search, [(seed, args.iterations) for seed in seeds])
+        results = pool.map(_search, [(seed, args.iterations, args.rule) for seed in seeds])
+    RULE[0] = args.rule
     results.sort(key=lambda item: (-item[0], item[2]))
     for value, order, seed in results:
         print("seed %2d: %d cycles a batch, retries %d" % (seed, value, alloc_cycles(order)[1]))
@@ -297,6 +327,8 @@ def main():
     print("worst: %d cycles a batch (seed %d)" % (value, seed))
     print("order: " + " ".join(str(s) for s in order))
     if args.emit:
+        if args.rule != "1.1":
+            parser.error("--emit writes the order of this release's rule only")
         emit(args.emit, order, value, seeds, args.iterations)
 
 

@@ -886,4 +886,20 @@ module ddu_top
     .scan_out(scan_out[3*PART_SCAN_CHAINS+:PART_SCAN_CHAINS])
   );
 
+  // checks
+  // The drain hold keeps the records of batch b + 2 in the lanes until every partition
+  // has freed the half of batch b, so no record at the head of a partition's queue ever
+  // waits for its half. The names reach into the partitions, so the check lives here
+  // and not in the partition, whose own testbench sends such records on purpose.
+`ifndef SYNTHESIS
+  logic [STACKS-1:0] waits_for_half;
+
+  assign waits_for_half[0] = u_part0.u_alloc.head_valid[0] && !u_part0.u_alloc.head_close[0] && !u_part0.u_alloc.half_ok[0];
+  assign waits_for_half[1] = u_part1.u_alloc.head_valid[0] && !u_part1.u_alloc.head_close[0] && !u_part1.u_alloc.half_ok[0];
+  assign waits_for_half[2] = u_part2.u_alloc.head_valid[0] && !u_part2.u_alloc.head_close[0] && !u_part2.u_alloc.half_ok[0];
+  assign waits_for_half[3] = u_part3.u_alloc.head_valid[0] && !u_part3.u_alloc.head_close[0] && !u_part3.u_alloc.half_ok[0];
+
+  no_record_waits_for_half: assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1) waits_for_half == '0);
+`endif
+
 endmodule
