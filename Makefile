@@ -47,6 +47,7 @@ SIGNOFF_STEPS = \
   "check-flat-timing" \
   "check-scan-partition check-scan-top" \
   "check-x-reset bench-top-scan-glitch check-bench-ports" \
+  "check-new-mutants" \
   "check-floorplan-partition check-floorplan-partition-routed" \
   "check-floorplan-top CHECK_TOP_DEF=$(TOP_DIR)/route.def" \
   "eco-partition equiv-partition-eco" \

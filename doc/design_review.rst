@@ -8,6 +8,9 @@ R1 to R14 were found in the plan's first form and S1 to S4 in its second.
 C1 to C5 were found in a review of the changes that the RTL and the first
 layouts brought (the eight-cycle credit loop, the counter read register, the
 ring's own salt mux, the deeper output FIFOs and the close ending its group).
+F1 was found by the top testbench's own worst-order run on release 1.0 and is
+the reason for release 1.1; it supersedes C5, whose row is kept as it was
+found.
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
@@ -208,3 +211,29 @@ beside sign-off. A check marked planned does not exist yet.
        worst case, which stays an open item.
      - top ``+test=worst_order`` (``bench_batch_cycles_worst_order``),
        ``+test=workload`` (hashed keys)
+   * - F1
+     - Release 1.0 ran a continuous stream of the sub-bucket pairs that share
+       a start bank, with each stack's two lanes trading s and s + 8 at every
+       beat, at 47.79 cycles a batch against one batch in 32 with balanced
+       shards. Two causes: a bank conflict held the rest of a cycle's group,
+       so the allocator took two records a cycle (34 cycles a batch with the
+       close), and records of batch b + 2 reached the head of a partition's
+       queue while their half still drained b, holding back the records of
+       b + 1 behind them (about 19 cycles a batch). The allocator's model,
+       searched under the 1.0 rule (``model/alloc_order.py --rule 1.0
+       --seeds 8 --iterations 20000``), found an order that took 58 cycles a
+       batch with every record queued, against 34 for the pairs.
+     - serious
+     - Each record of a cycle has candidate slots of its own and takes the
+       first that no earlier record of another row may take (design
+       specification, Slot allocation). Each partition pulses ``drained``
+       when a half is free, and the ranker makes a batch eligible only once
+       every partition has drained the batch two before it (Two-batch hold).
+       The same stream now runs at 32.00 cycles a batch; either fix alone
+       leaves 34.00 (the hold) or 32.00 (the candidate slots). The worst
+       order found for the new allocator takes 21 cycles queued and 32.00 in
+       the stream.
+     - top ``+test=worst_order`` (``bench_batch_cycles_worst_order``),
+       ``+test=pairs_order``, ``+test=conflict_random``, the top bench's
+       check that no record waits for its half, partition ``+test=alloc``
+       (the rule record by record), ``check-new-mutants``

@@ -433,6 +433,11 @@ Partition ports
      - out
      - 3
      - queue entries freed in the cycle, 0 to 4
+   * - ``drained``
+     - out
+     - 1
+     - high for one cycle each time a half becomes free, once for every
+       batch that the partition has drained
    * - ``stat_addr``
      - in
      - 3
@@ -472,11 +477,14 @@ The top sends the records of a cycle on ports 0 to n - 1, and the partition
 enqueues valid records in port order and then the close token. The top never
 sends more records and closes than it holds credits for, starting from 40
 after reset. A close token is sent only after every record of its batch.
+The top sends a record of batch b only after ``drained`` has been high for
+batch b - 2 (counted from the reset), so that a record never reaches the
+head of the queue while its half still holds an older batch.
 
 The partition's ``rst_n`` is synchronous and must be held low for at least
 two cycles, one for the pin register and one for the registers behind it.
-While it is low, ``uk_valid``, ``im_valid``, ``credit`` and ``stat_rdata``
-are zero from the second edge that samples it, and the record, close and
+While it is low, ``uk_valid``, ``im_valid``, ``credit``, ``drained`` and
+``stat_rdata`` are zero from the second edge that samples it, and the record, close and
 counter inputs are ignored. Records and a close token sampled at the first
 edge that samples ``rst_n`` high are taken.
 
@@ -513,10 +521,18 @@ Where requests meet
    * - several records of one sub-bucket in one cycle
      - They take different banks and are all stored while the sub-bucket has
        room. Those past its free slots pass through.
-   * - a bank wanted by records of two sub-buckets in one cycle
-     - The earlier record in queue order takes the bank. The later one and
-       every entry after it wait one cycle, and the retry counter counts the
-       cycle.
+   * - records of two sub-buckets in one cycle whose free slots share banks
+     - Each record takes a free slot of its own sub-bucket that no earlier
+       record of the cycle may take, as the design specification's Slot
+       allocation states. A record left without one waits, with every entry
+       after it, for one cycle, and the retry counter counts the cycle.
+       Which bank and slot a stored record takes is not seen at the ports:
+       a sub-bucket beat is determined by the set of its stored records.
+   * - records of batch b + 2 before the half of batch b is free
+     - They wait in the top's lanes until every partition has drained batch
+       b. A lane holds its later records behind them, and ``s_axis_tready``
+       falls once a lane buffer runs short of room, as it does for any
+       partition that falls behind.
    * - which records of an overflowing sub-bucket are stored
      - Exactly eight are stored, the first eight in the partition's queue
        order, and the rest of the batch's records of that sub-bucket pass

@@ -41,8 +41,8 @@ Units
    * - ranker
      - top
      - Ranks 16 candidates within their shards, grants up to four records
-       per shard and cycle, applies the two-batch hold, keeps the credit
-       counters and issues close tokens.
+       per shard and cycle, applies the two-batch hold and the drain hold,
+       keeps the credit counters and issues close tokens.
    * - crossbar
      - top
      - Carries granted records and close tokens to the partitions through
@@ -62,8 +62,8 @@ Units
      - Holds ``QUEUE_DEPTH`` (40) records and close tokens in arrival order.
    * - slot allocator
      - partition
-     - Keeps the fill map, chooses banks for up to four records a cycle,
-       decides pass-through and closes halves.
+     - Keeps the fill map, gives each of up to four records a cycle
+       candidate slots of its own, decides pass-through and closes halves.
    * - slot banks (8)
      - partition
      - One ``ddu_slot_bank`` (32 x 46) per slot position.
@@ -74,7 +74,7 @@ Units
    * - drain sequencer
      - partition
      - Issues pass-through beats and sub-bucket reads at D0, clears fill
-       bits, frees halves and sets the last-beat flag.
+       bits, frees halves, pulses ``drained`` and sets the last-beat flag.
    * - sorter
      - partition
      - Eight-input bitonic network on ``{!valid, key, position}``.
@@ -245,6 +245,37 @@ buffered records, three in its front queue and the four of T0 to T3, so the
 batches present in the top span fewer than 128 numbers and the modulo-256
 difference is never ambiguous.
 
+Drain hold
+~~~~~~~~~~
+
+A record of batch b is stored in the half that batch b - 2 used, which stays
+busy until the drain of b - 2 has issued its last read. Each partition
+pulses its ``drained`` output for one cycle each time a half becomes free,
+once for every batch. The pulses are registered at the partition's pin,
+beside it in the top (X2) and again beside the ranker, as the credits are.
+For each partition the ranker keeps a lag of two bits, the number of closed
+batches that the partition has not drained yet: a close adds one and a pulse
+takes one away. The oldest open batch o is eligible only while every lag is
+at most one (every partition has drained o - 2), and o + 1 only while every
+lag is zero (every partition has drained o - 1). The lane buffers and the
+input stage register the test with the batch test above, so a test made a
+cycle early can only be more cautious.
+
+Without this hold, records of batch b + 2 could reach the head of a
+partition's queue while their half still drained batch b, and the records of
+b + 1 behind them waited too (see Throughput). With it, records of b + 2 wait
+in the lanes, where they hold back only later records of the same lane, and
+no record waits for its half in the allocator. The top testbench fails a run
+in which a record at the head of a partition's queue waits for its half.
+
+A lag never exceeds two: a batch is closed only after its records have been
+granted, which needed the batch two before it to be drained everywhere. From
+the cycle in which a half becomes free to the cycle in which a record of the
+batch two later can reach the allocator takes nine cycles: the pulse's pin
+register, X2 and the ranker's register (3), the lag (4), the lane's head
+register (5), the grant (6), X1 (7), X2 (8) and the partition's pin register
+(9).
+
 Close tokens
 ~~~~~~~~~~~~
 
@@ -326,27 +357,41 @@ The allocator takes up to four queue entries a cycle, in queue order. A
 record's half is bit 0 of its batch number, and its sub-bucket is
 ``key[29:26]``. The fill map has one bit per slot, 2 x 16 x 8 bits in all.
 
-A record takes the r-th free bank of its sub-bucket's row, counted
-cyclically from the start bank, which is the sub-bucket number modulo 8. The
-count r is the number of earlier records of the same half and sub-bucket
-taken in the same cycle. Records of one sub-bucket therefore never want the
-same bank. A record for which r is at least the number of free slots
-passes through. A record whose bank was already chosen in the same cycle by
-a record of another sub-bucket waits. It and every later entry stay in the
-queue for the next cycle, and the cycle is counted as an allocation retry. A
-record whose half still holds an older batch that has not drained also
+The free slots of a row are numbered from 0, counted cyclically from the
+row's start bank, which is the sub-bucket number modulo 8. Within a cycle's
+group (the four head entries), let r be the number of earlier records of the
+same half and sub-bucket (the record's rank) and m the number of records of
+that row in the group. The record at place p (0 to 3) has candidate slots of
+its own: free slots r, r + m, r + 2m and so on, p + 1 of them at most, so the
+records of one row never share a candidate. It takes the first candidate
+whose bank is not a candidate of an earlier stored record of another row. A
+record for which r is at least the number of free slots passes through and
+has no candidates.
+
+Because each record excludes the whole candidate sets of the records before
+it, and not their choices, the banks taken in a cycle differ without a chain
+from one record's choice to the next, and the parallel choice of release 1.0
+keeps its depth apart from the wider exclusion. Place 0 always finds a bank,
+and place p has p + 1 candidates against at most p(p + 1)/2 excluded banks.
+A record with every candidate excluded waits. It and every later entry stay
+in the queue for the next cycle, and the cycle is counted as an allocation
+retry. Records of one row never wait for each other.
+
+A record whose half still holds an older batch that has not drained also
 waits, and so does a record that would pass through while its half's
-collector already holds eight records. Neither wait counts as a retry. A
-close token is taken only as the first entry of a cycle, and it ends that
-cycle's group, so the entries behind it wait for the next cycle and are
-checked against the half state that the close leaves. This wait does not
-count as a retry. A close closes the half of its batch, and waits while that
-half still holds an older batch.
+collector already holds eight records. Neither wait counts as a retry; the
+drain hold of the top keeps the first from happening there. A close token is
+taken only as the first entry of a cycle, and it ends that cycle's group, so
+the entries behind it wait for the next cycle and are checked against the
+half state that the close leaves. This wait does not count as a retry. A
+close closes the half of its batch, and waits while that half still holds an
+older batch.
 
 The fill-map update takes one cycle and is visible to the next cycle's
-records. The bank choices of the four records are made in parallel from the
-registered map, which keeps the loop at about 16 gate levels so that it
-closes in LVT. A serial chain of four bank choices would be about 28 levels.
+records. The candidate slots of the four records are found in parallel from
+the registered map with free counts as saturating thermometers of seven
+bits, which keeps the loop within the clock. A serial chain of four bank
+choices would be about 28 gate levels.
 
 The partition keeps a 4-bit count of the closes it has taken. A record's
 batch number modulo 16 is that count when its 2-bit number matches the count
@@ -500,23 +545,73 @@ before the records of the batch two later arrive, and any delay beyond that
 is absorbed by the input queue and the credits.
 
 The allocator takes at least one entry every cycle and up to four, and a
-cycle ends early on a bank conflict between different sub-buckets or at a
-close. The rate of one batch per 32 cycles holds for hashed keys, whose
-sub-buckets are uniform: over 20,000 random batches a partition's allocation
-took 22 cycles on average and 30 at most, close included. It is not
-guaranteed for every order of records. Eight records in each of the eight
-pairs of sub-buckets that share a start bank (s and s + 8), sent alternately,
-conflict in every cycle and take 33 cycles, or 34 with the close. One such
-batch stalls the input for two cycles but loses nothing. A continuous stream
-of them, with the two lanes of each stack trading s and s + 8 at every beat,
-runs at 47.79 cycles a batch at the top (``bench_batch_cycles_worst_order``,
-the top testbench's worst_order run, reported and not held to 32). Records of
-batch b + 2 then reach the head of a partition's queue while their half still
-drains batch b, allocation waits for them in order, and the records of
-b + 1 behind them lose about 19 cycles a batch. With fixed lanes for s and
-s + 8 the order does not survive the ranker and the rate stays at 32. The
-sustained rate for hashed keys is measured by the workload run of the top
-testbench (``bench_batch_cycles``, at most 32.0).
+cycle ends early when a record finds every candidate excluded or at a close.
+
+Release 1.0 gave each record one bank only, the r-th free slot of its row,
+and made it wait when an earlier record of another row had chosen that bank.
+Sub-buckets s and s + 8 share a start bank, so eight records in each of the
+eight such pairs, sent alternately, conflicted in every cycle and allocated
+two records a cycle: 33 cycles a batch, or 34 with the close. A continuous
+stream of that order, with the two lanes of each stack trading s and s + 8 at
+every beat, ran at 47.79 cycles a batch at the top: records of batch b + 2
+reached the head of a partition's queue while their half still drained batch
+b, allocation waited for them in order, and the records of b + 1 behind them
+lost about 19 cycles a batch. The candidate slots (Slot allocation) remove
+the first cause and the drain hold (Two-batch hold) the second. Each alone
+leaves that stream at 34.00 cycles a batch (the hold alone) or 32.00 (the
+candidate slots alone); both together give 32.00.
+
+Worst order
+~~~~~~~~~~~
+
+The model of the allocator in ``model/alloc_order.py`` follows the rule of
+Slot allocation cycle by cycle, and the partition testbench checks the RTL
+against the same rule record by record. With every record of a batch queued,
+the allocator takes a balanced batch (64 records in 16 sub-buckets) in 17
+cycles for the sub-bucket pairs above, in 18.05 cycles on average over 2,000
+random batches (20 at most), and in 21 cycles for the worst order found: a
+simulated-annealing search over such batches from 24 random starts, 40,000
+steps each, judging each order at its best over the ways in which the top
+may swap the two records of a beat. The worst order found is in
+``tb/ddu_worst_order_pkg.sv``, written by that search. The search is not a
+proof: no order has been shown to take longer, and none has been shown
+impossible.
+
+In a continuous stream the input delivers 64 records of each stack in 32
+cycles, two a beat, and the ranker grants up to four a cycle. The bound of 32
+cycles a batch for every balanced order rests on three parts:
+
+* Allocation: even with every record queued, the worst order found takes 21
+  cycles, so the allocator keeps up with two records a cycle and clears a
+  backlog at about three a cycle (64 / 21).
+* Drain: a balanced batch needs at most 22 slots (above), issued at up to
+  seven in nine cycles, so its half is free at most 2 + 22 x 9 / 7 = 30.3
+  cycles after its close, before the input has delivered the batch two
+  later.
+* Hold: the records of batch b + 2 reach the allocator at the earliest nine
+  cycles after the half of b is free. Until then they wait in the lanes,
+  which hold 64 records each, and they then come at up to four a cycle.
+
+These parts were composed in a cycle model of one partition fed by the
+input (``Stream`` in the same script), which was searched over orders from
+six starts as well: every order reached 32.0 cycles a batch, with a close
+at most 37 cycles after the batch's first record. The top testbench's
+``worst_order`` run streams the worst order found, in every stack, with each
+stack's two lanes trading the records of a beat at every beat, and measures
+32.00 cycles a batch (``bench_batch_cycles_worst_order``, at most 32.0). Its
+``pairs_order`` run streams the former worst order and is held to 32 as well
+(32.00), and its ``conflict_random`` run draws batches whose records fall in
+two to four pairs of sub-buckets that share a start bank, gives each stack
+two lanes chosen at random on every beat and lets the gather engines stall
+at random; its longest batch is reported (``bench_batch_cycles_conflict_worst``).
+
+At the input's rate the allocator sees about two records a cycle and seldom
+waits: the worst order gives no retry at all in the stream. The ``worst_order``
+run therefore also stops the gather engines for 300 cycles, so that the
+batches behind wait in the lanes and reach the partitions as a burst, and
+fails unless the allocators then wait on banks. The sustained rate for hashed
+keys is measured by the workload run of the top testbench
+(``bench_batch_cycles``, at most 32.0).
 
 Memories
 --------
@@ -613,42 +708,54 @@ first estimate of the partition is about 11,000 um2, drawn as 100 x 110 um.
 The first synthesis, with 7,561 flip-flops, placed at 48% in 110 x 120 um,
 and the RTL as built, with 28,518 cells and 8,078 flip-flops, at 48% in
 112 x 122 um (run p1). Port, load and repair buffers then filled that outline
-to 49.9% (run p3). The partition is now sized from the placed area of run p3,
-6,553 um2 of cells, taps and banks, which fills a 114 x 124 um partition to
-48.3% (run p4).
+to 49.9% (run p3). Release 1.0 sized the partition from the placed area of run
+p3, 6,553 um2 of cells, taps and banks, which filled a 114 x 124 um partition
+to 48.3% (run p4). The candidate slots and the drain pulse of release 1.1
+added about 1,000 cells (30,504 in synthesis against 29,504 by the sign-off
+command's count), which filled that outline to 49.1%, past the tolerance.
+The partition grew by 2 um in height, to 114 x 126 um (14,364 um2), which it
+fills to 48.5% placed (run p5). The width stays, so the top's channels and
+partition pitch stay as well.
 
 Utilization is the area of the standard cells, taps and banks over the area
 of the core rows, on the placed database after placement's repair and before
 the clock tree. The target is 48% within one point. The clock tree and hold
-repair come on top of it, and the routed partition of run p4 reads 50.0%.
+repair come on top of it, and the routed partition of run p4 read 50.0%.
 
 Run t1 laid out the top against an abstract of the 110 x 120 um partition.
-The last column gives the top of run t4 around the 114 x 124 um partition.
+Run t4 laid it out around the 114 x 124 um partition of release 1.0, and run
+t8 around the 114 x 126 um partition of release 1.1, which adds 4 um to the
+height of the box.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 12 22 22 22 22
 
    * - Item
      - Estimate
      - Run t1
      - Run t4
+     - Run t8
    * - partition
      - 100 x 110 um
      - 110 x 120 um
      - 114 x 124 um
+     - 114 x 126 um
    * - partition row
      - x = 6, 116, 226 and 336 um, channels of 10 um
      - x = 6.9, 127.9, 248.8 and 369.8 um, channels of 10.96 um
      - x = 6.9, 131.3, 255.7 and 380.2 um, channels of 10.42 um
+     - as in run t4
    * - strip
      - 18 um, y = 116 to 134 um
      - 17.5 um, y = 126.1 to 143.6 um
      - 17.82 um, y = 130.1 to 148.0 um
+     - 17.98 um, y = 132.1 to 150.1 um
    * - bounding box
      - 442 x 268 um, notch at x >= 221 um, y >= 134 um
      - 487.3 x 287.3 um, notch at x >= 243.6 um, y >= 143.6 um
      - 501.1 x 295.9 um (148,291 um2), notch at x >= 250.6 um, y >= 148.0 um
+     - 501.1 x 300.2 um (150,456 um2), notch at x >= 250.6 um, y >= 150.1 um
 
 The partitions stand in one row along the south edge in stack order,
 partition 0 westmost, 6.9 um from the west edge and 6.1 um from the south

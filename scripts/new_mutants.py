@@ -39,9 +39,12 @@ MUTANTS = [
      "excluded[p] = excluded[p] | ({SLOTS{is_record[q] && !pass[q] && !same_row[p][q]}} & candidate_set[q]);",
      "excluded[p] = excluded[p];",
      "partition", ["alloc", "random"]),
-    ("rows exclude their own records", ALLOC,
-     "{SLOTS{is_record[q] && !pass[q] && !same_row[p][q]}}",
-     "{SLOTS{is_record[q] && !pass[q]}}",
+    # Excluding a record's own row as well would change nothing: the candidates of
+    # one row's records never overlap. That term of the RTL is redundant, and a
+    # mutant there cannot be killed, so the mutant below narrows the exclusion instead.
+    ("only the record just before excludes", ALLOC,
+     "      for (int q = 0; q < p; q++) begin\n        excluded[p] = excluded[p]",
+     "      for (int q = p - 1; q < p; q++) begin\n        excluded[p] = excluded[p]",
      "partition", ["alloc", "random"]),
     ("records of a row share candidates", ALLOC,
      "sharing_select[p][r] = sharing[p] == RANK_W'(r);",
