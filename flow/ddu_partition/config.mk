@@ -22,7 +22,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 export PARTITION_WIDTH ?= 114
-export PARTITION_HEIGHT ?= 124
+export PARTITION_HEIGHT ?= 126
 export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(PARTITION_WIDTH) - 1.08" | bc) $(shell echo "$(PARTITION_HEIGHT) - 1.08" | bc)
 export POST_FLOORPLAN_TCL = $(DDU_FLOW)/floorplan.tcl
