@@ -23,7 +23,7 @@
     "seconds": 30,
     "plusargs": ["+test=workload", "+test=skew", "+test=full_queue", "+test=one_stack", "+test=ready_random",
                  "+test=duplicates", "+test=resets", "+test=framing", "+test=ring", "+test=tail_in_buffer",
-                 "+test=worst_order", "+test=pairs_order", "+test=conflict_random"]
+                 "+test=worst_order", "+test=conflict_random"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ddu_model.py",

@@ -233,7 +233,7 @@ beside sign-off. A check marked planned does not exist yet.
        leaves 34.00 (the hold) or 32.00 (the candidate slots). The worst
        order found for the new allocator takes 21 cycles queued and 32.00 in
        the stream.
-     - top ``+test=worst_order`` (``bench_batch_cycles_worst_order``),
-       ``+test=pairs_order``, ``+test=conflict_random``, the top bench's
-       check that no record waits for its half, partition ``+test=alloc``
-       (the rule record by record), ``check-new-mutants``
+     - top ``+test=worst_order`` (``bench_batch_cycles_worst_order`` and
+       ``bench_batch_cycles_pairs_order``), ``+test=conflict_random``, the
+       top RTL's assertion that no record waits for its half, partition
+       ``+test=alloc`` (the rule record by record), ``check-new-mutants``

@@ -265,8 +265,9 @@ Without this hold, records of batch b + 2 could reach the head of a
 partition's queue while their half still drained batch b, and the records of
 b + 1 behind them waited too (see Throughput). With it, records of b + 2 wait
 in the lanes, where they hold back only later records of the same lane, and
-no record waits for its half in the allocator. The top testbench fails a run
-in which a record at the head of a partition's queue waits for its half.
+no record waits for its half in the allocator. An assertion in the top's RTL
+fails any run in which a record at the head of a partition's queue waits for
+its half.
 
 A lag never exceeds two: a batch is closed only after its records have been
 granted, which needed the batch two before it to be drained everywhere. From
@@ -598,9 +599,10 @@ six starts as well: every order reached 32.0 cycles a batch, with a close
 at most 37 cycles after the batch's first record. The top testbench's
 ``worst_order`` run streams the worst order found, in every stack, with each
 stack's two lanes trading the records of a beat at every beat, and measures
-32.00 cycles a batch (``bench_batch_cycles_worst_order``, at most 32.0). Its
-``pairs_order`` run streams the former worst order and is held to 32 as well
-(32.00), and its ``conflict_random`` run draws batches whose records fall in
+32.00 cycles a batch (``bench_batch_cycles_worst_order``, at most 32.0). The
+same run then streams the former worst order and holds it to 32 as well
+(``bench_batch_cycles_pairs_order``, 32.00), and the ``conflict_random`` run
+draws batches whose records fall in
 two to four pairs of sub-buckets that share a start bank, gives each stack
 two lanes chosen at random on every beat and lets the gather engines stall
 at random; its longest batch is reported (``bench_batch_cycles_conflict_worst``).
