@@ -609,9 +609,13 @@ at random; its longest batch is reported (``bench_batch_cycles_conflict_worst``)
 
 At the input's rate the allocator sees about two records a cycle and seldom
 waits: the worst order gives no retry at all in the stream. The ``worst_order``
-run therefore also stops the gather engines for 300 cycles, so that the
-batches behind wait in the lanes and reach the partitions as a burst, and
-fails unless the allocators then wait on banks. The sustained rate for hashed
+run therefore also sends eight batches of the order one stack at a time
+(beats 8k to 8k + 7 carry all 64 records of stack k), so that each partition
+takes four records a cycle from a backlog in the lanes, and fails unless
+every allocator then waits on banks (11 to 33 retry cycles a stack at either
+clock). A first form of this step, which stopped the gather engines for a
+while instead, left some stacks without a retry at 1.050 GHz (run e4) and
+was replaced. The sustained rate for hashed
 keys is measured by the workload run of the top testbench
 (``bench_batch_cycles``, at most 32.0).
 
