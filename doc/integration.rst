@@ -158,8 +158,8 @@ port's output delay.
 
 The top's clock tree is rooted in the strip above partition 1 and reaches
 each partition's clock pin at the middle of its north edge. The partition's
-own insertion delay is 213 ps at the slow corner, with a skew of 50 ps
-(run p4). The insertion delay of the whole block, from the ``clk`` pin, is
+own insertion delay was 213 ps at the slow corner, with a skew of 50 ps, in
+run p4 of release 1.0; the views of each revision give the current figure. The insertion delay of the whole block, from the ``clk`` pin, is
 given by the top's Liberty views of each revision.
 
 Outline and the link engine's quarter
@@ -168,8 +168,9 @@ Outline and the link engine's quarter
 The block's outline is an L. Its bounding box is set from the partition's
 size by the rules of the Delaware-DDU design specification, Floorplan, and
 the northeast quarter of the box belongs to the link engine. The outline
-below is that of run t4 onward, around the partition of run p4. The ECO
-freezes the floorplan, so both revisions share it.
+below is that of release 1.1 (run t8, around the partition of run p5). The
+ECO freezes the floorplan, so both revisions share it. Release 1.0 had a
+partition 2 um lower and a box 4.32 um lower (501.12 x 295.92 um).
 
 .. list-table::
    :header-rows: 1
@@ -178,19 +179,19 @@ freezes the floorplan, so both revisions share it.
    * - Item
      - Value
    * - partition
-     - 114 x 124 um (14,136 um2), 48.3% placed and 50.0% routed
-       utilization (run p4)
+     - 114 x 126 um (14,364 um2), 48.5% placed and 50.0% routed
+       utilization (run p5)
    * - partition origins
      - x = 6.912, 131.328, 255.744 and 380.160 um, y = 6.144 um
    * - channels
      - 10.416 um
    * - strip
-     - 17.8 um, above the partitions' north edges
+     - 17.98 um, above the partitions' north edges
    * - bounding box
-     - 501.12 x 295.92 um (148,291 um2, against a goal of at most
+     - 501.12 x 300.24 um (150,456 um2, against a goal of at most
        153,000 um2)
    * - link engine's quarter
-     - x >= 250.56 um, y >= 147.96 um
+     - x >= 250.56 um, y >= 150.12 um
 
 Inside the quarter the block has no rows, cells, signal wires, supply straps
 or pins, and it carries a hard placement blockage and routing obstructions on
@@ -263,18 +264,18 @@ the drops of the two levels add.
      - Share
      - Drop
      - Run
-   * - partition
+   * - partition, ``VDD`` and ``VSS``
      - 1%
-     - 0.68%
-     - p4
+     - 0.68% and 0.60%
+     - p5
    * - top, ``VDD``
      - 2%
-     - 0.98%
-     - t4
+     - 1.05%
+     - t8
    * - top, ``VSS``
      - 2%
-     - 1.17%
-     - t4
+     - 1.14%
+     - t8
 
 The base figures are at 1.000 GHz under the sign-off's workload. The drops
 of the ECO revision at 1.050 GHz are given in the records of the ECO runs.

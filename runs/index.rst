@@ -212,6 +212,46 @@ column its routing markers.
      - 0
      - 37,096
      - :doc:`r1_release`
+   * - p5
+     - partition
+     - whole sign-off, release 1.1
+     - +7.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 35,824
+     - :doc:`p5_release_1_1`
+   * - t8
+     - top
+     - whole sign-off, release 1.1
+     - +12.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 37,636
+     - :doc:`p5_release_1_1`
+   * - e4
+     - partition
+     - ECO at 0.952 ns, sign-off, release 1.1
+     - +8.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 141 changed
+     - :doc:`p5_release_1_1`
+   * - e4
+     - top
+     - ECO at 0.952 ns, sign-off, release 1.1
+     - +11.6
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 124 changed
+     - :doc:`p5_release_1_1`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
