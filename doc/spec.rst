@@ -573,10 +573,25 @@ cycles for the sub-bucket pairs above, in 18.05 cycles on average over 2,000
 random batches (20 at most), and in 21 cycles for the worst order found: a
 simulated-annealing search over such batches from 24 random starts, 40,000
 steps each, judging each order at its best over the ways in which the top
-may swap the two records of a beat. The worst order found is in
-``tb/ddu_worst_order_pkg.sv``, written by that search. The search is not a
-proof: no order has been shown to take longer, and none has been shown
-impossible.
+may swap the two records of a beat. The worst order found, as sub-bucket
+numbers in arrival order for one stack, is::
+
+   12  2  9  1  7 15 11  5  3  6  5  2  1 10  8 15
+   14 10  9  3 15  8  9  8 15  1  3 10  8  2  4  3
+   13  1  9  1  1  3  0  3  4  8  2  9 12 11  7 12
+    5  9 14  2  8  1  5  7 13 14  1  3  8 13  9  8
+
+The search writes it into the top testbench as well. It is not a proof: no
+order has been shown to take longer, and none has been shown impossible.
+
+The rest of the path shapes the order that the allocator sees. The ranker
+grants a stack's records in the order of its rotating start lane, so the two
+records of a beat may reach the partition in either order; the crossbar's X1
+and X2 stages keep the grant order; the partition's queue takes them in port
+order; and the 40 credits bound the backlog that can wait in the queue, the
+rest waiting in the lane buffers. The bank mapping (start bank = sub-bucket
+modulo 8) is the one of release 1.0: it sets where each row's free slots
+are counted from, and the search above was run for it.
 
 In a continuous stream the input delivers 64 records of each stack in 32
 cycles, two a beat, and the ranker grants up to four a cycle. The bound of 32
