@@ -629,8 +629,11 @@ run therefore also sends eight batches of the order one stack at a time
 takes four records a cycle from a backlog in the lanes, and fails unless
 every allocator then waits on banks (11 to 33 retry cycles a stack at either
 clock). A first form of this step, which stopped the gather engines for a
-while instead, left some stacks without a retry at 1.050 GHz (run e4) and
-was replaced. The sustained rate for hashed
+while instead, left some stacks without a retry at 1.050 GHz (run e4). The
+stop stays as a last step, without a retry count: with the gather engines
+stopped for 300 cycles and six batches queued, the partitions fall two
+batches behind the lanes, and the top's assertion shows that no record
+reaches a half that still drains. The sustained rate for hashed
 keys is measured by the workload run of the top testbench
 (``bench_batch_cycles``, at most 32.0).
 
