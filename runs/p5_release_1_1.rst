@@ -141,3 +141,11 @@ proved equal to the RTL and to their frozen bases, the macros kept their
 places, flat timing across all five levels gave setup +10.2 ps (inside a
 partition) and hold +2.1 ps (in the top) at 1.000 GHz, scan shift passed all
 14 + 71 chains, and the floorplan, reset and scan-enable checks passed.
+
+A first release run, from a clean checkout of commit 762a1a1, was stopped
+after its project checks: both base runs gave SIGNOFF PASS (29 and 30
+checks), and every project check passed but ``check-new-mutants``, where the
+mutant that makes the oldest batch eligible with a lag of two survived. The
+step of the ``worst_order`` run that had killed it (the stop of the gather
+engines) had been replaced by the one-stack-at-a-time step. Commit c7c1bbf
+runs both steps, and all twelve mutants are killed.
