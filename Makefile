@@ -13,7 +13,7 @@ help:
 	@echo "targets: test-model bench synth-partition place-partition route-partition gds-partition"
 	@echo "         synth-top place-top route-top gds-top signoff-quick early ci signoff"
 	@echo "         equiv-partition-place equiv-partition-final equiv-top-synth check-place-faults"
-	@echo "         eco-partition eco-top eco-records handoff"
+	@echo "         eco-partition eco-top eco-records handoff check-bench-ports check-new-mutants"
 
 include flow/flow.mk
 include tb/bench.mk
