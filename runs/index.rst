@@ -252,6 +252,26 @@ column its routing markers.
      - 0
      - 124 changed
      - :doc:`p5_release_1_1`
+   * - r2
+     - partition
+     - release 1.1, whole sign-off, both revisions
+     - +7.5 (+8.0 at 0.952 ns)
+     - 0
+     - +9.2 (+8.9)
+     - 0
+     - 0
+     - 35,824
+     - :doc:`r2_release`
+   * - r2
+     - top
+     - release 1.1, whole sign-off, both revisions
+     - +12.3 (+11.6 at 0.952 ns)
+     - 0
+     - +2.0 (+1.9)
+     - 0
+     - 0
+     - 37,636
+     - :doc:`r2_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.

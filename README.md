@@ -13,7 +13,7 @@ and 40 register-file macros.
 
 ## Releases
 
-Release 1.1 is the current state of this repository; its release run (a clean `make signoff`, then `make handoff`) is recorded in `runs/` once it has run. It removes the one open figure of
+Release 1.1 describes commit c7c1bbf. It removes the one open figure of
 release 1.0: a continuous stream of the allocator's worst record order ran at
 47.79 cycles a batch instead of 32. Each record of an allocator cycle now has
 candidate slots of its own, so a bank conflict no longer holds back the rest
@@ -22,7 +22,10 @@ every partition has drained batch b (see the design specification, Slot
 allocation, Two-batch hold and Throughput). Both levels were closed again at
 1.000 GHz and taken to 1.050 GHz by a new timing ECO. Both revisions of both
 levels give SIGNOFF PASS, the project's own checks pass, and `make handoff`
-builds the hand-off views of both revisions.
+builds the hand-off views of both revisions. One `make signoff` from a clean
+checkout of c7c1bbf (release run r2, `runs/r2_release.rst`, 80 minutes)
+measured every figure of the table below, and `make handoff` ran in the same
+build.
 
 Release 1.0 is commit 977e120. To rebuild it, check that commit out into an
 empty folder and run `make signoff`, then `make handoff`; its release run r1
@@ -36,28 +39,28 @@ record order at 47.79 cycles a batch, which was its one open item.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +7.5 ps at SS, hold +9.2 ps at FF | run p5 |
-| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +8.0 ps at SS, hold +8.9 ps at FF | run e4 |
-| Sign-off, top, 1.000 GHz | SIGNOFF PASS | setup +12.3 ps at SS, hold +2.0 ps at FF; the run failed its bench-count and level checks, both since mended | run t8 |
-| Sign-off, top, 1.050 GHz | SIGNOFF PASS | setup +11.6 ps at SS, hold +1.9 ps at FF; the run failed the bench's worst-order step at 0.952 ns, since mended | run e4 |
-| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +10.2 ps (inside a partition), hold +2.1 ps | `check-flat-timing` on runs p5 and t8 |
-| ECO changes | at most 3% of each level's instances | partition 141 (0.39%), top 124 (0.33%), one round each | run e4, `eco/` |
-| ECO equivalence | ECO netlist equal to the frozen base netlist and to the RTL | proved at both levels | run e4 |
+| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +7.5 ps at SS, hold +9.2 ps at FF | run r2 |
+| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +8.0 ps at SS, hold +8.9 ps at FF | run r2 |
+| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +12.3 ps at SS, hold +2.0 ps at FF | run r2 |
+| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +11.6 ps at SS, hold +1.9 ps at FF | run r2 |
+| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +10.2 ps (inside a partition), hold +2.1 ps | `check-flat-timing`, run r2 |
+| ECO changes | at most 3% of each level's instances | partition 141 (0.39%), top 124 (0.33%), one round each | run r2, `eco/` |
+| ECO equivalence | ECO netlist equal to the frozen base netlist and to the RTL | proved at both levels | run r2 |
 | Throughput, hashed keys | one 256-ID batch per 32 cycles | 32.00 cycles | top bench `workload` |
 | Throughput, worst record order | one batch per 32 cycles | 32.00 cycles (47.79 in 1.0); 21 allocator cycles a batch with every record queued | top bench `worst_order`, `model/alloc_order.py` |
 | Throughput, random conflict-heavy batches | reported | longest batch 32 cycles | top bench `conflict_random` |
 | Read-out latency | at most 11 cycles | 7 from the read, 9 from the close | partition bench |
-| Partition outline | at most 14,600 um2, 48% utilization within one point | 114 x 126 um (14,364 um2), 48.5% placed, 50.0% routed | run p5 |
-| Top outline | at most 153,000 um2 | 501.1 x 300.2 um (150,456 um2) | run t8 |
-| Channels | at most 12 um | 10.42 um | run t8 |
-| Partition size | about 25,000 cells, 8 macros | 30,504 cells in synthesis (29,504 in 1.0), 35,824 placed, 8 macros | run p5 |
-| Top's own logic | about 17,000 cells, 8 macros | 27,298 cells in synthesis (27,123 in 1.0), 37,636 placed, 8 macros | run t8 |
-| SLVT share | at most 25% per level | 0% base, 0.4% and 0.2% after the ECO | runs p5, t8, e4 |
-| Static IR drop, 1.000 GHz | 1% partition, 2% top | partition 0.68% VDD, 0.60% VSS; top 1.05% VDD, 1.14% VSS | runs p5, t8 |
-| Static IR drop, 1.050 GHz | 1% partition, 2% top | partition 0.71% VDD, 0.62% VSS; top 1.10% VDD, 1.19% VSS | run e4 |
-| Power (workload) | none | 56.6 mW a partition, 290.4 mW in all; 59.0 mW and 302.5 mW at 1.050 GHz | runs p5, t8, e4 |
+| Partition outline | at most 14,600 um2, 48% utilization within one point | 114 x 126 um (14,364 um2), 48.5% placed, 50.0% routed | run r2 |
+| Top outline | at most 153,000 um2 | 501.1 x 300.2 um (150,456 um2) | run r2 |
+| Channels | at most 12 um | 10.42 um | run r2 |
+| Partition size | about 25,000 cells, 8 macros | 30,504 cells in synthesis (29,504 in 1.0), 35,824 placed, 8 macros | run r2 |
+| Top's own logic | about 17,000 cells, 8 macros | 27,298 cells in synthesis (27,123 in 1.0), 37,636 placed, 8 macros | run r2 |
+| SLVT share | at most 25% per level | 0% base, 0.4% and 0.2% after the ECO | run r2 |
+| Static IR drop, 1.000 GHz | 1% partition, 2% top | partition 0.68% VDD, 0.60% VSS; top 1.05% VDD, 1.14% VSS | run r2 |
+| Static IR drop, 1.050 GHz | 1% partition, 2% top | partition 0.71% VDD, 0.62% VSS; top 1.10% VDD, 1.19% VSS | run r2 |
+| Power (workload) | none | 56.6 mW a partition, 290.4 mW in all; 59.0 mW and 302.5 mW at 1.050 GHz | run r2 |
 
-The runs and their records are in `runs/`. Runs p5, t8 and e4 (`runs/p5_release_1_1.rst`) are the development layouts of release 1.1. The top's slack
+The runs and their records are in `runs/`. Runs p5, t8 and e4 (`runs/p5_release_1_1.rst`) are the development layouts of release 1.1, and the release run r2 rebuilt them from a clean checkout with the same figures. The top's slack
 counts the partitions by their timing views, and the flat timing check times
 all five levels together. Macro timing rests on the kit's typical-only views
 with a 10% derate, so every figure through a register file is an estimate.
