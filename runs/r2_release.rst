@@ -140,7 +140,8 @@ typical corners, the SDC of the ``func`` and ``shift`` modes, the pin order
 1.9 GB under ``build/handoff/``, not committed.
 
 CI (``.ci/run`` with an empty ``HOME``) was run on a clone of commit 88c1977
-and passed in 18 minutes. The later commits up to c7c1bbf change the top
+and passed in 18 minutes, and again on commit 4c314de, which carries this
+release's README, and passed in 13 minutes. The later commits up to c7c1bbf change the top
 bench's ``worst_order`` run, the records and the documents; the release run
 ran that bench in every sign-off check that uses it. The commits after
 c7c1bbf change only records, documents and the text of ``make help``.
