@@ -229,8 +229,9 @@ beside sign-off. A check marked planned does not exist yet.
        specification, Slot allocation). Each partition pulses ``drained``
        when a half is free, and the ranker makes a batch eligible only once
        every partition has drained the batch two before it (Two-batch hold).
-       The same stream now runs at 32.00 cycles a batch; either fix alone
-       leaves 34.00 (the hold) or 32.00 (the candidate slots). The worst
+       The same stream now runs at 32.00 cycles a batch; trial builds with
+       one fix each (not kept) gave 34.00 (the hold) and 32.00 (the
+       candidate slots). The worst
        order found for the new allocator takes 21 cycles queued and 32.00 in
        the stream.
      - top ``+test=worst_order`` (``bench_batch_cycles_worst_order`` and

@@ -558,9 +558,10 @@ every beat, ran at 47.79 cycles a batch at the top: records of batch b + 2
 reached the head of a partition's queue while their half still drained batch
 b, allocation waited for them in order, and the records of b + 1 behind them
 lost about 19 cycles a batch. The candidate slots (Slot allocation) remove
-the first cause and the drain hold (Two-batch hold) the second. Each alone
-leaves that stream at 34.00 cycles a batch (the hold alone) or 32.00 (the
-candidate slots alone); both together give 32.00.
+the first cause and the drain hold (Two-batch hold) the second. Two trial
+builds of the top testbench, each with one of the changes taken out again
+and not kept, ran that stream at 34.00 cycles a batch (the hold alone) and
+32.00 (the candidate slots alone); both together give 32.00.
 
 Worst order
 ~~~~~~~~~~~

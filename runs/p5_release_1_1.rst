@@ -36,8 +36,9 @@ ready unless stated:
      - not built
      - 32 (``bench_batch_cycles_conflict_worst``)
 
-With only the drain hold the pairs ran at 34.00, and with only the candidate
-slots at 32.00. With every record of a batch queued, the model gives 34
+Two trial builds of the top bench, each with one of the two changes taken
+out again and not kept, ran the pairs at 34.00 (drain hold only) and 32.00
+(candidate slots only). With every record of a batch queued, the model gives 34
 cycles a batch for the pairs under the 1.0 rule and 17 under the new one;
 its searches found 58 cycles (1.0 rule) and 21 (new rule).
 
