@@ -19,9 +19,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# the slot banks have typical views only
+# the slot banks have typical views only: their delays and their setup and hold requirements are
+# derated by 10% at every corner and in every mode, so that each requirement is 10% larger than
+# the view gives (a hold of 50 ps is checked as 55 ps)
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # test controls
 if {$mode eq "func"} {

@@ -17,9 +17,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# the lane buffers have typical views only
+# the lane buffers have typical views only: their delays and their setup and hold requirements are
+# derated by 10% at every corner and in every mode, so that each requirement is 10% larger than
+# the view gives (a hold of 50 ps is checked as 55 ps)
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # test controls
 if {$mode eq "func"} {
@@ -51,6 +55,9 @@ if {$mode eq "shift"} {
     set output_max 475
     set ring_max 2500
 }
+# the gather engines sit across the die: their ready inputs get the budget of the data that the
+# top sends them, which is tighter than the loader's, and never less than the loader's
+set stack_ready_max [expr {max($input_max, $output_max)}]
 
 # loader
 set loader_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}]
@@ -62,7 +69,7 @@ set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
 # unique keys and inverse maps
 set stack_inputs [get_ports {uk*_ready im*_ready}]
 set stack_outputs [get_ports {uk*_valid uk*_data[*] im*_valid im*_data[*]}]
-set_input_delay {*}$core -max $input_max $stack_inputs
+set_input_delay {*}$core -max $stack_ready_max $stack_inputs
 set_input_delay {*}$core -min 0 $stack_inputs
 set_output_delay {*}$core -max $output_max $stack_outputs
 set_output_delay {*}$core -min 0 $stack_outputs

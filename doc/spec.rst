@@ -932,7 +932,16 @@ Timing budgets
    * - uncertainty
      - 30 ps setup, 8 ps hold
    * - loader and stream ports
-     - input delay 380 ps, output delay 475 ps against ``clk``
+     - input delay 380 ps on the loader's inputs, output delay 475 ps on
+       every output, against ``clk``
+   * - stream ready inputs
+     - input delay 475 ps on ``ukK_ready`` and ``imK_ready``, the budget of
+       the stream outputs, because the gather engines that drive them sit
+       across the die (the port limit of 380 ps is the floor)
+   * - register files
+     - typical views only, so their delays and their setup and hold
+       requirements are derated by 10% at every corner and in every mode
+       (a hold requirement of 50 ps is checked as 55 ps)
    * - ring ports
      - 2.5 ns against ``ring_clk``
    * - all ports in ``shift``
@@ -979,10 +988,10 @@ The port and boundary budgets leave the following for the top's own paths.
        - 150)
      - 345 ps
      - 297 ps
-   * - ``ukK_ready``, ``imK_ready`` pin to partition pin (period - 380 - 30
+   * - ``ukK_ready``, ``imK_ready`` pin to partition pin (period - 475 - 30
        - 250)
-     - 340 ps
-     - 292 ps
+     - 245 ps
+     - 197 ps
    * - X2 to partition pin, including clock to output (period - 30 - 150)
      - 820 ps
      - 772 ps

@@ -164,12 +164,15 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 # The top's constraints derate only the top's macros. Cells with typical views only get the same
-# 10% here wherever they are placed, as the block's own constraints give its banks.
+# 10% here on their delays and on their setup and hold requirements wherever they are placed, as
+# the block's own constraints give its banks.
 foreach master $::env(TYPICAL_ONLY) {
     set lib_cells [get_lib_cells -quiet */$master]
     if {![llength $lib_cells]} continue
     set_timing_derate -early -cell_delay 0.90 $lib_cells
     set_timing_derate -late -cell_delay 1.10 $lib_cells
+    set_timing_derate -early -cell_check 1.10 $lib_cells
+    set_timing_derate -late -cell_check 1.10 $lib_cells
 }
 report_clock_properties
 
