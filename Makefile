@@ -14,6 +14,7 @@ help:
 	@echo "         synth-top place-top route-top gds-top signoff-quick early ci signoff"
 	@echo "         equiv-partition-place equiv-partition-final equiv-top-synth check-place-faults"
 	@echo "         eco-partition eco-top eco-records handoff check-bench-ports check-new-mutants"
+	@echo "         check-flat-timing check-flat-timing-eco report-boundary-timing check-top-abstract check-handoff-list"
 
 include flow/flow.mk
 include tb/bench.mk
@@ -54,6 +55,8 @@ SIGNOFF_STEPS = \
   "signoff-partition-eco" \
   "eco-top equiv-top-eco" \
   "signoff-top-eco" \
+  "check-flat-timing-eco" \
+  "report-boundary-timing" \
   "equiv-partition-eco-base equiv-top-eco-base" \
   "check-macros-partition-eco check-macros-top-eco" \
   "eco-records"

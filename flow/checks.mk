@@ -89,8 +89,10 @@ FLAT_PART_SPEF_fast ?= $(if $(FLAT_PART_SIGNED),$(FLAT_PART_RUN)/parasitics/FF.s
 # untimed, so the sessions read copies of the sequential libraries without that condition.
 FLAT_LIB_DIR := $(FLAT_DIR)/liberty
 flat_cell_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(FLAT_LIB_DIR)/$(notdir $(lib)),$(lib)))
-FLAT_LIBS_slow = $(call flat_cell_libs,$(SLOW_CELL_LIBS)) $(PART_MACRO_LIBS) $(TOP_MACRO_LIBS)
-FLAT_LIBS_fast = $(call flat_cell_libs,$(FAST_CELL_LIBS)) $(PART_MACRO_LIBS) $(TOP_MACRO_LIBS)
+FLAT_CELLS_slow ?= $(SLOW_CELL_LIBS)
+FLAT_CELLS_fast ?= $(FAST_CELL_LIBS)
+FLAT_LIBS_slow = $(call flat_cell_libs,$(FLAT_CELLS_slow)) $(PART_MACRO_LIBS) $(TOP_MACRO_LIBS)
+FLAT_LIBS_fast = $(call flat_cell_libs,$(FLAT_CELLS_fast)) $(PART_MACRO_LIBS) $(TOP_MACRO_LIBS)
 
 $(FLAT_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(dir $@)
@@ -128,6 +130,18 @@ check-flat-timing: $(FLAT_LIBS_slow) $(FLAT_LIBS_fast)
 	if [ -n "$$failed" ]; then echo "check-flat-timing: failed:$$failed"; exit 1; fi; \
 	echo "check-flat-timing: every session passed"
 
+# the ECO revision at its own period, from its sign-off runs alone, with the SLVT cells of its rounds
+FLAT_ECO_TOP_RUN = $(BUILD)/signoff/$(TOP)-eco
+FLAT_ECO_PART_RUN = $(BUILD)/signoff/$(PART)-eco
+
+.PHONY: check-flat-timing-eco
+check-flat-timing-eco:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(CHECK_DIR)/flat_eco FLAT_CLOCK_PERIOD=$(ECO_PERIOD) \
+	  FLAT_CELLS_slow='$$(ECO_SLOW_CELL_LIBS)' FLAT_CELLS_fast='$$(ECO_FAST_CELL_LIBS)' \
+	  FLAT_TOP_NETLIST=$(FLAT_ECO_TOP_RUN)/layout/final.v FLAT_PART_NETLIST=$(FLAT_ECO_PART_RUN)/layout/final.v \
+	  FLAT_TOP_SPEF_slow=$(FLAT_ECO_TOP_RUN)/parasitics/SS.spef FLAT_TOP_SPEF_fast=$(FLAT_ECO_TOP_RUN)/parasitics/FF.spef \
+	  FLAT_PART_SPEF_slow=$(FLAT_ECO_PART_RUN)/parasitics/SS.spef FLAT_PART_SPEF_fast=$(FLAT_ECO_PART_RUN)/parasitics/FF.spef
+
 # the check must fail with half the clock period, and with a missing SPEF
 FLAT_HALF_PERIOD = $(shell expr $(FLAT_CLOCK_PERIOD) / 2)
 
@@ -144,3 +158,41 @@ check-flat-timing-selftest: $(FLAT_LIBS_slow)
 	grep -q '^fault: read: missing ' $(FLAT_DIR)/selftest/missing_spef.log || \
 	  { echo "check-flat-timing-selftest: a missing SPEF failed, but not as missing"; exit 1; }
 	@echo "check-flat-timing-selftest: both bad inputs failed"
+
+# worst hold, register file pins and ready inputs of each sign-off run, in func at SS and FF
+# The sign-off database is read as sign-off wrote it, which only the open OpenROAD can do.
+BOUNDARY_DIR := $(CHECK_DIR)/boundary
+BOUNDARY_RUNS := $(PART)-base $(PART)-eco $(TOP)-base $(TOP)-eco
+BOUNDARY_CORNER_slow := SS
+BOUNDARY_CORNER_fast := FF
+
+BOUNDARY_CELLS_base_slow = $(SLOW_CELL_LIBS)
+BOUNDARY_CELLS_base_fast = $(FAST_CELL_LIBS)
+BOUNDARY_CELLS_eco_slow = $(ECO_SLOW_CELL_LIBS)
+BOUNDARY_CELLS_eco_fast = $(ECO_FAST_CELL_LIBS)
+BOUNDARY_VIEWS_base = $(PART_DIR)/views
+BOUNDARY_VIEWS_eco = $(PART_ECO)/views
+BOUNDARY_PERIOD_base = $(CLOCK_PERIOD)
+BOUNDARY_PERIOD_eco = $(ECO_PERIOD)
+
+# $(call boundary_libs,LEVEL,REVISION,CORNER)
+boundary_libs = $(call flat_cell_libs,$(BOUNDARY_CELLS_$(2)_$(3))) \
+  $(if $(filter $(TOP),$(1)),$(TOP_MACRO_LIBS) $(BOUNDARY_VIEWS_$(2))/$(PART)_$(3).lib,$(PART_MACRO_LIBS))
+
+# $(call boundary_timing,LEVEL,REVISION,CORNER)
+boundary_timing = env LIBS='$(abspath $(call boundary_libs,$(1),$(2),$(3)))' \
+  DATABASE=$(abspath $(BUILD)/signoff/$(1)-$(2)/layout/final.odb) \
+  SPEF=$(abspath $(BUILD)/signoff/$(1)-$(2)/parasitics/$(BOUNDARY_CORNER_$(3)).spef) \
+  SDC=$(abspath $(if $(filter $(TOP),$(1)),$(TOP_SDC),$(PART_SDC))) SIGNOFF_MODE=func \
+  CORNER_NAME=$(BOUNDARY_CORNER_$(3)) CLOCK_PERIOD=$(BOUNDARY_PERIOD_$(2)) \
+  $(OPENROAD_SCRIPT) flow/common/boundary_timing.tcl > $(BOUNDARY_DIR)/$(1)-$(2).$(3).txt 2>&1
+
+.PHONY: report-boundary-timing
+report-boundary-timing: PNR_THREADS = 2
+report-boundary-timing: $(filter $(FLAT_LIB_DIR)/%,$(call flat_cell_libs,$(ECO_SLOW_CELL_LIBS) $(ECO_FAST_CELL_LIBS)))
+	@mkdir -p $(BOUNDARY_DIR)
+	@failed=""; \
+	$(foreach level,$(PART) $(TOP),$(foreach revision,base eco,$(foreach corner,slow fast,\
+	  $(call boundary_timing,$(level),$(revision),$(corner)) || failed="$$failed $(level)-$(revision).$(corner)"; \
+	  sed -n '/^== summary/,/^$$/p;/^fault/p' $(BOUNDARY_DIR)/$(level)-$(revision).$(corner).txt;))) \
+	if [ -n "$$failed" ]; then echo "report-boundary-timing: failed:$$failed"; exit 1; fi
