@@ -21,7 +21,9 @@ they stand, for both revisions (``base`` and ``eco``) and both levels, into
 ``build/handoff/<revision>/<level>/``. The views are not committed. The four
 targets below can also be run alone. Each clears its folder and writes it
 again, and never starts the layout flow or the ECO rounds. When a result is
-missing, the target stops and names the ``make`` target that builds it.
+missing, the target stops and names the ``make`` target that builds it. Logs
+and intermediate files are kept in ``build/handoff/work/``, which is not part
+of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +45,9 @@ missing, the target stops and names the ``make`` target that builds it.
      - ``build/handoff/eco/ddu_top``
      - ``make eco-top``
 
-Each folder holds the following files, named after its level.
+Each folder holds exactly the following files, named after its level. A name
+that begins with an underscore follows the level's name, as in
+``ddu_partition_fast.lib``.
 
 .. list-table::
    :header-rows: 1
@@ -62,12 +66,17 @@ Each folder holds the following files, named after its level.
      - ``ddu_partition.gds``
      - ``ddu_top.gds``, with the four partitions' layouts of the same
        revision merged
-   * - LEF
+   * - LEF abstract
      - ``ddu_partition.lef``
-     - ``ddu_top.lef``
-   * - Liberty
+     - ``ddu_top.lef``, an L
+   * - Liberty, ``func``
      - ``ddu_partition_slow.lib``, ``_fast.lib`` and ``_typical.lib``
      - ``ddu_top_slow.lib``, ``_fast.lib`` and ``_typical.lib``
+   * - Liberty, ``shift``
+     - ``ddu_partition_shift_slow.lib``, ``_shift_fast.lib`` and
+       ``_shift_typical.lib``
+     - ``ddu_top_shift_slow.lib``, ``_shift_fast.lib`` and
+       ``_shift_typical.lib``
    * - netlist
      - ``ddu_partition.v``
      - ``ddu_top.v``
@@ -85,16 +94,49 @@ Each folder holds the following files, named after its level.
      - ``SHA256SUMS``
    * - ECO records, ECO revision only
      - ``eco/round1.txt`` and ``eco/summary.txt``
-     - ``eco/round1.txt``, ``eco/round2.txt`` and ``eco/summary.txt``
+     - ``eco/round1.txt`` and ``eco/summary.txt``
+
+``make handoff`` ends with ``check-handoff-list``, which compares this table
+with every folder and fails on a file that is missing or not listed. The ECO
+records hold one file for each round, and each level took one round. The
+check also fails when the rounds in the table differ from those of the
+committed records.
 
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF, and the
-typical corner TT. The Liberty and SPEF views of both levels are written one
-corner a session from the routed database in ``func``, with the parasitics
-extracted at that corner. The top's views time the partitions by the
-partition's Liberty views of the same revision. The partition's LEF is the
-abstract that the top is routed against. Its M5 cover is cut back at each
-edge pin to the routed metal, and the metal that touches a pin belongs to
-that pin (runs t4 to t6).
+typical corner TT. The Liberty views are written for both modes that the
+chip times, ``func`` and ``shift``, one corner and one mode a session, from
+the routed database of the revision and from the mode's constraints without
+their driving cells. The names of the ``func`` files carry no mode. The
+SPEF views are extracted at each corner in the ``func`` session, and the
+``shift`` views of the same corner are timed on them. The top's views time
+the partitions by the partition's Liberty views of the same revision and
+mode. The partition's ``func`` views are those that the layout flow wrote
+for the top, and its ``shift`` views are written by the hand-off.
+The timing models leave out path exceptions with ``-through`` or ``-to``,
+which the top's constraints hold in both modes and the partition's in
+``func``, so such a model can be tighter than the block's own constraints.
+
+The partition's LEF is the abstract that the top is routed against. Its M5
+cover is cut back at each edge pin to the routed metal, and the metal that
+touches a pin belongs to that pin (runs t4 to t6).
+
+The top's LEF gives the bounding box as its ``SIZE`` and the L as a polygon
+on the ``OVERLAP`` layer, the last item of its ``OBS``. The polygon runs
+around the box and cuts out the link engine's quarter (see Outline and the
+link engine's quarter). The pins and the obstructions, which are the routed
+shapes of M1 to M7 and of the threshold-voltage implants, lie over the L
+only, and the quarter holds no shape on any layer. OpenROAD reads the
+polygon only when the technology LEF defines a layer of type ``OVERLAP``,
+which the kit's ASAP7 technology LEF has commented out. Without it, OpenROAD
+warns (ODB-0176), drops the polygon and takes the block as the whole box, so
+a chip flow on OpenROAD must read a technology LEF that adds the layer.
+KLayout reads the polygon as shapes on a layer named ``OVERLAP`` and takes
+the cell's outline from ``SIZE``. ``check-top-abstract`` places each
+revision's abstract in a small chip floorplan with a stand-in block that
+fills the quarter, reads the abstract in both tools, and fails on any
+overlap of the stand-in with the L or an obstruction, on a pin that touches
+it, or on a block outside the die. ``make handoff`` runs it on every top
+abstract that it writes.
 
 The SDC files are written from each revision's routed database, one mode a
 session, as plain SDC with the mode and the ``clk`` period (1.000 ns in the
@@ -194,8 +236,10 @@ partition 2 um lower and a box 4.32 um lower (501.12 x 295.92 um).
      - x >= 250.56 um, y >= 150.12 um
 
 Inside the quarter the block has no rows, cells, signal wires, supply straps
-or pins, and it carries a hard placement blockage and routing obstructions on
-M1 to M7. The row just below the quarter is also cut short at the quarter's
+or pins. Its database and DEF carry a hard placement blockage and routing
+obstructions on M1 to M7 there, which keep the block's own flow out of the
+quarter, while its LEF abstract leaves the quarter open on every layer (see
+Views). The row just below the quarter is also cut short at the quarter's
 west edge, because its upper rail would reach into it.
 ``check-floorplan-top`` checks all of this on the placed or routed DEF. The
 block uses no layer above M7.

@@ -1,0 +1,13 @@
+# one corner and one mode a session, on the parasitics that the partition's func views were
+# written with
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+
+read_db $::env(DATABASE)
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+read_spef $::env(SPEF)
+
+set name [file rootname [file tail $::env(LIBERTY)]]
+write_timing_model -library_name $name -cell_name ddu_partition $::env(LIBERTY)
