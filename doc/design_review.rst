@@ -10,7 +10,9 @@ layouts brought (the eight-cycle credit loop, the counter read register, the
 ring's own salt mux, the deeper output FIFOs and the close ending its group).
 F1 was found by the top testbench's own worst-order run on release 1.0 and is
 the reason for release 1.1; it supersedes C5, whose row is kept as it was
-found.
+found. H1 to H5 were found by reading the hand-off of release 1.1 as chip
+integration takes it (constraints, flow, views and records), and are the
+reason for release 1.2. None of them changes the RTL.
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
@@ -238,3 +240,66 @@ beside sign-off. A check marked planned does not exist yet.
        ``bench_batch_cycles_pairs_order``), ``+test=conflict_random``, the
        top RTL's assertion that no record waits for its half, partition
        ``+test=alloc`` (the rule record by record), ``check-new-mutants``
+   * - H1
+     - The constraints derated the register files' delays by 10% but not
+       their setup and hold requirements, a flat 50 ps in the kit's
+       typical-only views. With the requirement 10% larger, the top of
+       release 1.1 misses hold at FF on the write data of a lane buffer
+       (``u_hash2.key[27]`` to ``u_buffer2.u_ram.u_macro/wdata_in[27]``),
+       -2.9 ps in the base and -3.1 ps in the ECO revision, where sign-off had
+       read +2.0 and +1.9 ps.
+     - serious
+     - Both levels' constraints derate the register files' checks
+       (``set_timing_derate -cell_check``) by 10%, early and late, in every
+       mode, so the flow, sign-off and flat timing check 55 ps. Both levels
+       were closed again under them.
+     - sign-off of both levels and revisions, ``check-flat-timing``,
+       ``check-flat-timing-eco``, ``report-boundary-timing``
+   * - H2
+     - ``ukK_ready`` and ``imK_ready`` had the loader's 380 ps input delay,
+       although the gather engines that drive them sit across the die, where
+       the stream outputs get 475 ps. The chip had 95 ps less to bring ready
+       back than to send data out.
+     - minor
+     - Both ready inputs have 475 ps in ``func``, stricter than the locked
+       floor of 380 ps. The top's share from the ready pin to the partition
+       pin is period - 475 - 30 - 250 (design specification, Timing budgets).
+     - sign-off of the top in both revisions, ``report-boundary-timing``
+   * - H3
+     - The flat timing check read the base sign-off runs at the base period
+       only. The ECO revision, whose cells changed at the boundary at both
+       levels, had no flat timing, although C3 names that check for hold from
+       the top's port registers into the partition. Timed flat under the
+       constraints of release 1.1, its ECO revision misses hold at SS by
+       1.7 ps on ``s_axis_tuser[2]`` to ``u_input.t0_user[2]``, an input
+       whose two buffers the ECO had swapped to SLVT. The top's own sign-off
+       read +14.6 ps there, since it counts the port budget from the mean
+       clock arrival of the top's registers alone.
+     - serious
+     - ``check-flat-timing-eco`` times all five levels from the ECO sign-off
+       runs' netlists and parasitics at 0.952 ns, in ``func`` and ``shift``
+       at SS and FF, as a step of ``make signoff`` after the ECO sign-off.
+     - ``check-flat-timing-eco``
+   * - H4
+     - The top's abstract was a rectangle with the link engine's quarter
+       obstructed on M1 to M7, so the chip could not place the link engine
+       there without editing the view. Liberty views existed only in
+       ``func`` while the ``shift`` constraints were handed over, and the
+       integration notes listed an ECO round of the top that never ran.
+     - serious
+     - The top's abstract is the L, with its outline as an ``OVERLAP``
+       polygon and nothing over the quarter. Both levels and revisions have
+       ``shift`` Liberty views at every corner. The notes list what
+       ``make handoff`` writes, and a check compares the two.
+     - ``check-top-abstract`` (fails on the abstract of release 1.1 with 219
+       obstructions over the stand-in), ``check-handoff-list``
+   * - H5
+     - Drawn mutants survived the benches at both levels, among them a
+       fill-map bit of the drain's occupancy test, an output data bit of the
+       unique-key stage, a constant of the queue's bank offset, a lane
+       buffer's write enable stuck at 1 and its bypass condition stuck at 0.
+     - minor
+     - The benches were given runs and checks that kill them, without any
+       change to the design. Survivors that cannot change what the ports
+       show are listed as known weaknesses in the design specification.
+     - sign-off's mutants step at both levels

@@ -391,7 +391,7 @@ and a 5 fF load on every output.
      - 475 ps
    * - ``ukK_ready``, ``imK_ready``
      - ``clk``
-     - 380 ps
+     - 475 ps
      -
    * - ``ukK_valid``, ``ukK_data``, ``imK_valid``, ``imK_data``
      - ``clk``
@@ -415,12 +415,18 @@ and a 5 fF load on every output.
      - 4.0 ns
 
 The loader's budget assumes the loader stands beside the west edge, and the
-output budget assumes the gather engines lie across the die.
+output budget assumes the gather engines lie across the die. The ready
+inputs come back from the gather engines, so they get the output budget of
+475 ps rather than the loader's 380 ps. That leaves the top 245 ps from the
+ready pin to the partition pin (197 ps in the ECO revision), with the
+partition's 250 ps unchanged.
 
 In the ECO revision the ``clk`` period is 0.952 ns, and the top's port
 budgets stay as in the table. The top's constraints set them in picoseconds
 whatever the period, and the sign-off limits give 0.38 ns of input delay and
-0.475 ns of output delay against ``clk`` for both revisions. The chip's side
+0.475 ns of output delay against ``clk`` for both revisions. The ready
+inputs' 475 ps is stricter than the limit of 0.38 ns, which stays as the
+floor. The chip's side
 of each ``clk`` port keeps its time, so the 48 ps is taken from the block's
 own paths (the Delaware-DDU design specification, Timing budgets). The reset
 gating follows the period, as above.
@@ -485,8 +491,9 @@ The following figures are estimates and will move with the sign-off runs.
 
 * Macro timing. The kit gives the 64 x 64 and 32 x 46 register files
   typical-corner views only, so every path through a macro is timed on those
-  views with a 10% derate at every corner. The Liberty views of both levels
-  inherit this.
+  views with a 10% derate at every corner, on the macro's delays and on its
+  setup and hold requirements (a hold of 50 ps is checked as 55 ps). The
+  Liberty views of both levels inherit this.
 * Power and IR drop. The cells' power rests on the simulated workload of the
   sign-off run, and each macro is charged the fixed power of the sign-off
   limits, 1.0 mW for each 32 x 46 macro and 1.5 mW for each 64 x 64 macro.

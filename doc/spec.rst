@@ -665,7 +665,8 @@ Both macros are 1R1W with their read and write clocks on ``clk``. Read data
 is registered in the macro and is valid the cycle after the address is
 sampled. A read and a write of one address in one cycle return the old word.
 The kit's views of these macros are typical only, so their timing is an
-estimate carrying a 10% derate, and every figure that rests on it is marked
+estimate carrying a 10% derate on delays and on setup and hold requirements
+(see Timing budgets), and every figure that rests on it is marked
 as an estimate. The kit's Verilog models have the wrong ports, so the
 project simulates its own models behind the wrappers.
 

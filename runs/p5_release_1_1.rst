@@ -89,9 +89,11 @@ inside the ``worst_order`` run) and ``levels`` (it read the partition's first
 report above). Its figures: setup +12.3 ps at SS, hold +2.0 ps at FF, 37,636
 placed cells, 290.4 mW, IR drop 1.05% on VDD and 1.14% on VSS. The top's
 worst hold path runs from ``u_hash2.key[27]`` to the write data of lane 2's
-register file (``u_buffer2.u_ram.u_macro/wdata_in[27]``), whose typical-only
-view asks 50 ps of hold under the 10% derate, against 1.7 ps of margin on a
-like path in 1.0.
+register file (``u_buffer2.u_ram.u_macro/wdata_in[27]``), against 1.7 ps of
+margin on a like path in 1.0. The register file's typical-only view asks
+50 ps of hold. The constraints of this release derated the view's delays by
+10% but not that requirement, so the 50 ps was checked as it stands (release
+1.2 checks it as 55 ps).
 
 ECO to 1.050 GHz
 ----------------

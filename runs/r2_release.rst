@@ -86,7 +86,10 @@ written by the development runs p5, t8 and e4, and every figure agreed.
 The top's worst hold path, in both revisions, runs from ``u_hash2.key[27]``
 to the write data of lane 2's register file
 (``u_buffer2.u_ram.u_macro/wdata_in[27]``), whose view is typical only and
-asks 50 ps of hold under the 10% derate. The partition's worst setup paths
+asks 50 ps of hold. The constraints of this release derated the view's
+delays by 10% but not that requirement, so the 50 ps was checked as it stands
+(release 1.2 checks it as 55 ps, and this path then reads -2.9 ps at FF in
+the base). The partition's worst setup paths
 are its output ports.
 
 The benches gave ``bench_readout_latency_cycles`` 9 at the partition, and at
