@@ -165,6 +165,11 @@ Every valid and ready pair follows these rules.
 
 * A source that has raised valid keeps valid high and its data stable until
   the transfer, except when its reset is asserted.
+* After a transfer, the unit's ``ukK_data`` and ``imK_data`` (the
+  partition's ``uk_data`` and ``im_data``) hold the last beat shown for as
+  long as valid stays low. A reset ends this. The output registers have no
+  reset, so from the fall of the reset pin until the stream's next beat the
+  data is undefined.
 * The unit never waits for ready before raising valid, and none of its ready
   outputs depends combinationally on a valid input.
 * A sink may raise and lower ready at any time.
