@@ -4,6 +4,8 @@ include tools/tools.mk
 BUILD ?= build
 THREADS ?= 8
 SIGNOFF ?= signoff
+# options of the four whole runs, such as --record to write their figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_DIR_OUT := $(BUILD)/signoff
 
 .PHONY: all help test-model signoff-quick early ci signoff
@@ -72,17 +74,17 @@ signoff:
 
 .PHONY: signoff-partition signoff-top signoff-partition-eco signoff-top-eco
 signoff-partition:
-	$(SIGNOFF) run signoff/ddu_partition.toml
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/ddu_partition.toml
 
 signoff-top:
-	$(SIGNOFF) run signoff/ddu_top.toml
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/ddu_top.toml
 
 # the 1.050 GHz revision, by timing ECO on the routed base of each level
 signoff-partition-eco:
-	$(SIGNOFF) run signoff/ddu_partition.toml -D variant=eco
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/ddu_partition.toml -D variant=eco
 
 signoff-top-eco:
-	$(SIGNOFF) run signoff/ddu_top.toml -D variant=eco
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/ddu_top.toml -D variant=eco
 
 # both revisions of each level for delivery, from the results as they stand
 .PHONY: handoff
