@@ -1016,3 +1016,46 @@ buffers from the abstract's clock spread. A fix of 48 ps
 spread over the sorter's near-identical stages alone would take about 750
 cells, so the base is repaired with a setup margin, set from the first routed
 run, that leaves only a few endpoints short of 0.952 ns.
+
+Known weaknesses
+----------------
+
+Sign-off draws mutants of the RTL and requires the testbenches to catch most
+of them. The drawn mutants below survive both testbenches, because they
+cannot change what the ports show under any input that the interface
+specification allows. No testbench can catch them, and the design is not
+changed to remove them. The numbers are those of the sign-off draw, which is
+the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Mutant
+     - Why the ports cannot show it
+     - Basis
+   * - partition 17, a constant of ``u_queue.bank_offset`` inverted
+     - The constant is used only for bank 4 while ``tail_bank`` is above 4,
+       and ``tail_bank`` never exceeds 4 after a reset.
+     - a k-induction proof of the bound, run once outside the project's
+       checks (the same proof with a bound of 3 fails)
+   * - top 11, ``u_part2.u_compactor.compact_lane[11]`` stuck at 1
+     - The compare of entry 3 with lane 0 matters only if entry 3 is a fresh
+       key in lane 0. The sorter puts valid entries first, so entry 0 is a
+       valid fresh key whenever entry 3 is, and entry 3's lane is at least 1.
+     - reasoning, and a monitor over the twelve top runs that never met the
+       case; no proof
+   * - top 19, ``u_buffer6.u_ram.write_enable`` stuck at 1
+     - A write with nothing to store writes the free word at the write
+       pointer, which is written again before it is read unless the register
+       file holds 64 words. It never does, because the room limit (58 records
+       and 6 in flight) caps the lane at 64 and a lane with records in the
+       register file always holds at least two in its front queue and read.
+     - reasoning from the occupancy bound, and a monitor that saw at most 61
+       words; no proof
+   * - top 98, ``u_part3.u_alloc.is_record[0]`` stuck at 1 in ``row_mate``
+     - The term matters only when head 0 of the allocator is a close token,
+       and the records behind a close are then held, so no store or pass
+       changes.
+     - a SAT miter over all states and inputs for places 1 to 3, run once
+       outside the project's checks
