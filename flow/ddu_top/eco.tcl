@@ -8,6 +8,6 @@ set eco_off_slvt {u_port*}
 
 # hold at the margin of the base flow's routed repair, at the ends under it
 set eco_setup_margin $::env(ECO_SETUP_MARGIN)
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 source [file join [file dirname [info script]] .. common eco.tcl]

@@ -35,10 +35,12 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $resul
 # full, since the quick pricing of most nets read hold 5 ps better than the reports' extraction.
 # The shift pass leaves slew and load alone, since under its long period it would buffer core
 # paths with the weakest cells and cost them setup in func.
+# Hold is repaired to 10 ps: with a margin of 5, sign-off read the register files' write data
+# 4.5 ps worse than this extraction at FF (run d1, +0.5 ps).
 set extraction [list -ext_model_file $platform/rcx_patterns.rules -exact]
-repair_routed_timing -setup_margin 5 -hold_margin 5 -hold_args {-hold_missed_only} -extract_args $extraction
+repair_routed_timing -setup_margin 5 -hold_margin 10 -hold_args {-hold_missed_only} -extract_args $extraction
 use_mode shift
-repair_routed_timing -skip_design -hold_margin 5 -hold_args {-hold_missed_only} -extract_args $extraction
+repair_routed_timing -skip_design -hold_margin 10 -hold_args {-hold_missed_only} -extract_args $extraction
 save_stage route
 
 # timing of both modes is reported from this extraction in sessions of their own
