@@ -5,7 +5,8 @@ proc summary {label paths} {
         set ::failed 1
         return
     }
-    set path [lindex $paths 0]
+    # one path a group comes back, so the worst is taken over the groups
+    set path [lindex [lsort -real -index 0 [lmap end $paths { list [get_property $end slack] $end }]] 0 1]
     puts [format "%-28s %7.1f ps  %s -> %s" $label [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
