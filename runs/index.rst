@@ -272,6 +272,56 @@ column its routing markers.
      - 0
      - 37,636
      - :doc:`r2_release`
+   * - d1
+     - partition
+     - release 1.2 constraints, whole sign-off, both revisions
+     - +3.6 (+6.2 at 0.952 ns)
+     - 0
+     - +3.4 (+5.1)
+     - 0
+     - 0
+     - 35,788
+     - :doc:`d2_release_1_2`
+   * - d1
+     - top
+     - release 1.2 constraints, whole sign-off, both revisions
+     - +19.4 (+10.9 at 0.952 ns)
+     - 0
+     - +0.5 (+0.5)
+     - 0
+     - 0
+     - 37,763
+     - :doc:`d2_release_1_2`
+   * - d2
+     - top
+     - hold repaired to 10 ps, whole sign-off, both revisions
+     - +13.0 (+7.4 at 0.952 ns)
+     - 0
+     - +3.5 (+3.5)
+     - 0
+     - 0
+     - 38,154
+     - :doc:`d2_release_1_2`
+   * - r3
+     - partition
+     - release 1.2, whole sign-off, both revisions
+     - +3.6 (+6.2 at 0.952 ns)
+     - 0
+     - +3.4 (+5.1)
+     - 0
+     - 0
+     - 35,788
+     - :doc:`r3_release`
+   * - r3
+     - top
+     - release 1.2, whole sign-off, both revisions
+     - +13.0 (+7.4 at 0.952 ns)
+     - 0
+     - +3.5 (+3.5)
+     - 0
+     - 0
+     - 38,154
+     - :doc:`r3_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
