@@ -299,7 +299,9 @@ beside sign-off. A check marked planned does not exist yet.
        unique-key stage, a constant of the queue's bank offset, a lane
        buffer's write enable stuck at 1 and its bypass condition stuck at 0.
      - minor
-     - The benches were given runs and checks that kill them, without any
-       change to the design. Survivors that cannot change what the ports
-       show are listed as known weaknesses in the design specification.
+     - The benches were given stimulus and checks that kill five of the
+       nine, without any change to the design, one of them through the
+       interface's new rule that stream data holds while valid is low. The
+       other four cannot change what the ports show and are listed as known
+       weaknesses in the design specification.
      - sign-off's mutants step at both levels

@@ -210,8 +210,8 @@ Outline and the link engine's quarter
 The block's outline is an L. Its bounding box is set from the partition's
 size by the rules of the Delaware-DDU design specification, Floorplan, and
 the northeast quarter of the box belongs to the link engine. The outline
-below is that of release 1.1 (run t8, around the partition of run p5). The
-ECO freezes the floorplan, so both revisions share it. Release 1.0 had a
+below is that of release 1.1 (run t8, around the partition of run p5), which
+release 1.2 keeps. The ECO freezes the floorplan, so both revisions share it. Release 1.0 had a
 partition 2 um lower and a box 4.32 um lower (501.12 x 295.92 um).
 
 .. list-table::
@@ -304,25 +304,21 @@ the drops of the two levels add.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Level, base revision
+   * - Level
      - Share
-     - Drop
-     - Run
+     - Drop, base revision
+     - Drop, ECO revision
    * - partition, ``VDD`` and ``VSS``
      - 1%
      - 0.68% and 0.60%
-     - p5
-   * - top, ``VDD``
+     - 0.71% and 0.62%
+   * - top, ``VDD`` and ``VSS``
      - 2%
-     - 1.05%
-     - t8
-   * - top, ``VSS``
-     - 2%
-     - 1.14%
-     - t8
+     - 1.05% and 1.14%
+     - 1.10% and 1.19%
 
-The base figures are at 1.000 GHz under the sign-off's workload. The drops
-of the ECO revision at 1.050 GHz are given in the records of the ECO runs.
+The figures are those of the release 1.2 run r3, at 1.000 GHz in the base
+revision and 1.050 GHz in the ECO revision, under the sign-off's workload.
 
 Scan and test modes
 -------------------

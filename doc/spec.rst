@@ -675,40 +675,49 @@ Size
 
 ``SLOTS`` sets the sorter width, the bank count and the beat widths. It is
 8, and may be 4 to 16 if the first synthesis is far from the estimates
-below. The synthesized counts are those of runs p1 and t1.
+below. The first synthesized counts are those of runs p1 and t1, and the
+current ones those of the release 1.2 run r3, by sign-off's count. The RTL
+grew with the allocator and drain hold of release 1.1, and the top's count
+moves with the constraints that synthesis reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 22 14 18
+   :widths: 22 14 18 18 12 16
 
    * - Level
      - Cells, estimate
-     - Cells, synthesis
-     - Flip-flops
+     - Cells, first synthesis
+     - Cells, run r3
+     - Flip-flops, run r3
      - Macros
    * - ``ddu_partition``
      - 25,000 (x4)
      - 28,518 (x4), run p1
-     - 8,078
+     - 30,529 (x4)
+     - 8,079
      - 8 (x4)
    * - ``ddu_top`` own logic
      - 17,000
      - 26,093, run t1
-     - 7,029
+     - 27,162
+     - 7,091
      - 8
    * - total
      - 117,000
      - 140,165
-     - 39,341
+     - 149,278
+     - 39,407
      - 40
 
-The partition is 14% over its estimate. Three quarters of its flip-flops are
+The partition was 14% over its estimate at the first synthesis and is 22%
+over in run r3. Three quarters of its flip-flops are
 in the 40-entry input queue (1,960), the two output FIFOs with their output
 registers (2,652, with six entries each) and the sorter pipeline (1,407).
 ``SLOTS`` stays at 8, because 4 would halve the sorter but double the
 sub-bucket reads per batch, and 16 would double the banks and the sorter.
 
-The top's own logic is 53% over its estimate, while its flip-flops are close
+The top's own logic was 53% over its estimate at the first synthesis (60%
+in run r3), while its flip-flops are close
 to the 7,500 assumed for its scan chains. The excess is combinational. The
 crossbar has sixteen port multiplexers, each selecting one of sixteen 42-bit
 candidates, and the salt store has 2,048 flip-flops behind a 64-to-1 read
