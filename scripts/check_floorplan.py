@@ -28,6 +28,8 @@ TAPS = ("TAPCELL",)
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
 FLOPS = ("DFF", "SDF")
 SCAN_FLOPS = ("SDF",)
+# spare flops stay out of the chains until a metal fix uses them
+SPARE_FLOP = re.compile(r"spare_\d+_dff_\d+$")
 
 PARTITION_SIDES = [
     ("north", r"(rec_valid|rec_data|close_valid|close_batch|close_table|credit|drained|stat_addr|stat_clear|stat_rdata"
@@ -960,9 +962,10 @@ def check_scan(report, design, masters, level, declared, partition_chains):
     logic, _, macros = cell_classes(design, masters)
     flops = [name for name in logic if design.components[name]["master"].startswith(FLOPS)]
     scan_flops = {name for name in flops if design.components[name]["master"].startswith(SCAN_FLOPS)}
-    plain = [name for name in flops if name not in scan_flops and "sync_stage" not in name]
-    report("scan flops", not plain, "%d scan flops, %d synchronizer stages, %d other plain flops%s"
-           % (len(scan_flops), len(flops) - len(scan_flops) - len(plain), len(plain),
+    spares = [name for name in flops if SPARE_FLOP.match(name) and name not in scan_flops]
+    plain = [name for name in flops if name not in scan_flops and "sync_stage" not in name and name not in spares]
+    report("scan flops", not plain, "%d scan flops, %d synchronizer stages, %d spare flops, %d other plain flops%s"
+           % (len(scan_flops), len(flops) - len(scan_flops) - len(plain) - len(spares), len(spares), len(plain),
               ": " + short_list(plain) if plain else ""))
 
     ports_in = sorted((name for name in design.pins if is_bus_bit(name, "scan_in")), key=bit_index)

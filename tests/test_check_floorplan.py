@@ -114,7 +114,7 @@ def chain_nets(design, port_in, port_out, flops):
     design.net("%s_end" % port_out, [previous, ("PIN", port_out)])
 
 
-def partition_def(wrong_edge=False, chain_lengths=(12, 12), slvt=0.0, chain_section=False):
+def partition_def(wrong_edge=False, chain_lengths=(12, 12), slvt=0.0, chain_section=False, plain_flops=()):
     width, height = 80.0, 40.0
     design = Def("ddu_partition", width, height)
     rows = int((height - 2 * 1.08) / 0.27)
@@ -145,8 +145,9 @@ def partition_def(wrong_edge=False, chain_lengths=(12, 12), slvt=0.0, chain_sect
             design.scanchains.append("    - chain%d + START PIN scan_in[%d] + FLOATING %s + STOP PIN scan_out[%d] ;"
                                      % (chain, chain, " ".join("%s ( IN SI ) ( OUT QN )" % flop for flop in flops),
                                         chain))
+    cells += [(name, "DFFHQNx1", 1.08) for name in plain_flops]
     design.net("clk", [("PIN", "clk")] + [(name, "CLK") for name, _, _ in cells])
-    design.net("scan_en", [("PIN", "scan_en")] + [(name, "SE") for name, _, _ in cells])
+    design.net("scan_en", [("PIN", "scan_en")] + [(name, "SE") for name, master, _ in cells if master == "SDFHx1"])
     area += sum(size * 0.27 for _, _, size in cells)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     buffers = int((0.48 * core_area - area) / (1.62 * 0.27))
@@ -321,6 +322,19 @@ def test_good_scanchains_section_passes(tmp_path):
     result, failed = run_check(tmp_path, "partition", partition_def(chain_section=True))
     assert result.returncode == 0, result.stdout
     assert "from the SCANCHAINS section" in result.stdout
+
+
+def test_spare_flops_stay_out_of_scan(tmp_path):
+    result, failed = run_check(tmp_path, "partition", partition_def(plain_flops=("spare_00_dff_0", "spare_01_dff_0")))
+    assert result.returncode == 0, result.stdout
+    assert "2 spare flops, 0 other plain flops" in result.stdout
+
+
+def test_plain_flop_outside_the_spares_fails(tmp_path):
+    result, failed = run_check(tmp_path, "partition", partition_def(plain_flops=("spare_00_dff_0", "u_count_dff_0")))
+    assert result.returncode == 1
+    assert failed == {"scan flops"}, result.stdout
+    assert "1 other plain flops: u_count_dff_0" in result.stdout
 
 
 def test_slvt_share_of_30_percent_fails(tmp_path):

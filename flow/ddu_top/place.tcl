@@ -13,6 +13,11 @@ source [file join [file dirname [info script]] scan.tcl]
 buffer_ports
 
 global_placement -timing_driven -density $density
+
+# spare cells, about 1% of the placed cells, over the northwest area and the strip
+source [file join [file dirname [info script]] .. common spares.tcl]
+add_spare_groups 19 clk
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
