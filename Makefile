@@ -61,7 +61,12 @@ SIGNOFF_STEPS = \
   "report-boundary-timing" \
   "equiv-partition-eco-base equiv-top-eco-base" \
   "check-macros-partition-eco check-macros-top-eco" \
-  "eco-records"
+  "eco-records" \
+  "synth-partition-metal metal-partition equiv-partition-metal" \
+  "signoff-partition-metal" \
+  "synth-top-metal metal-top equiv-top-metal" \
+  "signoff-top-metal" \
+  "check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top"
 
 signoff:
 	@failed=""; \
@@ -85,6 +90,14 @@ signoff-partition-eco:
 
 signoff-top-eco:
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/ddu_top.toml -D variant=eco
+
+# the third revision, saturating counters by a metal-only fix of the 1.050 GHz revision
+.PHONY: signoff-partition-metal signoff-top-metal
+signoff-partition-metal:
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/ddu_partition.toml -D variant=metal
+
+signoff-top-metal:
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/ddu_top.toml -D variant=metal
 
 # both revisions of each level for delivery, from the results as they stand
 .PHONY: handoff

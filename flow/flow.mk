@@ -54,7 +54,7 @@ PART_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 PART_FLOORPLAN_SETTINGS := flow/ddu_partition/config.mk flow/ddu_partition/floorplan.tcl flow/ddu_partition/macros.tcl \
   flow/ddu_partition/taps.tcl flow/ddu_partition/pdn.tcl flow/common/pins.tcl scripts/scan_swap.tcl
 PART_PLACE_SETTINGS := flow/ddu_partition/scan.tcl flow/ddu_partition/place.tcl scripts/scan_stitch.tcl \
-  flow/ddu_partition/port_registers.tcl flow/ddu_partition/global_place.tcl
+  flow/ddu_partition/port_registers.tcl flow/ddu_partition/global_place.tcl flow/common/spares.tcl
 PART_CTS_SETTINGS := flow/ddu_partition/clock_before.tcl flow/ddu_partition/clock_after.tcl \
   flow/ddu_partition/parasitics.tcl flow/common/clock.tcl
 CLOCK_PERIOD ?= 1000
@@ -147,3 +147,4 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partit
 -include flow/ddu_top.mk
 include flow/place_checks.mk flow/equiv.mk
 include flow/eco.mk
+include flow/metal.mk

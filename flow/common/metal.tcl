@@ -1,0 +1,566 @@
+# sourced by the level's metal.tcl, which defines patch_gates and patch_rewires first
+set platform $::env(PLATFORM_DIR)
+set out [file rootname $::env(OUTPUT)]
+
+read_db $::env(DATABASE)
+foreach lef $::env(ECO_LEFS) {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+        read_lef $lef
+    }
+}
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+}
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] extraction.tcl]
+
+proc read_extraction {spef} {
+    extract_signoff_spef $::env(PLATFORM_DIR) $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc timing_figures {} {
+    list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]
+}
+
+proc net_at {inst_name pin} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1120 "metal fix: no instance $inst_name"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 1121 "metal fix: $inst_name/$pin is not connected"
+    }
+    return [$net getName]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+read_extraction $out.start.spef
+set timing_before [timing_figures]
+
+# cells and places, to show that none moves
+proc cell_places {block} {
+    set table {}
+    foreach inst [$block getInsts] {
+        dict set table [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $table
+}
+set cells_before [cell_places $block]
+
+# the cell without its threshold voltage, since power recovery may have swapped a spare flop
+proc cell_kind {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {} kind
+    return $kind
+}
+
+# free spares by kind: every input still on a tie net and the output open
+set free {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_[a-z]+_\d+$} [$inst getName]] || [string match *_tie_* [$inst getName]]} continue
+    set open 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+            if {![string match spare_*_low_* [[$iterm getNet] getName]]} {
+                set open 0
+            }
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set open 0
+        }
+    }
+    if {$open} {
+        dict lappend free [cell_kind [$inst getMaster]] $inst
+    }
+}
+set spares_before {}
+dict for {master insts} $free {
+    dict set spares_before $master [llength $insts]
+}
+
+# the patch: gates as {name master {pin net ...} output_pin output_net}, nets named or new
+set gates [patch_gates]
+set rewires [patch_rewires]
+set known {}
+foreach gate $gates {
+    lassign $gate name master inputs output_pin output_net
+    dict set known $output_net $name
+}
+foreach gate $gates {
+    lassign $gate name master inputs
+    foreach {pin net} $inputs {
+        if {![dict exists $known $net] && [$block findNet $net] eq "NULL"} {
+            utl::error FLW 1122 "metal fix: $name/$pin names net $net, which neither exists nor is made"
+        }
+    }
+}
+
+# a gate's anchor: the drivers of the existing nets it reads, the cells it feeds, and placed patch gates
+proc place_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_driver_place {block name} {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [place_of [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return {}
+}
+
+set chosen {}
+set unplaced [lmap gate $gates {lindex $gate 0}]
+while {[llength $unplaced]} {
+    set anchors {}
+    foreach gate $gates {
+        lassign $gate name master inputs output_pin output_net
+        if {$name ni $unplaced} continue
+        set points {}
+        foreach {pin net} $inputs {
+            if {[dict exists $known $net]} {
+                set driver [dict get $known $net]
+                if {[dict exists $chosen $driver]} {
+                    lappend points [place_of [dict get $chosen $driver]]
+                }
+            } else {
+                set point [net_driver_place $block $net]
+                if {$point ne ""} {
+                    lappend points $point
+                }
+            }
+        }
+        foreach other $gates {
+            lassign $other other_name other_master other_inputs
+            if {[dict exists $chosen $other_name] && $output_net in [dict values $other_inputs]} {
+                lappend points [place_of [dict get $chosen $other_name]]
+            }
+        }
+        foreach {inst_name pin net} $rewires {
+            if {$net eq $output_net} {
+                lappend points [place_of [$block findInst $inst_name]]
+            }
+        }
+        if {[llength $points]} {
+            set x 0.0
+            set y 0.0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            dict set anchors $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}] $master]
+        }
+    }
+    if {![dict size $anchors]} {
+        utl::error FLW 1123 "metal fix: [llength $unplaced] gates have no placed neighbour"
+    }
+
+    # nearest pairs first over the whole batch
+    set pairs {}
+    dict for {name anchor} $anchors {
+        lassign $anchor x y master
+        if {![dict exists $free $master]} {
+            utl::error FLW 1124 "metal fix: no spare $master left for $name"
+        }
+        foreach inst [dict get $free $master] {
+            lassign [place_of $inst] sx sy
+            lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $name $inst]
+        }
+    }
+    foreach pair [lsort -real -index 0 $pairs] {
+        lassign $pair distance name inst
+        if {[dict exists $chosen $name]} continue
+        set master [cell_kind [$inst getMaster]]
+        set left [dict get $free $master]
+        set index [lsearch -exact $left $inst]
+        if {$index < 0} continue
+        dict set chosen $name $inst
+        dict set free $master [lreplace $left $index $index]
+    }
+    foreach name [dict keys $anchors] {
+        if {![dict exists $chosen $name]} {
+            utl::error FLW 1124 "metal fix: no spare [lindex [dict get $anchors $name] 2] left for $name"
+        }
+        set unplaced [lsearch -all -inline -not -exact $unplaced $name]
+    }
+}
+
+# Copies of one driver (nets NAME0, NAME1 ...) take their loads by place: the loads
+# are clustered, each cluster is tied to one copy, and the copies are placed again.
+proc split_loads {prefix count} {
+    global gates chosen free
+    set loads {}
+    set drivers {}
+    set index 0
+    foreach gate $gates {
+        lassign $gate name master inputs output_pin output_net
+        if {[regexp "^${prefix}\\d+\$" $output_net]} {
+            lappend drivers $name
+        }
+        foreach {pin net} $inputs {
+            if {[regexp "^${prefix}\\d+\$" $net]} {
+                lappend loads [list $index $pin {*}[place_of [dict get $chosen $name]]]
+            }
+        }
+        incr index
+    }
+    if {[llength $drivers] != $count} {
+        utl::error FLW 1128 "metal fix: $prefix has [llength $drivers] drivers, not $count"
+    }
+
+    # k-means from loads spread along x
+    set sorted [lsort -real -index 2 $loads]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        set load [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]]
+        lappend centres [lrange $load 2 3]
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set members [lrepeat $count {}]
+        foreach load $loads {
+            lassign $load index pin x y
+            set best 0
+            set best_distance 1e30
+            for {set k 0} {$k < $count} {incr k} {
+                lassign [lindex $centres $k] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] [list $load]]
+        }
+        for {set k 0} {$k < $count} {incr k} {
+            set group [lindex $members $k]
+            if {![llength $group]} continue
+            set sx 0.0
+            set sy 0.0
+            foreach load $group {
+                set sx [expr {$sx + [lindex $load 2]}]
+                set sy [expr {$sy + [lindex $load 3]}]
+            }
+            lset centres $k [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        }
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        foreach load [lindex $members $k] {
+            lassign $load index pin
+            set gate [lindex $gates $index]
+            set inputs [lindex $gate 2]
+            dict set inputs $pin $prefix$k
+            lset gates $index 2 $inputs
+        }
+    }
+}
+
+# Each new net's length as its pins' half perimeter, and each existing net's extra
+# length as the distance from the patch gate to its nearest pin (a sample of 64).
+proc fixed_points {net_name} {
+    global block rewires
+    set net [$block findNet $net_name]
+    set points {}
+    if {$net ne "NULL"} {
+        set leaving {}
+        foreach {inst_name pin new} $rewires {
+            lappend leaving "$inst_name/$pin"
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {"[$inst getName]/[[$iterm getMTerm] getName]" in $leaving} continue
+            if {[regexp {^spare_\d+_} [$inst getName]]} continue
+            lappend points [place_of $inst]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [$box xMin] [$box yMin]]
+        }
+    }
+    foreach {inst_name pin new} $rewires {
+        if {$new eq $net_name} {
+            lappend points [place_of [$block findInst $inst_name]]
+        }
+    }
+    set step [expr {max(1, [llength $points] / 64)}]
+    set sample {}
+    for {set i 0} {$i < [llength $points]} {incr i $step} {
+        lappend sample [lindex $points $i]
+    }
+    return $sample
+}
+
+proc weight_of {name} {
+    set weight 1.0
+    foreach {pattern value} $::patch_weights {
+        if {[string match $pattern $name] && $value > $weight} {
+            set weight $value
+        }
+    }
+    return $weight
+}
+
+proc net_cost {net_name where} {
+    global net_gates net_fixed net_exists
+    set points [dict get $net_fixed $net_name]
+    set cost 0.0
+    if {[dict get $net_exists $net_name]} {
+        foreach gate [dict get $net_gates $net_name] {
+            lassign [dict get $where $gate] x y
+            set nearest 1e30
+            foreach point $points {
+                set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            set cost [expr {$cost + $nearest * [weight_of $gate]}]
+        }
+        return $cost
+    }
+    foreach gate [dict get $net_gates $net_name] {
+        lappend points [dict get $where $gate]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+        - [tcl::mathfunc::min {*}$ys]) * [weight_of $net_name]}
+}
+
+proc improve_places {passes} {
+    global gates chosen free net_gates net_fixed net_exists block
+    set net_gates {}
+    set gate_nets {}
+    foreach gate $gates {
+        lassign $gate name master inputs output_pin output_net
+        foreach net [concat [dict values $inputs] [list $output_net]] {
+            dict lappend net_gates $net $name
+            dict lappend gate_nets $name $net
+        }
+    }
+    set net_fixed {}
+    set net_exists {}
+    dict for {net members} $net_gates {
+        dict set net_gates $net [lsort -unique $members]
+        dict set net_fixed $net [fixed_points $net]
+        set made 0
+        foreach gate $gates {
+            if {[lindex $gate 4] eq $net} {
+                set made 1
+            }
+        }
+        dict set net_exists $net [expr {!$made}]
+    }
+    set where {}
+    dict for {name inst} $chosen {
+        dict set where $name [place_of $inst]
+    }
+    set gain_total 0.0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set gain_pass 0.0
+        foreach gate $gates {
+            set name [lindex $gate 0]
+            set inst [dict get $chosen $name]
+            set kind [cell_kind [$inst getMaster]]
+            set nets [lsort -unique [dict get $gate_nets $name]]
+            set before 0.0
+            foreach net $nets {
+                set before [expr {$before + [net_cost $net $where]}]
+            }
+            set best {}
+            set best_gain 0.0
+            foreach candidate [dict get $free $kind] {
+                set trial [dict replace $where $name [place_of $candidate]]
+                set after 0.0
+                foreach net $nets {
+                    set after [expr {$after + [net_cost $net $trial]}]
+                }
+                if {$before - $after > $best_gain + 1} {
+                    set best_gain [expr {$before - $after}]
+                    set best [list free $candidate]
+                }
+            }
+            dict for {other other_inst} $chosen {
+                if {$other eq $name || [cell_kind [$other_inst getMaster]] ne $kind} continue
+                set other_nets [lsort -unique [dict get $gate_nets $other]]
+                set both [lsort -unique [concat $nets $other_nets]]
+                set was 0.0
+                foreach net $both {
+                    set was [expr {$was + [net_cost $net $where]}]
+                }
+                set trial [dict replace $where $name [dict get $where $other] $other [dict get $where $name]]
+                set now 0.0
+                foreach net $both {
+                    set now [expr {$now + [net_cost $net $trial]}]
+                }
+                if {$was - $now > $best_gain + 1} {
+                    set best_gain [expr {$was - $now}]
+                    set best [list swap $other]
+                }
+            }
+            if {![llength $best]} continue
+            lassign $best how target
+            if {$how eq "free"} {
+                set left [dict get $free $kind]
+                set index [lsearch -exact $left $target]
+                dict set free $kind [lreplace $left $index $index $inst]
+                dict set chosen $name $target
+                dict set where $name [place_of $target]
+            } else {
+                set other_inst [dict get $chosen $target]
+                dict set chosen $name $other_inst
+                dict set chosen $target $inst
+                dict set where $name [place_of $other_inst]
+                dict set where $target [place_of $inst]
+            }
+            set gain_pass [expr {$gain_pass + $best_gain}]
+        }
+        set gain_total [expr {$gain_total + $gain_pass}]
+        if {$gain_pass < 1} break
+    }
+    utl::info FLW 1129 [format "metal fix: placement of the patch improved by %.1f um of wire in %d passes" \
+        [expr {$gain_total / 1000.0}] [expr {$pass + 1}]]
+}
+
+# nets and gates on paths that the period binds weigh more in the wire cost
+set patch_weights [expr {[info procs patch_weights] ne "" ? [patch_weights] : {}}]
+improve_places 8
+if {[info procs patch_splits] ne ""} {
+    foreach {prefix count} [patch_splits] {
+        split_loads $prefix $count
+        improve_places 8
+    }
+}
+
+# nets whose pins change lose their wires
+set touched {}
+proc touch {name} {
+    dict set ::touched $name 1
+}
+
+set_routing_layers -signal [join $metal_layers -] -clock [join $metal_clock_layers -]
+set_global_routing_layer_adjustment [join $metal_layers -] 0.25
+global_route -start_incremental
+
+foreach gate $gates {
+    lassign $gate name master inputs output_pin output_net
+    if {[$block findNet $output_net] eq "NULL"} {
+        odb::dbNet_create $block $output_net
+    }
+}
+foreach gate $gates {
+    lassign $gate name master inputs output_pin output_net
+    set inst [dict get $chosen $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach {pin net} $inputs {
+        set iterm [$inst findITerm $pin]
+        [$iterm getNet] setDoNotTouch 0
+        touch [[$iterm getNet] getName]
+        touch $net
+        $iterm disconnect
+        $iterm connect [$block findNet $net]
+    }
+    touch $output_net
+    [$inst findITerm $output_pin] connect [$block findNet $output_net]
+    $inst setDoNotTouch $held
+    utl::info FLW 1125 "metal fix: $name on [$inst getName] ([[$inst getMaster] getName])"
+}
+foreach {inst_name pin net} $rewires {
+    set inst [$block findInst $inst_name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    touch [[$iterm getNet] getName]
+    touch $net
+    $iterm disconnect
+    $iterm connect [$block findNet $net]
+    $inst setDoNotTouch $held
+}
+
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 1126 "metal fix: [dict size $touched] nets lose their wires"
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer [lindex $metal_layers 0] -top_routing_layer [lindex $metal_layers 1] \
+    -output_drc $out.drc.rpt -verbose 1
+set file [open $out.drc.rpt]
+set violations [regexp -all -line {^violation type} [read $file]]
+close $file
+
+read_extraction $out.spef
+set timing_after [timing_figures]
+
+# nothing placed anew
+set faults {}
+set cells_after [cell_places $block]
+set moved {}
+dict for {name entry} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
+        lappend moved $name
+    }
+}
+if {[dict size $cells_after] != [dict size $cells_before]} {
+    lappend faults "cell count went from [dict size $cells_before] to [dict size $cells_after]"
+}
+if {[llength $moved]} {
+    lappend faults "[llength $moved] cells added, moved or changed: [lrange $moved 0 9]"
+}
+if {$violations} {
+    lappend faults "$violations routing violations"
+}
+
+set file [open $::env(REPORT) w]
+puts $file "metal fix at a clock period of $::env(CLOCK_PERIOD) ps, from [file tail $::env(DATABASE)]"
+puts $file ""
+puts $file [format "%-24s %6s %6s %6s" "spare cell" before used left]
+dict for {master count} $spares_before {
+    set left [llength [dict get $free $master]]
+    puts $file [format "%-24s %6d %6d %6d" $master $count [expr {$count - $left}] $left]
+}
+puts $file ""
+puts $file "[llength $gates] gates on spares, [expr {[llength $rewires] / 3}] pins moved to new nets"
+puts $file "[dict size $touched] nets rerouted, $violations routing violations left"
+puts $file ""
+puts $file "timing with the layout constraints (ps)   before   after"
+foreach label {"setup WNS, slow" "hold WNS, fast"} before $timing_before after $timing_after {
+    puts $file [format "%-40s %8.1f %8.1f" $label $before $after]
+}
+puts $file ""
+puts $file "gate assignment"
+foreach gate $gates {
+    set name [lindex $gate 0]
+    set inst [dict get $chosen $name]
+    lassign [place_of $inst] x y
+    puts $file [format "%-24s %-22s %-22s (%.1f, %.1f)" $name [lindex $gate 1] [$inst getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+if {[llength $faults]} {
+    puts $file ""
+    foreach fault $faults {
+        puts $file "FAIL $fault"
+    }
+}
+close $file
+
+write_db $::env(OUTPUT)
+if {[llength $faults]} {
+    utl::error FLW 1127 "metal fix: [join $faults {; }]"
+}

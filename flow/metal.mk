@@ -1,0 +1,163 @@
+# metal-only fix of the 1.050 GHz revision on its routed database: saturating counters on spare cells
+
+# the changed RTL: the revision's define ahead of the sources
+METAL_RTL_DEFINE := rtl/revision/saturating_counters.sv
+PART_METAL_RTL = $(METAL_RTL_DEFINE) $(PART_RTL)
+TOP_METAL_RTL = $(METAL_RTL_DEFINE) $(TOP_SYNTH_RTL)
+
+PART_METAL := $(PART_DIR)/metal
+TOP_METAL := $(TOP_DIR)/metal
+$(PART_METAL)/%: THREADS = 4
+$(PART_METAL)/%: PNR_THREADS = 4
+$(TOP_METAL)/%: THREADS = 4
+$(TOP_METAL)/%: PNR_THREADS = 4
+
+# The timing ECO's databases are named by absolute path, so that make takes them as they stand
+# and never starts the ECO from here.
+PART_METAL_START ?= $(abspath $(PART_ECO)/final.odb)
+TOP_METAL_START ?= $(abspath $(TOP_ECO)/final.odb)
+TOP_METAL_PART_VIEWS ?= $(abspath $(PART_METAL)/views)
+TOP_METAL_PART_GDS ?= $(abspath $(PART_METAL)/final.gds)
+TOP_METAL_SLOW_LIBS = $(ECO_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_METAL_PART_VIEWS)/$(PART)_slow.lib
+TOP_METAL_FAST_LIBS = $(ECO_FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_METAL_PART_VIEWS)/$(PART)_fast.lib
+
+# $(call metal_fix,LEVEL,SLOW LIBS,FAST LIBS), LEVEL being PART or TOP
+metal_fix = env PLATFORM_DIR=$(PLATFORM_DIR) DDU_ROOT=$(CURDIR) CLOCK_PERIOD=$(ECO_PERIOD) \
+  DATABASE=$(abspath $($(1)_METAL)/start.odb) OUTPUT=$(abspath $($(1)_METAL)/final.odb) \
+  REPORT=$(abspath $($(1)_METAL)/metal.txt) SDC=$(abspath $($(1)_SDC)) SLOW_LIBS='$(2)' FAST_LIBS='$(3)' \
+  ECO_LEFS='$(ECO_LEFS)' \
+  $(PNR_SCRIPT) flow/$($(1))/metal.tcl > $($(1)_METAL)/metal.log 2>&1 || (tail -30 $($(1)_METAL)/metal.log; exit 1)
+
+# $(call metal_gds,FOLDER,TOP,DEF,GDS,OTHER GDS)
+metal_gds = env GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(2) -rd in_def=$(abspath $(3)) \
+  -rd in_files='$(ECO_CELL_GDS) $(5)' -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(4)) \
+  -rd tech_file=$(abspath $(1)/klayout.lyt) -r $(FLOW_HOME)/util/def2stream.py > $(basename $(4)).gds.log 2>&1
+
+.PHONY: synth-partition-metal synth-top-metal metal-partition metal-top equiv-partition-metal equiv-top-metal \
+  check-macros-partition-metal check-macros-top-metal
+
+synth-partition-metal: $(PART_METAL)/synth.v
+synth-top-metal: $(TOP_METAL)/synth.v
+
+$(PART_METAL)/synth.v: $(PART_METAL_RTL) $(PART_SDC) $(SYNTH_SCRIPT)
+	$(call run_synthesis,$(PART),$(PART_METAL_RTL),$(PART_SDC),$@,$(PART_MACRO_LIBS),)
+
+$(TOP_METAL)/synth.v: $(TOP_METAL_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+	$(call run_synthesis,$(TOP),$(TOP_METAL_RTL),$(TOP_SDC),$@,$(TOP_MACRO_LIBS),$(PART))
+
+# partition
+metal-partition: $(PART_METAL)/final.def $(PART_METAL)/final.v $(PART_METAL)/final.gds $(PART_METAL)/views/$(PART).lef \
+  $(PART_METAL)/start.timing.txt $(PART_METAL)/start.hold.txt $(PART_METAL)/final.timing.txt $(PART_METAL)/final.hold.txt
+
+$(PART_METAL)/start.odb: $(PART_METAL_START)
+	mkdir -p $(PART_METAL)
+	cp $< $@
+
+$(PART_METAL)/final.odb: $(PART_METAL)/start.odb flow/ddu_partition/metal.tcl flow/common/metal.tcl \
+    flow/common/extraction.tcl $(PART_SDC)
+	$(call metal_fix,PART,$(PART_ECO_SLOW_LIBS),$(PART_ECO_FAST_LIBS))
+
+$(PART_METAL)/final.def: $(PART_METAL)/final.odb
+	$(call export_def,$<,$@)
+
+$(PART_METAL)/final.v: $(PART_METAL)/final.odb
+	$(call export_netlist,$<,$@)
+
+$(PART_METAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PART_LEFS) --reference-dir $(abspath $(PART_METAL))
+
+$(PART_METAL)/final.gds: $(PART_METAL)/final.def $(PART_METAL)/klayout.lyt
+	$(call metal_gds,$(PART_METAL),$(PART),$<,$@,)
+
+$(PART_METAL)/%.timing.txt: $(PART_METAL)/%.odb flow/common/report_timing.tcl
+	CLOCK_PERIOD=$(ECO_PERIOD) $(call report_timing,$<,$@,$(PART_ECO_SLOW_LIBS),$(PART_SDC),route)
+
+$(PART_METAL)/%.hold.txt: $(PART_METAL)/%.odb flow/common/report_timing.tcl
+	CLOCK_PERIOD=$(ECO_PERIOD) $(call report_timing,$<,$@,$(PART_ECO_FAST_LIBS),$(PART_SDC),route)
+
+# the partition's views for the top's metal fix, one session a corner
+$(PART_METAL)/views/$(PART).lef: $(PART_METAL)/final.odb $(PART_METAL)/final.def $(PART_SDC) \
+    flow/ddu_partition/eco_views.tcl flow/ddu_partition/routed_metal.tcl flow/ddu_partition/abstract_windows.py
+	mkdir -p $(PART_METAL)/views
+	grep -v set_driving_cell $(PART_SDC) > $(PART_METAL)/views/views.sdc
+	for corner in slow fast typical; do \
+	  case $$corner in \
+	    slow) libs='$(PART_ECO_SLOW_LIBS)' ;; \
+	    fast) libs='$(PART_ECO_FAST_LIBS)' ;; \
+	    typical) libs='$(ECO_TYPICAL_CELL_LIBS) $(PART_MACRO_LIBS)' ;; \
+	  esac; \
+	  env CORNER_NAME=$$corner LIBS="$$libs" VIEWS_SDC=$(abspath $(PART_METAL)/views/views.sdc) SIGNOFF_MODE=func \
+	    CLOCK_PERIOD=$(ECO_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $(PART_METAL)/final.odb) \
+	    VIEWS=$(abspath $(PART_METAL)/views) \
+	    $(PNR_SCRIPT) flow/ddu_partition/eco_views.tcl > $(PART_METAL)/views/$$corner.log 2>&1 || exit 1; \
+	done
+	$(call partition_abstract,$(PART_METAL)/final.def,$(PART_METAL)/views)
+
+# top, on the partition's metal-fix views and GDS
+metal-top: $(TOP_METAL)/final.def $(TOP_METAL)/final.v $(TOP_METAL)/final.gds \
+  $(TOP_METAL)/start.timing.txt $(TOP_METAL)/start.hold.txt $(TOP_METAL)/final.timing.txt $(TOP_METAL)/final.hold.txt
+
+$(TOP_METAL)/start.odb: $(TOP_METAL_START)
+	mkdir -p $(TOP_METAL)
+	cp $< $@
+
+$(TOP_METAL)/final.odb: $(TOP_METAL)/start.odb flow/ddu_top/metal.tcl flow/common/metal.tcl \
+    flow/common/extraction.tcl $(TOP_SDC) $(TOP_METAL_PART_VIEWS)/$(PART)_slow.lib $(TOP_METAL_PART_VIEWS)/$(PART)_fast.lib
+	$(call metal_fix,TOP,$(TOP_METAL_SLOW_LIBS),$(TOP_METAL_FAST_LIBS))
+
+$(TOP_METAL)/final.def: $(TOP_METAL)/final.odb
+	$(call export_def,$<,$@)
+
+$(TOP_METAL)/final.v: $(TOP_METAL)/final.odb
+	$(call export_netlist,$<,$@)
+
+$(TOP_METAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_METAL_PART_VIEWS)/$(PART).lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_METAL_PART_VIEWS)/$(PART).lef \
+	  --reference-dir $(abspath $(TOP_METAL))
+
+$(TOP_METAL)/final.gds: $(TOP_METAL)/final.def $(TOP_METAL)/klayout.lyt $(TOP_METAL_PART_GDS)
+	$(call metal_gds,$(TOP_METAL),$(TOP),$<,$@,$(TOP_METAL_PART_GDS))
+
+$(TOP_METAL)/%.timing.txt: $(TOP_METAL)/%.odb flow/common/report_timing.tcl
+	CLOCK_PERIOD=$(ECO_PERIOD) $(call report_timing,$<,$@,$(TOP_METAL_SLOW_LIBS),$(TOP_SDC),route)
+
+$(TOP_METAL)/%.hold.txt: $(TOP_METAL)/%.odb flow/common/report_timing.tcl
+	CLOCK_PERIOD=$(ECO_PERIOD) $(call report_timing,$<,$@,$(TOP_METAL_FAST_LIBS),$(TOP_SDC),route)
+
+# the fixed netlists against the changed RTL in capture mode, and against their resynthesis
+equiv-partition-metal:
+	$(call equivalence,$(PART),$(PART_METAL_RTL),$(PART_METAL)/final.v,$(ECO_SLOW_CELL_LIBS) $(PART_MACRO_LIBS),\
+	  $(PART_METAL)/equiv) $(PART_EQUIV_OPTIONS)
+
+equiv-top-metal:
+	$(call equivalence,$(TOP),$(TOP_METAL_RTL),$(TOP_METAL)/final.v,$(ECO_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS),\
+	  $(TOP_METAL)/equiv) $(TOP_EQUIV_OPTIONS) --remove-port scan_out
+
+# every macro, and at the top the partitions, where the timing ECO left them
+check-macros-partition-metal:
+	@$(call check_log,python3 scripts/check_macros_frozen.py --base $(PART_ECO)/final.def --eco $(PART_METAL)/final.def \
+	  $(addprefix --lef ,$(PART_LEFS)),$(CHECK_DIR)/macros_partition_metal.log)
+
+check-macros-top-metal:
+	@$(call check_log,python3 scripts/check_macros_frozen.py --base $(TOP_ECO)/final.def --eco $(TOP_METAL)/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_METAL_PART_VIEWS)/$(PART).lef),\
+	  $(CHECK_DIR)/macros_top_metal.log)
+
+# every cell, fill included, where the timing ECO left it, and the nets whose wiring changed
+.PHONY: check-metal-partition check-metal-top
+
+$(PART_METAL)/start.def: $(PART_METAL)/start.odb
+	$(call export_def,$<,$@)
+
+$(TOP_METAL)/start.def: $(TOP_METAL)/start.odb
+	$(call export_def,$<,$@)
+
+check-metal-partition: $(PART_METAL)/start.def $(PART_METAL)/final.def
+	@$(call check_log,python3 scripts/metal_changes.py --before $(PART_METAL)/start.def --after $(PART_METAL)/final.def \
+	  --out $(PART_METAL)/changes.txt,$(CHECK_DIR)/metal_partition.log)
+
+check-metal-top: $(TOP_METAL)/start.def $(TOP_METAL)/final.def
+	@$(call check_log,python3 scripts/metal_changes.py --before $(TOP_METAL)/start.def --after $(TOP_METAL)/final.def \
+	  --out $(TOP_METAL)/changes.txt,$(CHECK_DIR)/metal_top.log)
