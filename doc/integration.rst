@@ -16,14 +16,15 @@ time and test the block.
 Views
 -----
 
-Every view is built by ``make handoff`` from the results in ``build/`` as
-they stand, for both revisions (``base`` and ``eco``) and both levels, into
-``build/handoff/<revision>/<level>/``. The views are not committed. The four
-targets below can also be run alone. Each clears its folder and writes it
-again, and never starts the layout flow or the ECO rounds. When a result is
-missing, the target stops and names the ``make`` target that builds it. Logs
-and intermediate files are kept in ``build/handoff/work/``, which is not part
-of the hand-off.
+Every view is built by ``make handoff`` from the results and sign-off runs
+in ``build/`` as they stand, for both revisions (``base`` and ``eco``) and
+both levels, into ``build/handoff/<revision>/<level>/``. The views are not
+committed. The four targets below can also be run alone. Each clears its
+folder and writes it again, and never starts the layout flow, the ECO rounds
+or a sign-off run. When a result or a sign-off run is missing, the target
+stops and names the ``make`` target that builds it. Logs and intermediate
+files are kept in ``build/handoff/work/``, which is not part of the
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,8 @@ that begins with an underscore follows the level's name, as in
        revision merged
    * - LEF abstract
      - ``ddu_partition.lef``
-     - ``ddu_top.lef``, an L
+     - ``ddu_top.lef``, an L, and ``ddu_top_overlap.lef``, the one layer
+       that the technology LEF lacks for it
    * - Liberty, ``func``
      - ``ddu_partition_slow.lib``, ``_fast.lib`` and ``_typical.lib``
      - ``ddu_top_slow.lib``, ``_fast.lib`` and ``_typical.lib``
@@ -84,8 +86,11 @@ that begins with an underscore follows the level's name, as in
      - ``ddu_partition_slow.spef``, ``_fast.spef`` and ``_typical.spef``
      - ``ddu_top_slow.spef``, ``_fast.spef`` and ``_typical.spef``
    * - SDC
-     - ``ddu_partition_func.sdc`` and ``ddu_partition_shift.sdc``
-     - ``ddu_top_func.sdc`` and ``ddu_top_shift.sdc``
+     - ``ddu_partition_func_slow.sdc``, ``_func_fast.sdc``,
+       ``_func_typical.sdc``, ``_shift_slow.sdc``, ``_shift_fast.sdc`` and
+       ``_shift_typical.sdc``
+     - ``ddu_top_func_slow.sdc``, ``_func_fast.sdc``, ``_func_typical.sdc``,
+       ``_shift_slow.sdc``, ``_shift_fast.sdc`` and ``_shift_typical.sdc``
    * - pin order
      - ``ddu_partition_pins.csv``
      - ``ddu_top_pins.csv``
@@ -96,22 +101,68 @@ that begins with an underscore follows the level's name, as in
      - ``eco/round1.txt`` and ``eco/summary.txt``
      - ``eco/round1.txt`` and ``eco/summary.txt``
 
-``make handoff`` ends with ``check-handoff-list``, which compares this table
-with every folder and fails on a file that is missing or not listed. The ECO
-records hold one file for each round, and each level took one round. The
-check also fails when the rounds in the table differ from those of the
+``make handoff`` ends with the checks below. Each of them runs, and the
+target fails if any of them failed. ``check-handoff-list`` compares this
+table with every folder and fails on a file that is missing or not listed.
+The ECO records hold one file for each round, and each level took one round.
+The check also fails when the rounds in the table differ from those of the
 committed records.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Fails when
+   * - ``check-handoff-list``
+     - a file of a folder is missing or not listed above
+   * - ``check-shift-views``
+     - a ``scan_in`` pin of a ``shift`` Liberty view lacks a setup or a hold
+       arc, a ``scan_out`` pin lacks a clock-to-output arc, or a scan pin of
+       the ``func`` view of the same corner is missing
+   * - ``check-handoff-timing``
+     - the worst setup or hold of a level, timed again from its folder in
+       either mode at the slow or the fast corner, differs from its sign-off
+       run's report by more than 1 ps
+   * - ``check-shift-views-selftest``, ``check-handoff-timing-selftest``
+     - the check above passes a bad view or a wrong reference register
+   * - ``check-top-abstract``
+     - run by the top's targets, see below
+
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF, and the
-typical corner TT. The Liberty views are written for both modes that the
-chip times, ``func`` and ``shift``, one corner and one mode a session, from
-the routed database of the revision and from the mode's constraints without
-their driving cells. The names of the ``func`` files carry no mode. The
-SPEF views are extracted at each corner in the ``func`` session, and the
-``shift`` views of the same corner are timed on them. The top's views time
-the partitions by the partition's Liberty views of the same revision and
-mode. The partition's ``func`` views are those that the layout flow wrote
-for the top, and its ``shift`` views are written by the hand-off.
+typical corner TT. The SPEF views are the parasitics of the level's sign-off
+run of the same revision (``SS.spef``, ``FF.spef`` and ``TT.spef``), which
+are what its sign-off timing read. The Liberty views are written for both
+modes that the chip times, ``func`` and ``shift``, one corner and one mode a
+session, from the routed database of the revision, on the delivered SPEF
+and the delivered SDC of the corner without its driving cells. The names of
+the ``func`` files carry no mode. The top's views time the partitions by the
+partition's Liberty views of the same revision and mode. The partition's
+``func`` views are those that the layout flow wrote for the top and that the
+top's sign-off read, and its ``shift`` views are written by the hand-off.
+
+Every hand-off session reads the kit's sequential libraries as sign-off
+does, in copies without the ``when`` condition on the clock gates' arc from
+``CLK`` to ``GCLK``. With ``scan_en`` held at 1, OpenROAD passes no clock
+through a gate whose Liberty keeps that condition. Timed so, chains 2 and 3
+of the partition have no ``scan_in`` or ``scan_out`` path in ``shift``, and
+a ``shift`` view written so lacks their arcs, while with the copies all 14
+chains are timed and the figures equal those of sign-off (5739.461 ps of setup and
+11.662 ps of hold in the base revision at SS). The place-and-route program
+of the layout flow passes the clock through the gates with either library.
+A chip that times the block in ``shift`` on OpenROAD or OpenSTA must
+therefore read the same copies of the sequential libraries, or it loses
+those chains and the registers behind every clock gate.
+
+The top's own sign-off times the partitions by their ``func`` views in both
+modes, so the partitions' chain ends in ``shift`` are timed by the flat
+timing check, which links the top with the four partitions' netlists and
+parasitics. In run r3 its worst ``shift`` setup across the boundary was
+5023.9 ps into a partition (``scan_in[55]``) and 5051.2 ps out of one
+(``scan_out[55]``) at the slow corner of the base revision, and 5019.9 ps
+and 5074.9 ps in the ECO revision. Its worst ``shift`` hold between the top
+and a partition was 8.3 ps at the fast corner in the base revision and
+8.7 ps in the ECO revision.
 The timing models leave out path exceptions with ``-through`` or ``-to``,
 which the top's constraints hold in both modes and the partition's in
 ``func``, so such a model can be tighter than the block's own constraints.
@@ -128,24 +179,43 @@ shapes of M1 to M7 and of the threshold-voltage implants, lie over the L
 only, and the quarter holds no shape on any layer. OpenROAD reads the
 polygon only when the technology LEF defines a layer of type ``OVERLAP``,
 which the kit's ASAP7 technology LEF has commented out. Without it, OpenROAD
-warns (ODB-0176), drops the polygon and takes the block as the whole box, so
-a chip flow on OpenROAD must read a technology LEF that adds the layer.
+warns (ODB-0176), drops the polygon and takes the block as the whole box of
+501.12 x 300.24 um. ``ddu_top_overlap.lef`` defines that one layer and
+nothing else. OpenROAD takes one technology LEF a session, so the layer must
+be put into the technology LEF that the chip flow reads, ahead of its first
+layer. Read as a LEF of its own, the fragment makes a second technology
+(ODB-0432) when read with ``-tech``, and its layer is dropped otherwise.
 KLayout reads the polygon as shapes on a layer named ``OVERLAP`` and takes
-the cell's outline from ``SIZE``. ``check-top-abstract`` places each
-revision's abstract in a small chip floorplan with a stand-in block that
-fills the quarter, reads the abstract in both tools, and fails on any
-overlap of the stand-in with the L or an obstruction, on a pin that touches
-it, or on a block outside the die. ``make handoff`` runs it on every top
-abstract that it writes.
+the cell's outline from ``SIZE``.
 
-The SDC files are written from each revision's routed database, one mode a
-session, as plain SDC with the mode and the ``clk`` period (1.000 ns in the
-base revision, 0.952 ns in the ECO revision) already applied. A chip flow
-therefore needs neither the environment variables nor the sign-off
-installation's SDC helper that the sources in ``constraints/`` read. As in
-the sources, the port budgets are measured from the mean arrival of the
-clock at the block's registers. The layout flow's own mode (``flow``) is not
-handed off.
+``check-top-abstract`` places each revision's abstract in a small chip
+floorplan with a stand-in block that fills the quarter, on the kit's
+technology LEF with the layer of the delivered fragment put in, reads the
+abstract in both tools, and fails on any overlap of the stand-in with the L
+or an obstruction, on a pin that touches it, or on a block outside the die.
+It then places the same floorplan on the kit's technology LEF alone and
+reports what a flow without the fragment gets, which is the whole box and an
+overlap with the stand-in. That result is not counted as a pass of the L.
+``make handoff`` runs the check on every top abstract that it writes.
+
+The SDC files are written from the database and parasitics of each
+revision's sign-off run, one mode and one corner a session, as plain SDC
+with the mode and the ``clk`` period (1.000 ns in the base revision,
+0.952 ns in the ECO revision) already applied. A chip flow therefore needs
+neither the environment variables nor the sign-off installation's SDC helper
+that the sources in ``constraints/`` read. As in the sources, the port
+budgets are measured from the clock arrival at the register nearest the mean
+arrival of its clock (``-reference_pin``). That register is chosen at each
+corner on the extracted wires, exactly as sign-off chose it, and differs
+between corners, so the SDC of one corner must not be used at another. The
+layout flow's own mode (``flow``) is not handed off.
+
+Release 1.2 delivered one SDC a mode, written without parasitics, whose
+reference register was none of those that sign-off used. Timed with it at
+SS, the partition's worst ``func`` hold read 18.809 ps where sign-off read
+11.662 ps. ``check-handoff-timing`` now times every level again from its
+delivered netlist, SPEF, SDC and Liberty in OpenROAD, the timer of sign-off,
+and the figures of run r3 agree with those of its sign-off runs.
 
 The pin order file lists every signal pin with its edge, its position along
 the edge and its layer. ``SHA256SUMS`` holds the checksum of every other

@@ -63,26 +63,35 @@ check-scan-top:
 
 # flat timing of the top with every copy of the partition inside, each with its own parasitics,
 # in both modes at the slow and the fast corner
-# A level takes the netlist and parasitics of its last whole sign-off run where they exist, and
-# the layout flow's until then.
+# Each level takes the netlist and parasitics of its last whole sign-off run, and the check fails
+# when one of them is missing. FLAT_FROM=flow takes the layout flow's files instead, for a run
+# before sign-off, and its result then stands for the flow's extraction only.
 FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
 FLAT_CLOCK_PERIOD ?= $(CLOCK_PERIOD)
 FLAT_TOP_RUN ?= $(BUILD)/signoff/$(TOP)-base
 FLAT_PART_RUN ?= $(BUILD)/signoff/$(PART)-base
+FLAT_FROM ?= signoff
 
-# $(call flat_signed,RUN): the run's folder if it holds a netlist and both corners' parasitics
-flat_signed = $(if $(filter 3,$(words $(wildcard $(1)/layout/final.v $(1)/parasitics/SS.spef $(1)/parasitics/FF.spef))),$(1))
-
-FLAT_TOP_SIGNED := $(call flat_signed,$(FLAT_TOP_RUN))
-FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SIGNED),$(FLAT_TOP_RUN)/layout/final.v,$(or $(wildcard $(TOP_DIR)/final.v),$(TOP_DIR)/route.v))
-FLAT_TOP_SPEF_slow ?= $(if $(FLAT_TOP_SIGNED),$(FLAT_TOP_RUN)/parasitics/SS.spef,$(TOP_DIR)/route.spef)
-FLAT_TOP_SPEF_fast ?= $(if $(FLAT_TOP_SIGNED),$(FLAT_TOP_RUN)/parasitics/FF.spef,$(TOP_DIR)/route.spef)
-
-FLAT_PART_SIGNED := $(call flat_signed,$(FLAT_PART_RUN))
-FLAT_PART_NETLIST ?= $(if $(FLAT_PART_SIGNED),$(FLAT_PART_RUN)/layout/final.v,$(PART_DIR)/final.v)
-FLAT_PART_SPEF_slow ?= $(if $(FLAT_PART_SIGNED),$(FLAT_PART_RUN)/parasitics/SS.spef,$(PART_DIR)/route.timing.spef)
-FLAT_PART_SPEF_fast ?= $(if $(FLAT_PART_SIGNED),$(FLAT_PART_RUN)/parasitics/FF.spef,$(PART_DIR)/route.hold.spef)
+ifeq ($(FLAT_FROM),flow)
+FLAT_TOP_NETLIST ?= $(or $(wildcard $(TOP_DIR)/final.v),$(TOP_DIR)/route.v)
+FLAT_TOP_SPEF_slow ?= $(TOP_DIR)/route.spef
+FLAT_TOP_SPEF_fast ?= $(TOP_DIR)/route.spef
+FLAT_PART_NETLIST ?= $(PART_DIR)/final.v
+FLAT_PART_SPEF_slow ?= $(PART_DIR)/route.timing.spef
+FLAT_PART_SPEF_fast ?= $(PART_DIR)/route.hold.spef
+else ifeq ($(FLAT_FROM),signoff)
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_RUN)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_RUN)/parasitics/FF.spef
+FLAT_PART_NETLIST ?= $(FLAT_PART_RUN)/layout/final.v
+FLAT_PART_SPEF_slow ?= $(FLAT_PART_RUN)/parasitics/SS.spef
+FLAT_PART_SPEF_fast ?= $(FLAT_PART_RUN)/parasitics/FF.spef
+else
+$(error FLAT_FROM is $(FLAT_FROM), where it takes signoff or flow)
+endif
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST) \
+  $(foreach corner,slow fast,$(FLAT_TOP_SPEF_$(corner)) $(FLAT_PART_SPEF_$(corner)))
 
 # The clock gates' arc from CLK to GCLK holds only while ENA or SE is 1. With scan_en held at 1 by
 # case analysis, OpenSTA then passes no clock edge through them and leaves their registers
@@ -124,6 +133,10 @@ flat_session = $(call flat_timing,$(basename $(1)),$(subst .,,$(suffix $(1))),$(
 # every session runs, and the target fails if any of them failed
 check-flat-timing: $(FLAT_LIBS_slow) $(FLAT_LIBS_fast)
 	@mkdir -p $(FLAT_DIR)
+	@echo "check-flat-timing: files of $(FLAT_FROM):"; for file in $(FLAT_INPUTS); do echo "  $$file"; done
+	@missing=""; for file in $(FLAT_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "check-flat-timing: missing:$$missing"; \
+	  echo "check-flat-timing: FAIL, the $(FLAT_FROM) files are incomplete (FLAT_FROM=flow reads the layout flow's)"; exit 1; fi
 	@failed=""; \
 	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(session)) || failed="$$failed $(session)"; \
 	  $(call flat_summary,$(FLAT_DIR)/$(session).log);) \
@@ -141,6 +154,18 @@ check-flat-timing-eco:
 	  FLAT_TOP_NETLIST=$(FLAT_ECO_TOP_RUN)/layout/final.v FLAT_PART_NETLIST=$(FLAT_ECO_PART_RUN)/layout/final.v \
 	  FLAT_TOP_SPEF_slow=$(FLAT_ECO_TOP_RUN)/parasitics/SS.spef FLAT_TOP_SPEF_fast=$(FLAT_ECO_TOP_RUN)/parasitics/FF.spef \
 	  FLAT_PART_SPEF_slow=$(FLAT_ECO_PART_RUN)/parasitics/SS.spef FLAT_PART_SPEF_fast=$(FLAT_ECO_PART_RUN)/parasitics/FF.spef
+
+# the metal fix of the ECO revision, from its sign-off runs alone
+FLAT_METAL_TOP_RUN = $(BUILD)/signoff/$(TOP)-metal
+FLAT_METAL_PART_RUN = $(BUILD)/signoff/$(PART)-metal
+
+.PHONY: check-flat-timing-metal
+check-flat-timing-metal:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(CHECK_DIR)/flat_metal FLAT_CLOCK_PERIOD=$(ECO_PERIOD) \
+	  FLAT_CELLS_slow='$$(ECO_SLOW_CELL_LIBS)' FLAT_CELLS_fast='$$(ECO_FAST_CELL_LIBS)' \
+	  FLAT_TOP_NETLIST=$(FLAT_METAL_TOP_RUN)/layout/final.v FLAT_PART_NETLIST=$(FLAT_METAL_PART_RUN)/layout/final.v \
+	  FLAT_TOP_SPEF_slow=$(FLAT_METAL_TOP_RUN)/parasitics/SS.spef FLAT_TOP_SPEF_fast=$(FLAT_METAL_TOP_RUN)/parasitics/FF.spef \
+	  FLAT_PART_SPEF_slow=$(FLAT_METAL_PART_RUN)/parasitics/SS.spef FLAT_PART_SPEF_fast=$(FLAT_METAL_PART_RUN)/parasitics/FF.spef
 
 # the check must fail with half the clock period, and with a missing SPEF
 FLAT_HALF_PERIOD = $(shell expr $(FLAT_CLOCK_PERIOD) / 2)

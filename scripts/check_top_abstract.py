@@ -6,8 +6,12 @@ placement is legal only when the stand-in overlaps neither the top's outline nor
 touches no pin of the top, and both lie inside the die. KLayout then reads the same abstract and
 must find the L on the OVERLAP layer and no shape of the top over the quarter.
 
-OpenROAD reads the OVERLAP layer only when the technology LEF defines a layer of that type, so the
-check reads a copy of the technology LEF with one added where the kit has none.
+OpenROAD reads the OVERLAP layer only when the technology LEF defines a layer of that type, and the
+kit's has none. It takes one technology LEF a session (a second read_lef -tech makes a second
+technology, and a library LEF cannot add a layer), so the delivered one-layer fragment is put into a
+copy of the kit's technology LEF ahead of its first layer, as a chip flow must do. Only that run
+can pass. The floorplan is then placed again on the kit's technology LEF alone, and its result is
+reported as what a flow without the fragment gets: it is never counted as a pass of the L.
 """
 
 import argparse
@@ -21,7 +25,6 @@ import sys
 import klayout.db as db
 
 TCL = pathlib.Path(__file__).with_suffix(".tcl")
-OVERLAP_LAYER = "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n\n"
 TIMEOUT = 600
 
 
@@ -29,42 +32,54 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="Place the top's abstract beside a stand-in in its link engine's quarter.")
     parser.add_argument("--abstract", required=True, help="LEF abstract of the top")
     parser.add_argument("--macro", required=True, help="name of the top's macro")
-    parser.add_argument("--tech", required=True, help="technology LEF")
+    parser.add_argument("--tech", required=True, help="technology LEF of the kit")
+    parser.add_argument("--overlap", required=True, help="LEF fragment that defines the OVERLAP layer")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, read after the technology")
     parser.add_argument("--work", required=True, help="folder for the technology copy and the stand-in")
     parser.add_argument("--openroad", default="openroad -exit -no_init -no_splash -threads 4")
     return parser.parse_args()
 
 
-def technology_with_overlap(tech, work):
+def layer_blocks(text):
+    return re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S)
+
+
+def technology_with_overlap(tech, fragment, work):
+    """A copy of the technology LEF with the fragment's layer ahead of its first layer."""
     text = tech.read_text()
-    if re.search(r"^\s*TYPE\s+OVERLAP\s*;", text, re.M):
-        return tech, False
+    blocks = layer_blocks(fragment.read_text())
+    if len(blocks) != 1 or not re.search(r"^\s*TYPE\s+OVERLAP\s*;", blocks[0][1], re.M):
+        raise ValueError("%s must define exactly one layer, of TYPE OVERLAP" % fragment)
+    name = blocks[0][0]
+    if any(layer == name for layer, _ in layer_blocks(text)):
+        raise ValueError("%s already defines a layer %s" % (tech, name))
     first_layer = re.search(r"^LAYER\s", text, re.M)
     if first_layer is None:
         raise ValueError("%s defines no layer" % tech)
+    layer = re.search(r"^LAYER\s+%s\s*$.*?^END\s+%s\s*$" % (name, name), fragment.read_text(), re.M | re.S).group(0)
     copy = work / "tech_overlap.lef"
-    copy.write_text(text[:first_layer.start()] + OVERLAP_LAYER + text[first_layer.start():])
-    return copy, True
+    copy.write_text(text[:first_layer.start()] + layer + "\n\n" + text[first_layer.start():])
+    return copy
 
 
-def floorplan(arguments, tech, work):
+def floorplan(arguments, tech, work, prefix=""):
+    work.mkdir(parents=True, exist_ok=True)
     environment = dict(os.environ, TECH_LEF=str(tech), CELL_LEFS=" ".join(arguments.lef),
                        ABSTRACT=arguments.abstract, MACRO=arguments.macro, STAND_IN=str(work / "link_engine.lef"))
     try:
         run = subprocess.run(shlex.split(arguments.openroad) + [str(TCL)], env=environment, capture_output=True,
                              text=True, timeout=TIMEOUT)
     except (OSError, subprocess.TimeoutExpired) as error:
-        print("fault: the floorplan did not run: %s" % error)
-        return False
+        print("%sfault: the floorplan did not run: %s" % (prefix, error))
+        return False, []
     lines = (run.stdout + run.stderr).splitlines()
     for line in lines:
         if not line.startswith(("[INFO ODB-", "OpenROAD ")):
-            print(line)
+            print(prefix + line)
     passed = run.returncode == 0 and "result: PASS" in lines
     if not passed and "result: FAIL" not in " ".join(lines):
-        print("fault: the floorplan ended with code %d and no result" % run.returncode)
-    return passed
+        print("%sfault: the floorplan ended with code %d and no result" % (prefix, run.returncode))
+    return passed, lines
 
 
 def second_reader(arguments):
@@ -121,7 +136,7 @@ def main():
     arguments = parse_arguments()
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    missing = [path for path in [arguments.abstract, arguments.tech] + arguments.lef
+    missing = [path for path in [arguments.abstract, arguments.tech, arguments.overlap] + arguments.lef
                if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
         print("fault: missing or empty: %s" % ", ".join(missing))
@@ -130,17 +145,26 @@ def main():
 
     print("abstract: %s" % arguments.abstract)
     try:
-        tech, added = technology_with_overlap(pathlib.Path(arguments.tech), work)
-    except ValueError as error:
+        tech = technology_with_overlap(pathlib.Path(arguments.tech), pathlib.Path(arguments.overlap), work)
+    except (OSError, ValueError, AttributeError) as error:
         print("fault: %s" % error)
         print("top abstract: FAIL")
         return 1
-    if added:
-        print("technology: %s defines no OVERLAP layer, so the check reads a copy with one" % arguments.tech)
-    placed = floorplan(arguments, tech, work)
+    print("technology: %s with the layer of %s" % (arguments.tech, arguments.overlap))
+    placed, _ = floorplan(arguments, tech, work / "with_overlap")
     read = second_reader(arguments)
-    print("top abstract: %s" % ("PASS" if placed and read else "FAIL"))
-    return 0 if placed and read else 1
+    passed = placed and read
+
+    print("\ntechnology: %s alone" % arguments.tech)
+    alone, lines = floorplan(arguments, pathlib.Path(arguments.tech), work / "kit_alone", "kit alone: ")
+    size = next((line for line in lines if line.startswith("macro ")), "macro of unknown size").split(",")[0]
+    outline = next((line for line in lines if line.startswith("outline: ")), "outline: not reported")
+    print("kit alone: %s, %s; the stand-in %s. This is what a flow that reads the kit's technology LEF "
+          "without the fragment gets, and it does not count as a pass of the L."
+          % (size, outline[len("outline: "):], "fits" if alone else "does not fit"))
+
+    print("top abstract: %s" % ("PASS, with the OVERLAP fragment" if passed else "FAIL"))
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -6,6 +6,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "check_top_abstract.py"
 TECH = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef/asap7_tech_1x_201209.lef"
+OVERLAP = ROOT / "flow" / "handoff" / "overlap.lef"
 
 PINS = """  PIN a
     DIRECTION INPUT ;
@@ -41,12 +42,12 @@ def abstract(pins=PINS, obstructions=L_OBSTRUCTIONS, outline=L_OUTLINE):
             "  END\nEND blk\nEND LIBRARY\n")
 
 
-def check(tmp_path, text=None, path=None):
+def check(tmp_path, text=None, path=None, overlap=OVERLAP):
     if path is None:
         path = tmp_path / "blk.lef"
         path.write_text(text)
     result = subprocess.run([sys.executable, str(SCRIPT), "--abstract", str(path), "--macro", "blk",
-                             "--tech", str(TECH), "--work", str(tmp_path / "work")],
+                             "--tech", str(TECH), "--overlap", str(overlap), "--work", str(tmp_path / "work")],
                             capture_output=True, text=True, timeout=300)
     return result.returncode, result.stdout
 
@@ -56,6 +57,22 @@ def test_l_with_open_quarter_passes(tmp_path):
     assert code == 0, out
     assert "top abstract: PASS" in out
     assert "a polygon of 6 corners on OVERLAP" in out
+    assert "kit alone: macro blk: 40 x 20 um, no OVERLAP shape" in out
+    assert "does not count as a pass of the L" in out
+
+
+def test_l_without_the_fragment_fails(tmp_path):
+    code, out = check(tmp_path, abstract(), overlap=tmp_path / "none.lef")
+    assert code == 1
+    assert "missing or empty" in out
+
+
+def test_fragment_of_another_layer_fails(tmp_path):
+    fragment = tmp_path / "routing.lef"
+    fragment.write_text("LAYER M10\n  TYPE ROUTING ;\nEND M10\n")
+    code, out = check(tmp_path, abstract(), overlap=fragment)
+    assert code == 1
+    assert "must define exactly one layer, of TYPE OVERLAP" in out
 
 
 def test_rectangle_obstructed_over_quarter_fails(tmp_path):

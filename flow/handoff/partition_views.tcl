@@ -1,11 +1,9 @@
-# one corner and one mode a session, on the parasitics that the partition's func views were
-# written with
+# one corner and one mode a session, on the delivered parasitics and constraints of the corner
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 
 read_db $::env(DATABASE)
-set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 read_spef $::env(SPEF)
 

@@ -1,10 +1,13 @@
-# one mode a session, written out as plain SDC
+# one mode and one corner a session, on the sign-off run's database and parasitics, as sign-off
+# times them
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
+read_spef $::env(SPEF)
 
-# Port delays then count from the registers' mean clock arrival, as they do once the tree stands.
+# The port budgets count from the register nearest the mean clock arrival, which is chosen here
+# on this corner's wires. A session without them picks another register.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 write_sdc -no_timestamp $::env(OUT)
