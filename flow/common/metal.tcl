@@ -367,6 +367,62 @@ proc improve_places {passes} {
     dict for {name inst} $chosen {
         dict set where $name [place_of $inst]
     }
+
+    # annealing first, with a fixed seed, since single greedy moves cannot carry a cluster
+    # of connected gates across the die
+    expr {srand(1)}
+    set names [dict keys $chosen]
+    set kind_gates {}
+    foreach name $names {
+        dict lappend kind_gates [cell_kind [[dict get $chosen $name] getMaster]] $name
+    }
+    set total 0.0
+    dict for {net members} $net_gates {
+        set total [expr {$total + [net_cost $net $where]}]
+    }
+    set start_total $total
+    set temperature [expr {$total / [dict size $net_gates] / 2.0}]
+    set moves [expr {400 * [llength $names]}]
+    for {set move 0} {$move < $moves} {incr move} {
+        set name [lindex $names [expr {int(rand() * [llength $names])}]]
+        set inst [dict get $chosen $name]
+        set kind [cell_kind [$inst getMaster]]
+        set options [concat [dict get $free $kind] [dict get $kind_gates $kind]]
+        if {[llength $options] < 2} continue
+        set target [lindex $options [expr {int(rand() * [llength $options])}]]
+        if {$target eq $name} continue
+        set swap [dict exists $chosen $target]
+        set nets [dict get $gate_nets $name]
+        if {$swap} {
+            set nets [lsort -unique [concat $nets [dict get $gate_nets $target]]]
+            set trial [dict replace $where $name [dict get $where $target] $target [dict get $where $name]]
+        } else {
+            set nets [lsort -unique $nets]
+            set trial [dict replace $where $name [place_of $target]]
+        }
+        set delta 0.0
+        foreach net $nets {
+            set delta [expr {$delta + [net_cost $net $trial] - [net_cost $net $where]}]
+        }
+        if {$delta < 0 || rand() < exp(-$delta / $temperature)} {
+            if {$swap} {
+                set other_inst [dict get $chosen $target]
+                dict set chosen $name $other_inst
+                dict set chosen $target $inst
+            } else {
+                set left [dict get $free $kind]
+                set index [lsearch -exact $left $target]
+                dict set free $kind [lreplace $left $index $index $inst]
+                dict set chosen $name $target
+            }
+            set where $trial
+            set total [expr {$total + $delta}]
+        }
+        set temperature [expr {$temperature * pow(0.002, 1.0 / $moves)}]
+    }
+    utl::info FLW 1130 [format "metal fix: annealing took the patch's wire cost from %.1f to %.1f um" \
+        [expr {$start_total / 1000.0}] [expr {$total / 1000.0}]]
+
     set gain_total 0.0
     for {set pass 0} {$pass < $passes} {incr pass} {
         set gain_pass 0.0

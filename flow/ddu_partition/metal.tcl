@@ -94,8 +94,8 @@ proc patch_splits {} {
 # The inverters stay beside the registers that they read, and the path from the flags to
 # the masks is the one that the period binds.
 proc patch_weights {} {
-    list running 8 clear 8 address? 8 top? 8 metal_hidden* 3 metal_keep* 4 metal_masked* 4 mask* 4 \
-        hidden* 3 fell* 2 metal_fell* 2
+    list running 8 clear 8 address? 8 top? 8 metal_top? 6 metal_hidden* 6 metal_keep* 4 metal_masked* 4 \
+        mask* 4 hidden* 6 fell? 6 metal_fell_n* 6
 }
 
 proc patch_rewires {} {
