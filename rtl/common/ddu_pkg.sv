@@ -52,4 +52,11 @@ package ddu_pkg;
   localparam logic [2:0] STAT_BATCHES_DRAINED = 3'd3;
   localparam logic [2:0] STAT_RETRY_CYCLES = 3'd4;
 
+  // register-ring counters saturate in the metal revision
+`ifdef DDU_SATURATING_COUNTERS
+  localparam bit SATURATING_COUNTERS = 1'b1;
+`else
+  localparam bit SATURATING_COUNTERS = 1'b0;
+`endif
+
 endpackage

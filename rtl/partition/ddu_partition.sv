@@ -1,6 +1,8 @@
 module ddu_partition
   import ddu_pkg::*;
-(
+#(
+  parameter bit SATURATE = SATURATING_COUNTERS
+) (
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic [PORTS_PER_SHARD-1:0]              rec_valid,
@@ -389,11 +391,53 @@ module ddu_partition
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stat_rdata_n <= '1;
-    end else begin
-      stat_rdata_n <= ~counter_selected;
+  // A saturated counter reads as all ones. The count itself keeps wrapping. A fall of
+  // bit 31 without a clear is found a cycle later from registers alone, so none of this
+  // logic waits for the adders, and in that cycle the fall itself reads as saturated.
+  if (SATURATE) begin : gen_saturate
+    logic [COUNTERS-1:0] counter_clear;
+    logic [COUNTERS-1:0] top_was_high;
+    logic [COUNTERS-1:0] counter_fell;
+    logic [COUNTERS-1:0] counter_saturated;
+    logic                saturated_selected;
+
+    always_comb begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter_clear[i] = stat_clear_taken && stat_addr_pin == 3'(i);
+        counter_fell[i] = top_was_high[i] && !counter[i][31];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        top_was_high[i] <= counter[i][31] && !(reset || counter_clear[i]);
+        if (reset || counter_clear[i]) begin
+          counter_saturated[i] <= 1'b0;
+        end else if (counter_fell[i]) begin
+          counter_saturated[i] <= 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
+      saturated_selected = 1'b0;
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (stat_addr_pin == 3'(i)) begin
+          saturated_selected = counter_saturated[i] || counter_fell[i];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stat_rdata_n <= reset ? '1 : ~(counter_selected | {32{saturated_selected}});
+    end
+  end else begin : gen_wrap
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stat_rdata_n <= '1;
+      end else begin
+        stat_rdata_n <= ~counter_selected;
+      end
     end
   end
 

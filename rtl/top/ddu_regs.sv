@@ -1,6 +1,8 @@
 module ddu_regs
   import ddu_pkg::*;
-(
+#(
+  parameter bit SATURATE = SATURATING_COUNTERS
+) (
   input  logic                      clk,
   input  logic                      reset_n,
   input  logic                      scan_en,
@@ -144,19 +146,59 @@ module ddu_regs
   end
 
   // response, held while acknowledge is high
-  always_ff @(posedge clk) begin
-    case (state)
-      DECODE: begin
-        response_error <= !(is_salt | is_counter | is_stat);
-        response_data <= is_salt ? salts[access_address[5:0]] : counters[access_address[1:0]];
-        stat_partition <= address_partition;
+  // A saturated counter reads as all ones. The count itself keeps wrapping. A fall of
+  // bit 31 without a clear is found a cycle later from registers alone, so none of this
+  // logic waits for the adders, and in that cycle the fall itself reads as saturated.
+  if (SATURATE) begin : gen_saturate
+    logic [3:0] top_was_high;
+    logic [3:0] counter_fell;
+    logic [3:0] counter_saturated;
+    logic [3:0] counter_shown;
+
+    for (genvar n = 0; n < 4; n++) begin : gen_flag
+      assign counter_fell[n] = top_was_high[n] && !counters[n][31];
+      assign counter_shown[n] = counter_saturated[n] || counter_fell[n];
+
+      always_ff @(posedge clk) begin
+        top_was_high[n] <= counters[n][31] && !(!reset_n || counter_clear[n]);
+        if (!reset_n || counter_clear[n]) begin
+          counter_saturated[n] <= 1'b0;
+        end else if (counter_fell[n]) begin
+          counter_saturated[n] <= 1'b1;
+        end
       end
-      STAT_WAIT: begin
-        response_data <= stat_value;
-      end
-      default: begin
-      end
-    endcase
+    end
+
+    always_ff @(posedge clk) begin
+      case (state)
+        DECODE: begin
+          response_error <= !(is_salt | is_counter | is_stat);
+          response_data <= is_salt ? salts[access_address[5:0]]
+                                   : (counters[access_address[1:0]] | {32{counter_shown[access_address[1:0]]}});
+          stat_partition <= address_partition;
+        end
+        STAT_WAIT: begin
+          response_data <= stat_value;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end else begin : gen_wrap
+    always_ff @(posedge clk) begin
+      case (state)
+        DECODE: begin
+          response_error <= !(is_salt | is_counter | is_stat);
+          response_data <= is_salt ? salts[access_address[5:0]] : counters[access_address[1:0]];
+          stat_partition <= address_partition;
+        end
+        STAT_WAIT: begin
+          response_data <= stat_value;
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   // salts, cleared by the core reset
