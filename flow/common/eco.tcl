@@ -99,12 +99,16 @@ proc changed_count {found} {
     llength [lsort -unique [concat {*}[dict values $found]]]
 }
 
+source [file join [file dirname [info script]] extraction.tcl]
+
+# The constraints follow each extraction, as sign-off reads them, so that the port budgets take
+# their reference registers on the extracted wires.
 proc read_extraction {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
+    extract_signoff_spef $::env(PLATFORM_DIR) $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+    read_sdc $::env(SDC)
 }
 
 proc timing_figures {} {
@@ -177,7 +181,6 @@ proc swap_along_missing_paths {block patterns limit} {
 
 # constraints at the ECO period, on wires extracted from the routed database
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 read_extraction $out.start.spef
 set timing_before [timing_figures]

@@ -8,9 +8,12 @@ if {$::env(STAGE) ne "place"} {
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(STAGE) eq "route"} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(SPEF)
+    source [file join [file dirname [info script]] extraction.tcl]
+    extract_signoff_spef $::env(PLATFORM_DIR) $::env(SPEF)
     read_spef $::env(SPEF)
+    # again after the extraction, as sign-off reads them, so that the port budgets take their
+    # reference register on the extracted wires
+    read_sdc $::env(SDC)
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

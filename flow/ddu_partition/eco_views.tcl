@@ -7,8 +7,8 @@ foreach lib $::env(LIBS) {
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEWS)/ddu_partition_$corner.spef
+source [file join [file dirname [info script]] .. common extraction.tcl]
+extract_signoff_spef $::env(PLATFORM_DIR) $::env(VIEWS)/ddu_partition_$corner.spef
 read_spef $::env(VIEWS)/ddu_partition_$corner.spef
 
 write_timing_model -library_name ddu_partition_$corner -cell_name ddu_partition $::env(VIEWS)/ddu_partition_$corner.lib

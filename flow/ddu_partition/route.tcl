@@ -2,36 +2,16 @@
 # which cost the input registers up to 7 ps of setup
 set_dont_use $::env(DONT_USE_CELLS)
 
-# timing on the router's wires, each corner with the extracted parasitics; extraction alone
-# leaves the timer on estimates, so the parasitics go through a SPEF
-set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-
-# hold padding before routing was set on estimated wires, which missed the input ports by a
-# few ps at the fast corner; repair both checks again on the routed wires
-proc connections {block} {
-    set found {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        dict set found [$net getName] [lsort [lmap iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
-        }]]
-    }
-    return $found
-}
-
-set block [ord::get_db_block]
-set before [connections $block]
-
-# the port budgets follow the routed tree
+# timing on sign-off's extraction of the router's wires, each corner from one SPEF, and the port
+# budgets from the routed tree
+source $::env(DDU_ROOT)/flow/common/routed_repair.tcl
 source $::env(DDU_ROOT)/flow/common/clock.tcl
 set ::clock_tree_built 1
-read_sdc $::env(DDU_SDC)
+set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+read_signoff_parasitics $::env(PLATFORM_DIR) $spef $::env(DDU_SDC)
+
+set block [ord::get_db_block]
+set before [routed_net_pins $block]
 
 # the registers on the early leaves go back to LVT, which the repair had undone at a cost of up
 # to 10 ps of setup, and their port buffers are sized for the widest margin over setup and hold;
@@ -53,23 +33,21 @@ utl::info FLW 963 [format "input port buffers sized, %.1f ps of slack left" $mar
 set port_cells [get_cells [lmap inst $port_cells {$inst getName}]]
 set_dont_touch $port_cells
 
-# the repair times the ports from one reference register for both corners and read the boundary
-# paths 3 to 4 ps kinder than sign-off, so it keeps some setup slack in hand
-global_route -start_incremental
-repair_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental
-unset_dont_touch $port_cells
-
-# nets whose cells or pins changed lose their wires and are routed again
-set changed 0
-dict for {name pins} [connections $block] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
+# hold padding before routing was set on estimated wires, which missed the input ports by a
+# few ps at the fast corner; both checks are repaired again on the routed wires
+# The repair times the ports from one reference register for both corners, where sign-off
+# chooses one a corner, so its port paths can read several ps either side of sign-off's, and it
+# keeps some setup slack in hand.
+# Later rounds pad only the ends under the margin, since the first keeps some hold in hand at
+# ends that meet, and again in each round that repeats it (534 buffers a round).
+set repair [dict create label partition platform $::env(PLATFORM_DIR) sdc $::env(DDU_SDC) spef $spef \
+    hold_margin $::env(ROUTED_HOLD_MARGIN) rounds 3 fillers {} route_args $::all_args before $before]
+dict set repair repair {
+    repair_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
 }
-utl::info FLW 960 "$changed nets changed by the repair after routing"
-detailed_route {*}$::all_args
+dict set repair again {
+    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only
+}
+repair_on_signoff_extraction $repair
+unset_dont_touch $port_cells

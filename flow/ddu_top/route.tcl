@@ -30,19 +30,33 @@ check_placement
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $results/route.drc.rpt \
     -verbose 1
 
-# repair on the extracted wires, then hold once more under the shift constraints
+# limits and setup on the router's own extraction
 # Each round routes its changes and is undone where it loses a check. Every net is extracted in
-# full, since the quick pricing of most nets read hold 5 ps better than the reports' extraction.
-# The shift pass leaves slew and load alone, since under its long period it would buffer core
-# paths with the weakest cells and cost them setup in func.
-# Hold is repaired to 10 ps: with a margin of 5, sign-off read the register files' write data
-# 4.5 ps worse than this extraction at FF (run d1, +0.5 ps).
+# full, since the quick pricing of most nets read hold 5 ps better than the full extraction.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules -exact]
-repair_routed_timing -setup_margin 5 -hold_margin 10 -hold_args {-hold_missed_only} -extract_args $extraction
+repair_routed_timing -setup_margin 5 -skip_hold -extract_args $extraction
+
+# hold, and setup where it misses, on sign-off's extraction in both modes
+# The router's extraction read the register files' write data 4.5 to 7 ps kinder than sign-off,
+# which a 10 ps margin had to cover. On sign-off's extraction the flow reads hold within 0.1 ps
+# of sign-off, so the margin is back to the 5 ps that the design keeps in hand.
+source [file join [file dirname [info script]] .. common routed_repair.tcl]
+set repair [dict create platform $platform sdc $::env(TOP_SDC) spef $results/route.spef hold_margin 5 rounds 3 \
+    fillers $fillers route_args [list -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $results/route.drc.rpt -verbose 1]]
+dict set repair repair {
+    repair_timing -setup -setup_margin 5 -sequence size,vt_swap,buffer -skip_last_gasp
+    repair_timing -hold -hold_margin 5 -hold_missed_only
+}
+dict set repair label "flow constraints"
+read_signoff_parasitics $platform $results/route.spef $::env(TOP_SDC)
+repair_on_signoff_extraction $repair
+
 use_mode shift
-repair_routed_timing -skip_design -hold_margin 10 -hold_args {-hold_missed_only} -extract_args $extraction
+dict set repair label shift
+read_signoff_parasitics $platform $results/route.spef $::env(TOP_SDC)
+repair_on_signoff_extraction $repair
 save_stage route
 
-# timing of both modes is reported from this extraction in sessions of their own
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route.spef
+# timing of both modes is reported in sessions of their own from route.spef, the last extraction
+# of the saved layout
