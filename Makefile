@@ -66,7 +66,9 @@ SIGNOFF_STEPS = \
   "signoff-partition-metal" \
   "synth-top-metal metal-top equiv-top-metal" \
   "signoff-top-metal" \
-  "check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top"
+  "check-flat-timing-metal" \
+  "check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top" \
+  "metal-records"
 
 signoff:
 	@failed=""; \

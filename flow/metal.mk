@@ -53,8 +53,9 @@ $(PART_METAL)/start.odb: $(PART_METAL_START)
 	mkdir -p $(PART_METAL)
 	cp $< $@
 
-$(PART_METAL)/final.odb: $(PART_METAL)/start.odb flow/ddu_partition/metal.tcl flow/common/metal.tcl \
-    flow/common/extraction.tcl $(PART_SDC)
+METAL_SCRIPTS := flow/common/metal.tcl flow/common/extraction.tcl
+
+$(PART_METAL)/final.odb: $(PART_METAL)/start.odb flow/ddu_partition/metal.tcl $(METAL_SCRIPTS) $(PART_SDC)
 	$(call metal_fix,PART,$(PART_ECO_SLOW_LIBS),$(PART_ECO_FAST_LIBS))
 
 $(PART_METAL)/final.def: $(PART_METAL)/final.odb
@@ -102,8 +103,7 @@ $(TOP_METAL)/start.odb: $(TOP_METAL_START)
 	mkdir -p $(TOP_METAL)
 	cp $< $@
 
-$(TOP_METAL)/final.odb: $(TOP_METAL)/start.odb flow/ddu_top/metal.tcl flow/common/metal.tcl \
-    flow/common/extraction.tcl $(TOP_SDC) $(TOP_METAL_PART_VIEWS)/$(PART)_slow.lib $(TOP_METAL_PART_VIEWS)/$(PART)_fast.lib
+$(TOP_METAL)/final.odb: $(TOP_METAL)/start.odb flow/ddu_top/metal.tcl $(METAL_SCRIPTS) $(TOP_SDC) $(TOP_METAL_PART_VIEWS)/$(PART)_slow.lib $(TOP_METAL_PART_VIEWS)/$(PART)_fast.lib
 	$(call metal_fix,TOP,$(TOP_METAL_SLOW_LIBS),$(TOP_METAL_FAST_LIBS))
 
 $(TOP_METAL)/final.def: $(TOP_METAL)/final.odb
@@ -161,3 +161,11 @@ check-metal-partition: $(PART_METAL)/start.def $(PART_METAL)/final.def
 check-metal-top: $(TOP_METAL)/start.def $(TOP_METAL)/final.def
 	@$(call check_log,python3 scripts/metal_changes.py --before $(TOP_METAL)/start.def --after $(TOP_METAL)/final.def \
 	  --out $(TOP_METAL)/changes.txt,$(CHECK_DIR)/metal_top.log)
+
+# the fix of each level as recorded in the repository under eco/LEVEL: spares used, nets
+# rerouted, layers changed and slack before and after
+.PHONY: metal-records
+metal-records: $(PART_METAL)/metal.txt $(PART_METAL)/changes.txt $(TOP_METAL)/metal.txt $(TOP_METAL)/changes.txt
+	mkdir -p $(ECO_RECORDS)/$(PART) $(ECO_RECORDS)/$(TOP)
+	cat $(PART_METAL)/metal.txt $(PART_METAL)/changes.txt > $(ECO_RECORDS)/$(PART)/metal.txt
+	cat $(TOP_METAL)/metal.txt $(TOP_METAL)/changes.txt > $(ECO_RECORDS)/$(TOP)/metal.txt

@@ -27,7 +27,8 @@ def read_def(path):
         if not entry.startswith("-"):
             continue
         name = entry.split()[1]
-        head, _, wiring = entry.partition("+ ROUTED")
+        parts = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", entry, maxsplit=1)
+        head, wiring = parts[0], (parts[1] if len(parts) > 1 else "")
         pins = tuple(sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)))
         layers = {}
         for segment in re.split(r"\bNEW\b", wiring):
@@ -35,7 +36,8 @@ def read_def(path):
             if words:
                 layers[words[0]] = layers.get(words[0], 0) + 1
             for via in re.findall(r"\)\s+([A-Za-z]\w*)", segment):
-                layers[via] = layers.get(via, 0) + 1
+                if via != "RECT":
+                    layers[via] = layers.get(via, 0) + 1
         nets[name] = (pins, " ".join(wiring.split()), layers)
     return components, nets
 
@@ -86,6 +88,8 @@ def main():
         faults.append("cells changed: " + " ".join((added + removed + changed)[:10]))
     if gone_nets:
         faults.append("nets gone: " + " ".join(gone_nets[:10]))
+    if untouched_rerouted:
+        faults.append(f"{len(untouched_rerouted)} nets that the change does not touch were routed again")
     for fault in faults:
         lines.append("FAIL " + fault)
     lines.append("metal-only change: " + ("FAIL" if faults else "PASS"))

@@ -34,3 +34,9 @@ vars = { CLOCK_PERIOD = "952" }
 name = "shift"
 sdc = ["constraints/ddu_top.sdc"]
 vars = { CLOCK_PERIOD = "952" }
+
+# the response's forced ones, beside the response and held with it
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.gen_saturate.response_forced"]
+reason = "loaded with the response in the decode state and held from the acknowledge until the request falls, as the response is"

@@ -36,14 +36,22 @@ def run(tmp_path, before, after):
     return result
 
 
-def test_wiring_change_alone_passes(tmp_path):
+def test_touched_net_rerouted_passes(tmp_path):
     before = write(tmp_path / "before.def", far_layer="M3")
-    after = write(tmp_path / "after.def", far_layer="M4")
+    after = write(tmp_path / "after.def", far_pins="( spare_00_and_0 A )", far_layer="M4")
     result = run(tmp_path, before, after)
     assert result.returncode == 0, result.stdout
     assert "metal-only change: PASS" in result.stdout
-    assert "1 of them with their pins unchanged" in result.stdout
+    assert "0 of them with their pins unchanged" in result.stdout
     assert "M3 1" in result.stdout and "M4 1" in result.stdout
+
+
+def test_untouched_net_rerouted_fails(tmp_path):
+    before = write(tmp_path / "before.def", far_layer="M3")
+    after = write(tmp_path / "after.def", far_layer="M4")
+    result = run(tmp_path, before, after)
+    assert result.returncode == 1
+    assert "FAIL 1 nets that the change does not touch were routed again" in result.stdout
 
 
 def test_moved_spare_fails(tmp_path):

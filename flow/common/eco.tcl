@@ -185,6 +185,23 @@ source $platform/setRC.tcl
 read_extraction $out.start.spef
 set timing_before [timing_figures]
 
+# registers whose inputs a later fix in metal lengthens keep more setup in hand: their clock
+# pins take a larger setup uncertainty during the repair
+proc reserve_setup {on} {
+    foreach {pattern uncertainty} [expr {[info exists ::eco_reserve] ? $::eco_reserve : {}}] {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            utl::error FLW 979 "no clock pin matches $pattern for the reserved setup margin"
+        }
+        if {$on} {
+            set_clock_uncertainty -setup $uncertainty $pins
+        } else {
+            unset_clock_uncertainty -setup $pins
+        }
+    }
+}
+reserve_setup 1
+
 # the frozen base's cells, kept from the first round for the rounds after it
 set start [cell_table $block]
 if {$round == 1} {
@@ -342,6 +359,7 @@ set file [open $out.drc.rpt]
 set violations [regexp -all -line {^violation type} [read $file]]
 close $file
 
+reserve_setup 0
 read_extraction $out.spef
 set timing_after [timing_figures]
 

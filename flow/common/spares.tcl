@@ -27,12 +27,16 @@ proc spare_master {name} {
 }
 
 # spots on a fine grid inside rows, clear of blocks, macros, fences and blockages
-proc spare_candidates {block pitch row_stride} {
+proc spare_candidates {block pitch row_stride above_master} {
     set keepout [ord::microns_to_dbu 3.0]
     set boxes {}
+    set floor 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
+            if {[[$inst getMaster] getName] eq $above_master && [$box yMax] > $floor} {
+                set floor [$box yMax]
+            }
             lappend boxes [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
                 [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
         }
@@ -52,6 +56,7 @@ proc spare_candidates {block pitch row_stride} {
     foreach row [$block getRows] {
         if {[incr index] % $row_stride} continue
         set box [$row getBBox]
+        if {[$box yMin] < $floor} continue
         lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 
@@ -122,7 +127,9 @@ proc spread_spots {spots count} {
     return [lmap index $picked {lindex $spots $index}]
 }
 
-proc add_spare_groups {count clock_port} {
+# with above_master, the groups stay above the highest block of that master, out of
+# the rows that run between and under those blocks
+proc add_spare_groups {count clock_port {above_master ""}} {
     set block [ord::get_db_block]
     set port [$block findBTerm $clock_port]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -130,7 +137,7 @@ proc add_spare_groups {count clock_port} {
     }
     set clock [$port getNet]
     set tie [spare_master TIELOx1]
-    set spots [spread_spots [spare_candidates $block 2.0 4] $count]
+    set spots [spread_spots [spare_candidates $block 2.0 4 $above_master] $count]
 
     set group 0
     set cells 0

@@ -9,8 +9,9 @@ proc d {name} { net_at $name D }
 # saturation flag. A fall of bit 31 without a clear is thus seen a cycle later from
 # registers alone, so no new logic waits for the adders, and in that cycle the fall reads
 # as saturated.
-# Every existing register output that the patch reads takes one inverter beside it, and the
-# patch reads the inverter, so the counters' own paths see one small load more.
+# Every existing register output that the patch reads takes one gate beside it, and the
+# patch reads that gate, so the counters' own paths see one small load more. The address
+# takes an AND gate used as a buffer, for its drive.
 proc patch_gates {} {
     set inv INVx1
     set nand NAND2x1
@@ -27,12 +28,12 @@ proc patch_gates {} {
     # reset, clear and address, taken off their registers
     set reset [qn {rst_n_pin$_DFF_P_}]
     lappend gates [list running $inv [list A $reset] Y metal_running]
-    lappend gates [list reset_copy $inv [list A metal_running] Y metal_reset]
     lappend gates [list clear $inv [list A [qn {stat_clear_pin$_DFF_P_}]] Y metal_clear]
     lappend gates [list clear_copy $inv [list A metal_clear] Y metal_clear_n]
     foreach bit {0 1 2} {
-        lappend gates [list address$bit $inv [list A [qn "stat_addr_pin\[$bit\]\$_DFF_P_"]] Y metal_address$bit]
-        lappend gates [list address_copy$bit $inv [list A metal_address$bit] Y metal_address_n$bit]
+        set address_n [qn "stat_addr_pin\[$bit\]\$_DFF_P_"]
+        lappend gates [list address_copy$bit "$and|$or" [list A $address_n B $address_n] Y metal_address_n$bit]
+        lappend gates [list address$bit $inv [list A metal_address_n$bit] Y metal_address$bit]
     }
 
     # address decode of counters 0 to 4
@@ -62,8 +63,9 @@ proc patch_gates {} {
             Y metal_hidden$counter]
     }
 
-    # The addressed counter's flag, inverted, turns the masks off. Its last select is made
-    # twice and the mask enable eight times, each copy for the loads nearest it.
+    # The addressed counter's flag, inverted, turns the masks off, except in reset. The
+    # mask enable goes out through two AND gates and eight more, used as buffers, each
+    # copy for the loads nearest it.
     lappend gates [list hidden01 $mux [list A1 metal_hidden0 A2 metal_address_n0 B1 metal_hidden1 \
         B2 metal_address0] Y metal_hidden01]
     lappend gates [list hidden23 $mux [list A1 metal_hidden2 A2 metal_address_n0 B1 metal_hidden3 \
@@ -72,12 +74,16 @@ proc patch_gates {} {
         B2 metal_address1] Y metal_hidden03]
     lappend gates [list above00 $or [list A metal_address1 B metal_address0] Y metal_above00]
     lappend gates [list hidden4_only $or [list A metal_hidden4 B metal_above00] Y metal_hidden4_only]
+    lappend gates [list hidden_all $mux [list A1 metal_hidden03 A2 metal_address_n2 B1 metal_hidden4_only \
+        B2 metal_address2] Y metal_hidden_all]
+    lappend gates [list reset_copy $inv [list A metal_running] Y metal_reset]
+    lappend gates [list keep $or [list A metal_hidden_all B metal_reset] Y metal_keep]
     for {set copy 0} {$copy < 2} {incr copy} {
-        lappend gates [list hidden_copy$copy $mux [list A1 metal_hidden03 A2 metal_address_n2 \
-            B1 metal_hidden4_only B2 metal_address2] Y metal_hidden_all$copy]
+        lappend gates [list keep_trunk$copy "$and|$or" [list A metal_keep B metal_keep] Y metal_keep_trunk$copy]
     }
     for {set copy 0} {$copy < 8} {incr copy} {
-        lappend gates [list keep$copy $or [list A metal_hidden_all[expr {$copy / 4}] B metal_reset] Y metal_keep$copy]
+        lappend gates [list keep$copy "$and|$or" [list A metal_keep_trunk[expr {$copy / 4}] \
+            B metal_keep_trunk[expr {$copy / 4}]] Y metal_keep$copy]
     }
     for {set bit 0} {$bit < 32} {incr bit} {
         set register "stat_rdata_n\[$bit\]\$_SDFF_PP1_"
@@ -86,16 +92,16 @@ proc patch_gates {} {
     return $gates
 }
 
-# the copies of the last select and of the mask enable each serve the loads nearest them
+# the copies of the mask enable each serve the loads nearest them
 proc patch_splits {} {
-    list metal_keep 8 metal_hidden_all 2
+    list metal_keep 8 metal_keep_trunk 2
 }
 
 # The inverters stay beside the registers that they read, and the path from the flags to
 # the masks is the one that the period binds.
 proc patch_weights {} {
-    list running 8 clear 8 address? 8 top? 8 metal_top? 6 metal_hidden* 6 metal_keep* 4 metal_masked* 4 \
-        mask* 4 hidden* 6 fell? 6 metal_fell_n* 6
+    list running 8 clear 8 address_copy? 8 top? 8 keep 8 metal_top? 6 metal_address* 6 metal_hidden* 8 \
+        metal_keep* 6 metal_masked* 4 mask* 4 hidden* 8 fell? 6 metal_fell_n* 6
 }
 
 proc patch_rewires {} {

@@ -7,9 +7,11 @@ proc d {name} { net_at $name D }
 # Saturating counters 0x40 to 0x43 on spare cells. Each counter gets two flops: bit 31 of
 # the cycle before, kept only where that cycle neither cleared nor reset the counter, and
 # the saturation flag. A fall of bit 31 without a clear is thus seen a cycle later from
-# registers alone, and the addressed counter's flag is ORed into every bit of the response
-# that the decode state loads. An existing register output that the patch reads more than
-# once takes one inverter beside it, and the patch reads the inverter.
+# registers alone. The decode state loads one more flop with the addressed counter's
+# flag, and that flop is ORed into the response where the ring node reads it, a crossing
+# into ring_clk, so the response register's own input is left as it is. An existing
+# register output that the patch reads more than once takes one gate beside it (an inverter,
+# or for the state an AND gate used as a buffer).
 proc patch_gates {} {
     set inv INVx1
     set nand NAND2x1
@@ -19,6 +21,7 @@ proc patch_gates {} {
     set aoi AOI21x1
     set oai OAI21x1
     set mux AO22x1
+    set xor XOR2x1
     set flop DFFHQNx1
 
     set gates {}
@@ -27,7 +30,9 @@ proc patch_gates {} {
     lappend gates [list running $inv [list A [qn {core_reset_n$_DFF_P_}]] Y metal_running]
     lappend gates [list write $inv [list A [qn {u_regs.access_write$_DFFE_PP_}]] Y metal_write]
     foreach bit {0 1 2} {
-        set state_n($bit) [qn "u_regs.state\[$bit\]\$_SDFFE_PP0P_"]
+        set register_n [qn "u_regs.state\[$bit\]\$_SDFFE_PP0P_"]
+        lappend gates [list state_copy$bit "$and|$or" [list A $register_n B $register_n] Y metal_state_n$bit]
+        set state_n($bit) metal_state_n$bit
     }
     for {set bit 0} {$bit < 8} {incr bit} {
         set address_n($bit) [qn "u_regs.access_address\[$bit\]\$_DFFE_PP_"]
@@ -70,45 +75,101 @@ proc patch_gates {} {
             Y metal_shown$counter]
     }
 
-    # the addressed counter's flag through two levels of select, the last one made twice
+    # the addressed counter's flag through two levels of select
     lappend gates [list shown01 $mux [list A1 metal_shown0 A2 $address_n(0) B1 metal_shown1 B2 metal_address0] \
         Y metal_shown01]
     lappend gates [list shown23 $mux [list A1 metal_shown2 A2 $address_n(0) B1 metal_shown3 B2 metal_address0] \
         Y metal_shown23]
+    lappend gates [list shown $mux [list A1 metal_shown01 A2 $address_n(1) B1 metal_shown23 B2 metal_address1] \
+        Y metal_shown]
+
+    # the forced flag: loaded in the decode state for every address past the salts,
+    # cleared in the wait for a partition's counter, held in the other states
+    lappend gates [list past_salts $nand [list A $address_n(7) B $address_n(6)] Y metal_past_salts]
+    lappend gates [list load $and [list A metal_past_salts B metal_shown] Y metal_load]
+    lappend gates [list decode_or_wait $xor [list A $state_n(1) B $state_n(0)] Y metal_one_low_bit]
+    lappend gates [list hold $nand [list A $state_n(2) B metal_one_low_bit] Y metal_hold]
+    lappend gates [list forced_next $mux [list A1 metal_decode A2 metal_load B1 metal_hold B2 metal_forced_loop] \
+        Y metal_forced_next]
+    lappend gates [list forced $flop [list D metal_forced_next] QN metal_forced_n]
+    lappend gates [list forced_loop $inv [list A metal_forced_n] Y metal_forced_loop]
     for {set copy 0} {$copy < 2} {incr copy} {
-        lappend gates [list shown_copy$copy $mux [list A1 metal_shown01 A2 $address_n(1) B1 metal_shown23 \
-            B2 metal_address1] Y metal_shown_all$copy]
+        lappend gates [list forced_trunk$copy $inv [list A metal_forced_n] Y metal_forced_trunk$copy]
+    }
+    for {set copy 0} {$copy < 8} {incr copy} {
+        lappend gates [list forced_copy$copy "$and|$or" [list A metal_forced_trunk[expr {$copy / 4}] \
+            B metal_forced_trunk[expr {$copy / 4}]] Y metal_forced$copy]
     }
 
-    # forced ones in the decode state for every address past the salts, eight copies
-    lappend gates [list past_salts $nand [list A $address_n(7) B $address_n(6)] Y metal_past_salts]
-    lappend gates [list load $and [list A metal_decode B metal_past_salts] Y metal_load]
-    for {set copy 0} {$copy < 8} {incr copy} {
-        lappend gates [list force$copy $and [list A metal_load B metal_shown_all[expr {$copy / 4}]] Y metal_force$copy]
-    }
+    # ones into the ring node's view of the response
     for {set bit 0} {$bit < 32} {incr bit} {
-        set register "u_regs.response_data\[$bit\]\$_DFFE_PP_"
-        lappend gates [list ones$bit $or [list A [d $register] B metal_force[expr {$bit / 4}]] Y metal_response$bit]
+        lappend gates [list ones$bit $or [list A [response_true $bit] B metal_forced[expr {$bit / 4}]] \
+            Y metal_response$bit]
     }
     return $gates
 }
 
-# the copies of the last select and of the force each serve the loads nearest them
-proc patch_splits {} {
-    list metal_force 8 metal_shown_all 2
+# The response register's true output comes from an inverter on QN, which feeds both the
+# register's own hold logic and the ring node. Only the ring node's pins move.
+proc response_register {bit} {
+    return "u_regs.response_data\[$bit\]\$_DFFE_PP_"
 }
 
-# The inverters stay beside the registers that they read, and the path from the flags to
-# the forced ones is the one that the period binds.
+proc response_true {bit} {
+    set block [ord::get_db_block]
+    set flop [$block findInst [response_register $bit]]
+    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match INV* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            return [[[$inst findITerm Y] getNet] getName]
+        }
+    }
+    utl::error FLW 1131 "metal fix: no inverter on the output of [response_register $bit]"
+}
+
+proc ring_pins {bit} {
+    set block [ord::get_db_block]
+    set flop [$block findInst [response_register $bit]]
+    set hold [[[$flop findITerm D] getNet] getITerms]
+    set hold_cells {}
+    foreach iterm $hold {
+        if {[$iterm isOutputSignal]} {
+            lappend hold_cells [[$iterm getInst] getName]
+        }
+    }
+    set pins {}
+    foreach iterm [[$block findNet [response_true $bit]] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [$inst getName] in $hold_cells} continue
+        lappend pins [$inst getName] [[$iterm getMTerm] getName]
+    }
+    if {![llength $pins]} {
+        utl::error FLW 1132 "metal fix: no ring node pin on the response bit $bit"
+    }
+    return $pins
+}
+
+# The forced flag goes out through two inverters and eight AND gates used as buffers, and
+# each copy serves the gates nearest it.
+proc patch_splits {} {
+    list metal_forced 8 metal_forced_trunk 2
+}
+
+# The inverters stay beside the registers that they read, and the forced flag's own
+# input is the one path that the period binds.
 proc patch_weights {} {
-    list running 8 write 8 address? 8 top? 8 metal_shown* 3 metal_force* 4 metal_response* 4 ones* 4 \
-        force* 4 shown* 3
+    list running 8 write 8 address? 8 top? 8 state_copy? 8 page* 8 address_copy? 8 metal_address* 6 \
+        shown* 8 metal_shown* 8 load 8 metal_load 8 past_salts 8 metal_past_salts 8 decode* 8 \
+        metal_decode* 8 hold 8 metal_hold 8 metal_one_low_bit 8 forced_next 8 metal_forced_next 8 \
+        forced 8 metal_forced_n 6 forced_trunk* 4 metal_forced_trunk* 4 metal_forced? 4 metal_response* 3
 }
 
 proc patch_rewires {} {
     set rewires {}
     for {set bit 0} {$bit < 32} {incr bit} {
-        lappend rewires "u_regs.response_data\[$bit\]\$_DFFE_PP_" D metal_response$bit
+        foreach {inst pin} [ring_pins $bit] {
+            lappend rewires $inst $pin metal_response$bit
+        }
     }
     return $rewires
 }

@@ -16,7 +16,7 @@ global_placement -timing_driven -density $density
 
 # spare cells, about 1% of the placed cells, over the northwest area and the strip
 source [file join [file dirname [info script]] .. common spares.tcl]
-add_spare_groups 19 clk
+add_spare_groups 19 clk ddu_partition
 
 estimate_parasitics -placement
 repair_design

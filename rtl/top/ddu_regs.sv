@@ -169,21 +169,29 @@ module ddu_regs
       end
     end
 
+    // The saturated read is held as one flag beside the response and ORed in on the way
+    // to the ring, so that nothing new lies on the response register's own input.
+    logic [31:0] response_held;
+    logic        response_forced;
+
     always_ff @(posedge clk) begin
       case (state)
         DECODE: begin
           response_error <= !(is_salt | is_counter | is_stat);
-          response_data <= is_salt ? salts[access_address[5:0]]
-                                   : (counters[access_address[1:0]] | {32{counter_shown[access_address[1:0]]}});
+          response_held <= is_salt ? salts[access_address[5:0]] : counters[access_address[1:0]];
+          response_forced <= !is_salt && counter_shown[access_address[1:0]];
           stat_partition <= address_partition;
         end
         STAT_WAIT: begin
-          response_data <= stat_value;
+          response_held <= stat_value;
+          response_forced <= 1'b0;
         end
         default: begin
         end
       endcase
     end
+
+    assign response_data = response_held | {32{response_forced}};
   end else begin : gen_wrap
     always_ff @(posedge clk) begin
       case (state)
