@@ -17,9 +17,9 @@ Views
 -----
 
 Every view is built by ``make handoff`` from the results and sign-off runs
-in ``build/`` as they stand, for both revisions (``base`` and ``eco``) and
-both levels, into ``build/handoff/<revision>/<level>/``. The views are not
-committed. The four targets below can also be run alone. Each clears its
+in ``build/`` as they stand, for the three revisions (``base``, ``eco`` and
+``metal``) and both levels, into ``build/handoff/<revision>/<level>/``. The
+views are not committed. The six targets below can also be run alone. Each clears its
 folder and writes it again, and never starts the layout flow, the ECO rounds
 or a sign-off run. When a result or a sign-off run is missing, the target
 stops and names the ``make`` target that builds it. Logs and intermediate
@@ -45,6 +45,12 @@ hand-off.
    * - ``handoff-top-eco``
      - ``build/handoff/eco/ddu_top``
      - ``make eco-top``
+   * - ``handoff-partition-metal``
+     - ``build/handoff/metal/ddu_partition``
+     - ``make metal-partition``
+   * - ``handoff-top-metal``
+     - ``build/handoff/metal/ddu_top``
+     - ``make metal-top``
 
 Each folder holds exactly the following files, named after its level. A name
 that begins with an underscore follows the level's name, as in
@@ -94,6 +100,10 @@ that begins with an underscore follows the level's name, as in
    * - pin order
      - ``ddu_partition_pins.csv``
      - ``ddu_top_pins.csv``
+   * - spare cells, with name, cell, group, place and whether the metal fix
+       took it
+     - ``ddu_partition_spares.csv``
+     - ``ddu_top_spares.csv``
    * - checksums
      - ``SHA256SUMS``
      - ``SHA256SUMS``
