@@ -37,7 +37,8 @@ early: $(PART_DIR)/place.def $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/ddu_partition.toml --early $(PART_DIR)/place.def --out $(BUILD)/ci/ddu_partition.early
 	$(SIGNOFF) run signoff/ddu_top.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/ci/ddu_top.early
 
-ci: test-model check-bench-ports signoff-quick place-partition equiv-partition-place early equiv-top-synth check-floorplan-partition
+ci: test-model check-bench-ports signoff-quick bench-saturation check-saturation-mutants place-partition equiv-partition-place \
+  early equiv-top-synth check-floorplan-partition
 
 # every level from a clean checkout to GDS, the sign-off command on each, then the
 # project's own checks; every step runs, and the target fails if any of them failed

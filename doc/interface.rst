@@ -359,7 +359,33 @@ Register map
      - error response
 
 A write to a counter clears it whatever its data. Every counter is 32 bits
-wide, wraps at 2^32 and is zero after the core reset.
+wide and is zero after the core reset. What a counter does at 2^32 - 1
+depends on the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Revision
+     - ``clk`` period
+     - Counter past 2^32 - 1
+   * - base
+     - 1.000 ns
+     - wraps, and reads the count modulo 2^32
+   * - ECO
+     - 0.952 ns
+     - wraps, and reads the count modulo 2^32
+   * - metal
+     - 0.952 ns
+     - saturates, and reads 0xFFFF_FFFF until it is cleared or reset, also
+       where one increment would carry it past the top
+
+The partition's counters behave in the same way at ``stat_rdata``. In the
+metal revision the count itself keeps wrapping, and two registers beside it
+find the wrap one cycle later. A read in that cycle already returns
+0xFFFF_FFFF, so at the ports a counter holds at its top from the step that
+would carry it past, with no cycle of a wrapped value. The logic is described
+in the design specification, section Counters.
 
 Counters
 ~~~~~~~~

@@ -638,6 +638,88 @@ reaches a half that still drains. The sustained rate for hashed
 keys is measured by the workload run of the top testbench
 (``bench_batch_cycles``, at most 32.0).
 
+Counters
+--------
+
+The top keeps four 32-bit counters in its registers and every partition keeps
+five. The interface specification lists them with their increments. At every
+edge a counter adds its increment, and a clear (a ring write at the top,
+``stat_clear`` at a partition) loads that edge's increment instead. In the
+base and ECO revisions every counter wraps at 2^32.
+
+The metal revision saturates every counter at 2^32 - 1, where it stays until
+it is cleared or reset. At 1.050 GHz a counter that steps once a cycle wraps
+in about 4.1 s, and a partition counter that steps by four or eight a cycle
+wraps in about 1.0 s or 0.5 s at its peak rate. Software that reads less
+often than that cannot tell a wrapped count from a small one.
+
+The metal revision is made on the routed database with a few spare gates, so
+the saturation leaves the count registers and their adders as they are. Each
+count keeps wrapping internally, and two registers beside it detect the wrap
+without waiting for the adder. ``top_was_high`` holds bit 31 of the count
+from the cycle before, and is loaded low at a clear or a reset. The count has
+wrapped when ``top_was_high`` is high and bit 31 of the count is low
+(``counter_fell``), because an increment is at most 8 and bit 31 can only
+fall by a carry out of the count. The flag ``counter_saturated`` is set at
+the edge after the fall and cleared by a clear of its counter or by the
+reset. A counter reads all ones while its flag or its fall is high, so the
+read in the cycle after the wrap, before the flag is set, is all ones as
+well. Seen at the ports, a counter therefore holds at 2^32 - 1 from the step
+that would carry it past that value. A clear at the edge of an increment
+leaves the count at that increment and the counter not saturated, as in the
+other revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 16 18
+
+   * - Level
+     - Registers
+     - Set by
+     - Cleared by
+     - Read through
+   * - ``ddu_partition``
+     - ``gen_saturate.top_was_high[i]`` and
+       ``gen_saturate.counter_saturated[i]``, i = 0 to 4
+     - ``counter_fell[i]``
+     - the reset, or ``stat_clear`` with ``stat_addr`` = i
+     - ``stat_rdata_n``, selected by ``stat_addr``
+   * - ``ddu_top``
+     - ``u_regs.gen_saturate.top_was_high[n]`` and
+       ``u_regs.gen_saturate.counter_saturated[n]``, n = 0 to 3
+     - ``counter_fell[n]``
+     - the core reset, or a ring write to 0x40 + n
+     - ``response_forced``, loaded in the decode state and ORed into
+       ``response_data``
+
+The macro ``DDU_SATURATING_COUNTERS`` selects the metal revision. It sets the
+package parameter ``SATURATING_COUNTERS``, which is the default of the
+``SATURATE`` parameter of ``ddu_partition`` and ``ddu_regs``. Without the
+macro none of this logic is generated, and both levels synthesize to exactly
+the netlists of the base RTL. With it, a partition has two more registers a
+counter, and the top two a counter and ``response_forced``.
+
+The sign-off testbenches expect saturating counters when the macro is
+defined, but no run is long enough for a counter to reach its top. Two
+deposit testbenches, one for each level, load counts into the RTL and check
+every counter through ``stat_rdata`` and through the ring. A deposit is made
+at a falling edge, and never in a cycle where it would hide or make a fall of
+bit 31, since ``top_was_high`` takes the deposited bit 31 only at the next
+edge. The testbenches cover the crossing of 2^31, which is no wrap, wraps by
+single and by wide steps, the read in the cycle after a wrap, a second wrap
+behind a saturated read, clears at the top, at the edge of an increment and
+below the top with bit 31 high, a clear of one counter at the edge where
+another wraps, and the resets. The partition's reset is also pulsed for a
+single cycle with bit 31 high, which its ``rst_n`` allows. Built without the
+macro, the same testbenches check that the counts wrap. Line, branch and
+toggle coverage of the saturation logic must be complete, and every mutant of
+its conditions, constants and registers must be killed, except one that no
+port can show: ``top_was_high`` of the top without its reset term, because
+the core reset reaches ``ddu_regs`` low at two edges or more in a row.
+
+A netlist cannot take a deposit. The saturation logic of the metal netlists
+is covered by the equivalence proof against the RTL built with the macro.
+
 Memories
 --------
 
@@ -855,6 +937,57 @@ and 1.5 mW for each 64 x 64 macro, and feeds the grid from the level's supply
 pins. The routed partition drops 0.68% (run p4). The top dropped 1.99% in run
 t3, nearly all of it at the lane buffers, and 0.98% on VDD and 1.17% on VSS
 once each buffer had straps of its own (run t4).
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for a fix in metal alone after tapeout. They
+stand in groups, each group at one spot of the standard-cell area, and the
+groups are spread evenly by farthest-point picks: over the whole core of the
+partition, and over the northwest area and the strip of the top. The
+partition has 18 groups and the top 19, about 1% of each level's placed
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Cell
+     - Per group
+     - Use in a fix
+   * - ``AND2x2``, ``OR2x2``
+     - 4 each
+     - masking or forcing one bit of a 32-bit register word, so that the
+       groups nearest any word hold its 32 gates
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - address and state decode, and inverters beside the registers that a
+       fix reads
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - set and clear terms of a new state bit
+   * - ``AO22x1``
+     - 1
+     - two-way select with both select polarities, since the kit has no
+       multiplexer cell
+   * - ``XOR2x1``
+     - 1
+     - a compare or a count bit
+   * - ``DFFHQNx1``
+     - 2
+     - new state bits
+   * - ``TIELOx1``
+     - 2
+     - every spare input, about half of them on each
+
+The spares are added after global placement and legalized with the rest.
+Their inputs are tied low, so that no spare switches. The gates and ties are
+dont_touch, so that no repair sizes or removes them. The flops stay
+touchable, because the clock tree builder stops on a dont_touch sink. Their
+clock pins are on the core clock before the tree is built, so a fix needs no
+clock wiring. The spare flops are out of the scan chains, and a flop that a
+fix takes stays out of them. Every spare keeps its name (``spare_NN_KIND_K``)
+through the timing ECO, which leaves them alone.
 
 Clocking and resets
 -------------------

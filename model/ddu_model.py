@@ -38,6 +38,12 @@ def hash_key(identifier, salt):
     return ((fold(identifier) ^ salt) * MULTIPLIER) & MASK32
 
 
+def counter_add(count, step, saturating=False):
+    """A register-ring counter after a step: it wraps, or holds at all ones where it saturates."""
+    total = count + step
+    return min(total, MASK32) if saturating else total & MASK32
+
+
 def shard_of(key):
     return (key >> 30) & 0x3
 
@@ -279,15 +285,15 @@ class PartitionCounters:
     batches_drained: int = 0
 
 
-def sum_counters(per_batch):
+def sum_counters(per_batch, saturating=False):
     low = sum(counts["unique_keys_low"] for counts in per_batch)
     high = sum(counts["unique_keys_high"] for counts in per_batch)
     return PartitionCounters(
-        records_in=sum(counts["records_in"] for counts in per_batch) & MASK32,
-        unique_keys_out=(low & MASK32) if low == high else None,
+        records_in=counter_add(0, sum(counts["records_in"] for counts in per_batch), saturating),
+        unique_keys_out=counter_add(0, low, saturating) if low == high else None,
         unique_keys_range=(low, high),
-        pass_through_records=sum(counts["pass_through_records"] for counts in per_batch) & MASK32,
-        batches_drained=len(per_batch) & MASK32,
+        pass_through_records=counter_add(0, sum(counts["pass_through_records"] for counts in per_batch), saturating),
+        batches_drained=counter_add(0, len(per_batch), saturating),
     )
 
 
@@ -335,9 +341,9 @@ def partition_batches(events):
     return batches, pending
 
 
-def run_partition(events, arrival_order=True):
+def run_partition(events, arrival_order=True, saturating=False):
     batches, pending = partition_batches(events)
-    counters = sum_counters([batch_counters(batch, arrival_order) for batch in batches])
+    counters = sum_counters([batch_counters(batch, arrival_order) for batch in batches], saturating)
     return PartitionResult(batches, pending, counters, arrival_order)
 
 
@@ -543,7 +549,7 @@ class TopResult:
         return errors
 
 
-def frame(stimulus, salts=None):
+def frame(stimulus, salts=None, saturating=False):
     """Frame the input beats into batches; returns (batches, open batch, top counters, salts)."""
     salts = list(salts) if salts is not None else [0] * TABLES
     counters = TopCounters()
@@ -558,14 +564,14 @@ def frame(stimulus, salts=None):
         errors = int(event.table != current.table)
         current.ids.extend(identifier & MASK64 for identifier in event.ids)
         current.beats += 1
-        counters.beats = (counters.beats + 1) & MASK32
+        counters.beats = counter_add(counters.beats, 1, saturating)
         if event.last or current.beats == BATCH_BEATS:
             errors += int(event.last != (current.beats == BATCH_BEATS))
             current.end = index
             batches.append(current)
-            counters.batches = (counters.batches + 1) & MASK32
+            counters.batches = counter_add(counters.batches, 1, saturating)
         current.protocol_errors += errors
-        counters.protocol_errors = (counters.protocol_errors + errors) & MASK32
+        counters.protocol_errors = counter_add(counters.protocol_errors, errors, saturating)
         if current.end is not None:
             current = None
     return batches, current, counters, salts
@@ -590,9 +596,9 @@ def partition_counter_clear(address):
     return None
 
 
-def run_top(stimulus, salts=None):
+def run_top(stimulus, salts=None, saturating=False):
     stimulus = list(stimulus)
-    batches, open_batch, counters, final_salts = frame(stimulus, salts)
+    batches, open_batch, counters, final_salts = frame(stimulus, salts, saturating)
 
     # partition counters take a batch at its last beat, so a clear between batches assumes a drained unit
     totals = [PartitionCounters() for _ in range(STACKS)]
@@ -602,7 +608,7 @@ def run_top(stimulus, salts=None):
             batch = ending[index]
             for stack in range(STACKS):
                 part = PartitionBatch(batch.number, batch.table, batch.records(stack))
-                add_counters(totals[stack], batch_counters(part, False))
+                add_counters(totals[stack], batch_counters(part, False), saturating)
         if isinstance(event, RingWrite):
             target = partition_counter_clear(event.address)
             if target is not None:
@@ -623,14 +629,14 @@ def run_top(stimulus, salts=None):
     return TopResult(batches, open_batch, counters, partitions, final_salts)
 
 
-def add_counters(total, counts):
-    total.records_in = (total.records_in + counts["records_in"]) & MASK32
-    total.pass_through_records = (total.pass_through_records + counts["pass_through_records"]) & MASK32
-    total.batches_drained = (total.batches_drained + 1) & MASK32
+def add_counters(total, counts, saturating=False):
+    total.records_in = counter_add(total.records_in, counts["records_in"], saturating)
+    total.pass_through_records = counter_add(total.pass_through_records, counts["pass_through_records"], saturating)
+    total.batches_drained = counter_add(total.batches_drained, 1, saturating)
     low = total.unique_keys_range[0] + counts["unique_keys_low"]
     high = total.unique_keys_range[1] + counts["unique_keys_high"]
     total.unique_keys_range = (low, high)
-    total.unique_keys_out = (low & MASK32) if low == high else None
+    total.unique_keys_out = counter_add(0, low, saturating) if low == high else None
 
 
 def port_events(result, stack):

@@ -129,6 +129,55 @@ def test_counter_clear_between_batches():
     assert result.partitions[2].counters.batches_drained == 2
 
 
+
+# counters
+
+@pytest.mark.parametrize("count, step, wrapped, saturated", [
+    (5, 3, 8, 8),
+    (model.MASK32 - 3, 3, model.MASK32, model.MASK32),
+    (model.MASK32 - 3, 4, 0, model.MASK32),
+    (model.MASK32 - 1, 8, 6, model.MASK32),
+    (model.MASK32, 0, model.MASK32, model.MASK32),
+    (model.MASK32, 1, 0, model.MASK32),
+])
+def test_counter_step(count, step, wrapped, saturated):
+    assert model.counter_add(count, step) == wrapped
+    assert model.counter_add(count, step, saturating=True) == saturated
+
+
+def test_partition_counters_saturate():
+    batch = {"records_in": 1 << 31, "unique_keys_low": 1 << 31, "unique_keys_high": 1 << 31,
+             "pass_through_records": 3, "batches_drained": 1}
+    wrapped = model.sum_counters([batch, batch])
+    assert (wrapped.records_in, wrapped.unique_keys_out) == (0, 0)
+    saturated = model.sum_counters([batch, batch], saturating=True)
+    assert (saturated.records_in, saturated.unique_keys_out) == (model.MASK32, model.MASK32)
+    assert saturated.pass_through_records == 6
+    assert saturated.unique_keys_range == (1 << 32, 1 << 32)
+
+
+def test_partition_counter_holds_until_cleared():
+    total = model.PartitionCounters(records_in=model.MASK32 - 2)
+    model.add_counters(total, {"records_in": 4, "unique_keys_low": 0, "unique_keys_high": 0,
+                               "pass_through_records": 0}, saturating=True)
+    assert total.records_in == model.MASK32
+    model.add_counters(total, {"records_in": 4, "unique_keys_low": 0, "unique_keys_high": 0,
+                               "pass_through_records": 0}, saturating=True)
+    assert total.records_in == model.MASK32
+    total.records_in = 0
+    model.add_counters(total, {"records_in": 4, "unique_keys_low": 0, "unique_keys_high": 0,
+                               "pass_through_records": 0}, saturating=True)
+    assert total.records_in == 4
+
+
+def test_saturating_counters_agree_below_the_top():
+    stimulus = beats_of([1] * 8) + [model.RingWrite(0x40, 0), model.RingWrite(0x48 + 8 * 2, 0)] + beats_of([1] * 16)
+    wrapping = model.run_top(stimulus)
+    saturating = model.run_top(stimulus, saturating=True)
+    assert saturating.counters == wrapping.counters
+    assert [part.counters for part in saturating.partitions] == [part.counters for part in wrapping.partitions]
+
+
 # overflow: 256 equal ids
 
 @pytest.fixture
