@@ -17,6 +17,9 @@ help:
 	@echo "         equiv-partition-place equiv-partition-final equiv-top-synth check-place-faults"
 	@echo "         eco-partition eco-top eco-records handoff check-bench-ports check-new-mutants"
 	@echo "         check-flat-timing check-flat-timing-eco report-boundary-timing check-top-abstract check-handoff-list"
+	@echo "         synth-partition-metal metal-partition synth-top-metal metal-top equiv-partition-metal"
+	@echo "         equiv-top-metal check-metal-partition check-metal-top check-flat-timing-metal metal-records"
+	@echo "         bench-saturation check-saturation-mutants check-handoff-timing check-shift-views"
 
 include flow/flow.mk
 include tb/bench.mk

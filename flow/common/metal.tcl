@@ -300,14 +300,14 @@ proc fixed_points {net_name} {
     return $sample
 }
 
+# the first pattern that matches gives the weight
 proc weight_of {name} {
-    set weight 1.0
     foreach {pattern value} $::patch_weights {
-        if {[string match $pattern $name] && $value > $weight} {
-            set weight $value
+        if {[string match $pattern $name]} {
+            return $value
         }
     }
-    return $weight
+    return 1.0
 }
 
 proc net_cost {net_name where} {

@@ -28,8 +28,14 @@ proc patch_gates {} {
     # reset, clear and address, taken off their registers
     set reset [qn {rst_n_pin$_DFF_P_}]
     lappend gates [list running $inv [list A $reset] Y metal_running]
-    lappend gates [list clear $inv [list A [qn {stat_clear_pin$_DFF_P_}]] Y metal_clear]
-    lappend gates [list clear_copy $inv [list A metal_clear] Y metal_clear_n]
+    for {set copy 0} {$copy < 2} {incr copy} {
+        lappend gates [list running_copy$copy "$and|$or" [list A metal_running B metal_running] \
+            Y metal_running_buffered$copy]
+    }
+    set clear_n [qn {stat_clear_pin$_DFF_P_}]
+    for {set copy 0} {$copy < 2} {incr copy} {
+        lappend gates [list clear_copy$copy "$and|$or" [list A $clear_n B $clear_n] Y metal_clear_n$copy]
+    }
     foreach bit {0 1 2} {
         set address_n [qn "stat_addr_pin\[$bit\]\$_DFF_P_"]
         lappend gates [list address_copy$bit "$and|$or" [list A $address_n B $address_n] Y metal_address_n$bit]
@@ -49,8 +55,8 @@ proc patch_gates {} {
     for {set counter 0} {$counter < 5} {incr counter} {
         set top_n [qn "counter\[[expr {32 * $counter + 31}]\]\$_SDFF_PP0_"]
         lappend gates [list top$counter $inv [list A $top_n] Y metal_top$counter]
-        lappend gates [list kill$counter $oai [list A1 metal_clear_n A2 metal_select_n$counter B metal_running] \
-            Y metal_kill$counter]
+        lappend gates [list kill$counter $oai [list A1 metal_clear_n[expr {$counter % 2}] \
+            A2 metal_select_n$counter B metal_running_buffered[expr {$counter % 2}]] Y metal_kill$counter]
         lappend gates [list top_copy$counter $inv [list A metal_top$counter] Y metal_top_n$counter]
         lappend gates [list stays_high$counter $nor [list A metal_top_n$counter B metal_kill$counter] \
             Y metal_stays_high$counter]
@@ -94,13 +100,13 @@ proc patch_gates {} {
 
 # the copies of the mask enable each serve the loads nearest them
 proc patch_splits {} {
-    list metal_keep 8 metal_keep_trunk 2
+    list metal_running_buffered 2 metal_clear_n 2 metal_keep 8 metal_keep_trunk 2
 }
 
 # The inverters stay beside the registers that they read, and the path from the flags to
 # the masks is the one that the period binds.
 proc patch_weights {} {
-    list running 8 clear 8 address_copy? 8 top? 8 keep 8 metal_top? 6 metal_address* 6 metal_hidden* 8 \
+    list running 30 clear_copy? 30 address_copy? 30 top? 30 keep 8 metal_top? 6 metal_address* 6 metal_hidden* 8 \
         metal_keep* 6 metal_masked* 4 mask* 4 hidden* 8 fell? 6 metal_fell_n* 6
 }
 

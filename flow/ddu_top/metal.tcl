@@ -28,6 +28,10 @@ proc patch_gates {} {
 
     # reset, write, state and address, taken off their registers
     lappend gates [list running $inv [list A [qn {core_reset_n$_DFF_P_}]] Y metal_running]
+    for {set copy 0} {$copy < 2} {incr copy} {
+        lappend gates [list running_copy$copy "$and|$or" [list A metal_running B metal_running] \
+            Y metal_running_buffered$copy]
+    }
     lappend gates [list write $inv [list A [qn {u_regs.access_write$_DFFE_PP_}]] Y metal_write]
     foreach bit {0 1 2} {
         set register_n [qn "u_regs.state\[$bit\]\$_SDFFE_PP0P_"]
@@ -38,9 +42,15 @@ proc patch_gates {} {
         set address_n($bit) [qn "u_regs.access_address\[$bit\]\$_DFFE_PP_"]
     }
     foreach bit {0 1 6 7} {
-        lappend gates [list address$bit $inv [list A $address_n($bit)] Y metal_address$bit]
-        lappend gates [list address_copy$bit $inv [list A metal_address$bit] Y metal_address_n$bit]
+        lappend gates [list address_copy$bit "$and|$or" [list A $address_n($bit) B $address_n($bit)] \
+            Y metal_address_n$bit]
         set address_n($bit) metal_address_n$bit
+    }
+    foreach bit {0 1 6} {
+        lappend gates [list address$bit $inv [list A metal_address_n$bit] Y metal_address$bit]
+    }
+    foreach bit {0 1} {
+        lappend gates [list address_decode$bit $inv [list A metal_address_n$bit] Y metal_address_decode$bit]
     }
 
     # decode state, a write to a counter address
@@ -51,18 +61,22 @@ proc patch_gates {} {
     lappend gates [list page62 $and [list A metal_address6 B $address_n(2)] Y metal_page62]
     lappend gates [list page7543 $and [list A metal_page75 B metal_page43] Y metal_page7543]
     lappend gates [list counters $and [list A metal_page7543 B metal_page62] Y metal_counters]
-    lappend gates [list decode_counters $and [list A metal_decode B metal_counters] Y metal_decode_counters]
-    lappend gates [list counter_write $nand [list A metal_decode_counters B metal_write] Y metal_counter_write_n]
+    lappend gates [list decode_write $and [list A metal_decode B metal_write] Y metal_decode_write]
+    for {set copy 0} {$copy < 4} {incr copy} {
+        lappend gates [list counter_write$copy $nand [list A metal_counters B metal_decode_write] \
+            Y metal_counter_write_n$copy]
+    }
 
     # two flops a counter
     for {set counter 0} {$counter < 4} {incr counter} {
-        set bit1 [expr {$counter & 2 ? "metal_address1" : $address_n(1)}]
-        set bit0 [expr {$counter & 1 ? "metal_address0" : $address_n(0)}]
+        set bit1 [expr {$counter & 2 ? "metal_address_decode1" : $address_n(1)}]
+        set bit0 [expr {$counter & 1 ? "metal_address_decode0" : $address_n(0)}]
         set top_n [qn "u_regs.counters\[[expr {32 * $counter + 31}]\]\$_SDFF_PP0_"]
         lappend gates [list top$counter $inv [list A $top_n] Y metal_top$counter]
         lappend gates [list other$counter $nand [list A $bit1 B $bit0] Y metal_other$counter]
         lappend gates [list kill$counter $oai \
-            [list A1 metal_counter_write_n A2 metal_other$counter B metal_running] Y metal_kill$counter]
+            [list A1 metal_counter_write_n$counter A2 metal_other$counter \
+            B metal_running_buffered[expr {$counter % 2}]] Y metal_kill$counter]
         lappend gates [list top_copy$counter $inv [list A metal_top$counter] Y metal_top_n$counter]
         lappend gates [list stays_high$counter $nor [list A metal_top_n$counter B metal_kill$counter] \
             Y metal_stays_high$counter]
@@ -94,11 +108,16 @@ proc patch_gates {} {
     lappend gates [list forced $flop [list D metal_forced_next] QN metal_forced_n]
     lappend gates [list forced_loop $inv [list A metal_forced_n] Y metal_forced_loop]
     for {set copy 0} {$copy < 2} {incr copy} {
-        lappend gates [list forced_trunk$copy $inv [list A metal_forced_n] Y metal_forced_trunk$copy]
+        lappend gates [list forced_trunk$copy "$and|$or" [list A metal_forced_loop B metal_forced_loop] \
+            Y metal_forced_trunk$copy]
+    }
+    for {set copy 0} {$copy < 4} {incr copy} {
+        lappend gates [list forced_mid$copy "$and|$or" [list A metal_forced_trunk[expr {$copy / 2}] \
+            B metal_forced_trunk[expr {$copy / 2}]] Y metal_forced_mid$copy]
     }
     for {set copy 0} {$copy < 8} {incr copy} {
-        lappend gates [list forced_copy$copy "$and|$or" [list A metal_forced_trunk[expr {$copy / 4}] \
-            B metal_forced_trunk[expr {$copy / 4}]] Y metal_forced$copy]
+        lappend gates [list forced_copy$copy "$and|$or" [list A metal_forced_mid[expr {$copy / 2}] \
+            B metal_forced_mid[expr {$copy / 2}]] Y metal_forced$copy]
     }
 
     # ones into the ring node's view of the response
@@ -149,19 +168,19 @@ proc ring_pins {bit} {
     return $pins
 }
 
-# The forced flag goes out through two inverters and eight AND gates used as buffers, and
+# The forced flag goes out through an inverter and a tree of two, four and eight buffers, and
 # each copy serves the gates nearest it.
 proc patch_splits {} {
-    list metal_forced 8 metal_forced_trunk 2
+    list metal_running_buffered 2 metal_forced 8 metal_forced_mid 4 metal_forced_trunk 2
 }
 
-# The inverters stay beside the registers that they read, and the forced flag's own
-# input is the one path that the period binds.
+# The gates that read registers stay beside them. Everything but the inverters on the
+# counters' top bits keeps close to the registers block, whose flops are clocked about 70 ps
+# later than those by the counters, and the forced flag's input is the path that binds.
 proc patch_weights {} {
-    list running 8 write 8 address? 8 top? 8 state_copy? 8 page* 8 address_copy? 8 metal_address* 6 \
-        shown* 8 metal_shown* 8 load 8 metal_load 8 past_salts 8 metal_past_salts 8 decode* 8 \
-        metal_decode* 8 hold 8 metal_hold 8 metal_one_low_bit 8 forced_next 8 metal_forced_next 8 \
-        forced 8 metal_forced_n 6 forced_trunk* 4 metal_forced_trunk* 4 metal_forced? 4 metal_response* 3
+    list top? 30 metal_top? 1 metal_top_n? 1 running 30 write 30 address? 8 state_copy? 30 page* 30 \
+        address_copy? 30 forced_trunk* 4 metal_forced_trunk* 4 forced_mid* 4 metal_forced_mid* 4 \
+        metal_forced? 4 metal_response* 3 ones* 3 forced_copy* 4 * 8
 }
 
 proc patch_rewires {} {
