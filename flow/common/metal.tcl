@@ -333,8 +333,19 @@ proc net_cost {net_name where} {
     }
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
-    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
-        - [tcl::mathfunc::min {*}$ys]) * [weight_of $net_name]}
+    set cost [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+        - [tcl::mathfunc::min {*}$ys]) * [weight_of $net_name]}]
+
+    # wire beyond what the driver can take with a clean slew costs far more
+    global known gate_kinds
+    set driver [dict get $known $net_name]
+    lassign [dict get $where $driver] dx dy
+    set star 0.0
+    foreach point $points {
+        set star [expr {$star + abs([lindex $point 0] - $dx) + abs([lindex $point 1] - $dy)}]
+    }
+    set reach [expr {[lindex [dict get $gate_kinds $driver] 0] in {AND2x2 OR2x2} ? 120000 : 60000}]
+    expr {$cost + 20.0 * max(0.0, $star - $reach)}
 }
 
 # free spares that a gate may move to, and the gates that it may trade places with
