@@ -36,7 +36,9 @@ sdc = ["constraints/ddu_top.sdc"]
 vars = { CLOCK_PERIOD = "952" }
 
 # the response's forced ones, beside the response and held with it
+# The metal fix keeps the flag on a spare flop, which keeps its spare name in the layout.
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.gen_saturate.response_forced"]
-reason = "loaded with the response in the decode state and held from the acknowledge until the request falls, as the response is"
+from = ["spare_*_dff_*"]
+to = ["u_ring_node.packet"]
+reason = "the flag of forced ones is loaded with the response in the decode state and held from the acknowledge until the request falls, as the response is"
