@@ -137,10 +137,11 @@ proc worst_setup {args} {
 # their own: one strong buffer fed from the tree net above them that leaves the data paths into
 # or out of these registers least short of hold in all, and one buffer for each lane's pair of
 # gates. T1 feeds the carry-save tree, whose shortest paths take the earlier launch. The T0
-# registers are port registers, which sign-off holds within 50 ps of the mean clock arrival, so
-# each lane's buffer is sized to clock them no more than 30 ps early at the slow corner on these
-# estimates, and a feed that can't keep every lane within that is not taken. A lane read 45 ps
-# early here came out 59 ps early on the routed wires. The pins keep 20 ps of setup there
+# registers are port registers, which sign-off holds within 5% of the period (47.6 ps at
+# 1.050 GHz) of the mean clock arrival, so each lane's buffer is sized to clock them no more than
+# 20 ps early at the slow corner on these estimates, and a feed that can't keep every lane within
+# that is not taken. A lane read 45 ps early here came out 59 ps early on the routed wires, and
+# with the spare flops on the tree a lane held to 30 ps came out 50.1 ps early. The pins keep 20 ps of setup there
 # on placement estimates. Their paths are a gate or two, and the one that limits, TVALID into the
 # gates' enables, is left to setup repair.
 
@@ -236,7 +237,7 @@ dict for {lane pair} $lanes {
 }
 
 estimate_parasitics -placement
-set earliest [expr {[mean_clock_arrival clk slow] - 30.0}]
+set earliest [expr {[mean_clock_arrival clk slow] - 20.0}]
 set best_feed ""
 set best_shortfall [expr {[data_hold_shortfall -to $into] + [data_hold_shortfall -from $out_of]}]
 set best_setup [worst_setup -to $into]
