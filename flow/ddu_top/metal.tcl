@@ -27,7 +27,7 @@ proc patch_gates {} {
     set gates {}
 
     # reset, write, state and address, taken off their registers
-    lappend gates [list running $inv [list A [qn {core_reset_n$_DFF_P_}]] Y metal_running]
+    lappend gates [list running $inv [list A [reset_tap]] Y metal_running]
     for {set copy 0} {$copy < 2} {incr copy} {
         lappend gates [list running_copy$copy "$and|$or" [list A metal_running B metal_running] \
             Y metal_running_buffered$copy]
@@ -126,6 +126,38 @@ proc patch_gates {} {
             Y metal_response$bit]
     }
     return $gates
+}
+
+# The reset register's own output is slow and lies on the ports' reset paths, where one more
+# load cost 41 ps, so the patch reads the reset from the strongest buffer of its tree.
+proc reset_tap {} {
+    set block [ord::get_db_block]
+    set frontier [list [[[$block findInst {core_reset_n$_DFF_P_}] findITerm QN] getNet] 0]
+    set best ""
+    set best_drive 0
+    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach {net inverted} $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(INV|BUF)x(\d+)} $master -> kind drive]} continue
+                set out [[$inst findITerm Y] getNet]
+                set polarity [expr {$kind eq "INV" ? !$inverted : $inverted}]
+                lappend next $out $polarity
+                if {!$polarity && $kind eq "BUF" && $drive > $best_drive} {
+                    set best [$out getName]
+                    set best_drive $drive
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {$best eq ""} {
+        utl::error FLW 1134 "metal fix: no buffer on the reset of core_reset_n"
+    }
+    return $best
 }
 
 # The response register's true output comes from an inverter on QN, which feeds both the
