@@ -210,8 +210,8 @@ proc patch_splits {} {
 # counters' top bits keeps close to the registers block, whose flops are clocked about 70 ps
 # later than those by the counters, and the forced flag's input is the path that binds.
 proc patch_weights {} {
-    list top? 30 metal_top? 1 metal_top_n? 1 running 30 write 30 address? 8 state_copy? 30 page* 30 \
-        address_copy? 30 forced_trunk* 4 metal_forced_trunk* 4 forced_mid* 4 metal_forced_mid* 4 \
+    list top? 200 metal_top? 1 metal_top_n? 1 running 200 write 200 address? 8 state_copy? 200 page* 200 \
+        address_copy? 200 forced_trunk* 4 metal_forced_trunk* 4 forced_mid* 4 metal_forced_mid* 4 \
         metal_forced? 4 metal_response* 3 ones* 3 forced_copy* 4 * 8
 }
 
