@@ -6,7 +6,9 @@ TOP_SYNTH_RTL ?= rtl/common/ddu_pkg.sv $(filter-out rtl/common/ddu_pkg.sv,$(sort
   $(sort $(wildcard rtl/top/*.sv)) rtl/partition/$(PART).sv
 TOP_SDC := constraints/ddu_top.sdc
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-TOP_SETTINGS := $(wildcard flow/ddu_top/*.tcl) $(wildcard flow/common/*.tcl) scripts/scan_swap.tcl
+# the ECO's and the metal fix's scripts belong to their own stages
+TOP_SETTINGS := $(filter-out flow/ddu_top/eco.tcl flow/ddu_top/metal.tcl flow/common/eco.tcl flow/common/metal.tcl,\
+  $(wildcard flow/ddu_top/*.tcl) $(wildcard flow/common/*.tcl)) scripts/scan_swap.tcl
 
 # the partition's routed views, else a placement-stage abstract
 # They are named by absolute path, so that make takes them as they stand and never starts the
