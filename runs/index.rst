@@ -322,6 +322,27 @@ column its routing markers.
      - 0
      - 38,154
      - :doc:`r3_release`
+   * - r4
+     - partition
+     - release 1.3, whole sign-off, three revisions
+     - +4.2 (+4.9 ECO, +3.1 metal, at 0.952 ns)
+     - 0
+     - +7.8 (+7.8, +7.8)
+     - 0
+     - 0
+     - 36,056
+     - :doc:`r4_release`
+   * - r4
+     - top
+     - release 1.3, whole sign-off, three revisions; metal fails LVS and
+       routing
+     - +7.5 (+2.2 ECO, +1.5 metal, at 0.952 ns)
+     - 0
+     - +4.3 (+9.9, +9.7)
+     - 0
+     - 0 (4 markers in the metal revision)
+     - 38,054 (38,263 ECO)
+     - :doc:`r4_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
