@@ -12,13 +12,15 @@ F1 was found by the top testbench's own worst-order run on release 1.0 and is
 the reason for release 1.1; it supersedes C5, whose row is kept as it was
 found. H1 to H5 were found by reading the hand-off of release 1.1 as chip
 integration takes it (constraints, flow, views and records), and are the
-reason for release 1.2. None of them changes the RTL.
+reason for release 1.2. None of them changes the RTL. H6 to H10 were found by
+reading the hand-off of release 1.2 in the same way, and are part of release
+1.3 with the spare cells and the metal fix of the counters.
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
 the first layout passes of the partition and the top. ``check-floorplan-*``,
 ``check-scan-*`` and ``check-x-reset`` are the project's own make targets
-beside sign-off. A check marked planned does not exist yet.
+beside sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +72,8 @@ beside sign-off. A check marked planned does not exist yet.
        partition, and only select between next states built from registers.
      - top ``+test=ready_random``, partition ``+test=halves`` and
        ``+test=random``, run p1 (ready and output paths short, fixed in the
-       RTL), the partition's next routed run (planned)
+       RTL), sign-off of the partition in every run since, where the ready
+       paths are the worst setup paths (run r3: +3.6 ps base, +6.2 ps ECO)
    * - R6
      - Pass-through beats merged at the output pushed a sub-bucket beat past
        11 cycles, or let a batch's last beat leave before its pass-through
@@ -109,7 +112,8 @@ beside sign-off. A check marked planned does not exist yet.
      - serious
      - 3% of each level's instances over all rounds, and a setup margin in
        the base's repair.
-     - ECO report per level and round with cumulative counts (planned)
+     - the ECO report of each level and round with cumulative counts
+       (``eco/``, written by ``eco-records`` in every ``make signoff``)
    * - R11
      - Salts and counters in ``ring_clk`` were used by ``clk`` logic.
      - minor
@@ -305,3 +309,80 @@ beside sign-off. A check marked planned does not exist yet.
        other four cannot change what the ports show and are listed as known
        weaknesses in the design specification.
      - sign-off's mutants step at both levels
+   * - H6
+     - The hand-off SDC was written once a mode from the slow libraries and
+       no parasitics, so the port budgets' reference register
+       (``at_mean_arrival``) was chosen on clock latencies without wires. It
+       chose ``u_alloc.write_bank[10]`` in the partition, where sign-off
+       chose ``u_queue.g_bank[3]`` at SS and ``u_sorter.g_stage[6]`` at FF
+       and TT. With the delivered SDC the partition's worst hold in
+       ``func`` at SS read 18.809 ps against sign-off's 11.662 ps (run r3).
+       The delivered SPEF was the flow's own extraction, on which setup read
+       1.004 ps against 3.625 ps.
+     - serious
+     - Each level's SDC is written per mode and corner from its sign-off
+       run's database and parasitics, so the reference is sign-off's at
+       every corner, and the delivered SPEF is the sign-off run's.
+     - ``check-handoff-timing`` re-times every delivered level from its
+       delivered netlist, SPEF, SDC and Liberty in ``func`` and ``shift`` at
+       SS and FF, and compares with sign-off within 1 ps. It fails on the
+       partition's slow SDC with the fast corner's reference (setup 7.504 ps
+       against 3.625 ps).
+   * - H7
+     - The shift views were written by the router with the kit's sequential
+       libraries, which sign-off does not read: with ``scan_en`` held at 1,
+       OpenROAD passes no clock through a clock gate in those libraries, and
+       two of the partition's fourteen chains lose their ``scan_in`` and
+       ``scan_out`` arcs. The router happened to time them. The hand-off list
+       check compared file names only.
+     - minor
+     - Every hand-off session reads the sequential libraries as sign-off
+       and the flat check read them. The top's own shift sign-off times the
+       partitions with their ``func`` views, and the flat check is what times
+       the partitions' chain ends in ``shift`` (integration notes, Views).
+     - ``check-shift-views`` requires setup and hold arcs on every
+       ``scan_in`` and a clock-to-output arc on every ``scan_out`` of every
+       shift view, and fails on a partition view written from the kit's
+       libraries (12 of 14).
+   * - H8
+     - The top's abstract draws its L on the ``OVERLAP`` layer, which the
+       kit's technology LEF does not define. The abstract check passed only on
+       a patched copy of that LEF that was not handed over, and with the kit's
+       LEF alone an integrator gets the full 501.12 x 300.24 um box, the
+       failing case of H4.
+     - serious
+     - A one-layer technology LEF fragment with the ``OVERLAP`` layer is in
+       every top hand-off folder and in the hand-off list. The integration
+       notes say that the layer must join the chip's technology LEF, since
+       OpenROAD reads no second technology.
+     - ``check-top-abstract`` runs with the fragment, where it must pass,
+       and reports what the kit's LEF alone gives. It fails on a folder
+       without the fragment and on a fragment of another layer.
+   * - H9
+     - Hold after routing did not correlate with sign-off. The router's own
+       extraction splits each wire into pieces of at most 50 ohm where
+       sign-off keeps one resistor a segment, and read the register files'
+       write data 4.5 to 7 ps better (the top's ECO round +10.1 ps against
+       sign-off's +3.5 ps in run r3). Any later round could meet the flow's
+       figure and miss sign-off.
+     - serious
+     - Every extraction of the flow (the hold repair after routing at both
+       levels, each ECO and metal-fix round, the views and the reports) runs
+       OpenROAD's extractor on the layout's DEF with the platform's rules,
+       which gives sign-off's SPEF line for line. Each timing session reads
+       the constraints after the parasitics, so the port budgets' reference
+       is chosen as sign-off chooses it. The top repairs hold on that
+       extraction with a margin of 5 ps instead of 10.
+     - the flow-against-sign-off table of run r4 (README): the top within
+       0.4 ps on setup and 0.1 ps on hold, the partition's hold within
+       0.1 ps; the partition's setup reads 3.2 to 8.5 ps worse in the flow,
+       on output ports that the router times harsher, so that gap is
+       pessimistic only and stays open
+   * - H10
+     - The flat timing check took the layout flow's netlists and SPEF,
+       without saying so, whenever a sign-off run's files were missing.
+     - minor
+     - It reads the sign-off runs' files only, lists every file that it
+       reads, and fails when one is missing. A developer can ask for the
+       flow's files by name.
+     - ``check-flat-timing`` fails with a partition run folder missing

@@ -280,8 +280,9 @@ port's output delay.
 
 The top's clock tree is rooted in the strip above partition 1 and reaches
 each partition's clock pin at the middle of its north edge. The partition's
-own insertion delay was 213 ps at the slow corner, with a skew of 50 ps, in
-run p4 of release 1.0; the views of each revision give the current figure. The insertion delay of the whole block, from the ``clk`` pin, is
+own insertion delay is 216 ps at the slow corner, with a skew of 55 ps, in
+the release 1.3 run r4; the views of each revision give the figure of that
+revision. The insertion delay of the whole block, from the ``clk`` pin, is
 given by the top's Liberty views of each revision.
 
 Outline and the link engine's quarter
@@ -291,7 +292,8 @@ The block's outline is an L. Its bounding box is set from the partition's
 size by the rules of the Delaware-DDU design specification, Floorplan, and
 the northeast quarter of the box belongs to the link engine. The outline
 below is that of release 1.1 (run t8, around the partition of run p5), which
-release 1.2 keeps. The ECO freezes the floorplan, so both revisions share it. Release 1.0 had a
+releases 1.2 and 1.3 keep. The timing ECO and the metal fix freeze the
+floorplan, so the three revisions share it. Release 1.0 had a
 partition 2 um lower and a box 4.32 um lower (501.12 x 295.92 um).
 
 .. list-table::
@@ -301,8 +303,8 @@ partition 2 um lower and a box 4.32 um lower (501.12 x 295.92 um).
    * - Item
      - Value
    * - partition
-     - 114 x 126 um (14,364 um2), 48.5% placed and 50.0% routed
-       utilization (run p5)
+     - 114 x 126 um (14,364 um2), 48.6% placed and 50.2% routed
+       utilization with the spare cells (run r4)
    * - partition origins
      - x = 6.912, 131.328, 255.744 and 380.160 um, y = 6.144 um
    * - channels
@@ -382,23 +384,27 @@ the drops of the two levels add.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 12 20 20 20
 
    * - Level
      - Share
      - Drop, base revision
      - Drop, ECO revision
+     - Drop, metal revision
    * - partition, ``VDD`` and ``VSS``
      - 1%
      - 0.68% and 0.60%
      - 0.71% and 0.62%
+     - 0.71% and 0.62%
    * - top, ``VDD`` and ``VSS``
      - 2%
-     - 1.05% and 1.14%
+     - 1.05% and 1.15%
+     - 1.10% and 1.19%
      - 1.10% and 1.19%
 
-The figures are those of the release 1.2 run r3, at 1.000 GHz in the base
-revision and 1.050 GHz in the ECO revision, under the sign-off's workload.
+The figures are those of the release 1.3 run r4, at 1.000 GHz in the base
+revision and 1.050 GHz in the ECO and metal revisions, under the sign-off's
+workload.
 
 Scan and test modes
 -------------------
@@ -543,7 +549,25 @@ routed netlist of the frozen base and to the RTL.
 The top's ECO is made on the partition's ECO views, and the top's ECO GDS
 holds the partition's ECO layout, so the views of the two revisions must not
 be mixed. The base revision is timed at 1.000 ns only, and a chip that runs
-``clk`` at 1.050 GHz must take the ECO revision.
+``clk`` at 1.050 GHz must take the ECO revision or the metal revision.
+
+Metal revision
+--------------
+
+The metal revision changes the 1.050 GHz revision in metal alone: every
+register-ring counter saturates at 2^32 - 1 instead of wrapping (Delaware-DDU
+design specification, Counters). Its new logic takes spare cells of the ECO
+revision's routed layout of each level. No cell is added, removed, moved or
+resized, so the base layers, the outline, the pins and their order, the
+supply grid and the clock tree are those of the ECO revision, and only the
+ring's counter reads change at the ports. It is timed at 0.952 ns like the
+ECO revision. Its views must not be mixed with those of the other revisions:
+the top's metal views and GDS hold the partition's metal views and layout.
+
+Every hand-off folder has a map of the level's spare cells
+(``ddu_partition_spares.csv``, ``ddu_top_spares.csv``) with each spare's
+name, cell, group, place and whether the metal fix took it, for the next fix
+in metal.
 
 What the chip provides
 ----------------------
