@@ -9,9 +9,39 @@ inverse-map entries for every 256-ID batch. It is built in ASAP7 as one top
 level, `ddu_top`, with four copies of one hardened partition, `ddu_partition`,
 and 40 register-file macros.
 
-![Routed top level with its four partitions, run r3](runs/ddu_top_r3_route.png)
+![Routed top level with its four partitions, run r4](runs/ddu_top_r4_route.png)
 
 ## Releases
+
+Release 1.3 describes commit 0c3c0dc. It keeps the RTL of release 1.2 for the
+base and the 1.050 GHz revision, which synthesize byte for byte as 1.2 does,
+and adds three things:
+
+- Spare cells in both levels, about 1% of each level's cells in groups spread
+  over the partition's core and over the top's northwest area and strip
+  (design specification, Spare cells). Both levels were closed again with
+  them at 1.000 GHz, frozen, and taken to 1.050 GHz by a new timing ECO.
+- A third revision, `metal`, in which every register-ring counter saturates
+  at 2^32 - 1 instead of wrapping. The change is a parameter that is off in
+  the base and the ECO revision. It is made in metal alone on the routed ECO
+  revision of each level, on spare cells, with no cell added, removed, moved
+  or resized, under sign-off configurations of its own, `ddu_partition-metal`
+  and `ddu_top-metal`.
+- Mends of five faults that a reading of the 1.2 hand-off found (design
+  review, H6 to H10): the hand-off SDC is written from each sign-off run's
+  parasitics per corner and re-timed against sign-off, the shift views read
+  the libraries as sign-off does and every chain end is checked, the top's
+  L comes with the one-layer LEF fragment that the kit lacks, the flow's
+  extraction is sign-off's, and the flat check no longer falls back on the
+  flow's files.
+
+One `make signoff` from a clean checkout (release run r4,
+`runs/r4_release.rst`) measured every figure below, and the hand-off ran in
+the same build. Five of its six sign-off runs gave SIGNOFF PASS. The top's
+metal revision failed LVS and routing at the partitions' edges and is not
+signed off (Open items). The run started from f4098c5 and was fast-forwarded
+to 0c3c0dc, which changes only the top's metal fix, before that step; the
+record says how the run went.
 
 Release 1.2 describes commit 1760819. It keeps the RTL, outline, pins, macros
 and clock structure of release 1.1 and mends five faults that a reading of
@@ -36,8 +66,9 @@ Both levels were closed again in the layout flow, whose routed repair of the
 top now pads hold to 10 ps, and taken to 1.050 GHz by a new timing ECO in one
 round. One `make signoff` from a clean checkout of 1760819 (release run r3,
 `runs/r3_release.rst`, 84 minutes) gave SIGNOFF PASS for all four
-runs and measured every figure below, and `make handoff` ran in the same
-build.
+runs, and `make handoff` ran in the same build. The record of run r3 gives
+its figures; its boundary table was made by `report-boundary-timing` as
+mended in commit 2858733, rerun on the same build.
 
 Release 1.1 is commit c7c1bbf (release run r2, `runs/r2_release.rst`). It
 gave the allocator's records candidate slots of their own and added the
@@ -62,64 +93,120 @@ place it fails that goal as well (47.79 cycles a batch against 32).
 | 1.0 | 977e120 | d99d2c80ecb0... | d721ba41c534... | `bench_batch_cycles` at most 32, `bench_readout_latency_cycles`, `die_area_um2` of both levels |
 | 1.1 | c7c1bbf | 56b2c6d0839f... | d721ba41c534... | as 1.0, and `bench_batch_cycles_worst_order` at most 32 |
 | 1.2 | 1760819 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
+| 1.3 | 0c3c0dc | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
 
 The digests are those of `signoff/ddu_top.limits.toml` and
 `signoff/ddu_partition.limits.toml` at each commit.
 
-## Targets and results of release 1.2
+## Targets and results of release 1.3
 
-Every figure is from run r3. Setup is at SS and hold at FF unless a row says
-otherwise.
+Every figure below is from run r4 unless its row names another run. Setup is
+at SS and hold at FF unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +3.6 ps, hold +3.4 ps | run r3 |
-| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +6.2 ps, hold +5.1 ps | run r3 |
-| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +13.0 ps, hold +3.5 ps | run r3 |
-| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +7.4 ps, hold +3.5 ps | run r3 |
-| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +9.1 ps (inside a partition), hold +3.5 ps (in the top) | `check-flat-timing` |
-| Flat timing, all five levels, 1.050 GHz | no negative slack | setup +7.1 ps (in the top), hold +3.5 ps (in the top) | `check-flat-timing-eco` |
-| ECO changes | at most 3% of each level's instances | partition 183 (0.51%), top 189 (0.50%), one round each | `eco/` |
-| ECO equivalence | ECO netlist equal to the frozen base netlist and to the RTL | proved at both levels | `equiv-*-eco`, `equiv-*-eco-base` |
+| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +4.2 ps, hold +7.8 ps | run r4 |
+| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +4.9 ps, hold +7.8 ps | run r4 |
+| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +3.1 ps, hold +7.8 ps | run r4 |
+| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +7.5 ps, hold +4.3 ps | run r4 |
+| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.2 ps, hold +9.9 ps | run r4 |
+| Sign-off, top, metal fix | SIGNOFF PASS | FAIL on routing and LVS (open item): setup +1.5 ps, hold +9.7 ps | run r4 |
+| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +0.9 ps (inside a partition), hold +4.3 ps (in the top) | `check-flat-timing` |
+| Flat timing, all five levels, 1.050 GHz | no negative slack | setup +1.6 ps (inside a partition), hold +7.8 ps (inside a partition) | `check-flat-timing-eco` |
+| Flat timing, all five levels, metal fix | no negative slack | setup +1.0 ps (inside a partition), hold +7.8 ps (inside a partition) | `check-flat-timing-metal` |
+| Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 138 (0.38%), top 262 (0.69%, 209 of them hold buffers); SLVT 0.4% and 0.0%; no spare changed | `eco/` |
+| Metal fix | no cell added, removed, moved or resized | none at either level; 114 gates on spares in the partition and 124 in the top | `check-metal-*`, sign-off `frozen` |
+| Metal fix, rerouting | only the touched nets | not met: besides the 180 and 197 touched nets, the router moved the wires of 51 and 102 untouched nets (open item) | `check-metal-*` |
+| Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal netlist equal to the changed RTL and its resynthesis | proved at both levels and every revision | `equiv-*`, sign-off `equiv` and `rtl` |
+| Spare cells | about 1% of each level's cells | partition 396 (18 groups), top 418 (19 groups) | `build/handoff/*/*_spares.csv` |
+| Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2), 48.6% placed, 50.2% routed | `check-floorplan-partition` |
+| Top outline | at most 153,000 um2 | 501.1 x 300.2 um (150,456 um2) | sign-off `size` |
+| Partition size | about 25,000 cells, 8 macros | 30,529 cells in synthesis, 36,056 routed, 8 macros | sign-off `size` |
+| Top's own logic | about 17,000 cells, 8 macros | 27,162 cells in synthesis, 38,054 (base) routed, 8 macros | sign-off `size` |
 | Throughput, hashed keys | one 256-ID batch per 32 cycles | 32.00 cycles | top bench `workload` |
-| Throughput, worst record order | one batch per 32 cycles | 32.00 cycles; 21 allocator cycles a batch with every record queued | top bench `worst_order`, `model/alloc_order.py` |
-| Throughput, random conflict-heavy batches | reported | longest batch 32 cycles | top bench `conflict_random` |
+| Throughput, worst record order | one batch per 32 cycles | 32.00 cycles | top bench `worst_order` |
 | Read-out latency | at most 11 cycles | 7 from the read, 9 from the close | partition bench |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 19 | sign-off `mutants` |
-| Partition outline | at most 14,600 um2, 48% utilization within one point | 114 x 126 um (14,364 um2), 48.4% placed, 50.0% routed | `check-floorplan-partition` |
-| Top outline | at most 153,000 um2 | 501.1 x 300.2 um (150,456 um2) | sign-off `size` |
-| Channels | at most 12 um | 10.42 um | `check-floorplan-top` |
-| Partition size | about 25,000 cells, 8 macros | 30,529 cells in synthesis, 35,788 placed, 8 macros | sign-off `size` |
-| Top's own logic | about 17,000 cells, 8 macros | 27,162 cells in synthesis, 38,154 placed, 8 macros | sign-off `size` |
-| SLVT share | at most 25% per level | 0% base, 0.5% and 0.3% after the ECO | `eco/` |
-| Static IR drop, 1.000 GHz | 1% partition, 2% top | partition 0.68% VDD, 0.60% VSS; top 1.05% VDD, 1.14% VSS | sign-off `ir` |
-| Static IR drop, 1.050 GHz | 1% partition, 2% top | partition 0.71% VDD, 0.62% VSS; top 1.10% VDD, 1.19% VSS | sign-off `ir` |
-| Power (workload) | none | 56.7 mW a partition, 290.9 mW in all; 59.1 mW and 303.0 mW at 1.050 GHz | sign-off `power` |
+| Mutants of the saturating counters | every one caught | 46 of 46 | `check-saturation-mutants` |
+| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal); top 1.05/1.15% (base), 1.10/1.19% (ECO and metal), VDD/VSS | sign-off `ir` |
+| Power (workload) | none | 56.8 mW a partition, 292.2 mW in all; 59.2 mW and 304.3 mW at 1.050 GHz, 304.4 mW with the metal fix | sign-off `power` |
 
-The table below gives, for each sign-off run, its worst hold at FF, the worst
-hold and setup at a register file's pins, and the worst path from the ready
-inputs at SS, as `report-boundary-timing` reads them in the sign-off runs'
-databases and parasitics under the same constraints.
+The table below gives, for the base and ECO sign-off runs, the worst hold at
+FF, the worst hold and setup at a register file's pins, and the worst path
+from the ready inputs at SS, as `report-boundary-timing` read them in run r4
+from the sign-off runs' databases and parasitics under the same constraints.
+The step does not cover the metal revision.
 
 | Run | Worst hold at FF | Register file pin, hold at FF | Register file pin, setup at SS | Ready inputs, setup at SS |
 |---|---|---|---|---|
-| partition, 1.000 GHz | +3.4 ps, `rec_data[49]` to its pin register | +22.1 ps, `u_queue.g_bank[0].g_row[3].entry[9]` to `g_bank[0].u_bank.u_macro/wdata_in[9]` | +127.9 ps, `u_queue.taken_read_row[2]` to `g_bank[6].u_bank.u_macro/wdata_in[2]` | +3.6 ps, `im_ready` to `u_drain.im_outstanding[0]` |
-| partition, 1.050 GHz | +5.1 ps, `rec_data[49]` to its pin register | +22.1 ps, as at 1.000 GHz | +79.9 ps, as at 1.000 GHz | +6.2 ps, `im_ready` to `u_im_out.out_data_n[69]` |
-| top, 1.000 GHz | +3.5 ps, `u_hash5.key[13]` to `u_buffer5.u_ram.u_macro/wdata_in[13]` | +3.5 ps, the same path | +322.4 ps, `u_buffer7.ram_count[0]` to `u_buffer7.u_ram.u_macro/wen_in` | +148.1 ps, `im3_ready` to `u_part3/im_ready` |
-| top, 1.050 GHz | +3.5 ps, as at 1.000 GHz | +3.5 ps, the same path | +274.4 ps, as at 1.000 GHz | +101.4 ps, `im3_ready` to `u_part3/im_ready` |
+| partition, 1.000 GHz | +7.8 ps, `u_alloc.fill_map[78]` to the scan input of `fill_map[98]` | +16.7 ps, `u_alloc.write_half[2]` to `g_bank[3].u_bank.u_macro/waddr_in[4]` | +157.1 ps, `u_queue.taken_read_row[6]` to `g_bank[6].u_bank.u_macro/wdata_in[5]` | +4.3 ps, `uk_ready` to `u_uk_out.out_data_n[5]` |
+| partition, 1.050 GHz | +7.8 ps, as at 1.000 GHz | +16.7 ps, as at 1.000 GHz | +109.1 ps, as at 1.000 GHz | +5.0 ps, as at 1.000 GHz |
+| top, 1.000 GHz | +4.3 ps, `u_hash4.key[27]` to `u_buffer4.u_ram.u_macro/wdata_in[27]` | +4.3 ps, the same path | +342.7 ps, `u_input.t3_table[0]` to `u_buffer7.u_ram.u_macro/wdata_in[37]` | +178.5 ps, `uk3_ready` to `u_part3/uk_ready` |
+| top, 1.050 GHz | +9.9 ps, `u_hash2.product_carry[2]` to `u_hash2.key[2]` | +10.4 ps, `u_hash5.key[29]` to `u_buffer5.u_ram.u_macro/wdata_in[29]` | +294.2 ps, as at 1.000 GHz | +131.7 ps, `uk0_ready` to `u_part0/uk_ready` |
 
-The top's slack counts the partitions by their timing views, and the flat
-timing checks time all five levels together. Macro timing rests on the kit's
-typical-only views, derated by 10% on delays and on setup and hold
-requirements, so every figure through a register file is an estimate. The
-runs and their records are in `runs/`: runs d1 and d2
-(`runs/d2_release_1_2.rst`) are the development runs of release 1.2, and the
-release run r3 rebuilt them from a clean checkout.
+Flow against sign-off (design review, H9), setup at SS and hold at FF in ps,
+from run r4. The flow's figure is its stage's last report on the saved
+layout, now on sign-off's own extraction:
+
+| Level and revision | Setup, flow | Setup, sign-off | Hold, flow | Hold, sign-off |
+|---|---|---|---|---|
+| partition, base | -3.6 | +4.2 | +7.8 | +7.8 |
+| partition, ECO | -3.6 | +4.9 | +7.8 | +7.8 |
+| partition, metal | -0.1 | +3.1 | +7.8 | +7.8 |
+| top, base | +7.3 | +7.5 | +4.4 | +4.3 |
+| top, ECO | +1.8 | +2.2 | +9.9 | +9.9 |
+| top, metal | +1.0 | +1.5 | +9.7 | +9.7 |
+
+The top agrees within 0.4 ps on setup and 0.1 ps on hold, and the
+partition's hold within 0.1 ps. The partition's setup reads 3.2 to 8.5 ps
+worse in the flow, outside the 2 ps asked of it, because the router's timer
+reads the partition's output ports 22 to 32 ps harsher than sign-off
+(`runs/r4_release.rst`). The gap is pessimistic only.
+
+The metal fix of each level, from `eco/*/metal.txt` of run r4:
+
+| Metal fix | Partition | Top |
+|---|---|---|
+| gates on spare cells | 114 | 124 |
+| spares used | INV 15, NAND2 5, NOR2 8, AND2 39, OR2 23, AOI21 5, OAI21 5, AO22 4, DFF 10 | INV 16, NAND2 15, NOR2 5, AND2 27, OR2 39, AOI21 4, OAI21 4, AO22 4, XOR2 1, DFF 9 |
+| spares left (of 396 and 418) | 282 | 294 |
+| nets touched and routed again | 180 | 197 |
+| untouched nets whose wires moved | 51 | 102 |
+| layers changed | M1 to M5 | M1 to M7 |
+| setup at SS, sign-off, ECO and metal | +4.9 ps, +3.1 ps | +2.2 ps, +1.5 ps |
+
+The timing views of every level rest on the register files' typical-only
+views, derated by 10% on delays and on setup and hold requirements, so every
+figure through a register file is an estimate.
 
 ## Open items and weaknesses
 
-Nothing is open in `signoff/pending`. These stand as known weaknesses:
+`signoff/pending` lists four open items. The top's metal revision fails
+sign-off's LVS and routing checks at the partitions' edges: the partition's
+metal fix routed some of its new nets on M5, under the top's supply drops
+onto the partitions' M5 straps. The fix is to route the partition's new
+nets below M5; that run was not made. The other two items are the untouched
+nets that the metal fix's routing moved, below.
 
+These stand as known weaknesses:
+
+- The metal fix's routing also moved the wires of nets that it does not
+  touch (51 in the partition and 102 in the top), whose pins and connections stay as they were.
+  `check-metal-partition` and `check-metal-top` report them and fail, and
+  `signoff/pending` lists both. Routing the touched nets with every other
+  net's wiring held fixed kept those wires in a development run, but left
+  the partition 62 ps short of setup with 3 routing violations
+  (`runs/r4_release.rst`, Development).
+- The partition's flow reads setup on its output ports 22 to 32 ps harsher
+  than sign-off, because the router's timer times an output delay against a
+  reference pin from the reference register's early arrival with
+  reconvergence credit. It also picks a different mean-arrival register.
+  The flow is therefore pessimistic on the partition's setup; its hold
+  agrees with sign-off within 0.1 ps (`tools/README.rst`).
+- The metal revision's netlists are not simulated near the counters' top:
+  a routed netlist takes no deposit, and the sign-off runs never bring a
+  counter near 2^32. The equivalence proofs against the RTL with the
+  saturating counters cover them, and the deposit benches cover that RTL.
 - Allocation worst case: the bound of 32 cycles a batch rests on a search of
   the allocator's model (21 cycles a batch with every record queued) and on
   a cycle model of the stream, not on a proof. No order is known to be
@@ -130,14 +217,20 @@ Nothing is open in `signoff/pending`. These stand as known weaknesses:
   the ports show (design specification, Known weaknesses). Two of those
   reasons rest on proofs run once outside the project's checks, and two on
   reasoning with a monitor, not on a proof.
-- The top's hold margin is 3.5 ps at FF in both revisions, on the write data
-  of a lane buffer's register file, whose view is typical only.
+- The top's hold margin is 4.3 ps at FF in the base revision, on the write
+  data of a lane buffer's register file (`u_hash4.key[27]`), whose view is
+  typical only; the ECO revision has 9.9 ps.
 - The flat timing check counts the port budgets from the mean clock arrival
   of all registers of the block, the partitions' included, and the top's
-  sign-off from those of the top alone, so the two read port paths apart
-  (release 1.1's ECO revision: +14.6 ps against -1.7 ps on one input). Its
-  timer also chose another mean-arrival register than sign-off on a
-  partition read from its netlist alone (`tools/README.rst`).
+  sign-off from those of the top alone, so the two read port paths apart.
+- `check-handoff-timing` compares the worst setup and hold of each delivered
+  view with sign-off's, not every port path, so a wrong reference register
+  shows only where a port path is the worst. The typical corner's SDC is
+  written but not re-timed, and the partition's `func` Liberty views come
+  from the layout flow, on sign-off's extraction.
+- The top's own `shift` sign-off times the partitions with their `func`
+  views, and the flat check is what times the partitions' chain ends in
+  `shift` (integration notes, Views).
 - The allocator's exclusion carries a redundant term: records of one row
   never share a candidate, so excluding a record's own row would change
   nothing. `check-new-mutants` therefore mutates the exclusion elsewhere.
@@ -153,12 +246,12 @@ programs and the step each one runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the benches' port widths, sources, benches, coverage and mutants of both levels, the partition through placement with its checks, equivalence of the placed partition and the synthesized top, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command: model tests, the benches' port widths, sources, benches, coverage and mutants of both levels, the saturating counters' deposit benches, coverage and mutants, the partition through placement with its checks, equivalence of the placed partition and the synthesized top, early sign-off of both levels, and the floorplan check |
 | `make bench` | both testbenches |
 | `make gds-partition views-partition` | the partition to GDS and its views for the top |
 | `make gds-top` | the top to GDS, with the partitions' layouts merged |
-| `make signoff` | every level and both revisions from a clean checkout to GDS, the sign-off command on each, then the project's own checks, the flat timing of both revisions and `report-boundary-timing` (`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`) |
-| `make handoff` | the hand-off views of both revisions of each level under `build/handoff/`: database, DEF, GDS, LEF (the top's as the L), Liberty of both modes and SPEF at each corner, netlist, SDC of each mode, pin order and ECO records, then `check-top-abstract` and `check-handoff-list` |
+| `make signoff` | every level and all three revisions from a clean checkout to GDS (the base, the timing ECO and the metal fix), the sign-off command on each, then the project's own checks, the flat timing of the three revisions and `report-boundary-timing` (`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`) |
+| `make handoff` | the hand-off views of the three revisions of each level under `build/handoff/`: database, DEF, GDS, LEF (the top's as the L, with its `OVERLAP` layer fragment), Liberty of both modes and SPEF and SDC of each mode at each corner, netlist, pin order, spare-cell map and ECO records, then `check-top-abstract`, `check-handoff-list`, `check-shift-views` and `check-handoff-timing` |
 | `python3 model/alloc_order.py` | the search for the allocator's worst record order (`--emit` rewrites the bench's order, `--rule 1.0` searches the rule of release 1.0) |
 
 `build/` holds every result and is never committed.
@@ -178,5 +271,5 @@ programs and the step each one runs are listed in `tools/README.rst`.
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs, their records and pictures |
-| `eco/` | the ECO rounds' changed-instance lists and counts, written by `make eco-records` |
+| `eco/` | the ECO rounds' changed-instance lists and counts, written by `make eco-records`, and each level's metal fix (`metal.txt`), written by `make metal-records` |
 | `tools/` | everything that names the team's programs |
