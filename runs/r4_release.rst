@@ -43,8 +43,11 @@ and runs its own wires past the partition's edge. At all three short places
 a new M5 wire of the partition lies under the top's supply shape
 (``metal_masked21``, ``metal_masked25`` and ``metal_masked26``). The
 partition alone passes, because the top's shapes are not in its layout. The
-fix is to route the partition's new nets below M5, and that run was not made
-in this session. The top's metal revision is therefore not signed off, and
+fix is to route the partition's new nets below M5. Lowering the top routing
+layer of the whole session to M4 does not do it: tried afterwards on the
+development build, it routed every net with M5 wiring anew and left 9,025
+violations. The new nets need a layer limit of their own, and that run was
+not made in this session. The top's metal revision is therefore not signed off, and
 ``signoff/pending`` lists both items. With ``--record`` the record check did
 not apply, and the run wrote its figures to ``runs/signoff.csv``.
 

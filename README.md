@@ -185,7 +185,8 @@ figure through a register file is an estimate.
 sign-off's LVS and routing checks at the partitions' edges: the partition's
 metal fix routed some of its new nets on M5, under the top's supply drops
 onto the partitions' M5 straps. The fix is to route the partition's new
-nets below M5; that run was not made. The other two items are the untouched
+nets alone below M5 (lowering the whole session's top layer rerouted every
+net with M5 wiring); that run was not made. The other two items are the untouched
 nets that the metal fix's routing moved, below.
 
 These stand as known weaknesses:
