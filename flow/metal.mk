@@ -25,7 +25,7 @@ TOP_METAL_FAST_LIBS = $(ECO_FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_METAL_PART_V
 metal_fix = env PLATFORM_DIR=$(PLATFORM_DIR) DDU_ROOT=$(CURDIR) CLOCK_PERIOD=$(ECO_PERIOD) \
   DATABASE=$(abspath $($(1)_METAL)/start.odb) OUTPUT=$(abspath $($(1)_METAL)/final.odb) \
   REPORT=$(abspath $($(1)_METAL)/metal.txt) SDC=$(abspath $($(1)_SDC)) SLOW_LIBS='$(2)' FAST_LIBS='$(3)' \
-  ECO_LEFS='$(ECO_LEFS)' \
+  ECO_LEFS='$(ECO_LEFS)' METAL_ROUTER='$(PNR_SCRIPT)' METAL_KEEPOUT='$($(1)_METAL_KEEPOUT)' \
   $(PNR_SCRIPT) flow/$($(1))/metal.tcl > $($(1)_METAL)/metal.log 2>&1 || (tail -30 $($(1)_METAL)/metal.log; exit 1)
 
 # $(call metal_gds,FOLDER,TOP,DEF,GDS,OTHER GDS)
@@ -53,9 +53,21 @@ $(PART_METAL)/start.odb: $(PART_METAL_START)
 	mkdir -p $(PART_METAL)
 	cp $< $@
 
-METAL_SCRIPTS := flow/common/metal.tcl flow/common/extraction.tcl
+METAL_SCRIPTS := flow/common/metal.tcl flow/common/metal_route.tcl flow/common/metal_markers.tcl \
+  flow/common/extraction.tcl
 
-$(PART_METAL)/final.odb: $(PART_METAL)/start.odb flow/ddu_partition/metal.tcl $(METAL_SCRIPTS) $(PART_SDC)
+# the top's wires, vias and supply drops over the partitions, as the partition's fix must leave them
+PART_METAL_KEEPOUT = $(abspath $(PART_METAL)/top_shapes.txt)
+TOP_METAL_KEEPOUT =
+
+$(PART_METAL)/top_shapes.txt: $(TOP_METAL_START) flow/ddu_partition/top_shapes.tcl
+	mkdir -p $(PART_METAL)
+	env TOP_DATABASE=$(TOP_METAL_START) PARTITION=$(PART) PUSH_LAYERS=M5 PUSH_OUT=$(abspath $@) \
+	  $(PNR_SCRIPT) flow/ddu_partition/top_shapes.tcl > $(PART_METAL)/top_shapes.log 2>&1 || \
+	  (tail -20 $(PART_METAL)/top_shapes.log; exit 1)
+
+$(PART_METAL)/final.odb: $(PART_METAL)/start.odb $(PART_METAL)/top_shapes.txt flow/ddu_partition/metal.tcl \
+    $(METAL_SCRIPTS) $(PART_SDC)
 	$(call metal_fix,PART,$(PART_ECO_SLOW_LIBS),$(PART_ECO_FAST_LIBS))
 
 $(PART_METAL)/final.def: $(PART_METAL)/final.odb

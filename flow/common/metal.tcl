@@ -25,7 +25,7 @@ proc read_extraction {spef} {
 }
 
 proc timing_figures {} {
-    list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]
+    list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]
 }
 
 proc net_at {inst_name pin} {
@@ -325,6 +325,10 @@ proc net_cost {net_name where} {
                 }
             }
             set cost [expr {$cost + $nearest * [weight_of $gate]}]
+            # where the level gives existing drivers a reach, wire beyond it costs far more
+            if {[info exists ::metal_existing_reach]} {
+                set cost [expr {$cost + 20.0 * max(0.0, $nearest - 1000 * $::metal_existing_reach)}]
+            }
         }
         return $cost
     }
@@ -540,10 +544,6 @@ proc touch {name} {
     dict set ::touched $name 1
 }
 
-set_routing_layers -signal [join $metal_layers -] -clock [join $metal_clock_layers -]
-set_global_routing_layer_adjustment [join $metal_layers -] 0.25
-global_route -start_incremental
-
 foreach gate $gates {
     lassign $gate name master inputs output_pin output_net
     if {[$block findNet $output_net] eq "NULL"} {
@@ -587,13 +587,148 @@ foreach name [dict keys $touched] {
     }
 }
 utl::info FLW 1126 "metal fix: [dict size $touched] nets lose their wires"
-global_route -end_incremental
 
-# The router also moves wires of untouched nets to make way for the new ones. Routing the
-# touched nets from the DEF with every other net's wiring held as FIXED kept those wires,
-# but left the partition 60 ps short of setup and with routing violations.
-detailed_route -bottom_routing_layer [lindex $metal_layers 0] -top_routing_layer [lindex $metal_layers 1] \
-    -output_drc $out.drc.rpt -verbose 1
+# The router moves wires of untouched nets to make way for new ones, and a routed database's top
+# layer can't be lowered for some nets alone. So the touched nets are routed in a session of their
+# own from the patched DEF, with every other net held as fixed special shapes and the fix's layers
+# alone allowed, and their wires are laid into this database step by step.
+set route_dir $out.route
+file delete -force $route_dir
+file mkdir $route_dir
+write_def $route_dir/patched.def
+set channel [open $route_dir/touched.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
+
+# Nets that the new wires must not run beside: the clock tree's trunk, whose coupling moves
+# the arrivals at many registers, and the nets of paths with less than the level's margin of
+# setup before the fix. In the timing ECO's layout a new wire beside the data input of
+# such a path, or beside the clock trunk, took the last 8 ps.
+set protected [dict create]
+if {[info exists metal_protect_slack]} {
+    set ends 0
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $metal_protect_slack \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        incr ends
+        foreach pin [[$path_end path] pins] {
+            set net [$pin net]
+            if {$net ne "NULL"} {
+                dict set protected [get_full_name $net] 1
+            }
+        }
+    }
+    # the clock tree's trunk: clock nets that reach no register or macro directly
+    set clocks 0
+    set leaves 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+                set leaf 1
+                break
+            }
+        }
+        if {$leaf} {
+            incr leaves
+        } else {
+            dict set protected [$net getName] 1
+            incr clocks
+        }
+    }
+    if {!$clocks || !$leaves} {
+        utl::error FLW 1160 "metal fix: $clocks clock trunk nets and $leaves leaf nets; a tree has both"
+    }
+    utl::info FLW 1161 "metal fix: [dict size $protected] nets kept clear, $clocks of them the clock trunk and the rest\
+        on $ends paths with less than $metal_protect_slack ps of setup"
+}
+foreach name [dict keys $touched] {
+    dict unset protected $name
+}
+set channel [open $route_dir/protected.txt w]
+puts $channel [join [lsort [dict keys $protected]] \n]
+close $channel
+set route_env [list ROUTE_LEFS [layout_lefs $platform $route_dir] ROUTE_DEF $route_dir/patched.def \
+    ROUTE_TOUCHED $route_dir/touched.txt ROUTE_PROTECTED $route_dir/protected.txt \
+    ROUTE_LAYERS $metal_layers ROUTE_CLOCK_LAYERS $metal_clock_layers \
+    ROUTE_KEEPOUT [expr {[info exists metal_keepout] ? $metal_keepout : ""}] \
+    ROUTE_SPACING [expr {[info exists metal_spacing] ? $metal_spacing : 1}] \
+    ROUTE_WIRES $route_dir/wires.txt ROUTE_DRC $out.drc.rpt]
+foreach {name value} $route_env {
+    set ::env($name) $value
+}
+file delete -force $out.drc.rpt
+if {[catch {exec {*}$::env(METAL_ROUTER) [file join [file dirname [info script]] metal_route.tcl] \
+        > $route_dir/route.log 2>@1} message]} {
+    utl::error FLW 1162 "metal fix: the router session failed ($message), see $route_dir/route.log"
+}
+if {![file exists $route_dir/wires.txt] || ![file exists $out.drc.rpt]} {
+    utl::error FLW 1163 "metal fix: the router session wrote no wires or no violation report,\
+        see $route_dir/route.log"
+}
+
+# the touched nets' wires, as the router session left them
+set encoder [odb::dbWireEncoder]
+set tech [ord::get_db_tech]
+set laid 0
+set file [open $route_dir/wires.txt]
+while {[gets $file line] >= 0} {
+    lassign $line name steps
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $touched $name]} {
+        utl::error FLW 1164 "metal fix: the router session returned wires of $name, which the fix does not touch"
+    }
+    if {[$net getWire] ne "NULL"} {
+        utl::error FLW 1165 "metal fix: $name has wires already"
+    }
+    $encoder begin [odb::dbWire_create $net]
+    foreach step $steps {
+        set args [lassign $step op]
+        switch $op {
+            PATH {
+                lassign $args layer type
+                $encoder newPath [$tech findLayer $layer] $type
+            }
+            POINT {
+                $encoder addPoint {*}$args
+            }
+            POINT_EXT {
+                $encoder addPoint {*}$args
+            }
+            TECH_VIA {
+                $encoder addTechVia [$tech findVia $args]
+            }
+            VIA {
+                set via [$block findVia $args]
+                if {$via eq "NULL"} {
+                    utl::error FLW 1166 "metal fix: $name uses via $args, which this database lacks"
+                }
+                $encoder addVia $via
+            }
+            RECT {
+                $encoder addRect {*}$args
+            }
+            ITERM {
+                lassign $args inst_name pin
+                $encoder addITerm [[$block findInst $inst_name] findITerm $pin]
+            }
+            BTERM {
+                $encoder addBTerm [$block findBTerm $args]
+            }
+            default {
+                utl::error FLW 1167 "metal fix: unknown wire step $op of $name"
+            }
+        }
+    }
+    $encoder end
+    incr laid
+}
+close $file
+if {$laid != [dict size $touched]} {
+    utl::error FLW 1168 "metal fix: wires of $laid nets came back, [dict size $touched] were touched"
+}
+utl::info FLW 1169 "metal fix: wires of $laid nets laid in"
 set file [open $out.drc.rpt]
 set violations [regexp -all -line {^violation type} [read $file]]
 close $file
@@ -614,7 +749,8 @@ puts $file "[llength $gates] gates on spares, [expr {[llength $rewires] / 3}] pi
 puts $file "[dict size $touched] nets touched and routed again, $violations routing violations left"
 puts $file ""
 puts $file "timing with the layout constraints (ps)   before   after"
-foreach label {"setup WNS, slow" "hold WNS, fast"} before $timing_before after $timing_after {
+foreach label {"setup WNS, slow" "hold WNS, fast" "pins over the slew limit"} before $timing_before \
+    after $timing_after {
     puts $file [format "%-40s %8.1f %8.1f" $label $before $after]
 }
 puts $file ""

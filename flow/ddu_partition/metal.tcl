@@ -1,5 +1,17 @@
+# The fix may use M2 to M5, but keeps clear of every top wire, via and supply drop over the
+# partitions: the top routes in the gaps of the partition's M5 and lands its grid on the M5
+# straps, so those shapes come down from the top's timing-ECO layout as blockages.
 set metal_layers {M2 M5}
 set metal_clock_layers {M4 M5}
+set metal_keepout $::env(METAL_KEEPOUT)
+# the fix's nets run among fixed wires, at twice each layer's spacing, and off the tracks beside
+# the clock trunk and nets of paths with less than 10 ps of setup
+set metal_spacing 2
+set metal_protect_slack 10
+# An existing driver that a patch gate reads may be as weak as an x1 gate (the read data's
+# OA331x1): a gate more than 60 um from it costs far more. A mask 117 um from its driver broke
+# the slew limit without it.
+set metal_existing_reach 60
 
 proc qn {name} { net_at $name QN }
 proc d {name} { net_at $name D }
@@ -10,8 +22,10 @@ proc d {name} { net_at $name D }
 # registers alone, so no new logic waits for the adders, and in that cycle the fall reads
 # as saturated.
 # Every existing register output that the patch reads takes one gate beside it, and the
-# patch reads that gate, so the counters' own paths see one small load more. The address
-# takes an AND gate used as a buffer, for its drive.
+# patch reads that gate, so the counters' own paths see one small load more. Bit 31 and
+# the address take an AND or OR gate used as a buffer, for its drive. The fall is a NAND
+# of the buffered bit and the earlier bit, whose inverter sits behind the flop, off the
+# path that the period binds.
 proc patch_gates {} {
     set inv INVx1
     set nand NAND2x1
@@ -54,38 +68,34 @@ proc patch_gates {} {
     # two flops a counter
     for {set counter 0} {$counter < 5} {incr counter} {
         set top_n [qn "counter\[[expr {32 * $counter + 31}]\]\$_SDFF_PP0_"]
-        lappend gates [list top$counter $inv [list A $top_n] Y metal_top$counter]
+        lappend gates [list top$counter "$and|$or" [list A $top_n B $top_n] Y metal_top_n$counter]
         lappend gates [list kill$counter $oai [list A1 metal_clear_n[expr {$counter % 2}] \
             A2 metal_select_n$counter B metal_running_buffered[expr {$counter % 2}]] Y metal_kill$counter]
-        lappend gates [list top_copy$counter $inv [list A metal_top$counter] Y metal_top_n$counter]
         lappend gates [list stays_high$counter $nor [list A metal_top_n$counter B metal_kill$counter] \
             Y metal_stays_high$counter]
         lappend gates [list was_high$counter $flop [list D metal_stays_high$counter] QN metal_was_low$counter]
-        lappend gates [list fell$counter $or [list A metal_was_low$counter B metal_top$counter] Y metal_fell_n$counter]
+        lappend gates [list was_high_copy$counter $inv [list A metal_was_low$counter] Y metal_was_high$counter]
+        lappend gates [list fell$counter $nand [list A metal_was_high$counter B metal_top_n$counter] \
+            Y metal_fell_n$counter]
         lappend gates [list next$counter $aoi \
             [list A1 metal_saturated_n$counter A2 metal_fell_n$counter B metal_kill$counter] Y metal_next$counter]
         lappend gates [list flag$counter $flop [list D metal_next$counter] QN metal_saturated_n$counter]
-        lappend gates [list hidden$counter $and [list A metal_saturated_n$counter B metal_fell_n$counter] \
-            Y metal_hidden$counter]
+        lappend gates [list term$counter $aoi \
+            [list A1 metal_saturated_n$counter A2 metal_fell_n$counter B metal_select_n$counter] Y metal_term$counter]
     }
 
-    # The addressed counter's flag, inverted, turns the masks off, except in reset. The
-    # mask enable goes out through two AND gates and eight more, used as buffers, each
-    # copy for the loads nearest it.
-    lappend gates [list hidden01 $mux [list A1 metal_hidden0 A2 metal_address_n0 B1 metal_hidden1 \
-        B2 metal_address0] Y metal_hidden01]
-    lappend gates [list hidden23 $mux [list A1 metal_hidden2 A2 metal_address_n0 B1 metal_hidden3 \
-        B2 metal_address0] Y metal_hidden23]
-    lappend gates [list hidden03 $mux [list A1 metal_hidden01 A2 metal_address_n1 B1 metal_hidden23 \
-        B2 metal_address1] Y metal_hidden03]
-    lappend gates [list above00 $or [list A metal_address1 B metal_address0] Y metal_above00]
-    lappend gates [list hidden4_only $or [list A metal_hidden4 B metal_above00] Y metal_hidden4_only]
-    lappend gates [list hidden_all $mux [list A1 metal_hidden03 A2 metal_address_n2 B1 metal_hidden4_only \
-        B2 metal_address2] Y metal_hidden_all]
-    lappend gates [list reset_copy $inv [list A metal_running] Y metal_reset]
-    lappend gates [list keep $or [list A metal_hidden_all B metal_reset] Y metal_keep]
+    # The addressed counter's flag, inverted, turns the masks off, except in reset. A
+    # counter's term is high where it is addressed and saturated or falling; the masks are
+    # kept unless a term is high and the block is out of reset. Two OAI gates each make the
+    # mask enable from an OR tree of the terms, and eight AND or OR gates, used as buffers,
+    # carry it on, each copy for the loads nearest it. Eight levels lie between bit 31 and
+    # a mask, none of them a multiplexer.
+    lappend gates [list any01 $or [list A metal_term0 B metal_term1] Y metal_any01]
+    lappend gates [list any23 $or [list A metal_term2 B metal_term3] Y metal_any23]
+    lappend gates [list any03 $or [list A metal_any01 B metal_any23] Y metal_any03]
     for {set copy 0} {$copy < 2} {incr copy} {
-        lappend gates [list keep_trunk$copy "$and|$or" [list A metal_keep B metal_keep] Y metal_keep_trunk$copy]
+        lappend gates [list keep_trunk$copy $oai [list A1 metal_any03 A2 metal_term4 \
+            B metal_running_buffered$copy] Y metal_keep_trunk$copy]
     }
     for {set copy 0} {$copy < 8} {incr copy} {
         lappend gates [list keep$copy "$and|$or" [list A metal_keep_trunk[expr {$copy / 4}] \
@@ -106,8 +116,8 @@ proc patch_splits {} {
 # The inverters stay beside the registers that they read, and the path from the flags to
 # the masks is the one that the period binds.
 proc patch_weights {} {
-    list running 30 clear_copy? 30 address_copy? 30 top? 30 keep 8 metal_top? 6 metal_address* 6 metal_hidden* 8 \
-        metal_keep* 6 metal_masked* 4 mask* 4 hidden* 8 fell? 6 metal_fell_n* 6
+    list running 30 clear_copy? 30 address_copy? 30 top? 30 keep_trunk? 8 metal_top_n? 6 metal_address* 6 \
+        metal_term* 8 metal_any* 8 metal_keep* 6 metal_masked* 4 mask* 4 term? 8 any?? 8 fell? 6 metal_fell_n* 6
 }
 
 proc patch_rewires {} {

@@ -1,5 +1,9 @@
 set metal_layers {M2 M7}
 set metal_clock_layers {M4 M7}
+# The fix's nets run among fixed wires, at twice each layer's spacing. The top keeps no net
+# clear of them: kept off the tracks beside the clock trunk, its response gates' wires went
+# round, and two pins broke the slew limit with setup 1.9 ps short (development run m8).
+set metal_spacing 2
 
 proc qn {name} { net_at $name QN }
 proc d {name} { net_at $name D }
