@@ -14,7 +14,9 @@ found. H1 to H5 were found by reading the hand-off of release 1.1 as chip
 integration takes it (constraints, flow, views and records), and are the
 reason for release 1.2. None of them changes the RTL. H6 to H10 were found by
 reading the hand-off of release 1.2 in the same way, and are part of release
-1.3 with the spare cells and the metal fix of the counters.
+1.3 with the spare cells and the metal fix of the counters. H11 was found by
+the first release run of 1.3 (run r4), whose top metal revision failed
+sign-off.
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
@@ -386,3 +388,22 @@ beside sign-off.
        reads, and fails when one is missing. A developer can ask for the
        flow's files by name.
      - ``check-flat-timing`` fails with a partition run folder missing
+   * - H11
+     - The metal fix's router moved the wires of untouched nets to make way
+       for its new ones (51 in the partition and 102 in the top in run r4),
+       and the partition's fix put new wires on M5 in the gaps where the top
+       routes its own nets and lands its supply on the partitions' M5
+       straps. The partition's metal revision passed sign-off alone, and the
+       top's failed LVS (supply shorts at three partitions) and routing.
+     - serious
+     - The touched nets are routed in a router session of their own, with
+       every other net held as fixed special shapes of the same geometry,
+       at twice each layer's spacing, and their wires are laid into the
+       database. The partition's fix takes the top's wires, vias and supply
+       shapes on M5 over the partitions, from the top's timing-ECO layout,
+       as routing blockages. The partition's new logic was rebuilt to meet
+       0.952 ns among the fixed wires (run r5, Development).
+     - ``check-metal-partition`` and ``check-metal-top`` (every changed wire
+       on a net whose pins changed), which failed on run r4's fix; the
+       ``ddu_top-metal`` sign-off of run r5; ``tests/test_metal_markers.py``
+       for the count of the fix's own routing violations

@@ -564,6 +564,12 @@ ring's counter reads change at the ports. It is timed at 0.952 ns like the
 ECO revision. Its views must not be mixed with those of the other revisions:
 the top's metal views and GDS hold the partition's metal views and layout.
 
+The partition's fix routes on M2 to M5 and keeps clear of every wire, via and
+supply drop that the top's ECO revision has on M5 over the partitions, so the
+top's metal revision keeps the ECO revision's wiring over the partitions. The
+partition's metal abstract differs from its ECO abstract on M5 only where the
+top has no metal there.
+
 Every hand-off folder has a map of the level's spare cells
 (``ddu_partition_spares.csv``, ``ddu_top_spares.csv``) with each spare's
 name, cell, group, place and whether the metal fix took it, for the next fix
