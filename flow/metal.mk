@@ -18,6 +18,8 @@ PART_METAL_START ?= $(abspath $(PART_ECO)/final.odb)
 TOP_METAL_START ?= $(abspath $(TOP_ECO)/final.odb)
 TOP_METAL_PART_VIEWS ?= $(abspath $(PART_METAL)/views)
 TOP_METAL_PART_GDS ?= $(abspath $(PART_METAL)/final.gds)
+# the ECO revision's partition views, whose published abstract the metal revision's abstract extends
+PART_METAL_ECO_VIEWS ?= $(PART_ECO)/views
 TOP_METAL_SLOW_LIBS = $(ECO_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_METAL_PART_VIEWS)/$(PART)_slow.lib
 TOP_METAL_FAST_LIBS = $(ECO_FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_METAL_PART_VIEWS)/$(PART)_fast.lib
 
@@ -89,9 +91,11 @@ $(PART_METAL)/%.timing.txt: $(PART_METAL)/%.odb flow/common/report_timing.tcl
 $(PART_METAL)/%.hold.txt: $(PART_METAL)/%.odb flow/common/report_timing.tcl
 	CLOCK_PERIOD=$(ECO_PERIOD) $(call report_timing,$<,$@,$(PART_ECO_FAST_LIBS),$(PART_SDC),route)
 
-# the partition's views for the top's metal fix, one session a corner
+# the partition's views for the top's metal fix, one session a corner; the published abstract is
+# the ECO revision's, with the shapes that the fix added laid into its cover as drawn
 $(PART_METAL)/views/$(PART).lef: $(PART_METAL)/final.odb $(PART_METAL)/final.def $(PART_SDC) \
-    flow/ddu_partition/eco_views.tcl flow/ddu_partition/routed_metal.tcl flow/ddu_partition/abstract_windows.py
+    flow/ddu_partition/eco_views.tcl flow/ddu_partition/routed_metal.tcl flow/ddu_partition/abstract_windows.py \
+    flow/ddu_partition/metal_abstract.py $(PART_METAL_ECO_VIEWS)/$(PART).lef
 	mkdir -p $(PART_METAL)/views
 	grep -v set_driving_cell $(PART_SDC) > $(PART_METAL)/views/views.sdc
 	for corner in slow fast typical; do \
@@ -105,7 +109,11 @@ $(PART_METAL)/views/$(PART).lef: $(PART_METAL)/final.odb $(PART_METAL)/final.def
 	    VIEWS=$(abspath $(PART_METAL)/views) \
 	    $(PNR_SCRIPT) flow/ddu_partition/eco_views.tcl > $(PART_METAL)/views/$$corner.log 2>&1 || exit 1; \
 	done
-	$(call partition_abstract,$(PART_METAL)/final.def,$(PART_METAL)/views)
+	env PART_DEF=$(abspath $(PART_METAL)/final.def) METAL_LEF=$(abspath $(PART_METAL)/views)/metal.lef \
+	  $(PNR_SCRIPT) flow/ddu_partition/routed_metal.tcl > $(PART_METAL)/views/metal.log 2>&1
+	python3 flow/ddu_partition/metal_abstract.py --eco $(PART_METAL_ECO_VIEWS)/$(PART).lef \
+	  --eco-metal $(PART_METAL_ECO_VIEWS)/metal.lef --metal $(PART_METAL)/views/metal.lef \
+	  --out $@ > $(PART_METAL)/views/abstract.log
 
 # top, on the partition's metal-fix views and GDS
 metal-top: $(TOP_METAL)/final.def $(TOP_METAL)/final.v $(TOP_METAL)/final.gds \
