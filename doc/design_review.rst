@@ -15,8 +15,8 @@ integration takes it (constraints, flow, views and records), and are the
 reason for release 1.2. None of them changes the RTL. H6 to H10 were found by
 reading the hand-off of release 1.2 in the same way, and are part of release
 1.3 with the spare cells and the metal fix of the counters. H11 was found by
-the first release run of 1.3 (run r4), whose top metal revision failed
-sign-off.
+the first two release runs of 1.3 (runs r4 and r5), whose top metal revision
+failed sign-off.
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
@@ -375,9 +375,9 @@ beside sign-off.
        the constraints after the parasitics, so the port budgets' reference
        is chosen as sign-off chooses it. The top repairs hold on that
        extraction with a margin of 5 ps instead of 10.
-     - the flow-against-sign-off table of run r4 (README): the top within
+     - the flow-against-sign-off table of run r6 (README): the top within
        0.4 ps on setup and 0.1 ps on hold, the partition's hold within
-       0.1 ps; the partition's setup reads 3.2 to 8.5 ps worse in the flow,
+       0.1 ps; the partition's setup reads 3.7 to 8.5 ps worse in the flow,
        on output ports that the router times harsher, so that gap is
        pessimistic only and stays open
    * - H10
@@ -394,7 +394,11 @@ beside sign-off.
        and the partition's fix put new wires on M5 in the gaps where the top
        routes its own nets and lands its supply on the partitions' M5
        straps. The partition's metal revision passed sign-off alone, and the
-       top's failed LVS (supply shorts at three partitions) and routing.
+       top's failed LVS (supply shorts at three partitions) and routing. In
+       run r5, with the new wires clear of the top's metal, the top's
+       routing still read five supply shorts to the partition's metal
+       abstract, whose cover, written anew, grew the new M5 wires into
+       blocks over the top's supply drops.
      - serious
      - The touched nets are routed in a router session of their own, with
        every other net held as fixed special shapes of the same geometry,
@@ -402,8 +406,11 @@ beside sign-off.
        database. The partition's fix takes the top's wires, vias and supply
        shapes on M5 over the partitions, from the top's timing-ECO layout,
        as routing blockages. The partition's new logic was rebuilt to meet
-       0.952 ns among the fixed wires (run r5, Development).
+       0.952 ns among the fixed wires (run r5, Development). The partition's
+       metal abstract is its ECO abstract with the fix's new shapes added as
+       drawn.
      - ``check-metal-partition`` and ``check-metal-top`` (every changed wire
-       on a net whose pins changed), which failed on run r4's fix; the
-       ``ddu_top-metal`` sign-off of run r5; ``tests/test_metal_markers.py``
-       for the count of the fix's own routing violations
+       on a net whose pins changed), which failed on run r4's fix and passed
+       on run r5's; the ``ddu_top-metal`` sign-off of run r6;
+       ``tests/test_metal_markers.py`` for the count of the fix's own routing
+       violations and ``tests/test_metal_abstract.py`` for the abstract

@@ -281,7 +281,7 @@ port's output delay.
 The top's clock tree is rooted in the strip above partition 1 and reaches
 each partition's clock pin at the middle of its north edge. The partition's
 own insertion delay is 216 ps at the slow corner, with a skew of 55 ps, in
-the release 1.3 run r4; the views of each revision give the figure of that
+the release 1.3 run r6; the views of each revision give the figure of that
 revision. The insertion delay of the whole block, from the ``clk`` pin, is
 given by the top's Liberty views of each revision.
 
@@ -304,7 +304,7 @@ partition 2 um lower and a box 4.32 um lower (501.12 x 295.92 um).
      - Value
    * - partition
      - 114 x 126 um (14,364 um2), 48.6% placed and 50.2% routed
-       utilization with the spare cells (run r4)
+       utilization with the spare cells (run r6)
    * - partition origins
      - x = 6.912, 131.328, 255.744 and 380.160 um, y = 6.144 um
    * - channels
@@ -402,7 +402,7 @@ the drops of the two levels add.
      - 1.10% and 1.19%
      - 1.10% and 1.19%
 
-The figures are those of the release 1.3 run r4, at 1.000 GHz in the base
+The figures are those of the release 1.3 run r6, at 1.000 GHz in the base
 revision and 1.050 GHz in the ECO and metal revisions, under the sign-off's
 workload.
 
@@ -567,8 +567,11 @@ the top's metal views and GDS hold the partition's metal views and layout.
 The partition's fix routes on M2 to M5 and keeps clear of every wire, via and
 supply drop that the top's ECO revision has on M5 over the partitions, so the
 top's metal revision keeps the ECO revision's wiring over the partitions. The
-partition's metal abstract differs from its ECO abstract on M5 only where the
-top has no metal there.
+partition's metal abstract is its ECO abstract with the shapes that the fix
+added on M2 to M5 laid into the cover as drawn: none of them meets the top's
+metal, and the wires that the fix took away stay under the ECO cover, so the
+cover holds more metal than there is, never less. A cover written anew grows
+the new wires into blocks over the top's supply drops (run r5).
 
 Every hand-off folder has a map of the level's spare cells
 (``ddu_partition_spares.csv``, ``ddu_top_spares.csv``) with each spare's

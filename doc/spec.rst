@@ -758,7 +758,7 @@ Size
 ``SLOTS`` sets the sorter width, the bank count and the beat widths. It is
 8, and may be 4 to 16 if the first synthesis is far from the estimates
 below. The first synthesized counts are those of runs p1 and t1, and the
-current ones those of the release 1.3 run r4, by sign-off's count, which
+current ones those of the release 1.3 run r6, by sign-off's count, which
 synthesizes as release 1.2 did. The spare cells are added in the layout and
 are not counted here. The RTL
 grew with the allocator and drain hold of release 1.1, and the top's count
@@ -771,8 +771,8 @@ moves with the constraints that synthesis reads.
    * - Level
      - Cells, estimate
      - Cells, first synthesis
-     - Cells, run r4
-     - Flip-flops, run r4
+     - Cells, run r6
+     - Flip-flops, run r6
      - Macros
    * - ``ddu_partition``
      - 25,000 (x4)
@@ -794,14 +794,14 @@ moves with the constraints that synthesis reads.
      - 40
 
 The partition was 14% over its estimate at the first synthesis and is 22%
-over in run r4. Three quarters of its flip-flops are
+over in run r6. Three quarters of its flip-flops are
 in the 40-entry input queue (1,960), the two output FIFOs with their output
 registers (2,652, with six entries each) and the sorter pipeline (1,407).
 ``SLOTS`` stays at 8, because 4 would halve the sorter but double the
 sub-bucket reads per batch, and 16 would double the banks and the sorter.
 
 The top's own logic was 53% over its estimate at the first synthesis (60%
-in run r4), while its flip-flops are close
+in run r6), while its flip-flops are close
 to the 7,500 assumed for its scan chains. The excess is combinational. The
 crossbar has sixteen port multiplexers, each selecting one of sixteen 42-bit
 candidates, and the salt store has 2,048 flip-flops behind a 64-to-1 read

@@ -364,6 +364,26 @@ column its routing markers.
      - 0 (5 shorts to the partition's abstract in the metal revision)
      - 38,054 (38,263 ECO)
      - :doc:`r5_release`
+   * - r6
+     - partition
+     - release 1.3, whole sign-off, three revisions
+     - +4.2 (+4.9 ECO, +3.9 metal, at 0.952 ns)
+     - 0
+     - +7.8 (+7.8, +7.8)
+     - 0
+     - 0
+     - 36,056
+     - :doc:`r6_release`
+   * - r6
+     - top
+     - release 1.3, whole sign-off, three revisions
+     - +7.5 (+2.2 ECO, +0.6 metal, at 0.952 ns)
+     - 0
+     - +4.3 (+9.9, +9.4)
+     - 0
+     - 0
+     - 38,054 (38,263 ECO)
+     - :doc:`r6_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.

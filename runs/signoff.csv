@@ -31,13 +31,13 @@ ddu_partition-metal,core_area_um2,13829.4
 ddu_partition-metal,die_area_um2,14364
 ddu_partition-metal,excepted_endpoints,28
 ddu_partition-metal,exceptions,6
-ddu_partition-metal,hold_slack_ns,0.007848
+ddu_partition-metal,hold_slack_ns,0.007838
 ddu_partition-metal,period_ns,0.952
-ddu_partition-metal,power_mw,59.2113
-ddu_partition-metal,setup_slack_ns,0.003112
+ddu_partition-metal,power_mw,59.2135
+ddu_partition-metal,setup_slack_ns,0.003927
 ddu_partition-metal,synth_cells,30630
 ddu_partition-metal,timed_endpoints,34238
-ddu_partition-metal,wire_length_um,262521
+ddu_partition-metal,wire_length_um,262258
 ddu_top-base,bench_batch_cycles,32
 ddu_top-base,bench_batch_cycles_conflict_worst,32
 ddu_top-base,bench_batch_cycles_pairs_order,32
@@ -81,11 +81,11 @@ ddu_top-metal,core_area_um2,148730
 ddu_top-metal,die_area_um2,150456
 ddu_top-metal,excepted_endpoints,511
 ddu_top-metal,exceptions,17
-ddu_top-metal,hold_slack_ns,0.009724
+ddu_top-metal,hold_slack_ns,0.009367
 ddu_top-metal,max_delays_ns,15.952
 ddu_top-metal,period_ns,0.952
-ddu_top-metal,power_mw,304.371
-ddu_top-metal,setup_slack_ns,0.001471
+ddu_top-metal,power_mw,304.381
+ddu_top-metal,setup_slack_ns,0.000578
 ddu_top-metal,synth_cells,27115
 ddu_top-metal,timed_endpoints,34335
-ddu_top-metal,wire_length_um,549749
+ddu_top-metal,wire_length_um,550436

@@ -9,13 +9,13 @@ inverse-map entries for every 256-ID batch. It is built in ASAP7 as one top
 level, `ddu_top`, with four copies of one hardened partition, `ddu_partition`,
 and 40 register-file macros.
 
-![Routed top level with its four partitions, run r4](runs/ddu_top_r4_route.png)
+![Routed top level of the metal revision with its four partitions, run r6](runs/ddu_top_r6_route.png)
 
 ## Releases
 
-Release 1.3 describes commit 0c3c0dc. It keeps the RTL of release 1.2 for the
+Release 1.3 describes commit 5b80579. It keeps the RTL of release 1.2 for the
 base and the 1.050 GHz revision, which synthesize byte for byte as 1.2 does,
-and adds three things:
+and adds these:
 
 - Spare cells in both levels, about 1% of each level's cells in groups spread
   over the partition's core and over the top's northwest area and strip
@@ -34,14 +34,18 @@ and adds three things:
   L comes with the one-layer LEF fragment that the kit lacks, the flow's
   extraction is sign-off's, and the flat check no longer falls back on the
   flow's files.
+- A metal fix that reroutes only the nets it touches, clear of the top's
+  metal over the partitions (design review, H11), found by the first two
+  release runs.
 
-One `make signoff` from a clean checkout (release run r4,
-`runs/r4_release.rst`) measured every figure below, and the hand-off ran in
-the same build. Five of its six sign-off runs gave SIGNOFF PASS. The top's
-metal revision failed LVS and routing at the partitions' edges and is not
-signed off (Open items). The run started from f4098c5 and was fast-forwarded
-to 0c3c0dc, which changes only the top's metal fix, before that step; the
-record says how the run went.
+One `make signoff` from a clean checkout of 5b80579 (release run r6,
+`runs/r6_release.rst`) measured every figure below, and `make handoff` ran in
+the same build. All six sign-off runs gave SIGNOFF PASS, and every project
+check passed. The two runs before it failed only on the top's metal
+revision: run r4 (`runs/r4_release.rst`, commit 0c3c0dc) on LVS and routing,
+where the metal fix had moved untouched nets and put partition wires under
+the top's supply, and run r5 (`runs/r5_release.rst`, commit a71e7d1) on
+routing, against the partition's metal abstract.
 
 Release 1.2 describes commit 1760819. It keeps the RTL, outline, pins, macros
 and clock structure of release 1.1 and mends five faults that a reading of
@@ -93,30 +97,30 @@ place it fails that goal as well (47.79 cycles a batch against 32).
 | 1.0 | 977e120 | d99d2c80ecb0... | d721ba41c534... | `bench_batch_cycles` at most 32, `bench_readout_latency_cycles`, `die_area_um2` of both levels |
 | 1.1 | c7c1bbf | 56b2c6d0839f... | d721ba41c534... | as 1.0, and `bench_batch_cycles_worst_order` at most 32 |
 | 1.2 | 1760819 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
-| 1.3 | 0c3c0dc | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
+| 1.3 | 5b80579 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
 
 The digests are those of `signoff/ddu_top.limits.toml` and
 `signoff/ddu_partition.limits.toml` at each commit.
 
 ## Targets and results of release 1.3
 
-Every figure below is from run r4 unless its row names another run. Setup is
+Every figure below is from run r6 unless its row names another run. Setup is
 at SS and hold at FF unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +4.2 ps, hold +7.8 ps | run r4 |
-| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +4.9 ps, hold +7.8 ps | run r4 |
-| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +3.1 ps, hold +7.8 ps | run r4 |
-| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +7.5 ps, hold +4.3 ps | run r4 |
-| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.2 ps, hold +9.9 ps | run r4 |
-| Sign-off, top, metal fix | SIGNOFF PASS | FAIL on routing and LVS (open item): setup +1.5 ps, hold +9.7 ps | run r4 |
+| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +4.2 ps, hold +7.8 ps | run r6 |
+| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +4.9 ps, hold +7.8 ps | run r6 |
+| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +3.9 ps, hold +7.8 ps | run r6 |
+| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +7.5 ps, hold +4.3 ps | run r6 |
+| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.2 ps, hold +9.9 ps | run r6 |
+| Sign-off, top, metal fix | SIGNOFF PASS | PASS: setup +0.6 ps, hold +9.4 ps | run r6 |
 | Flat timing, all five levels, 1.000 GHz | no negative slack | setup +0.9 ps (inside a partition), hold +4.3 ps (in the top) | `check-flat-timing` |
 | Flat timing, all five levels, 1.050 GHz | no negative slack | setup +1.6 ps (inside a partition), hold +7.8 ps (inside a partition) | `check-flat-timing-eco` |
-| Flat timing, all five levels, metal fix | no negative slack | setup +1.0 ps (inside a partition), hold +7.8 ps (inside a partition) | `check-flat-timing-metal` |
+| Flat timing, all five levels, metal fix | no negative slack | setup +0.2 ps (in the top), hold +7.8 ps (inside a partition) | `check-flat-timing-metal` |
 | Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 138 (0.38%), top 262 (0.69%, 209 of them hold buffers); SLVT 0.4% and 0.0%; no spare changed | `eco/` |
-| Metal fix | no cell added, removed, moved or resized | none at either level; 114 gates on spares in the partition and 124 in the top | `check-metal-*`, sign-off `frozen` |
-| Metal fix, rerouting | only the touched nets | not met: besides the 180 and 197 touched nets, the router moved the wires of 51 and 102 untouched nets (open item) | `check-metal-*` |
+| Metal fix | no cell added, removed, moved or resized | none at either level; 109 gates on spares in the partition and 124 in the top | `check-metal-*`, sign-off `frozen` |
+| Metal fix, rerouting | only the touched nets | 175 and 197 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
 | Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal netlist equal to the changed RTL and its resynthesis | proved at both levels and every revision | `equiv-*`, sign-off `equiv` and `rtl` |
 | Spare cells | about 1% of each level's cells | partition 396 (18 groups), top 418 (19 groups) | `build/handoff/*/*_spares.csv` |
 | Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2), 48.6% placed, 50.2% routed | `check-floorplan-partition` |
@@ -127,13 +131,13 @@ at SS and hold at FF unless a row says otherwise.
 | Throughput, worst record order | one batch per 32 cycles | 32.00 cycles | top bench `worst_order` |
 | Read-out latency | at most 11 cycles | 7 from the read, 9 from the close | partition bench |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 19 | sign-off `mutants` |
-| Mutants of the saturating counters | every one caught | 46 of 46 | `check-saturation-mutants` |
+| Mutants of the saturating counters | every one caught | 46 of 46, in `make ci` at a71e7d1, whose RTL and benches are those of 5b80579 | `check-saturation-mutants` |
 | Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal); top 1.05/1.15% (base), 1.10/1.19% (ECO and metal), VDD/VSS | sign-off `ir` |
 | Power (workload) | none | 56.8 mW a partition, 292.2 mW in all; 59.2 mW and 304.3 mW at 1.050 GHz, 304.4 mW with the metal fix | sign-off `power` |
 
 The table below gives, for the base and ECO sign-off runs, the worst hold at
 FF, the worst hold and setup at a register file's pins, and the worst path
-from the ready inputs at SS, as `report-boundary-timing` read them in run r4
+from the ready inputs at SS, as `report-boundary-timing` read them in run r6
 from the sign-off runs' databases and parasitics under the same constraints.
 The step does not cover the metal revision.
 
@@ -145,35 +149,35 @@ The step does not cover the metal revision.
 | top, 1.050 GHz | +9.9 ps, `u_hash2.product_carry[2]` to `u_hash2.key[2]` | +10.4 ps, `u_hash5.key[29]` to `u_buffer5.u_ram.u_macro/wdata_in[29]` | +294.2 ps, as at 1.000 GHz | +131.7 ps, `uk0_ready` to `u_part0/uk_ready` |
 
 Flow against sign-off (design review, H9), setup at SS and hold at FF in ps,
-from run r4. The flow's figure is its stage's last report on the saved
+from run r6. The flow's figure is its stage's last report on the saved
 layout, now on sign-off's own extraction:
 
 | Level and revision | Setup, flow | Setup, sign-off | Hold, flow | Hold, sign-off |
 |---|---|---|---|---|
 | partition, base | -3.6 | +4.2 | +7.8 | +7.8 |
 | partition, ECO | -3.6 | +4.9 | +7.8 | +7.8 |
-| partition, metal | -0.1 | +3.1 | +7.8 | +7.8 |
+| partition, metal | +0.2 | +3.9 | +7.8 | +7.8 |
 | top, base | +7.3 | +7.5 | +4.4 | +4.3 |
 | top, ECO | +1.8 | +2.2 | +9.9 | +9.9 |
-| top, metal | +1.0 | +1.5 | +9.7 | +9.7 |
+| top, metal | +0.2 | +0.6 | +9.4 | +9.4 |
 
 The top agrees within 0.4 ps on setup and 0.1 ps on hold, and the
-partition's hold within 0.1 ps. The partition's setup reads 3.2 to 8.5 ps
+partition's hold within 0.1 ps. The partition's setup reads 3.7 to 8.5 ps
 worse in the flow, outside the 2 ps asked of it, because the router's timer
 reads the partition's output ports 22 to 32 ps harsher than sign-off
-(`runs/r4_release.rst`). The gap is pessimistic only.
+(`runs/r6_release.rst`). The gap is pessimistic only.
 
-The metal fix of each level, from `eco/*/metal.txt` of run r4:
+The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r6:
 
 | Metal fix | Partition | Top |
 |---|---|---|
-| gates on spare cells | 114 | 124 |
-| spares used | INV 15, NAND2 5, NOR2 8, AND2 39, OR2 23, AOI21 5, OAI21 5, AO22 4, DFF 10 | INV 16, NAND2 15, NOR2 5, AND2 27, OR2 39, AOI21 4, OAI21 4, AO22 4, XOR2 1, DFF 9 |
-| spares left (of 396 and 418) | 282 | 294 |
-| nets touched and routed again | 180 | 197 |
-| untouched nets whose wires moved | 51 | 102 |
+| gates on spare cells | 109 | 124 |
+| spares used | INV 9, NAND2 10, NOR2 8, AND2 35, OR2 20, AOI21 10, OAI21 7, DFF 10 | INV 16, NAND2 15, NOR2 5, AND2 27, OR2 39, AOI21 4, OAI21 4, AO22 4, XOR2 1, DFF 9 |
+| spares left (of 396 and 418, ties included) | 287 | 294 |
+| nets touched and routed again | 175 | 197 |
+| untouched nets whose wiring changed | 0 of 36,314 | 0 of 41,974 |
 | layers changed | M1 to M5 | M1 to M7 |
-| setup at SS, sign-off, ECO and metal | +4.9 ps, +3.1 ps | +2.2 ps, +1.5 ps |
+| setup at SS, sign-off, ECO and metal | +4.9 ps, +3.9 ps | +2.2 ps, +0.6 ps |
 
 The timing views of every level rest on the register files' typical-only
 views, derated by 10% on delays and on setup and hold requirements, so every
@@ -181,23 +185,22 @@ figure through a register file is an estimate.
 
 ## Open items and weaknesses
 
-`signoff/pending` lists four open items. The top's metal revision fails
-sign-off's LVS and routing checks at the partitions' edges: the partition's
-metal fix routed some of its new nets on M5, under the top's supply drops
-onto the partitions' M5 straps. The fix is to route the partition's new
-nets alone below M5 (lowering the whole session's top layer rerouted every
-net with M5 wiring); that run was not made. The other two items are the untouched
-nets that the metal fix's routing moved, below.
+`signoff/pending` lists no open item: all six sign-off runs of release run
+r6 gave SIGNOFF PASS.
 
 These stand as known weaknesses:
 
-- The metal fix's routing also moved the wires of nets that it does not
-  touch (51 in the partition and 102 in the top), whose pins and connections stay as they were.
-  `check-metal-partition` and `check-metal-top` report them and fail, and
-  `signoff/pending` lists both. Routing the touched nets with every other
-  net's wiring held fixed kept those wires in a development run, but left
-  the partition 62 ps short of setup with 3 routing violations
-  (`runs/r4_release.rst`, Development).
+- The top's metal revision has +0.6 ps of setup at SS in its sign-off and
+  +0.2 ps in the flat timing (run r6), on the crossbar's paths to the port
+  registers, whose cells the fix does not touch; the ECO revision had
+  1.6 ps more there, and what took it (the new wires near the path, by
+  coupling, is the likely cause) was not traced. A later fix in metal there
+  has no margin to spend.
+- The partition's metal abstract keeps the ECO revision's cover over the
+  wires that the fix took away (551 shapes), so it shows more metal than
+  there is. The top's own metal fix routes against the ECO abstract inside
+  its database, and only the top's sign-off, which reads the metal
+  abstract, checks its wires against the partition's new ones.
 - The partition's flow reads setup on its output ports 22 to 32 ps harsher
   than sign-off, because the router's timer times an output delay against a
   reference pin from the reference register's early arrival with
