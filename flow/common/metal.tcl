@@ -17,11 +17,14 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] extraction.tcl]
 
+# The constraints follow each extraction, as sign-off reads them, so that the port budgets take
+# their reference registers on the extracted wires.
 proc read_extraction {spef} {
     extract_signoff_spef $::env(PLATFORM_DIR) $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+    read_sdc $::env(SDC)
 }
 
 proc timing_figures {} {
@@ -41,7 +44,6 @@ proc net_at {inst_name pin} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 read_extraction $out.start.spef
 set timing_before [timing_figures]
