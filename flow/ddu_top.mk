@@ -2,7 +2,7 @@
 
 TOP := ddu_top
 TOP_DIR := $(BUILD)/$(TOP)
-TOP_SYNTH_RTL ?= rtl/common/ddu_pkg.sv $(filter-out rtl/common/ddu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+TOP_SYNTH_RTL ?= $(GRADE_RTL) rtl/common/ddu_pkg.sv $(filter-out rtl/common/ddu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/top/*.sv)) rtl/partition/$(PART).sv
 TOP_SDC := constraints/ddu_top.sdc
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib

@@ -47,7 +47,9 @@ PART := ddu_partition
 PART_DIR := $(BUILD)/$(PART)
 PART_VARIANT ?= base
 PART_RESULTS = $(PART_DIR)/results/asap7/$(PART)/$(PART_VARIANT)
-PART_RTL ?= rtl/common/ddu_pkg.sv rtl/common/ddu_clock_gate.sv $(sort $(wildcard rtl/partition/*.sv))
+# defines of a speed grade's RTL, ahead of the sources
+GRADE_RTL ?=
+PART_RTL ?= $(GRADE_RTL) rtl/common/ddu_pkg.sv rtl/common/ddu_clock_gate.sv $(sort $(wildcard rtl/partition/*.sv))
 PART_SDC := constraints/ddu_partition.sdc
 PART_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 PART_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
@@ -64,6 +66,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 PART_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ddu_partition/config.mk \
   WORK_HOME=$(abspath $(PART_DIR)) FLOW_VARIANT=$(PART_VARIANT) CLOCK_PERIOD=$(CLOCK_PERIOD) \
+  VERILOG_FILES=$(abspath $(PART_DIR)/synth.v) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition gds-partition views-partition \
