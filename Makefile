@@ -20,6 +20,7 @@ help:
 	@echo "         synth-partition-metal metal-partition synth-top-metal metal-top equiv-partition-metal"
 	@echo "         equiv-top-metal check-metal-partition check-metal-top check-flat-timing-metal metal-records"
 	@echo "         bench-saturation check-saturation-mutants check-handoff-timing check-shift-views"
+	@echo "         check-netlists netlist-digests"
 
 include flow/flow.mk
 include tb/bench.mk
@@ -69,6 +70,7 @@ SIGNOFF_STEPS = \
   "synth-partition-metal metal-partition equiv-partition-metal" \
   "signoff-partition-metal" \
   "synth-top-metal metal-top equiv-top-metal" \
+  "check-netlists" \
   "signoff-top-metal" \
   "check-flat-timing-metal" \
   "check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top" \

@@ -758,9 +758,10 @@ Size
 ``SLOTS`` sets the sorter width, the bank count and the beat widths. It is
 8, and may be 4 to 16 if the first synthesis is far from the estimates
 below. The first synthesized counts are those of runs p1 and t1, and the
-current ones those of the release 1.3 run r6, by sign-off's count, which
-synthesizes as release 1.2 did. The spare cells are added in the layout and
-are not counted here. The RTL
+current ones those of the release 1.3 run r6, by sign-off's count. Release
+1.3 synthesizes byte for byte as release 1.2 did, and the flow compares the
+digests of both levels' netlists with those of run r6 on every sign-off. The
+spare cells are added in the layout and are not counted here. The RTL
 grew with the allocator and drain hold of release 1.1, and the top's count
 moves with the constraints that synthesis reads.
 

@@ -37,6 +37,27 @@ check-x-reset:
 	@$(call check_log,python3 scripts/check_reset_x.py --files $(CHECK_X_DIR)/files.f --out $(CHECK_X_DIR) \
 	  --simulator '$(call sim_four_state,x_after_reset_tb,$(CHECK_X_DIR)/files.f)',$(CHECK_DIR)/x_reset.log)
 
+# the synthesized netlists of the base and the metal revision against those of the release
+# Only the netlists that the RTL of release 1.3 gives are listed. A speed grade's define must leave
+# them as they are, so its own netlists are synthesized in a build folder of its own.
+NETLIST_DIGESTS := flow/netlists.sha256
+NETLISTS := $(PART)/synth.v $(TOP)/synth.v $(PART)/metal/synth.v $(TOP)/metal/synth.v
+NETLIST_SOURCE_BUILD ?=
+NETLIST_SOURCE ?=
+
+.PHONY: check-netlists netlist-digests
+
+check-netlists:
+	@$(call check_log,python3 scripts/netlist_digests.py --digests $(NETLIST_DIGESTS) --build $(BUILD) $(NETLISTS),\
+	  $(CHECK_DIR)/netlists.log)
+
+# a release's build folder and its commit and run, such as NETLIST_SOURCE='commit 5b80579, release run r6'
+netlist-digests:
+	@test -n "$(NETLIST_SOURCE_BUILD)" -a -n "$(NETLIST_SOURCE)" || \
+	  { echo "netlist-digests: give NETLIST_SOURCE_BUILD and NETLIST_SOURCE"; exit 1; }
+	python3 scripts/netlist_digests.py --write --digests $(NETLIST_DIGESTS) --build $(NETLIST_SOURCE_BUILD) \
+	  --source '$(NETLIST_SOURCE)' $(NETLISTS)
+
 # scan shift through every chain of the layout flow's netlists as they stand
 # the top runs with the partition's netlist inside, or with a model of its chains from the last
 # partition run when that netlist is missing

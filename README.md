@@ -14,8 +14,8 @@ and 40 register-file macros.
 ## Releases
 
 Release 1.3 describes commit 5b80579. It keeps the RTL of release 1.2 for the
-base and the 1.050 GHz revision, which synthesize byte for byte as 1.2 does,
-and adds these:
+base and the 1.050 GHz revision, whose synthesized netlists are byte for byte
+those of 1.2, and adds these:
 
 - Spare cells in both levels, about 1% of each level's cells in groups spread
   over the partition's core and over the top's northwest area and strip
@@ -37,6 +37,17 @@ and adds these:
 - A metal fix that reroutes only the nets it touches, clear of the top's
   metal over the partitions (design review, H11), found by the first two
   release runs.
+
+`check-netlists`, a step of `make signoff`, holds the synthesized netlists of
+the base (which the ECO revision starts from) and of the metal revision at
+both levels to those of run r6, by the SHA-256 digests in
+`flow/netlists.sha256` (written by `make netlist-digests`), so RTL added
+behind a define must leave them unchanged. Synthesized again from commit
+b485552, all four came out equal, and so did the base's two from a checkout
+of release 1.2 (1760819), with the synthesis program of `tools/README.rst`.
+A new version of that program or of the kit's libraries can change them,
+and the digests are then written again from a build that has passed
+sign-off.
 
 One `make signoff` from a clean checkout of 5b80579 (release run r6,
 `runs/r6_release.rst`) measured every figure below, and `make handoff` ran in
@@ -121,6 +132,7 @@ at SS and hold at FF unless a row says otherwise.
 | Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 138 (0.38%), top 262 (0.69%, 209 of them hold buffers); SLVT 0.4% and 0.0%; no spare changed | `eco/` |
 | Metal fix | no cell added, removed, moved or resized | none at either level; 109 gates on spares in the partition and 124 in the top | `check-metal-*`, sign-off `frozen` |
 | Metal fix, rerouting | only the touched nets | 175 and 197 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
+| Synthesized netlists | those of release 1.3 | base and metal revision equal at both levels, synthesized again from b485552 | `check-netlists` |
 | Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal netlist equal to the changed RTL and its resynthesis | proved at both levels and every revision | `equiv-*`, sign-off `equiv` and `rtl` |
 | Spare cells | about 1% of each level's cells | partition 396 (18 groups), top 418 (19 groups) | `build/handoff/*/*_spares.csv` |
 | Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2), 48.6% placed, 50.2% routed | `check-floorplan-partition` |
