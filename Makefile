@@ -20,7 +20,7 @@ help:
 	@echo "         synth-partition-metal metal-partition synth-top-metal metal-top equiv-partition-metal"
 	@echo "         equiv-top-metal check-metal-partition check-metal-top check-flat-timing-metal metal-records"
 	@echo "         bench-saturation check-saturation-mutants check-handoff-timing check-shift-views"
-	@echo "         check-netlists netlist-digests"
+	@echo "         check-netlists netlist-digests check-spares-base check-spares-eco check-spares-metal"
 
 include flow/flow.mk
 include tb/bench.mk
@@ -58,6 +58,7 @@ SIGNOFF_STEPS = \
   "check-new-mutants" \
   "check-floorplan-partition check-floorplan-partition-routed" \
   "check-floorplan-top CHECK_TOP_DEF=$(TOP_DIR)/route.def" \
+  "check-spares-base" \
   "eco-partition equiv-partition-eco" \
   "signoff-partition-eco" \
   "eco-top equiv-top-eco" \
@@ -66,6 +67,7 @@ SIGNOFF_STEPS = \
   "report-boundary-timing" \
   "equiv-partition-eco-base equiv-top-eco-base" \
   "check-macros-partition-eco check-macros-top-eco" \
+  "check-spares-eco" \
   "eco-records" \
   "synth-partition-metal metal-partition equiv-partition-metal" \
   "signoff-partition-metal" \
@@ -74,6 +76,7 @@ SIGNOFF_STEPS = \
   "signoff-top-metal" \
   "check-flat-timing-metal" \
   "check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top" \
+  "check-spares-metal" \
   "metal-records"
 
 signoff:

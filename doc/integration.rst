@@ -100,8 +100,8 @@ that begins with an underscore follows the level's name, as in
    * - pin order
      - ``ddu_partition_pins.csv``
      - ``ddu_top_pins.csv``
-   * - spare cells, with name, cell, group, place and whether the metal fix
-       took it
+   * - spare cells, with name, cell, group, place, tied pins and whether the
+       metal fix took it
      - ``ddu_partition_spares.csv``
      - ``ddu_top_spares.csv``
    * - checksums
@@ -575,8 +575,12 @@ the new wires into blocks over the top's supply drops (run r5).
 
 Every hand-off folder has a map of the level's spare cells
 (``ddu_partition_spares.csv``, ``ddu_top_spares.csv``) with each spare's
-name, cell, group, place and whether the metal fix took it, for the next fix
-in metal.
+name, cell, group, place, its pins on the group's tie nets (``ties``, as
+``A=spare_00_low_a B=spare_00_low_b``) and whether the metal fix took it,
+for the next fix in metal. A spare is taken once a pin other than its clock
+is on a net that is not one of its ties. The spare flops are DFFHQNx1 in
+RVT, where the other spares are LVT, because the base's placement changed
+their threshold voltage.
 
 What the chip provides
 ----------------------

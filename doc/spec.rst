@@ -992,6 +992,12 @@ clock wiring. The spare flops are out of the scan chains, and a flop that a
 fix takes stays out of them. Every spare keeps its name (``spare_NN_KIND_K``)
 through the timing ECO, which leaves them alone.
 
+The base's routed layout fixes each spare's cell, threshold voltage
+included, its place and orientation, and which of its pins are tied. The
+spare flops, being touchable, leave placement as ``DFFHQNx1`` in RVT. Every
+revision must keep all of this for every spare, and only a spare that the
+revision's metal fix records as used may leave its ties.
+
 Clocking and resets
 -------------------
 

@@ -58,6 +58,38 @@ netlist-digests:
 	python3 scripts/netlist_digests.py --write --digests $(NETLIST_DIGESTS) --build $(NETLIST_SOURCE_BUILD) \
 	  --source '$(NETLIST_SOURCE)' $(NETLISTS)
 
+# every spare cell of the base's map in a revision's final layout, with its cell, place and
+# orientation, and with the ties of its pins unless the revision's metal fix records it as used
+# The map is written again from the base's layout, as the hand-off writes it, so the expected cells
+# and tied pins are the base's own. The layouts are read as they stand, as above.
+SPARE_DIR := $(CHECK_DIR)/spares
+SPARE_BASE_PART = $(PART_DIR)/final.def
+SPARE_BASE_TOP = $(TOP_DIR)/route.def
+
+# $(call check_spares,LEVEL,REVISION,DEF,METAL RECORD), LEVEL being PART or TOP
+check_spares = mkdir -p $(SPARE_DIR)/$(2) && \
+  { python3 scripts/spare_map.py --def $(SPARE_BASE_$(1)) --out $(SPARE_DIR)/$(2)/$($(1))_map.csv && \
+  python3 scripts/check_spares.py --map $(SPARE_DIR)/$(2)/$($(1))_map.csv --def $(3) \
+  $(if $(4),--metal-record $(4)); } > $(SPARE_DIR)/$(2)/$($(1)).log 2>&1; \
+  status=$$?; cat $(SPARE_DIR)/$(2)/$($(1)).log; test $$status = 0
+
+# $(call spare_checks,REVISION,PARTITION DEF,TOP DEF,PARTITION RECORD,TOP RECORD): both levels run
+spare_checks = failed=""; \
+  echo "== $(PART) $(1)"; $(call check_spares,PART,$(1),$(2),$(4)) || failed="$$failed $(PART)"; \
+  echo "== $(TOP) $(1)"; $(call check_spares,TOP,$(1),$(3),$(5)) || failed="$$failed $(TOP)"; \
+  if [ -n "$$failed" ]; then echo "check-spares-$(1): failed:$$failed"; exit 1; fi
+
+.PHONY: check-spares-base check-spares-eco check-spares-metal
+
+check-spares-base:
+	@$(call spare_checks,base,$(PART_DIR)/final.def,$(TOP_DIR)/route.def)
+
+check-spares-eco:
+	@$(call spare_checks,eco,$(PART_ECO)/final.def,$(TOP_ECO)/final.def)
+
+check-spares-metal:
+	@$(call spare_checks,metal,$(PART_METAL)/final.def,$(TOP_METAL)/final.def,$(PART_METAL)/metal.txt,$(TOP_METAL)/metal.txt)
+
 # scan shift through every chain of the layout flow's netlists as they stand
 # the top runs with the partition's netlist inside, or with a model of its chains from the last
 # partition run when that netlist is missing

@@ -33,8 +33,9 @@ def test_free_and_taken(tmp_path):
     result, out = run(tmp_path, DEF % ("( spare_00_nor_0 A ) ( spare_00_nor_0 B )", "( spare_00_nor_0 A )"))
     assert result.returncode == 0, result.stderr
     lines = out.read_text().splitlines()
-    assert "spare_00_and_0,AND2x2_ASAP7_75t_L,00,5.000,2.000,N,free" in lines
-    assert "spare_00_nor_0,NOR2x1_ASAP7_75t_L,00,6.000,2.000,FS,taken" in lines
+    assert "spare_00_and_0,AND2x2_ASAP7_75t_L,00,5.000,2.000,N,A=spare_00_low_a B=spare_00_low_a,free" in lines
+    assert "spare_00_nor_0,NOR2x1_ASAP7_75t_L,00,6.000,2.000,FS,B=spare_00_low_a,taken" in lines
+    assert "spare_00_tie_a,TIELOx1_ASAP7_75t_L,00,9.000,2.000,N,L=spare_00_low_a,free" in lines
     assert "3 spare cells in 1 groups, 1 taken" in result.stdout
 
 

@@ -135,6 +135,7 @@ at SS and hold at FF unless a row says otherwise.
 | Synthesized netlists | those of release 1.3 | base and metal revision equal at both levels, synthesized again from b485552 | `check-netlists` |
 | Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal netlist equal to the changed RTL and its resynthesis | proved at both levels and every revision | `equiv-*`, sign-off `equiv` and `rtl` |
 | Spare cells | about 1% of each level's cells | partition 396 (18 groups), top 418 (19 groups) | `build/handoff/*/*_spares.csv` |
+| Spare cells kept | every spare of the base's map in each revision with its cell, place and orientation, and with its ties unless the metal fix uses it | kept in all three revisions at both levels; 109 and 124 used by the metal fix, the other 287 and 294 tied, on run r6's build after the run | `check-spares-*` |
 | Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2), 48.6% placed, 50.2% routed | `check-floorplan-partition` |
 | Top outline | at most 153,000 um2 | 501.1 x 300.2 um (150,456 um2) | sign-off `size` |
 | Partition size | about 25,000 cells, 8 macros | 30,529 cells in synthesis, 36,056 routed, 8 macros | sign-off `size` |
