@@ -7,6 +7,9 @@ SIGNOFF ?= signoff
 # options of the four whole runs, such as --record to write their figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR_OUT := $(BUILD)/signoff
+# every revision of each level that make handoff delivers, each with targets handoff-partition-NAME
+# and handoff-top-NAME
+HANDOFF_REVISIONS ?= base eco metal
 
 .PHONY: all help test-model signoff-quick early ci signoff
 all: signoff
@@ -109,7 +112,3 @@ signoff-partition-metal:
 
 signoff-top-metal:
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/ddu_top.toml -D variant=metal
-
-# both revisions of each level for delivery, from the results as they stand
-.PHONY: handoff
-handoff: handoff-partition-base handoff-partition-eco handoff-top-base handoff-top-eco

@@ -4,7 +4,6 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_REVISIONS ?= base eco metal
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 
@@ -353,11 +352,12 @@ check-shift-views-selftest:
 	  { echo "check-shift-views-selftest: the bad view failed, but not on a scan_in"; exit 1; }
 	@echo "check-shift-views-selftest: the bad view failed"
 
-# make handoff writes every folder, then runs every check on them; each check runs, and the
-# target fails if any of them failed
+# make handoff writes the folders of every revision in HANDOFF_REVISIONS, then runs every check on
+# them; each check runs, and the target fails if any of them failed
 HANDOFF_CHECKS = check-handoff-list check-shift-views check-shift-views-selftest check-handoff-timing \
   check-handoff-timing-selftest
 
+.PHONY: handoff
 handoff: $(HANDOFF_PART_TARGETS) $(HANDOFF_TOP_TARGETS)
 	@failed=""; \
 	for check in $(HANDOFF_CHECKS); do \
