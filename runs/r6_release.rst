@@ -229,9 +229,18 @@ Every other step of ``make signoff`` passed: equivalence of every netlist
 against its RTL (the metal netlists against the RTL with saturating counters)
 and of each ECO netlist against its frozen netlist, the flat timing of the
 three revisions, the scan chain traces and shifts, the four-state reset
-check, the benches' port widths, the 58 mutants of the new logic, the floorplan
-checks, the macro checks of both revisions, the metal checks and the ECO and
-metal records. The flat timing reads:
+check, the benches' port widths, the 58 mutants of the new logic, the
+floorplan checks, the macro checks of both revisions, the metal checks and
+the ECO and metal records.
+
+The 58 mutants are those of ``check-new-mutants``: 12 of the candidate slots
+and the drain hold, each built on its own, and the 46 of the saturating
+counters, built once a level with every mutant behind a run-time choice. The
+check fails when one survives, and it prints its count only to the console,
+so the build keeps no log of it. ``check-saturation-mutants`` runs the same
+46 alone in ``make ci``, which was not part of this run.
+
+The flat timing reads:
 
 .. list-table::
    :header-rows: 1

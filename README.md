@@ -144,7 +144,8 @@ at SS and hold at FF unless a row says otherwise.
 | Throughput, worst record order | one batch per 32 cycles | 32.00 cycles | top bench `worst_order` |
 | Read-out latency | at most 11 cycles | 7 from the read, 9 from the close | partition bench |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 19 | sign-off `mutants` |
-| Mutants of the saturating counters | every one caught | 46 of 46, in `make ci` at a71e7d1, whose RTL and benches are those of 5b80579 | `check-saturation-mutants` |
+| Mutants of the new logic | every one caught | 58 of 58 in run r6: 12 of the candidate slots and the drain hold and 46 of the saturating counters | `check-new-mutants` |
+| Mutants of the saturating counters | every one caught | 46 of 46 in run r6, among the 58 above; 46 of 46 alone in `make ci` at a71e7d1, whose RTL and benches are those of 5b80579 | `check-new-mutants`, `check-saturation-mutants` |
 | Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal); top 1.05/1.15% (base), 1.10/1.19% (ECO and metal), VDD/VSS | sign-off `ir` |
 | Power (workload) | none | 56.8 mW a partition, 292.2 mW in all; 59.2 mW and 304.3 mW at 1.050 GHz, 304.4 mW with the metal fix | sign-off `power` |
 
