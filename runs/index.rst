@@ -384,6 +384,16 @@ column its routing markers.
      - 0
      - 38,054 (38,263 ECO)
      - :doc:`r6_release`
+   * - c1
+     - both
+     - project checks on bad inputs and on run r6's build, no layout
+     - +0.9 (flat, base)
+     - 0
+     - +4.3 (flat, base)
+     - not routed
+     - not checked
+     - not counted
+     - :doc:`c1_check_failures`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
