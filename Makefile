@@ -7,6 +7,9 @@ SIGNOFF ?= signoff
 # options of the four whole runs, such as --record to write their figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR_OUT := $(BUILD)/signoff
+# every revision of each level that make handoff delivers, each with targets handoff-partition-NAME
+# and handoff-top-NAME
+HANDOFF_REVISIONS ?= base eco metal
 
 .PHONY: all help test-model signoff-quick early ci signoff
 all: signoff
@@ -20,6 +23,7 @@ help:
 	@echo "         synth-partition-metal metal-partition synth-top-metal metal-top equiv-partition-metal"
 	@echo "         equiv-top-metal check-metal-partition check-metal-top check-flat-timing-metal metal-records"
 	@echo "         bench-saturation check-saturation-mutants check-handoff-timing check-shift-views"
+	@echo "         check-netlists netlist-digests check-spares-base check-spares-eco check-spares-metal"
 
 include flow/flow.mk
 include tb/bench.mk
@@ -57,6 +61,7 @@ SIGNOFF_STEPS = \
   "check-new-mutants" \
   "check-floorplan-partition check-floorplan-partition-routed" \
   "check-floorplan-top CHECK_TOP_DEF=$(TOP_DIR)/route.def" \
+  "check-spares-base" \
   "eco-partition equiv-partition-eco" \
   "signoff-partition-eco" \
   "eco-top equiv-top-eco" \
@@ -65,13 +70,16 @@ SIGNOFF_STEPS = \
   "report-boundary-timing" \
   "equiv-partition-eco-base equiv-top-eco-base" \
   "check-macros-partition-eco check-macros-top-eco" \
+  "check-spares-eco" \
   "eco-records" \
   "synth-partition-metal metal-partition equiv-partition-metal" \
   "signoff-partition-metal" \
   "synth-top-metal metal-top equiv-top-metal" \
+  "check-netlists" \
   "signoff-top-metal" \
   "check-flat-timing-metal" \
   "check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top" \
+  "check-spares-metal" \
   "metal-records"
 
 signoff:
@@ -104,7 +112,3 @@ signoff-partition-metal:
 
 signoff-top-metal:
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/ddu_top.toml -D variant=metal
-
-# both revisions of each level for delivery, from the results as they stand
-.PHONY: handoff
-handoff: handoff-partition-base handoff-partition-eco handoff-top-base handoff-top-eco
