@@ -85,7 +85,8 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/ddu_top/picture.tcl
 
 # GDS: the routed top with the cells' and the partition's layouts; the register files have none
 TOP_PART_GDS ?= $(abspath $(PART_DIR)/final.gds)
-TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+TOP_VTS ?= L R
+TOP_CELL_GDS = $(foreach vt,$(TOP_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PART_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

@@ -28,7 +28,9 @@ report_timing = env DATABASE=$(abspath $(1)) LIBS='$(3)' SDC=$(abspath $(4)) STA
   SPEF=$(abspath $(basename $(2)).spef) \
   PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/common/report_timing.tcl > $(2) 2>&1
 
-SLOW_CELL_LIBS = $(foreach vt,LVT RVT, \
+# threshold voltages of the layout flow, the first giving flops, clock buffers, taps and ties
+ASAP7_USE_VT ?= LVT RVT
+SLOW_CELL_LIBS = $(foreach vt,$(ASAP7_USE_VT), \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -151,3 +153,4 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partit
 include flow/place_checks.mk flow/equiv.mk
 include flow/eco.mk
 include flow/metal.mk
+include flow/fast.mk

@@ -21,7 +21,11 @@ dict for {name iterms} $banks {
     set x [expr {$x / [llength $iterms]}]
     set y [expr {$y / [llength $iterms]}]
     set leaf [nearest_instance $leaves $x $y]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_clock_buffer]
+    set master [$leaf getMaster]
+    if {$::env(BANK_CLOCK_BUFFER) ne ""} {
+        set master [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]

@@ -11,7 +11,7 @@ export SDC_FILE = $(DDU_ROOT)/constraints/ddu_partition.sdc
 export DDU_SDC = $(SDC_FILE)
 
 # libraries: LVT gives flops, clock buffers, taps and ties
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT ?= LVT RVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
@@ -46,6 +46,8 @@ export HOLD_SLACK_MARGIN ?= 4
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(DDU_FLOW)/clock_before.tcl
 export POST_CTS_TCL = $(DDU_FLOW)/clock_after.tcl
+# each bank's clock buffer, else the size of the nearest leaf
+export BANK_CLOCK_BUFFER ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYER_PARASITICS_FILE = $(DDU_FLOW)/parasitics.tcl
 

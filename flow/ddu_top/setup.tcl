@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(RESULTS_DIR)
-set vts {L R}
+set vts [expr {[info exists ::env(TOP_VTS)] ? $::env(TOP_VTS) : {L R}}]
 
 # timing views
 define_corners slow fast
