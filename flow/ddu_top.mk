@@ -51,12 +51,12 @@ $(abspath $(TOP_DIR)/abstract)/$(PART).lef: $(PART_RESULTS)/2_floorplan.odb $(PA
 	mkdir -p $(TOP_DIR)/abstract
 	grep -v set_driving_cell $(PART_SDC) > $(TOP_DIR)/abstract/views.sdc
 	for corner in slow fast; do \
-	  env CORNER_NAME=$$corner VIEWS=$(abspath $(TOP_DIR)/abstract) \
+	  env CORNER_NAME=$$corner VIEWS=$(abspath $(TOP_DIR)/abstract) FLOW_VTS='$(ASAP7_USE_VT)' \
 	    VIEWS_SDC=$(abspath $(TOP_DIR)/abstract/views.sdc) \
 	    DATABASE=$(abspath $(PART_RESULTS)/$(TOP_PART_TIMING).odb) \
 	    $(PNR_SCRIPT) flow/ddu_top/abstract.tcl > $(TOP_DIR)/abstract/$$corner.log 2>&1 || exit 1; \
 	done
-	env CORNER_NAME=slow VIEWS=$(abspath $(TOP_DIR)/abstract) FLOORPLAN=$(abspath $(PART_RESULTS)/2_floorplan.odb) \
+	env CORNER_NAME=slow VIEWS=$(abspath $(TOP_DIR)/abstract) FLOW_VTS='$(ASAP7_USE_VT)' FLOORPLAN=$(abspath $(PART_RESULTS)/2_floorplan.odb) \
 	  $(PNR_SCRIPT) flow/ddu_top/abstract.tcl > $(TOP_DIR)/abstract/lef.log 2>&1
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_PART_LEF) $(TOP_PART_LIB_SLOW) \

@@ -134,7 +134,7 @@ $(PART_DIR)/final.gds: $(PART_DIR)/route.def
 
 $(PART_DIR)/ir.txt: $(PART_DIR)/final.gds flow/ddu_partition/ir.tcl
 	env DATABASE=$(abspath $(PART_RESULTS)/6_final.odb) SDC=$(abspath $(PART_SDC)) SIGNOFF_MODE=func \
-	  PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(abspath $(PART_DIR)) $(PNR_SCRIPT) flow/ddu_partition/ir.tcl > $@ 2>&1
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS='$(ASAP7_USE_VT)' OUT=$(abspath $(PART_DIR)) $(PNR_SCRIPT) flow/ddu_partition/ir.tcl > $@ 2>&1
 
 # timing views one corner a session, and the abstract with its pin windows cut to the routed metal
 $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partition/views.tcl \
@@ -143,7 +143,7 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.gds $(PART_SDC) flow/ddu_partit
 	grep -v set_driving_cell $(PART_SDC) > $(PART_DIR)/views/views.sdc
 	for corner in slow fast typical; do \
 	  env CORNER_NAME=$$corner VIEWS_SDC=$(abspath $(PART_DIR)/views/views.sdc) SIGNOFF_MODE=func \
-	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS='$(ASAP7_USE_VT)' \
 	    DATABASE=$(abspath $(PART_RESULTS)/6_final.odb) VIEWS=$(abspath $(PART_DIR)/views) \
 	    $(PNR_SCRIPT) flow/ddu_partition/views.tcl > $(PART_DIR)/views/$$corner.log 2>&1 || exit 1; \
 	done

@@ -1,6 +1,6 @@
 # static drop at the typical corner, fed over the M5 straps that form the supply pins
 set library $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT RVT} {
+foreach vt $::env(FLOW_VTS) {
     foreach group {SEQ_%s_TT_nldm_220123.lib INVBUF_%s_TT_nldm_220122.lib.gz SIMPLE_%s_TT_nldm_211120.lib.gz
         AO_%s_TT_nldm_211120.lib.gz OA_%s_TT_nldm_211120.lib.gz} {
         read_liberty $library/asap7sc7p5t_[format $group $vt]

@@ -2,7 +2,7 @@
 set corner $::env(CORNER_NAME)
 set kind [dict get {slow SS fast FF typical TT} $corner]
 set library $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT RVT} {
+foreach vt $::env(FLOW_VTS) {
     foreach group {SEQ_%s_%s_nldm_220123.lib INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
         AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz} {
         read_liberty $library/asap7sc7p5t_[format $group $vt $kind]
