@@ -13,6 +13,12 @@ gds = "build/ddu_partition/eco/final.gds"
 lib = { slow = "build/ddu_partition/eco/views/ddu_partition_slow.lib", fast = "build/ddu_partition/eco/views/ddu_partition_fast.lib", typical = "build/ddu_partition/eco/views/ddu_partition_typical.lib" }
 report = "build/signoff/ddu_partition-eco/report.json"
 
+# held response fields, taken once the acknowledge is synchronized
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "held by the registers from the acknowledge until the request falls"
+
 # the routed base as it was frozen
 [frozen]
 start = "build/ddu_top/route.def"

@@ -28,9 +28,9 @@ name = "shift"
 sdc = ["constraints/ddu_top.sdc"]
 vars = { CLOCK_PERIOD = "869" }
 
-# held response fields of the saturating registers, taken once the acknowledge is synchronized
+# held response fields, taken once the acknowledge is synchronized; the saturating registers keep
+# the response and its flag of forced ones apart
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.gen_saturate.response_held", "u_regs.gen_saturate.response_forced"]
-to = ["u_ring_node.packet"]
+from = ["u_regs.gen_saturate.response_held", "u_regs.gen_saturate.response_forced", "u_regs.response_error"]
 reason = "loaded in the decode state and held by the registers from the acknowledge until the request falls"

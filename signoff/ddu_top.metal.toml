@@ -13,6 +13,12 @@ gds = "build/ddu_partition/metal/final.gds"
 lib = { slow = "build/ddu_partition/metal/views/ddu_partition_slow.lib", fast = "build/ddu_partition/metal/views/ddu_partition_fast.lib", typical = "build/ddu_partition/metal/views/ddu_partition_typical.lib" }
 report = "build/signoff/ddu_partition-metal/report.json"
 
+# held response fields, taken once the acknowledge is synchronized
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "held by the registers from the acknowledge until the request falls"
+
 # the timing ECO as it was routed, changed in its metal only
 [frozen]
 start = "build/ddu_top/eco/final.def"

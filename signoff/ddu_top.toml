@@ -44,12 +44,6 @@ from = ["u_ring_node.packet"]
 to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_data"]
 reason = "held by the ring node from the request until the acknowledge returns"
 
-# held response fields, taken once the acknowledge is synchronized
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.response_data", "u_regs.response_error"]
-reason = "held by the registers from the acknowledge until the request falls"
-
 # scan inputs in the functional mode
 [[crossing]]
 scheme = "static"
