@@ -105,21 +105,25 @@ def read_spef(file_name, wanted):
             elif section == "cap" and net in wanted:
                 words = line.split()
                 if len(words) == 4:
-                    couplings.setdefault(net, []).append((words[2], float(words[3])))
+                    couplings.setdefault(net, []).append((words[1], words[2], float(words[3])))
     if scale is None:
         raise Fault(f"{file_name} has no *C_UNIT")
+    def net_of(node):
+        if node in pin_nets:
+            return pin_nets[node]
+        key = node.split(":")[0]
+        return spef_name(names.get(key, key))
+
+    # a coupling capacitor is listed under both of its nets, either node first
     found = {}
     for net in wanted:
         if net not in totals:
             raise Fault(f"{file_name} has no net {net}")
         partners = collections.Counter()
-        for node, value in couplings.get(net, []):
-            if node in pin_nets:
-                other = pin_nets[node]
-            else:
-                key = node.split(":")[0]
-                other = spef_name(names.get(key, key))
-            partners[other] += value * scale
+        for first, second, value in couplings.get(net, []):
+            other = net_of(second) if net_of(first) == net else net_of(first)
+            if other != net:
+                partners[other] += value * scale
         found[net] = (totals[net] * scale, sum(partners.values()), partners)
     return found
 

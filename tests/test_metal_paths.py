@@ -38,7 +38,8 @@ def spef(coupled):
         text += [f"*D_NET *{number} {4.0 if beside else 3.0}", "*CONN", "*CAP", f"1 *{number}:1 2.0"]
         if beside:
             other = nets["fix_net" if name == "clknet" else "clknet"]
-            text.append(f"2 *{number}:1 *{other}:1 1.0")
+            nodes = [f"*{number}:1", f"*{other}:1"]
+            text.append(" ".join(["2"] + (nodes if name == "fix_net" else nodes[::-1]) + ["1.0"]))
         text += ["*RES", "*END", ""]
     return "\n".join(text) + "\n"
 
