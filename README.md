@@ -192,10 +192,14 @@ These stand as known weaknesses:
 
 - The top's metal revision has +0.6 ps of setup at SS in its sign-off and
   +0.2 ps in the flat timing (run r6), on the crossbar's paths to the port
-  registers, whose cells the fix does not touch; the ECO revision had
-  1.6 ps more there, and what took it (the new wires near the path, by
-  coupling, is the likely cause) was not traced. A later fix in metal there
-  has no margin to spend.
+  registers, whose cells the fix does not touch. The fix's new wires run on
+  M6 and M7 beside three trunk nets of the crossbar's clock branch, whose
+  launch clock arrives 1.5 to 1.8 ps later than in the ECO revision while
+  the port registers' capture clock does not move (run m9,
+  `runs/m9_metal_paths.rst`, from `make report-metal-paths`). Keeping the
+  new wires off the trunk, or off M6 and M7, cost 2.1 to 6.8 ps more in the
+  flow, so the fix's settings are unchanged. A later fix in metal there has
+  no margin to spend.
 - The partition's metal abstract keeps the ECO revision's cover over the
   wires that the fix took away (551 shapes), so it shows more metal than
   there is. The top's own metal fix routes against the ECO abstract inside
