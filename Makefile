@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_DIR_OUT := $(BUILD)/signoff
 # every revision of each level that make handoff delivers, each with targets handoff-partition-NAME
 # and handoff-top-NAME
-HANDOFF_REVISIONS ?= base eco metal
+HANDOFF_REVISIONS ?= base eco metal fast
 
 .PHONY: all help test-model signoff-quick early ci signoff
 all: signoff
@@ -24,6 +24,8 @@ help:
 	@echo "         equiv-top-metal check-metal-partition check-metal-top check-flat-timing-metal metal-records"
 	@echo "         bench-saturation check-saturation-mutants check-handoff-timing check-shift-views"
 	@echo "         check-netlists netlist-digests check-spares-base check-spares-eco check-spares-metal"
+	@echo "         gds-partition-fast gds-top-fast signoff-partition-fast signoff-top-fast equiv-partition-fast"
+	@echo "         equiv-top-fast check-flat-timing-fast check-scan-fast check-floorplan-fast check-spares-fast"
 
 include flow/flow.mk
 include tb/bench.mk
@@ -80,7 +82,17 @@ SIGNOFF_STEPS = \
   "check-flat-timing-metal" \
   "check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top" \
   "check-spares-metal" \
-  "metal-records"
+  "metal-records" \
+  "gds-partition-fast" \
+  "signoff-partition-fast" \
+  "equiv-partition-fast" \
+  "gds-top-fast" \
+  "signoff-top-fast" \
+  "equiv-top-fast" \
+  "check-flat-timing-fast" \
+  "check-scan-fast" \
+  "check-floorplan-fast" \
+  "check-spares-fast"
 
 signoff:
 	@failed=""; \

@@ -22,6 +22,9 @@ HANDOFF_CELLS_eco_typical = $(ECO_TYPICAL_CELL_LIBS)
 HANDOFF_CELLS_metal_slow = $(ECO_SLOW_CELL_LIBS)
 HANDOFF_CELLS_metal_fast = $(ECO_FAST_CELL_LIBS)
 HANDOFF_CELLS_metal_typical = $(ECO_TYPICAL_CELL_LIBS)
+HANDOFF_CELLS_fast_slow = $(ECO_SLOW_CELL_LIBS)
+HANDOFF_CELLS_fast_fast = $(ECO_FAST_CELL_LIBS)
+HANDOFF_CELLS_fast_typical = $(ECO_TYPICAL_CELL_LIBS)
 
 # Every hand-off session reads the sequential libraries as sign-off does, on the copies of the
 # flat timing check without the clock gates' condition. With the kit's files, OpenROAD passes no
@@ -34,6 +37,7 @@ HANDOFF_EDITED_LIBS = $(filter $(FLAT_LIB_DIR)/%,$(foreach revision,$(HANDOFF_RE
 HANDOFF_PERIOD_base = $(CLOCK_PERIOD)
 HANDOFF_PERIOD_eco = $(ECO_PERIOD)
 HANDOFF_PERIOD_metal = $(ECO_PERIOD)
+HANDOFF_PERIOD_fast = $(FAST_PERIOD)
 
 # partition
 HANDOFF_PART_base_ODB = $(PART_RESULTS)/6_final.odb
@@ -48,6 +52,10 @@ HANDOFF_PART_metal_ODB = $(PART_METAL)/final.odb
 HANDOFF_PART_metal_LAYOUT = $(PART_METAL)/final
 HANDOFF_PART_metal_VIEWS = $(PART_METAL)/views
 HANDOFF_PART_metal_BUILDER = make metal-partition
+HANDOFF_PART_fast_ODB = $(FAST_BUILD)/$(PART)/results/asap7/$(PART)/base/6_final.odb
+HANDOFF_PART_fast_LAYOUT = $(FAST_BUILD)/$(PART)/final
+HANDOFF_PART_fast_VIEWS = $(FAST_BUILD)/$(PART)/views
+HANDOFF_PART_fast_BUILDER = make gds-partition-fast
 
 # top, whose views are written here; its GDS holds the partitions
 HANDOFF_TOP_base_ODB = $(TOP_DIR)/route.odb
@@ -65,6 +73,11 @@ HANDOFF_TOP_metal_LAYOUT = $(TOP_METAL)/final
 HANDOFF_TOP_metal_GDS = $(TOP_METAL)/final.gds
 HANDOFF_TOP_metal_PART_VIEWS = $(TOP_METAL_PART_VIEWS)
 HANDOFF_TOP_metal_BUILDER = make metal-top
+HANDOFF_TOP_fast_ODB = $(FAST_BUILD)/$(TOP)/route.odb
+HANDOFF_TOP_fast_LAYOUT = $(FAST_BUILD)/$(TOP)/route
+HANDOFF_TOP_fast_GDS = $(FAST_BUILD)/$(TOP)/final.gds
+HANDOFF_TOP_fast_PART_VIEWS = $(FAST_BUILD)/$(PART)/views
+HANDOFF_TOP_fast_BUILDER = make gds-top-fast
 
 # sign-off run of each level and revision, whose parasitics are delivered and time the constraints
 # $(call handoff_run,LEVEL,REVISION) with LEVEL as PART or TOP
