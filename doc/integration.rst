@@ -6,8 +6,9 @@ instances of the hardened partition ``ddu_partition``. It is an L-shaped
 block in ASAP7 that sits between the sparse-feature loader and the gather
 engines of the four HBM3E stacks, and its northeast quarter is left to the
 chip-to-chip link engine. The block runs on the core clock ``clk`` at
-1.000 GHz in the base revision and 1.050 GHz in the ECO revision, and on the
-register ring's ``ring_clk`` at 200 MHz. The ports, beat formats, register
+1.000 GHz in the base revision, 1.050 GHz in the ECO and metal revisions and
+1.150 GHz in the speed grade, and on the register ring's ``ring_clk`` at
+200 MHz. The ports, beat formats, register
 map and reset behaviour are given in the Delaware-DDU interface
 specification, and the floorplan and clocking in the Delaware-DDU design
 specification. These notes collect what the chip needs to place, connect,
@@ -18,8 +19,9 @@ Views
 
 Every view is built by ``make handoff`` from the results and sign-off runs
 in ``build/`` as they stand, for the three revisions (``base``, ``eco`` and
-``metal``) and both levels, into ``build/handoff/<revision>/<level>/``. The
-views are not committed. The six targets below can also be run alone. Each clears its
+``metal``) and the speed grade (``fast``), at both levels, into
+``build/handoff/<revision>/<level>/``. The views are not committed. The eight
+targets below can also be run alone. Each clears its
 folder and writes it again, and never starts the layout flow, the ECO rounds
 or a sign-off run. When a result or a sign-off run is missing, the target
 stops and names the ``make`` target that builds it. Logs and intermediate
@@ -51,6 +53,12 @@ hand-off.
    * - ``handoff-top-metal``
      - ``build/handoff/metal/ddu_top``
      - ``make metal-top``
+   * - ``handoff-partition-fast``
+     - ``build/handoff/fast/ddu_partition``
+     - ``make gds-partition-fast``
+   * - ``handoff-top-fast``
+     - ``build/handoff/fast/ddu_top``
+     - ``make gds-top-fast``
 
 Each folder holds exactly the following files, named after its level. A name
 that begins with an underscore follows the level's name, as in
@@ -581,6 +589,39 @@ for the next fix in metal. A spare is taken once a pin other than its clock
 is on a net that is not one of its ties. The spare flops are DFFHQNx1 in
 RVT, where the other spares are LVT, because the base's placement changed
 their threshold voltage.
+
+Speed grade
+-----------
+
+The speed grade ``fast`` is a base of its own for the 9.2 Gb/s HBM3E bin, at
+a ``clk`` period of 0.869 ns (1.150 GHz). Its counters saturate as in the
+metal revision, because its RTL is built with that revision's macro, but it
+is a separate mask set: every layer differs from the other revisions. Its
+outline, pins and pin order, abstract outline and supply pins are those of
+release 1.3, so the chip floorplan takes it unchanged. Its views, layouts
+and sign-off runs come from ``build/fast`` and ``ddu_partition-fast`` and
+``ddu_top-fast``, and must not be mixed with those of the other revisions.
+
+A chip of each HBM3E bin takes the following revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Pin rate
+     - ``clk``
+     - Revision
+   * - 8.0 Gb/s
+     - 1.000 GHz
+     - ``metal``, which is timed at 1.050 GHz and has saturating counters;
+       ``base`` and ``eco`` remain for chips already built on them, and
+       their counters wrap
+   * - 8.4 Gb/s
+     - 1.050 GHz
+     - ``metal``
+   * - 9.2 Gb/s
+     - 1.150 GHz
+     - ``fast``
 
 What the chip provides
 ----------------------

@@ -1001,8 +1001,9 @@ revision's metal fix records as used may leave its ties.
 Clocking and resets
 -------------------
 
-``clk`` is the core clock, 1.000 ns in the base revision and 0.952 ns
-(1.050 GHz) in the ECO revision. It enters at the west edge. The centroid of
+``clk`` is the core clock, 1.000 ns in the base revision, 0.952 ns
+(1.050 GHz) in the ECO and metal revisions and 0.869 ns (1.150 GHz) in the
+speed grade. It enters at the west edge. The centroid of
 the L lies at 5/12 of the die's width and height, inside partition 1, so the
 top clock tree is rooted in the strip straight above it, at mid-strip. With
 the estimated die this is near (184, 125) um, and in run t4 at about
@@ -1079,8 +1080,8 @@ Timing budgets
    * - Budget
      - Value
    * - period
-     - 1.000 ns, then 0.952 ns by ECO, at SS 0.63 V 100 C with 5% OCV,
-       hold also at FF
+     - 1.000 ns, then 0.952 ns by ECO, and 0.869 ns in the speed grade, at
+       SS 0.63 V 100 C with 5% OCV, hold also at FF
    * - uncertainty
      - 30 ps setup, 8 ps hold
    * - loader and stream ports
@@ -1128,25 +1129,30 @@ The port and boundary budgets leave the following for the top's own paths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Path
      - 1.000 ns
      - 0.952 ns
+     - 0.869 ns
    * - ``s_axis_*`` pin to T0 (period - 380 - 30)
      - 590 ps
      - 542 ps
+     - 459 ps
    * - partition output pin to ``ukK_*``, ``imK_*`` pin (period - 475 - 30
        - 150)
      - 345 ps
      - 297 ps
+     - 214 ps
    * - ``ukK_ready``, ``imK_ready`` pin to partition pin (period - 475 - 30
        - 250)
      - 245 ps
      - 197 ps
+     - 114 ps
    * - X2 to partition pin, including clock to output (period - 30 - 150)
      - 820 ps
      - 772 ps
+     - 689 ps
 
 The north inputs of a partition (records, close token, counter select and
 clear, and ``rst_n``) come from the X2 registers beside it, so their data
@@ -1167,6 +1173,42 @@ buffers from the abstract's clock spread. A fix of 48 ps
 spread over the sorter's near-identical stages alone would take about 750
 cells, so the base is repaired with a setup margin, set from the first routed
 run, that leaves only a few endpoints short of 0.952 ns.
+
+Speed grade
+-----------
+
+The speed grade ``fast`` runs ``clk`` at 0.869 ns (1.150 GHz), an eighth of
+the 9.2 Gb/s pin rate of the HBM3E bin that it serves. It is a base of its
+own, a mask set apart from the other revisions, built by the base flow under
+``build/fast`` with the sign-off configurations ``ddu_partition-fast`` and
+``ddu_top-fast``. Its outline, pins and pin order, floorplan, macros, power
+grid, spare cells, scan and clock structure are those of the base, and every
+other target holds as for the base. Its port budgets follow the rules above
+at the shorter period (150 ps inside the partition, 250 ps for the readies).
+
+Its RTL is that of the metal revision, selected by the macro
+``DDU_SATURATING_COUNTERS`` (``rtl/revision/saturating_counters.sv`` ahead of
+the sources), so the counters saturate natively as described under Counters.
+No logic is generated for the grade alone. The flow differs from the base's
+in two settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Speed grade
+   * - threshold voltages in repair
+     - LVT, RVT and SLVT at both levels (``ASAP7_USE_VT``, ``TOP_VTS``),
+       with LVT first, so flops, clock buffers, taps and ties start in LVT
+       and repair takes SLVT only where a path misses; run f1 ended with
+       14.5% SLVT in the partition and 15.8% in the top, against the 25%
+       limit
+   * - bank clock buffer
+     - a BUFx16f beside each slot bank (``BANK_CLOCK_BUFFER``) in place of
+       the nearest leaf's size, because the BUFx8 of the base drove the two
+       clock pins (50 fF) with an 88 ps edge and clocked the banks 72 ps
+       after the sorter's registers, on the read path that set the period
 
 Known weaknesses
 ----------------

@@ -394,6 +394,56 @@ column its routing markers.
      - not checked
      - not counted
      - :doc:`c1_check_failures`
+   * - f1
+     - partition
+     - speed grade at 0.869 ns, release 1.3's flow, detailed route
+     - -11.1
+     - -1,464
+     - +2.0
+     - not read
+     - not read
+     - not counted
+     - :doc:`f1_speed_grade`
+   * - f1
+     - top
+     - speed grade at 0.869 ns, release 1.3's flow, detailed route
+     - -22.0
+     - -162
+     - +4.8
+     - not read
+     - not read
+     - 38,044
+     - :doc:`f1_speed_grade`
+   * - f1
+     - partition
+     - speed grade, SLVT and bank clock buffers, whole sign-off
+     - +4.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 36,206
+     - :doc:`f1_speed_grade`
+   * - f1
+     - top
+     - speed grade, SLVT and bank clock buffers, detailed route
+     - +28.4
+     - 0
+     - +5.4
+     - not read
+     - 0
+     - 36,620
+     - :doc:`f1_speed_grade`
+   * - f1
+     - top
+     - speed grade, SLVT and bank clock buffers, whole sign-off
+     - +28.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 36,620
+     - :doc:`f1_speed_grade`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
