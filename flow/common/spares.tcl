@@ -2,7 +2,8 @@
 # standard-cell area, with its inputs on two tie-low cells; the detailed placer
 # legalizes it. Gates and ties are dont_touch so that repair neither sizes nor removes
 # them. The flop keeps its clock on the core clock and stays touchable, because the
-# tree builder stops on a dont_touch sink.
+# tree builder stops on a dont_touch sink. It is a scan flop with its data, scan input and
+# scan enable on the ties, so that a fix can stitch it into a chain by wiring alone.
 
 set ::spare_mix {
     inv  INVx1   2
@@ -14,7 +15,7 @@ set ::spare_mix {
     oai  OAI21x1 1
     mux  AO22x1  1
     xor  XOR2x1  1
-    dff  DFFHQNx1 2
+    dff  SDFHx1  2
 }
 set ::spare_vt L
 
