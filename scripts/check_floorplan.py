@@ -28,7 +28,7 @@ TAPS = ("TAPCELL",)
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
 FLOPS = ("DFF", "SDF")
 SCAN_FLOPS = ("SDF",)
-# spare flops stay out of the chains until a metal fix uses them
+# spare flops stay out of the chains until a metal fix uses them and stitches them in
 SPARE_FLOP = re.compile(r"spare_\d+_dff_\d+$")
 
 PARTITION_SIDES = [
@@ -961,12 +961,24 @@ def backward_port(design, net_of, drivers, net):
 def check_scan(report, design, masters, level, declared, partition_chains):
     logic, _, macros = cell_classes(design, masters)
     flops = [name for name in logic if design.components[name]["master"].startswith(FLOPS)]
-    scan_flops = {name for name in flops if design.components[name]["master"].startswith(SCAN_FLOPS)}
-    spares = [name for name in flops if SPARE_FLOP.match(name) and name not in scan_flops]
-    plain = [name for name in flops if name not in scan_flops and "sync_stage" not in name and name not in spares]
-    report("scan flops", not plain, "%d scan flops, %d synchronizer stages, %d spare flops, %d other plain flops%s"
-           % (len(scan_flops), len(flops) - len(scan_flops) - len(plain) - len(spares), len(spares), len(plain),
-              ": " + short_list(plain) if plain else ""))
+    net_of, drivers, loads = connectivity(design, masters)
+
+    # a spare flop is exempt only while nothing reads it
+    free = set()
+    for name in flops:
+        if not SPARE_FLOP.match(name):
+            continue
+        outputs = [pin for pin, info in masters[design.components[name]["master"]].pins.items()
+                   if info["direction"] == "OUTPUT"]
+        if not any(loads.get(net_of.get((name, pin))) for pin in outputs):
+            free.add(name)
+    scan_flops = {name for name in flops if design.components[name]["master"].startswith(SCAN_FLOPS)} - free
+    plain = [name for name in flops if name not in scan_flops and "sync_stage" not in name and name not in free]
+    used = len([name for name in flops if SPARE_FLOP.match(name) and name not in free])
+    stages = len(flops) - len(scan_flops) - len(free) - len(plain)
+    report("scan flops", not plain, "%d scan flops, %d synchronizer stages, %d spare flops free and %d used, "
+           "%d other plain flops%s" % (len(scan_flops), stages, len(free), used, len(plain),
+                                      ": " + short_list(plain) if plain else ""))
 
     ports_in = sorted((name for name in design.pins if is_bus_bit(name, "scan_in")), key=bit_index)
     ports_out = sorted((name for name in design.pins if is_bus_bit(name, "scan_out")), key=bit_index)
@@ -981,8 +993,6 @@ def check_scan(report, design, masters, level, declared, partition_chains):
     report("chains for the flops", own_chains >= needed,
            "%d scan flops need at least %d chains of at most %d, the level has %d of its own"
            % (len(scan_flops), needed, MAX_CHAIN, own_chains))
-
-    net_of, drivers, loads = connectivity(design, masters)
 
     # scan enable
     cache = {}

@@ -14,6 +14,7 @@ SHIFT_PERIOD_NS = 10
 MARKER = 0xB38F_0E5D
 MARKER_BITS = 32
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+SPARE_FLOP = re.compile(r"^spare_\d+_dff_\d+$")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -453,8 +454,17 @@ def trace(design):
         chains.append(chain)
 
     flops = [number for number, (master, _, _) in enumerate(module.instances) if SCAN_FLOP.match(master)]
-    off_chain = [design.name(number) for number in flops if number not in on_chain]
-    return chains, off_chain, len(flops)
+    free = [number for number in flops if number not in on_chain and free_spare(design, number)]
+    off_chain = [design.name(number) for number in flops if number not in on_chain and number not in free]
+    return chains, off_chain, len(flops) - len(free), len(free)
+
+
+# a spare flop stays off the chains only while nothing reads it
+def free_spare(design, number):
+    if not SPARE_FLOP.match(design.name(number)):
+        return False
+    net = design.instance_pins[number].get("QN")
+    return net is None or (len(design.connections.get(net, [])) == 1 and not design.port_bits.get(net))
 
 
 def describe(design, end):
@@ -825,7 +835,7 @@ def main():
             if args.partition and os.path.isfile(args.partition):
                 partition = load_netlist(args.partition, PARTITION)
                 inner = Design(partition, cell_pins, {})
-                inner_chains, _, _ = trace(inner)
+                inner_chains, _, _, _ = trace(inner)
                 blocks[PARTITION] = block_summary(partition, inner_chains, args.partition)
                 block_sources = [args.partition]
                 print("NOTE partition: %s traced in place (%d chains, %s)" % (
@@ -853,10 +863,11 @@ def main():
         print("FAIL netlist: %s" % error)
         return 1
     design = Design(module, cell_pins, blocks)
-    chains, off_chain, flop_count = trace(design)
+    chains, off_chain, flop_count, free_count = trace(design)
     findings = judge(args.level, chains, off_chain, flop_count, package, blocks, design)
     source = "%s (sha256 %s)" % (args.netlist, digest(args.netlist))
-    print("NOTE netlist: %s, %d instances, %d scan flops" % (source, len(module.instances), flop_count))
+    print("NOTE netlist: %s, %d instances, %d scan flops, %d free spare flops off the chains" % (
+        source, len(module.instances), flop_count, free_count))
 
     # chain list
     with open(os.path.join(args.out, "chains.json"), "w") as handle:

@@ -106,15 +106,37 @@ class Def:
         return "\n".join(lines)
 
 
-def chain_nets(design, port_in, port_out, flops):
+def chain_nets(design, port_in, port_out, flops, readers=None):
+    readers = readers or {}
     previous = ("PIN", port_in)
     for index, flop in enumerate(flops):
-        design.net("%s_link%d" % (flop, index), [previous, (flop, "SI")])
+        design.net("%s_link%d" % (flop, index), [previous, (flop, "SI")] + readers.get(previous[0], []))
         previous = (flop, "QN")
-    design.net("%s_end" % port_out, [previous, ("PIN", port_out)])
+    design.net("%s_end" % port_out, [previous, ("PIN", port_out)] + readers.get(previous[0], []))
 
 
-def partition_def(wrong_edge=False, chain_lengths=(12, 12), slvt=0.0, chain_section=False, plain_flops=()):
+# spares as (name, cell, state): "free" on the ties, "loose" read by a gate but on the ties otherwise,
+# "stitched" read by a gate and stitched at the head of chain 0
+def spare_cells(design, spares):
+    cells, tied, readers = [], [], {}
+    for index, (name, master, state) in enumerate(spares):
+        cells.append((name, master, 1.35 if master == "SDFHx1" else 1.08))
+        if state != "stitched":
+            tied += [(name, pin) for pin in (("D", "SI", "SE") if master == "SDFHx1" else ("D",))]
+        if state != "free":
+            cells.append(("u_metal_gate%d" % index, "BUFx2", 0.54))
+            readers[name] = [("u_metal_gate%d" % index, "A")]
+            if state == "loose":
+                design.net("metal_flag%d" % index, [(name, "QN"), ("u_metal_gate%d" % index, "A")])
+    if spares:
+        cells.append(("spare_00_tie_a", "TIELOx1", 0.54))
+        design.net("spare_00_low_a", [("spare_00_tie_a", "L")] + tied)
+    stitched = [name for name, _, state in spares if state == "stitched"]
+    return cells, stitched, readers
+
+
+def partition_def(wrong_edge=False, chain_lengths=(12, 12), slvt=0.0, chain_section=False, plain_flops=(),
+                  spares=()):
     width, height = 80.0, 40.0
     design = Def("ddu_partition", width, height)
     rows = int((height - 2 * 1.08) / 0.27)
@@ -136,18 +158,20 @@ def partition_def(wrong_edge=False, chain_lengths=(12, 12), slvt=0.0, chain_sect
     area = 8 * bank_width * bank_height
 
     # scan chains, then buffers up to 48% of the core
-    cells = []
+    cells, stitched, readers = spare_cells(design, spares)
     for chain, length in enumerate(chain_lengths):
         flops = ["chain%d_flop%d" % (chain, index) for index in range(length)]
         cells += [(flop, "SDFHx1", 1.35) for flop in flops]
-        chain_nets(design, "scan_in[%d]" % chain, "scan_out[%d]" % chain, flops)
+        chain_nets(design, "scan_in[%d]" % chain, "scan_out[%d]" % chain, (stitched if chain == 0 else []) + flops,
+                   readers)
         if chain_section:
             design.scanchains.append("    - chain%d + START PIN scan_in[%d] + FLOATING %s + STOP PIN scan_out[%d] ;"
                                      % (chain, chain, " ".join("%s ( IN SI ) ( OUT QN )" % flop for flop in flops),
                                         chain))
     cells += [(name, "DFFHQNx1", 1.08) for name in plain_flops]
-    design.net("clk", [("PIN", "clk")] + [(name, "CLK") for name, _, _ in cells])
-    design.net("scan_en", [("PIN", "scan_en")] + [(name, "SE") for name, master, _ in cells if master == "SDFHx1"])
+    design.net("clk", [("PIN", "clk")] + [(name, "CLK") for name, master, _ in cells if "DF" in master])
+    design.net("scan_en", [("PIN", "scan_en")] + [(name, "SE") for name, master, _ in cells if master == "SDFHx1"
+                                                  and (name not in {spare[0] for spare in spares} or name in stitched)])
     area += sum(size * 0.27 for _, _, size in cells)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     buffers = int((0.48 * core_area - area) / (1.62 * 0.27))
@@ -327,7 +351,38 @@ def test_good_scanchains_section_passes(tmp_path):
 def test_spare_flops_stay_out_of_scan(tmp_path):
     result, failed = run_check(tmp_path, "partition", partition_def(plain_flops=("spare_00_dff_0", "spare_01_dff_0")))
     assert result.returncode == 0, result.stdout
-    assert "2 spare flops, 0 other plain flops" in result.stdout
+    assert "2 spare flops free and 0 used, 0 other plain flops" in result.stdout
+
+
+def test_free_spare_scan_flops_on_the_ties_pass(tmp_path):
+    spares = (("spare_00_dff_0", "SDFHx1", "free"), ("spare_00_dff_1", "SDFHx1", "free"))
+    result, failed = run_check(tmp_path, "partition", partition_def(spares=spares))
+    assert result.returncode == 0, result.stdout
+    assert "2 spare flops free and 0 used" in result.stdout
+
+
+def test_used_spare_stitched_into_a_chain_passes(tmp_path):
+    spares = (("spare_00_dff_0", "SDFHx1", "stitched"), ("spare_00_dff_1", "SDFHx1", "free"))
+    result, failed = run_check(tmp_path, "partition", partition_def(spares=spares))
+    assert result.returncode == 0, result.stdout
+    assert "1 spare flops free and 1 used" in result.stdout
+    assert "25 of 25 scan flops in exactly one chain" in result.stdout
+
+
+def test_used_spare_left_off_the_chains_fails(tmp_path):
+    spares = (("spare_00_dff_0", "SDFHx1", "loose"), ("spare_00_dff_1", "SDFHx1", "free"))
+    result, failed = run_check(tmp_path, "partition", partition_def(spares=spares))
+    assert result.returncode == 1
+    assert failed == {"scan enable", "chain membership"}, result.stdout
+    assert "outside every chain: spare_00_dff_0" in result.stdout
+
+
+def test_used_plain_spare_flop_fails(tmp_path):
+    spares = (("spare_00_dff_0", "DFFHQNx1", "loose"),)
+    result, failed = run_check(tmp_path, "partition", partition_def(spares=spares))
+    assert result.returncode == 1
+    assert failed == {"scan flops"}, result.stdout
+    assert "1 other plain flops: spare_00_dff_0" in result.stdout
 
 
 def test_plain_flop_outside_the_spares_fails(tmp_path):

@@ -23,7 +23,7 @@ PART_FLOPS = {
 PART_OUTPUTS = {"f02": "q02", "f11": "q11"}
 
 
-def partition(si=None, se=None):
+def partition(si=None, se=None, extra=()):
     si = dict(PART_FLOPS, **(si or {}))
     se = se or {}
     lines = ["module ddu_partition (clk, rst_n, scan_en, test_mode, scan_in, scan_out);",
@@ -39,8 +39,20 @@ def partition(si=None, se=None):
         output = PART_OUTPUTS.get(flop, "q" + flop[1:])
         lines.append(" SDFHx1_ASAP7_75t_%s %s (.CLK(clk_leaf), .D(data), .SE(%s), .SI(%s), .QN(%s));" % (
             "L" if flop.endswith("1") else "R", flop, se.get(flop, "scan_enable"), source, output))
+    lines += list(extra)
     lines += [" assign scan_out[0] = q02;", " assign scan_out[1] = q11;", "endmodule", ""]
     return "\n".join(lines)
+
+
+# a spare flop on the ties, and one that a metal fix reads, off the chains or stitched after f00
+FREE_SPARE = [" SDFHx1_ASAP7_75t_L spare_00_dff_0 (.CLK(clk_leaf), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());"]
+
+
+def used_spare(stitched):
+    return [" wire metal_flag, metal_read;",
+            " SDFHx1_ASAP7_75t_L spare_00_dff_1 (.CLK(clk_leaf), .D(data), .SE(%s), .SI(%s), .QN(metal_flag));" % (
+                ("scan_enable", "q00") if stitched else ("1'b0", "1'b0")),
+            " AND2x2_ASAP7_75t_R metal_gate (.A(metal_flag), .B(rst_n), .Y(metal_read));"]
 
 
 def top(partition_outputs=None):
@@ -122,3 +134,24 @@ def test_crossed_partition_pins_fail_at_the_top(tmp_path):
     assert status != 0
     assert "FAIL chain 2" in output and "ends at scan_out[3]" in output
     assert "FAIL chain 3" in output and "ends at scan_out[2]" in output
+
+
+def test_free_spare_flop_stays_off_the_chains(tmp_path):
+    status, output = check(tmp_path, "check-scan-partition", partition(extra=FREE_SPARE))
+    assert status == 0, output
+    assert "5 scan flops, 1 free spare flops off the chains" in output
+    assert "PASS chain membership: 5 of 5" in output
+
+
+def test_used_spare_flop_off_the_chains_fails(tmp_path):
+    status, output = check(tmp_path, "check-scan-partition", partition(extra=FREE_SPARE + used_spare(False)))
+    assert status != 0
+    assert "FAIL chain membership: 5 of 6 scan flops on a chain; off every chain: spare_00_dff_1" in output
+
+
+def test_used_spare_flop_stitched_passes(tmp_path):
+    status, output = check(tmp_path, "check-scan-partition",
+                           partition(si={"f01": "metal_flag"}, extra=FREE_SPARE + used_spare(True)))
+    assert status == 0, output
+    assert "PASS chain 0: 4 flops, inverts 0" in output
+    assert "PASS chain membership: 6 of 6" in output
