@@ -36,9 +36,11 @@ sdc = ["constraints/ddu_top.sdc"]
 vars = { CLOCK_PERIOD = "952" }
 
 # the response's forced ones, beside the response and held with it
-# The metal fix keeps the flag on a spare flop, which keeps its spare name in the layout.
+# The flag is held on one spare flop, which keeps its spare name in the layout. Only that flop is
+# named, because a pattern would also let a later fix drive any free spare flop into the packet
+# unsynchronized. make metal-records fails when the fix puts the flag on another flop.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_*_dff_*"]
+from = ["spare_09_dff_0"]
 to = ["u_ring_node.packet"]
 reason = "the flag of forced ones is loaded with the response in the decode state and held from the acknowledge until the request falls, as the response is"
