@@ -48,10 +48,11 @@ def partition(si=None, se=None, extra=()):
 FREE_SPARE = [" SDFHx1_ASAP7_75t_L spare_00_dff_0 (.CLK(clk_leaf), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());"]
 
 
-def used_spare(stitched):
-    return [" wire metal_flag, metal_read;",
-            " SDFHx1_ASAP7_75t_L spare_00_dff_1 (.CLK(clk_leaf), .D(data), .SE(%s), .SI(%s), .QN(metal_flag));" % (
-                ("scan_enable", "q00") if stitched else ("1'b0", "1'b0")),
+def used_spare(stitched, plain=False):
+    flop = " DFFHQNx1_ASAP7_75t_L spare_00_dff_1 (.CLK(clk_leaf), .D(data), .QN(metal_flag));" if plain else \
+        " SDFHx1_ASAP7_75t_L spare_00_dff_1 (.CLK(clk_leaf), .D(data), .SE(%s), .SI(%s), .QN(metal_flag));" % (
+            ("scan_enable", "q00") if stitched else ("1'b0", "1'b0"))
+    return [" wire metal_flag, metal_read;", flop,
             " AND2x2_ASAP7_75t_R metal_gate (.A(metal_flag), .B(rst_n), .Y(metal_read));"]
 
 
@@ -147,6 +148,13 @@ def test_used_spare_flop_off_the_chains_fails(tmp_path):
     status, output = check(tmp_path, "check-scan-partition", partition(extra=FREE_SPARE + used_spare(False)))
     assert status != 0
     assert "FAIL chain membership: 5 of 6 scan flops on a chain; off every chain: spare_00_dff_1" in output
+
+
+def test_used_plain_spare_flop_fails(tmp_path):
+    status, output = check(tmp_path, "check-scan-partition", partition(extra=FREE_SPARE + used_spare(False, True)))
+    assert status != 0
+    assert "FAIL plain flops: 1 flops without scan besides the synchronizer stages and free spares: " \
+        "spare_00_dff_1" in output
 
 
 def test_used_spare_flop_stitched_passes(tmp_path):
