@@ -104,6 +104,10 @@ that begins with an underscore follows the level's name, as in
        took it
      - ``ddu_partition_spares.csv``
      - ``ddu_top_spares.csv``
+   * - scan chains, each with its flip-flops in shift order, its inversions
+       and its clock
+     - ``ddu_partition_chains.txt``
+     - ``ddu_top_chains.txt``
    * - checksums
      - ``SHA256SUMS``
      - ``SHA256SUMS``

@@ -146,6 +146,15 @@ handoff_records = $(if $(filter eco,$(2)),$(call eco_records,$(1),$(3),$(HANDOFF
 handoff_spares = python3 scripts/spare_map.py --def $(HANDOFF_DIR)/$(2)/$($(1))/$($(1)).def \
   --out $(HANDOFF_DIR)/$(2)/$($(1))/$($(1))_spares.csv
 
+# $(call handoff_chains,LEVEL,REVISION): every scan chain of the delivered netlist in shift order,
+# the top's through the partition's netlist of the same revision
+handoff_chains = python3 scripts/scan_shift.py --level $(if $(filter TOP,$(1)),top,partition) \
+  --netlist $(HANDOFF_DIR)/$(2)/$($(1))/$($(1)).v --package $(SCAN_PACKAGE) --cells '$(PLATFORM_DIR)/verilog/stdcell/*.v' \
+  --macros macros/fakeregfile_32x46.v $(if $(filter TOP,$(1)),macros/fakeregfile_64x64.v \
+  --partition $(HANDOFF_PART_$(2)_LAYOUT).v) --out $(HANDOFF_WORK)/$(2)/$($(1))/chains \
+  > $(HANDOFF_WORK)/$(2)/$($(1))/chains.log 2>&1 || { cat $(HANDOFF_WORK)/$(2)/$($(1))/chains.log; exit 1; }; \
+  cp $(HANDOFF_WORK)/$(2)/$($(1))/chains/chains.txt $(HANDOFF_DIR)/$(2)/$($(1))/$($(1))_chains.txt
+
 handoff_sums = cd $(HANDOFF_DIR)/$(2)/$($(1)) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 HANDOFF_PART_TARGETS := $(addprefix handoff-partition-,$(HANDOFF_REVISIONS))
@@ -175,6 +184,7 @@ $(HANDOFF_PART_TARGETS): handoff-partition-%: $(HANDOFF_EDITED_LIBS)
 	  $(HANDOFF_WORK)/$*/$(PART))))
 	@$(call handoff_pins,PART,$*)
 	@$(call handoff_spares,PART,$*)
+	@$(call handoff_chains,PART,$*)
 	@$(call handoff_sums,PART,$*)
 
 # The top's shift views need the partition's shift views of the same revision, which are written
@@ -210,6 +220,7 @@ $(HANDOFF_TOP_TARGETS): handoff-top-%: $(HANDOFF_EDITED_LIBS)
 	  $(HANDOFF_WORK)/$*/$(TOP)/abstract_check.log)
 	@$(call handoff_pins,TOP,$*)
 	@$(call handoff_spares,TOP,$*)
+	@$(call handoff_chains,TOP,$*)
 	@$(call handoff_sums,TOP,$*)
 
 # $(call handoff_log,COMMAND,LOG): runs, keeps the log and shows it
