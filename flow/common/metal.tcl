@@ -48,6 +48,19 @@ source $platform/setRC.tcl
 read_extraction $out.start.spef
 set timing_before [timing_figures]
 
+# nets on paths with less than 10 ps of setup, whose wires a scan link must not make the router
+# take up again
+set tight_nets {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 10 -group_path_count 100000 \
+        -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        set net [$pin net]
+        if {$net ne "NULL"} {
+            dict set tight_nets [get_full_name $net] 1
+        }
+    }
+}
+
 # the cell without its threshold voltage, since power recovery may have swapped a spare flop
 proc cell_kind {master} {
     regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {} kind
@@ -582,6 +595,147 @@ foreach {inst_name pin net} $rewires {
     $inst setDoNotTouch $held
 }
 
+# the port that clocks a pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set next [[$inst findITerm CLK] getNet]
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set next [[$inst findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# the scan input that a net reaches through buffers and inverters
+proc scan_load {net} {
+    set stack [list $net]
+    set seen [dict create [$net getName] 1]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDFH* $master]} {
+                return $iterm
+            }
+            if {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend stack $next
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# the level's own chains as lists of flops, from scan_in[i]; chains through a partition hold none
+proc scan_chains {block} {
+    set chains {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+        set flops {}
+        set seen {}
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            set iterm [scan_load $net]
+            if {$iterm eq ""} break
+            set flop [$iterm getInst]
+            if {[dict exists $seen [$flop getName]]} {
+                utl::error FLW 1170 "metal fix: scan chain $index loops back to [$flop getName]"
+            }
+            dict set seen [$flop getName] 1
+            lappend flops $flop
+            set net [[$flop findITerm QN] getNet]
+        }
+        dict set chains $index $flops
+    }
+    return $chains
+}
+
+proc driver_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [place_of [$iterm getInst]]
+        }
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc rewire {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        touch [$old getName]
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch [$net getName]
+}
+
+# Every flop that the fix takes joins the nearest chain of its clock, between two elements: the
+# net into the later element's scan input feeds the flop's, the flop's output takes over the
+# later element's scan input, and its scan enable joins that element's.
+set scan_max_length 600
+set stitched {}
+foreach gate $gates {
+    set inst [dict get $chosen [lindex $gate 0]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [clock_port [$inst findITerm CLK]]
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        utl::error FLW 1171 "metal fix: [$inst getName] takes a flop whose output is open"
+    }
+    lassign [place_of $inst] x y
+    set best {}
+    dict for {index flops} [scan_chains $block] {
+        if {![llength $flops] || [llength $flops] >= $scan_max_length} continue
+        if {[clock_port [[lindex $flops 0] findITerm CLK]] ne $clock} continue
+        foreach after $flops {
+            set link [[$after findITerm SI] getNet]
+            if {[dict exists $tight_nets [$link getName]]} continue
+            lassign [driver_place $link] dx dy
+            lassign [place_of $after] ax ay
+            set detour [expr {abs($x - $dx) + abs($y - $dy) + abs($x - $ax) + abs($y - $ay)
+                - abs($dx - $ax) - abs($dy - $ay)}]
+            if {![llength $best] || $detour < [lindex $best 0]} {
+                set best [list $detour $index $after $link [llength $flops]]
+            }
+        }
+    }
+    if {![llength $best]} {
+        utl::error FLW 1172 "metal fix: no scan chain of $clock has room or a link for [$inst getName]"
+    }
+    lassign $best detour index after link length
+    set held [$after isDoNotTouch]
+    $after setDoNotTouch 0
+    rewire [$inst findITerm SI] $link
+    rewire [$inst findITerm SE] [[$after findITerm SE] getNet]
+    rewire [$after findITerm SI] $output
+    $after setDoNotTouch $held
+    lappend stitched [list [$inst getName] $index [$after getName] [expr {$length + 1}] [expr {$detour / 1000.0}]]
+    utl::info FLW 1173 [format "metal fix: [$inst getName] stitched into scan chain %d before %s, %.1f um more wire" \
+        $index [$after getName] [expr {$detour / 1000.0}]]
+}
+
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -754,6 +908,12 @@ puts $file "timing with the layout constraints (ps)   before   after"
 foreach label {"setup WNS, slow" "hold WNS, fast" "pins over the slew limit"} before $timing_before \
     after $timing_after {
     puts $file [format "%-40s %8.1f %8.1f" $label $before $after]
+}
+puts $file ""
+puts $file "scan stitching of the flops taken"
+foreach item $stitched {
+    lassign $item flop index after length detour
+    puts $file [format "%-22s chain %-4d before %-40s %4d flops, %.1f um more wire" $flop $index $after $length $detour]
 }
 puts $file ""
 puts $file "gate assignment"

@@ -35,7 +35,7 @@ proc patch_gates {} {
     set aoi AOI21x1
     set oai OAI21x1
     set mux AO22x1
-    set flop DFFHQNx1
+    set flop SDFHx1
 
     set gates {}
 

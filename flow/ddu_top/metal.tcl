@@ -26,7 +26,7 @@ proc patch_gates {} {
     set oai OAI21x1
     set mux AO22x1
     set xor XOR2x1
-    set flop DFFHQNx1
+    set flop SDFHx1
 
     set gates {}
 
