@@ -20,6 +20,7 @@ help:
 	@echo "         synth-partition-metal metal-partition synth-top-metal metal-top equiv-partition-metal"
 	@echo "         equiv-top-metal check-metal-partition check-metal-top check-flat-timing-metal metal-records"
 	@echo "         bench-saturation check-saturation-mutants check-handoff-timing check-shift-views"
+	@echo "         check-scan-partition-metal check-scan-top-metal check-floorplan-partition-metal check-floorplan-top-metal"
 
 include flow/flow.mk
 include tb/bench.mk
@@ -72,6 +73,8 @@ SIGNOFF_STEPS = \
   "signoff-top-metal" \
   "check-flat-timing-metal" \
   "check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top" \
+  "check-scan-partition-metal check-scan-top-metal" \
+  "check-floorplan-partition-metal check-floorplan-top-metal" \
   "metal-records"
 
 signoff:

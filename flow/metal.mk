@@ -182,6 +182,29 @@ check-metal-top: $(TOP_METAL)/start.def $(TOP_METAL)/final.def
 	@$(call check_log,python3 scripts/metal_changes.py --before $(TOP_METAL)/start.def --after $(TOP_METAL)/final.def \
 	  --out $(TOP_METAL)/changes.txt,$(CHECK_DIR)/metal_top.log)
 
+# scan shift through every chain of the fixed netlists, with the flops that the fix took
+.PHONY: check-scan-partition-metal check-scan-top-metal check-floorplan-partition-metal check-floorplan-top-metal
+check-scan-partition-metal check-scan-top-metal: SCAN_SHIFT_DIR = $(CHECK_DIR)/scan_shift_metal
+
+check-scan-partition-metal:
+	@$(call check_log,$(call scan_shift,partition,$(PART_METAL)/final.v,macros/fakeregfile_32x46.v),\
+	  $(CHECK_DIR)/scan_partition_metal.log)
+
+check-scan-top-metal:
+	@$(call check_log,$(call scan_shift,top,$(TOP_METAL)/final.v,macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v) \
+	  --partition $(PART_METAL)/final.v --partition-chains $(SCAN_SHIFT_DIR)/partition/chains.json,\
+	  $(CHECK_DIR)/scan_top_metal.log)
+
+# the floorplan and scan items of both fixed layouts, where every spare flop taken must be stitched
+check-floorplan-partition-metal:
+	@$(call check_log,python3 scripts/check_floorplan.py --level partition --def $(PART_METAL)/final.def \
+	  $(addprefix --lef ,$(PART_LEFS)) --settings flow/ddu_partition/config.mk,$(CHECK_DIR)/floorplan_partition_metal.log)
+
+check-floorplan-top-metal:
+	@$(call check_log,python3 scripts/check_floorplan.py --level top --def $(TOP_METAL)/final.def \
+	  $(addprefix --lef ,$(filter-out %/$(PART).lef,$(TOP_LEFS)) $(TOP_METAL_PART_VIEWS)/$(PART).lef) \
+	  $(addprefix --settings ,$(sort $(wildcard flow/ddu_top/*.tcl))),$(CHECK_DIR)/floorplan_top_metal.log)
+
 # the fix of each level as recorded in the repository under eco/LEVEL: spares used, nets
 # rerouted, layers changed and slack before and after
 # The top's sign-off names the one spare flop that holds the forced flag, so that no other spare
