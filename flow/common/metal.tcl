@@ -432,7 +432,7 @@ proc improve_places {passes} {
 
     # annealing first, with a fixed seed, since single greedy moves cannot carry a cluster
     # of connected gates across the die
-    expr {srand(1)}
+    expr {srand($::metal_seed)}
     set names [dict keys $chosen]
     set total 0.0
     dict for {net members} $net_gates {
@@ -542,6 +542,16 @@ proc improve_places {passes} {
     utl::info FLW 1129 [format "metal fix: placement of the patch improved by %.1f um of wire in %d passes" \
         [expr {$gain_total / 1000.0}] [expr {$pass + 1}]]
 }
+
+# The annealing's seed is a setting of the level, because the wire cost does not see the
+# patch's longest paths and another seed can lay them out far better. METAL_SEED tries others.
+if {![info exists metal_seed]} {
+    set metal_seed 1
+}
+if {[info exists ::env(METAL_SEED)]} {
+    set metal_seed $::env(METAL_SEED)
+}
+utl::info FLW 1174 "metal fix: annealing seed $metal_seed"
 
 # nets and gates on paths that the period binds weigh more in the wire cost
 set patch_weights [expr {[info procs patch_weights] ne "" ? [patch_weights] : {}}]

@@ -12,6 +12,10 @@ set metal_protect_slack 10
 # OA331x1): a gate more than 60 um from it costs far more. A mask 117 um from its driver broke
 # the slew limit without it.
 set metal_existing_reach 60
+# Seed 1 laid the address decode, the terms and the mask enable across the partition, 10 gates
+# at -54.8 ps of setup; seeds 2 to 5 gave -15.4, -1.8, -1.8 and -2.0 ps, and seed 3 kept the
+# most hold (5.0 ps against 3.2 and 3.3), all on the layout with scan flops as spares.
+set metal_seed 3
 
 proc qn {name} { net_at $name QN }
 proc d {name} { net_at $name D }
