@@ -16,7 +16,8 @@ reason for release 1.2. None of them changes the RTL. H6 to H10 were found by
 reading the hand-off of release 1.2 in the same way, and are part of release
 1.3 with the spare cells and the metal fix of the counters. H11 was found by
 the first two release runs of 1.3 (runs r4 and r5), whose top metal revision
-failed sign-off.
+failed sign-off. H13 and H14 were found by reading the metal revision of
+release 1.3 as a chip of its own, for its crossings and its test.
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
@@ -414,3 +415,42 @@ beside sign-off.
        on run r5's; the ``ddu_top-metal`` sign-off of run r6;
        ``tests/test_metal_markers.py`` for the count of the fix's own routing
        violations and ``tests/test_metal_abstract.py`` for the abstract
+   * - H13
+     - The top's metal sign-off listed the crossing of the forced flag into
+       ``u_ring_node.packet`` as qualified from ``spare_*_dff_*``, all 38
+       spare flops of the top, while the fix of release 1.3 held the flag on
+       ``spare_09_dff_0`` alone. A later fix that drove a free spare flop into
+       the packet would have passed the crossings check unsynchronized.
+     - minor
+     - The crossing names the one flop that holds the flag,
+       ``spare_11_dff_0`` since the spare flops became scan flops (run s1).
+       ``make metal-records`` fails when the fix's record puts the flag on
+       another flop, or when the crossing names a pattern or more than one
+       flop.
+     - ``make metal-records``, which failed in run s1 while the crossing
+       still named ``spare_09_dff_0``; ``tests/test_metal_flag.py`` (a wrong
+       flop, a pattern, two flops and a record without the flag fail)
+   * - H14
+     - The metal revision was not full scan. The spare flops were
+       ``DFFHQNx1`` without scan, and the fix of release 1.3 made 49 of them
+       functional (10 in each partition, 9 in the top), none of them on a
+       chain. The forced flag reached the ring node's scan flops from a flop
+       that no pattern could load, and stuck faults on the counters' new
+       flops were untestable. The floorplan check exempted spare flops by
+       name whether used or not, and the scan checks ran on the base alone.
+       Run on release 1.3's metal netlists, the scan check now fails on 10
+       flops without scan in the partition and 9 in the top, and the
+       floorplan check fails on the 10 of the partition's metal layout.
+     - serious
+     - The spare flops are ``SDFHx1`` scan flops with data, scan input and
+       scan enable tied low. The metal fix stitches every flop that it takes
+       into the nearest chain of its clock by rewiring alone (design
+       specification, Spare cells). The scan and floorplan checks exempt a
+       spare flop only while nothing reads it, and fail on any other flop
+       without scan but the synchronizer stages. The metal revision has scan
+       and floorplan checks of its own in ``make signoff``, and every
+       hand-off folder lists its chains.
+     - ``check-scan-partition-metal``, ``check-scan-top-metal``,
+       ``check-floorplan-partition-metal``, ``check-floorplan-top-metal``;
+       ``tests/test_scan_shift.py`` and ``tests/test_check_floorplan.py`` (a
+       used spare flop off the chains and a used flop without scan fail)

@@ -448,7 +448,16 @@ against ``ring_clk``. The top's own chains start and end beside their pins
 on the west edge, and the partitions' chains run from the west edge to each
 partition's north edge and back. ``check-scan-partition`` and
 ``check-scan-top`` trace every chain in the netlists and shift a pattern
-through each in simulation.
+through each in simulation, and ``check-scan-partition-metal`` and
+``check-scan-top-metal`` do the same for the metal revision. Each hand-off
+folder lists the chains of its netlist in shift order
+(``ddu_partition_chains.txt``, ``ddu_top_chains.txt``), with the inversions
+of each chain.
+
+The metal revision stitches every spare flip-flop that its fix takes into a
+chain of the same clock, so its chains differ from the other revisions' in
+length and inversion. Free spare flip-flops are scan flops on no chain, with
+their data, scan input and scan enable tied low.
 
 Port timing
 -----------

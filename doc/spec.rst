@@ -975,9 +975,9 @@ cells.
    * - ``XOR2x1``
      - 1
      - a compare or a count bit
-   * - ``DFFHQNx1``
+   * - ``SDFHx1``
      - 2
-     - new state bits
+     - new state bits, stitched into a scan chain
    * - ``TIELOx1``
      - 2
      - every spare input, about half of them on each
@@ -987,9 +987,18 @@ Their inputs are tied low, so that no spare switches. The gates and ties are
 dont_touch, so that no repair sizes or removes them. The flops stay
 touchable, because the clock tree builder stops on a dont_touch sink. Their
 clock pins are on the core clock before the tree is built, so a fix needs no
-clock wiring. The spare flops are out of the scan chains, and a flop that a
-fix takes stays out of them. Every spare keeps its name (``spare_NN_KIND_K``)
-through the timing ECO, which leaves them alone.
+clock wiring. Every spare keeps its name (``spare_NN_KIND_K``) through the
+timing ECO, which leaves them alone.
+
+The spare flops are scan flops with their data, scan input and scan enable
+tied low, and a free spare flop stays off the chains. A fix that takes a
+spare flop stitches it into the nearest chain of its clock, in metal alone.
+The net into the scan input of the chain element after the insertion point
+then feeds the flop's scan input, the flop's output drives that element's
+scan input, and the flop's scan enable joins that element's scan-enable net.
+The chain grows by one flip-flop and one inversion. A link on a path with
+less than 10 ps of setup is not used, because the fix routes the nets of its
+links again. Every revision is therefore full scan.
 
 Clocking and resets
 -------------------
@@ -1033,7 +1042,8 @@ Modes and scan
 The unit has two modes. In ``func`` the clocks run at their own frequencies.
 In ``shift`` every clock runs at 100 MHz, ``test_mode`` and ``scan_en`` are
 high, and ports are constrained at 4.0 ns. ``test_mode`` bypasses the reset
-synchronizers, so every flip-flop except the synchronizers' is a scan flop.
+synchronizers, so every flip-flop except the synchronizers' is a scan flop
+on a chain. Free spare flops are the one exception (Spare cells).
 
 Chains are stitched by location after global placement, each in one clock
 domain and at most 600 flip-flops long. A partition has ``PART_SCAN_CHAINS``
