@@ -385,5 +385,26 @@ column its routing markers.
      - 38,054 (38,263 ECO)
      - :doc:`r6_release`
 
+   * - s1
+     - partition
+     - scan flops as spares, base, ECO and metal fix in the flow
+     - -2.1 (-2.1 ECO, -1.8 metal, at 0.952 ns)
+     - not read
+     - +8.1 (+8.1, +5.0)
+     - 0
+     - 0
+     - 36,028
+     - :doc:`s1_spare_scan`
+   * - s1
+     - top
+     - scan flops as spares, base, ECO and metal fix in the flow
+     - +23.7 (+7.8 ECO, +6.2 metal, at 0.952 ns)
+     - not read
+     - +5.2 (+10.1, +5.5)
+     - 0
+     - 0 (10 pins over the slew limit in the metal revision)
+     - 37,634 (37,887 ECO)
+     - :doc:`s1_spare_scan`
+
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.

@@ -47,6 +47,14 @@ where the metal fix had moved untouched nets and put partition wires under
 the top's supply, and run r5 (`runs/r5_release.rst`, commit a71e7d1) on
 routing, against the partition's metal abstract.
 
+Since release 1.3 the spare flops are scan flops, and the metal fix stitches
+each flop that it takes into the nearest scan chain of its clock by rewiring
+alone, so the metal revision is full scan (design review, H14). The metal
+revision has scan and floorplan checks of its own in `make signoff`, and the
+top's metal sign-off names the one spare flop that holds the forced flag
+(H13). Run s1 (`runs/s1_spare_scan.rst`) built all three revisions of both
+levels with these changes. The figures below are those of release 1.3.
+
 Release 1.2 describes commit 1760819. It keeps the RTL, outline, pins, macros
 and clock structure of release 1.1 and mends five faults that a reading of
 the 1.1 hand-off found (design review, H1 to H5):
