@@ -24,6 +24,7 @@ help:
 	@echo "         equiv-top-metal check-metal-partition check-metal-top check-flat-timing-metal metal-records"
 	@echo "         bench-saturation check-saturation-mutants check-handoff-timing check-shift-views"
 	@echo "         check-netlists netlist-digests check-spares-base check-spares-eco check-spares-metal"
+	@echo "         check-scan-partition-metal check-scan-top-metal check-floorplan-partition-metal check-floorplan-top-metal"
 	@echo "         gds-partition-fast gds-top-fast signoff-partition-fast signoff-top-fast equiv-partition-fast"
 	@echo "         equiv-top-fast check-flat-timing-fast check-scan-fast check-floorplan-fast check-spares-fast"
 
@@ -82,6 +83,8 @@ SIGNOFF_STEPS = \
   "check-flat-timing-metal" \
   "check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top" \
   "check-spares-metal" \
+  "check-scan-partition-metal check-scan-top-metal" \
+  "check-floorplan-partition-metal check-floorplan-top-metal" \
   "metal-records" \
   "gds-partition-fast" \
   "signoff-partition-fast" \
