@@ -141,7 +141,8 @@ def test_integration_notes_list_both_modes(tmp_path):
     folders, files = check_handoff_list.read_notes(ROOT / "doc" / "integration.rst",
                                                    {"Partition": "ddu_partition", "Top": "ddu_top"})
     assert sorted(folders) == [("base", "ddu_partition"), ("base", "ddu_top"), ("eco", "ddu_partition"),
-                               ("eco", "ddu_top"), ("metal", "ddu_partition"), ("metal", "ddu_top")]
+                               ("eco", "ddu_top"), ("fast", "ddu_partition"), ("fast", "ddu_top"),
+                               ("metal", "ddu_partition"), ("metal", "ddu_top")]
     for level in ("ddu_partition", "ddu_top"):
         names = {name for name, _ in files[level]}
         for corner in ("slow", "fast", "typical"):
