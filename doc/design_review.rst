@@ -16,8 +16,9 @@ reason for release 1.2. None of them changes the RTL. H6 to H10 were found by
 reading the hand-off of release 1.2 in the same way, and are part of release
 1.3 with the spare cells and the metal fix of the counters. H11 was found by
 the first two release runs of 1.3 (runs r4 and r5), whose top metal revision
-failed sign-off. H13 and H14 were found by reading the metal revision of
-release 1.3 as a chip of its own, for its crossings and its test.
+failed sign-off. H12 to H15 were found by reading the metal revision of
+release 1.3 as a chip of its own, for its constraints, crossings, test and
+timing, and are part of release 1.4 with the speed grade.
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
@@ -415,6 +416,21 @@ beside sign-off.
        on run r5's; the ``ddu_top-metal`` sign-off of run r6;
        ``tests/test_metal_markers.py`` for the count of the fix's own routing
        violations and ``tests/test_metal_abstract.py`` for the abstract
+   * - H12
+     - The metal fix read the constraints once, before the parasitics, so
+       the port budgets took their reference register from clock latencies
+       without wires, the failing case of H9 in the metal stage. The routed
+       partition ECO read -3.6 ps at the end of the ECO round and -0.2 ps as
+       the metal fix's starting point, so the fix chose its protected paths
+       and weights on another reference than sign-off's, and its +0.2 ps was
+       not sign-off's figure.
+     - minor
+     - The fix reads the constraints again after each extraction, as the
+       timing ECO and sign-off do. Both levels' fixes were made again with
+       it (runs s1 and r7).
+     - the metal records of run r7, whose starting figures equal the ECO
+       round's final ones; ``report-metal-paths``, which reproduced sign-off's
+       slack of the top's metal revision (run m9)
    * - H13
      - The top's metal sign-off listed the crossing of the forced flag into
        ``u_ring_node.packet`` as qualified from ``spare_*_dff_*``, all 38
@@ -454,3 +470,21 @@ beside sign-off.
        ``check-floorplan-partition-metal``, ``check-floorplan-top-metal``;
        ``tests/test_scan_shift.py`` and ``tests/test_check_floorplan.py`` (a
        used spare flop off the chains and a used flop without scan fail)
+   * - H15
+     - The top's setup fell from +2.2 ps in the ECO revision to +0.6 ps in
+       the metal revision at sign-off (+0.2 ps flat), on the crossbar's paths
+       to the port registers, whose cells the fix does not touch, and the
+       loss was not traced.
+     - minor
+     - Traced (run m9): the fix's new response and flag wires on M6 and M7
+       run two tracks from three nets of the clock trunk that clock the
+       crossbar's registers (``clknet_4_2_0``, ``clknet_8_10_0``,
+       ``clknet_9_27__f``) and add 0.8 to 2.1 fF of coupling each, so the
+       launch clock arrives 1.5 to 1.8 ps later, while the port registers'
+       capture branch has no new neighbour. The data paths add at most
+       0.4 ps. Keeping the trunk clear, or the fix on M2 to M5, cost 2 to
+       7 ps more elsewhere and broke the slew limit in the flow, so the
+       settings stand and the README lists the loss as a weakness. A keep-out
+       on those trunk nets alone was not tried.
+     - ``report-metal-paths`` (ECO against metal per stage, clock arrival,
+       skew, wire and coupling), ``tests/test_metal_paths.py``
