@@ -444,6 +444,26 @@ column its routing markers.
      - 0
      - 36,620
      - :doc:`f1_speed_grade`
+   * - r7
+     - partition
+     - release 1.4, whole sign-off, four revisions
+     - +2.7 (+2.1 ECO, +2.7 metal, at 0.952 ns; +5.5 fast, at 0.869 ns)
+     - 0
+     - +8.1 (+8.1, +5.1, +7.2)
+     - 0
+     - 0
+     - 36,028 (36,029 fast)
+     - :doc:`r7_release`
+   * - r7
+     - top
+     - release 1.4, whole sign-off, four revisions; metal failed electrical
+     - +25.5 (+7.8 ECO, +6.2 metal, at 0.952 ns; +22.8 fast, at 0.869 ns)
+     - 0
+     - +5.0 (+10.0, +5.6, +5.2)
+     - 0
+     - 0 (10 pins over the slew limit in the metal revision)
+     - 37,630 (37,883 ECO, 36,910 fast)
+     - :doc:`r7_release`
 
    * - s1
      - partition
@@ -465,6 +485,16 @@ column its routing markers.
      - 0 (10 pins over the slew limit in the metal revision)
      - 37,634 (37,887 ECO)
      - :doc:`s1_spare_scan`
+   * - m9
+     - top
+     - metal revision of run r6 against its ECO revision, per stage, no layout
+     - +0.6 (ECO +2.2), at 0.952 ns
+     - 0
+     - not read
+     - not routed
+     - not checked
+     - not counted
+     - :doc:`m9_metal_paths`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
