@@ -599,9 +599,9 @@ Every hand-off folder has a map of the level's spare cells
 name, cell, group, place, its pins on the group's tie nets (``ties``, as
 ``A=spare_00_low_a B=spare_00_low_b``) and whether the metal fix took it,
 for the next fix in metal. A spare is taken once a pin other than its clock
-is on a net that is not one of its ties. The spare flops are DFFHQNx1 in
-RVT, where the other spares are LVT, because the base's placement changed
-their threshold voltage.
+is on a net that is not one of its ties. The spare flops are SDFHx1 scan
+flops in RVT, where the other spares are LVT, because the base's placement
+changed their threshold voltage.
 
 Speed grade
 -----------

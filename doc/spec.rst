@@ -1003,7 +1003,7 @@ links again. Every revision is therefore full scan.
 
 The base's routed layout fixes each spare's cell, threshold voltage
 included, its place and orientation, and which of its pins are tied. The
-spare flops, being touchable, leave placement as ``DFFHQNx1`` in RVT. Every
+spare flops, being touchable, leave placement as ``SDFHx1`` in RVT. Every
 revision must keep all of this for every spare, and only a spare that the
 revision's metal fix records as used may leave its ties.
 
@@ -1211,9 +1211,9 @@ in two settings:
    * - threshold voltages in repair
      - LVT, RVT and SLVT at both levels (``ASAP7_USE_VT``, ``TOP_VTS``),
        with LVT first, so flops, clock buffers, taps and ties start in LVT
-       and repair takes SLVT only where a path misses; run f1 ended with
-       14.5% SLVT in the partition and 15.8% in the top, against the 25%
-       limit
+       and repair takes SLVT only where a path misses; run r7 ended with
+       15.9% SLVT in the routed partition and 12.7% in the top, against the
+       25% limit
    * - bank clock buffer
      - a BUFx16f beside each slot bank (``BANK_CLOCK_BUFFER``) in place of
        the nearest leaf's size, because the BUFx8 of the base drove the two

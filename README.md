@@ -9,9 +9,58 @@ inverse-map entries for every 256-ID batch. It is built in ASAP7 as one top
 level, `ddu_top`, with four copies of one hardened partition, `ddu_partition`,
 and 40 register-file macros.
 
-![Routed top level of the metal revision with its four partitions, run r6](runs/ddu_top_r6_route.png)
+![Routed top level of the speed grade with its four partitions, run r7](runs/ddu_top_r7_fast_route.png)
 
 ## Releases
+
+Release 1.4 describes commit a986d3f. It adds a speed grade and mends four
+faults of the metal revision that a reading of release 1.3 found (design
+review, H12 to H15):
+
+- A speed grade, `fast`, for the 9.2 Gb/s HBM3E bin: `clk` at 0.869 ns
+  (1.150 GHz), a base of its own with its own mask set, built by the base
+  flow under `build/fast` from the RTL with the saturating counters
+  (`DDU_SATURATING_COUNTERS`), with SLVT allowed in repair at both levels
+  and a stronger clock buffer on each slot bank (design specification,
+  Speed grade; run f1). It keeps the outline, pins and pin order of 1.3, and
+  is signed off as `ddu_partition-fast` and `ddu_top-fast`.
+- The spare flops are scan flops (`SDFHx1`) with their data, scan input and
+  scan enable tied, and the metal fix stitches every flop that it takes into
+  the nearest chain of its clock by rewiring alone, so the metal revision is
+  full scan (H14, run s1). The metal revision has its own scan, floorplan
+  and spare checks.
+- The metal fix reads the constraints again after each extraction, as
+  sign-off does (H12). The top's metal crossing names the one spare flop
+  that holds the forced flag, and `make metal-records` fails on any other
+  (H13). The top's metal setup loss of release 1.3 is traced to the launch
+  clock (H15, run m9).
+- `check-netlists` holds the synthesized netlists of the base and of the
+  metal revision to those of release 1.3, and `check-spares-*` holds every
+  revision's spares to the base's map (run c1).
+
+The base and the ECO revision keep the RTL of 1.3, and their synthesized
+netlists are those of 1.3 (`check-netlists`), but their layouts differ
+from 1.3's because the spare flops changed, so all three revisions are
+released again.
+
+`check-netlists`, a step of `make signoff`, holds the synthesized netlists of
+the base (which the ECO revision starts from) and of the metal revision at
+both levels to those of release 1.3 (run r6), by the SHA-256 digests in
+`flow/netlists.sha256` (written by `make netlist-digests`), so RTL added
+behind a define must leave them unchanged. Synthesized again from commit
+b485552, all four came out equal, and so did the base's two from a checkout
+of release 1.2 (1760819), with the synthesis program of `tools/README.rst`.
+Run r7 found all four equal as well. A new version of that program or of the kit's libraries can change them,
+and the digests are then written again from a build that has passed
+sign-off.
+
+One `make signoff` from a clean checkout of a986d3f (release run r7,
+`runs/r7_release.rst`) measured every figure below, and `make handoff` ran in
+the same build and passed for all four revisions. Seven of the eight sign-off
+runs gave SIGNOFF PASS. The
+top's metal revision failed `electrical` on ten pins over the slew limit that
+its metal fix left, so release 1.4 is not signed off in that revision, and
+`signoff/pending` lists it (Open items below). Every project check passed.
 
 Release 1.3 describes commit 5b80579. It keeps the RTL of release 1.2 for the
 base and the 1.050 GHz revision, whose synthesized netlists are byte for byte
@@ -38,33 +87,14 @@ those of 1.2, and adds these:
   metal over the partitions (design review, H11), found by the first two
   release runs.
 
-`check-netlists`, a step of `make signoff`, holds the synthesized netlists of
-the base (which the ECO revision starts from) and of the metal revision at
-both levels to those of run r6, by the SHA-256 digests in
-`flow/netlists.sha256` (written by `make netlist-digests`), so RTL added
-behind a define must leave them unchanged. Synthesized again from commit
-b485552, all four came out equal, and so did the base's two from a checkout
-of release 1.2 (1760819), with the synthesis program of `tools/README.rst`.
-A new version of that program or of the kit's libraries can change them,
-and the digests are then written again from a build that has passed
-sign-off.
-
 One `make signoff` from a clean checkout of 5b80579 (release run r6,
-`runs/r6_release.rst`) measured every figure below, and `make handoff` ran in
-the same build. All six sign-off runs gave SIGNOFF PASS, and every project
+`runs/r6_release.rst`) measured release 1.3's figures, and `make handoff` ran
+in the same build. All six sign-off runs gave SIGNOFF PASS, and every project
 check passed. The two runs before it failed only on the top's metal
 revision: run r4 (`runs/r4_release.rst`, commit 0c3c0dc) on LVS and routing,
 where the metal fix had moved untouched nets and put partition wires under
 the top's supply, and run r5 (`runs/r5_release.rst`, commit a71e7d1) on
 routing, against the partition's metal abstract.
-
-Since release 1.3 the spare flops are scan flops, and the metal fix stitches
-each flop that it takes into the nearest scan chain of its clock by rewiring
-alone, so the metal revision is full scan (design review, H14). The metal
-revision has scan and floorplan checks of its own in `make signoff`, and the
-top's metal sign-off names the one spare flop that holds the forced flag
-(H13). Run s1 (`runs/s1_spare_scan.rst`) built all three revisions of both
-levels with these changes. The figures below are those of release 1.3.
 
 Release 1.2 describes commit 1760819. It keeps the RTL, outline, pins, macros
 and clock structure of release 1.1 and mends five faults that a reading of
@@ -117,89 +147,88 @@ place it fails that goal as well (47.79 cycles a batch against 32).
 | 1.1 | c7c1bbf | 56b2c6d0839f... | d721ba41c534... | as 1.0, and `bench_batch_cycles_worst_order` at most 32 |
 | 1.2 | 1760819 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
 | 1.3 | 5b80579 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
+| 1.4 | a986d3f | 56b2c6d0839f... | d721ba41c534... | as 1.1, with `period_ns` at most 0.869 in the speed grade's own configurations |
 
 The digests are those of `signoff/ddu_top.limits.toml` and
 `signoff/ddu_partition.limits.toml` at each commit.
 
-## Targets and results of release 1.3
+## Targets and results of release 1.4
 
-Every figure below is from run r6 unless its row names another run. Setup is
-at SS and hold at FF unless a row says otherwise.
+Every figure below is from run r7 unless its row names another run. Setup is
+at SS and hold at FF unless a row says otherwise. The speed grade is timed at
+0.869 ns, the ECO and metal revisions at 0.952 ns and the base at 1.000 ns.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +4.2 ps, hold +7.8 ps | run r6 |
-| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +4.9 ps, hold +7.8 ps | run r6 |
-| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +3.9 ps, hold +7.8 ps | run r6 |
-| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +7.5 ps, hold +4.3 ps | run r6 |
-| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.2 ps, hold +9.9 ps | run r6 |
-| Sign-off, top, metal fix | SIGNOFF PASS | PASS: setup +0.6 ps, hold +9.4 ps | run r6 |
-| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +0.9 ps (inside a partition), hold +4.3 ps (in the top) | `check-flat-timing` |
-| Flat timing, all five levels, 1.050 GHz | no negative slack | setup +1.6 ps (inside a partition), hold +7.8 ps (inside a partition) | `check-flat-timing-eco` |
-| Flat timing, all five levels, metal fix | no negative slack | setup +0.2 ps (in the top), hold +7.8 ps (inside a partition) | `check-flat-timing-metal` |
-| Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 138 (0.38%), top 262 (0.69%, 209 of them hold buffers); SLVT 0.4% and 0.0%; no spare changed | `eco/` |
+| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +2.7 ps, hold +8.1 ps | run r7 |
+| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.1 ps, hold +8.1 ps | run r7 |
+| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +2.7 ps, hold +5.1 ps | run r7 |
+| Sign-off, partition, 1.150 GHz | SIGNOFF PASS | PASS: setup +5.5 ps, hold +7.2 ps | run r7 |
+| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +25.5 ps, hold +5.0 ps | run r7 |
+| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +7.8 ps, hold +10.0 ps | run r7 |
+| Sign-off, top, metal fix | SIGNOFF PASS | FAIL on `electrical` alone: 10 pins over the 320 ps slew limit, worst 382.4 ps; setup +6.2 ps, hold +5.6 ps | run r7, `signoff/pending` |
+| Sign-off, top, 1.150 GHz | SIGNOFF PASS | PASS: setup +22.8 ps, hold +5.2 ps | run r7 |
+| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +29.0 ps (inside a partition), hold +2.2 ps (a top port path) | `check-flat-timing` |
+| Flat timing, all five levels, 1.050 GHz | no negative slack | setup +3.8 ps (inside a partition), hold +6.0 ps (in the top) | `check-flat-timing-eco` |
+| Flat timing, all five levels, metal fix | no negative slack | setup +2.5 ps (inside a partition), hold +5.0 ps (inside a partition) | `check-flat-timing-metal` |
+| Flat timing, all five levels, 1.150 GHz | no negative slack | setup +6.1 ps (inside a partition), hold +5.1 ps (in the top) | `check-flat-timing-fast` |
+| SLVT | at most 25% of each level's cells | base and ECO under 1%; speed grade 13.0% of the partition placed (15.9% routed) and 12.7% of the top | `check-floorplan-*`, `eco/*/summary.txt` |
+| Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 96 (0.27%), top 283 (0.75%, 253 of them hold buffers); no spare changed | `eco/`, `check-spares-eco` |
 | Metal fix | no cell added, removed, moved or resized | none at either level; 109 gates on spares in the partition and 124 in the top | `check-metal-*`, sign-off `frozen` |
-| Metal fix, rerouting | only the touched nets | 175 and 197 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
-| Synthesized netlists | those of release 1.3 | base and metal revision equal at both levels, synthesized again from b485552 | `check-netlists` |
-| Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal netlist equal to the changed RTL and its resynthesis | proved at both levels and every revision | `equiv-*`, sign-off `equiv` and `rtl` |
-| Spare cells | about 1% of each level's cells | partition 396 (18 groups), top 418 (19 groups) | `build/handoff/*/*_spares.csv` |
-| Spare cells kept | every spare of the base's map in each revision with its cell, place and orientation, and with its ties unless the metal fix uses it | kept in all three revisions at both levels; 109 and 124 used by the metal fix, the other 287 and 294 tied, on run r6's build after the run | `check-spares-*` |
-| Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2), 48.6% placed, 50.2% routed | `check-floorplan-partition` |
-| Top outline | at most 153,000 um2 | 501.1 x 300.2 um (150,456 um2) | sign-off `size` |
-| Partition size | about 25,000 cells, 8 macros | 30,529 cells in synthesis, 36,056 routed, 8 macros | sign-off `size` |
-| Top's own logic | about 17,000 cells, 8 macros | 27,162 cells in synthesis, 38,054 (base) routed, 8 macros | sign-off `size` |
+| Metal fix, rerouting | only the touched nets | 190 and 209 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
+| Full scan of every revision | every flop on a chain but the synchronizer stages and free spares | base, metal and speed grade pass at both levels; the metal fix stitched its 10 and 9 flops into chains | `check-scan-*` |
+| Synthesized netlists | base and metal revision as in release 1.3 | equal at both levels | `check-netlists` |
+| Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | proved at both levels and in every revision | `equiv-*`, sign-off `equiv` and `rtl` |
+| Spare cells | about 1% of each level's cells | partition 396 (18 groups), top 418 (19 groups), scan flops among them | `check-spares-*` |
+| Spare cells kept | every spare of the base's map in each revision with its cell, place and orientation, and with its ties unless the metal fix uses it | kept in all revisions at both levels | `check-spares-*` |
+| Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2) in every revision | `check-floorplan-partition`, sign-off `size` |
+| Top outline | at most 153,000 um2 | 501.1 x 300.2 um (150,456 um2) in every revision | sign-off `size` |
 | Throughput, hashed keys | one 256-ID batch per 32 cycles | 32.00 cycles | top bench `workload` |
 | Throughput, worst record order | one batch per 32 cycles | 32.00 cycles | top bench `worst_order` |
-| Read-out latency | at most 11 cycles | 7 from the read, 9 from the close | partition bench |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 19 | sign-off `mutants` |
-| Mutants of the new logic | every one caught | 58 of 58 in run r6: 12 of the candidate slots and the drain hold and 46 of the saturating counters | `check-new-mutants` |
-| Mutants of the saturating counters | every one caught | 46 of 46 in run r6, among the 58 above; 46 of 46 alone in `make ci` at a71e7d1, whose RTL and benches are those of 5b80579 | `check-new-mutants`, `check-saturation-mutants` |
-| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal); top 1.05/1.15% (base), 1.10/1.19% (ECO and metal), VDD/VSS | sign-off `ir` |
-| Power (workload) | none | 56.8 mW a partition, 292.2 mW in all; 59.2 mW and 304.3 mW at 1.050 GHz, 304.4 mW with the metal fix | sign-off `power` |
-
-The table below gives, for the base and ECO sign-off runs, the worst hold at
-FF, the worst hold and setup at a register file's pins, and the worst path
-from the ready inputs at SS, as `report-boundary-timing` read them in run r6
-from the sign-off runs' databases and parasitics under the same constraints.
-The step does not cover the metal revision.
-
-| Run | Worst hold at FF | Register file pin, hold at FF | Register file pin, setup at SS | Ready inputs, setup at SS |
-|---|---|---|---|---|
-| partition, 1.000 GHz | +7.8 ps, `u_alloc.fill_map[78]` to the scan input of `fill_map[98]` | +16.7 ps, `u_alloc.write_half[2]` to `g_bank[3].u_bank.u_macro/waddr_in[4]` | +157.1 ps, `u_queue.taken_read_row[6]` to `g_bank[6].u_bank.u_macro/wdata_in[5]` | +4.3 ps, `uk_ready` to `u_uk_out.out_data_n[5]` |
-| partition, 1.050 GHz | +7.8 ps, as at 1.000 GHz | +16.7 ps, as at 1.000 GHz | +109.1 ps, as at 1.000 GHz | +5.0 ps, as at 1.000 GHz |
-| top, 1.000 GHz | +4.3 ps, `u_hash4.key[27]` to `u_buffer4.u_ram.u_macro/wdata_in[27]` | +4.3 ps, the same path | +342.7 ps, `u_input.t3_table[0]` to `u_buffer7.u_ram.u_macro/wdata_in[37]` | +178.5 ps, `uk3_ready` to `u_part3/uk_ready` |
-| top, 1.050 GHz | +9.9 ps, `u_hash2.product_carry[2]` to `u_hash2.key[2]` | +10.4 ps, `u_hash5.key[29]` to `u_buffer5.u_ram.u_macro/wdata_in[29]` | +294.2 ps, as at 1.000 GHz | +131.7 ps, `uk0_ready` to `u_part0/uk_ready` |
+| Read-out latency | at most 11 cycles | 9 | partition bench |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 19, in every revision and the speed grade | sign-off `mutants` |
+| Mutants of the new logic | every one caught | 58 of 58: 12 of the candidate slots and the drain hold and 46 of the saturating counters | `check-new-mutants` |
+| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal), 0.77/0.67% (speed grade); top 0.98/1.14% (base), 1.02/1.19% (ECO and metal), 1.20/1.30% (speed grade), VDD/VSS | sign-off `ir` |
+| Power (workload) | none | a partition 56.8 mW (base), 59.2 mW (ECO and metal), 64.2 mW (speed grade); the top with its partitions 291.8, 303.9, 304.0 and 329.5 mW | sign-off `power` |
 
 Flow against sign-off (design review, H9), setup at SS and hold at FF in ps,
-from run r6. The flow's figure is its stage's last report on the saved
-layout, now on sign-off's own extraction:
+from run r7:
 
 | Level and revision | Setup, flow | Setup, sign-off | Hold, flow | Hold, sign-off |
 |---|---|---|---|---|
-| partition, base | -3.6 | +4.2 | +7.8 | +7.8 |
-| partition, ECO | -3.6 | +4.9 | +7.8 | +7.8 |
-| partition, metal | +0.2 | +3.9 | +7.8 | +7.8 |
-| top, base | +7.3 | +7.5 | +4.4 | +4.3 |
-| top, ECO | +1.8 | +2.2 | +9.9 | +9.9 |
-| top, metal | +0.2 | +0.6 | +9.4 | +9.4 |
+| partition, base | -2.1 | +2.7 | +8.1 | +8.1 |
+| partition, ECO | -2.1 | +2.1 | +8.1 | +8.1 |
+| partition, metal | -1.8 | +2.7 | +5.0 | +5.1 |
+| partition, speed grade | -0.2 | +5.5 | +7.2 | +7.2 |
+| top, base | +23.7 | +25.5 | +5.2 | +5.0 |
+| top, ECO | +7.8 | +7.8 | +10.0 | +10.0 |
+| top, metal | +6.2 | +6.2 | +5.5 | +5.6 |
+| top, speed grade | +21.7 | +22.8 | +5.2 | +5.2 |
 
-The top agrees within 0.4 ps on setup and 0.1 ps on hold, and the
-partition's hold within 0.1 ps. The partition's setup reads 3.7 to 8.5 ps
-worse in the flow, outside the 2 ps asked of it, because the router's timer
-reads the partition's output ports 22 to 32 ps harsher than sign-off
-(`runs/r6_release.rst`). The gap is pessimistic only.
+The top agrees within 1.8 ps on setup and 0.2 ps on hold, and the
+partition's hold within 0.1 ps. The partition's setup reads 4.2 to 5.7 ps
+worse in the flow, a pessimism of the router's timer on the port paths
+(`tools/README.rst`). The metal fix now starts from the ECO round's own
+figures (H12).
 
-The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r6:
+The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r7:
 
 | Metal fix | Partition | Top |
 |---|---|---|
 | gates on spare cells | 109 | 124 |
-| spares used | INV 9, NAND2 10, NOR2 8, AND2 35, OR2 20, AOI21 10, OAI21 7, DFF 10 | INV 16, NAND2 15, NOR2 5, AND2 27, OR2 39, AOI21 4, OAI21 4, AO22 4, XOR2 1, DFF 9 |
-| spares left (of 396 and 418, ties included) | 287 | 294 |
-| nets touched and routed again | 175 | 197 |
-| untouched nets whose wiring changed | 0 of 36,314 | 0 of 41,974 |
+| spares used | INV 9, NAND2 10, NOR2 8, AND2 36, OR2 19, AOI21 10, OAI21 7, SDFH 10 | INV 16, NAND2 15, NOR2 5, AND2 26, OR2 40, AOI21 4, OAI21 4, AO22 4, XOR2 1, SDFH 9 |
+| flops stitched into a scan chain | 10 | 9 |
+| nets touched and routed again | 190 | 209 |
+| untouched nets whose wiring changed | 0 of 36,285 | 0 of 41,594 |
 | layers changed | M1 to M5 | M1 to M7 |
-| setup at SS, sign-off, ECO and metal | +4.9 ps, +3.9 ps | +2.2 ps, +0.6 ps |
+| setup at SS, sign-off, ECO and metal | +2.1 ps, +2.7 ps | +7.8 ps, +6.2 ps |
+| pins over the slew limit | 0 | 10 |
+
+The speed grade met 0.869 ns at the first attempt after the paths were read
+by class (run f1): SLVT in repair and a BUFx16f on each bank's clock pins,
+with no change to the RTL, the floorplan or the pins. A chip of the 9.2 Gb/s
+bin takes the speed grade, and one of the 8.0 or 8.4 Gb/s bin the metal
+revision (integration notes, Speed grade).
 
 The timing views of every level rest on the register files' typical-only
 views, derated by 10% on delays and on setup and hold requirements, so every
@@ -207,32 +236,56 @@ figure through a register file is an estimate.
 
 ## Open items and weaknesses
 
-`signoff/pending` lists no open item: all six sign-off runs of release run
-r6 gave SIGNOFF PASS.
+`signoff/pending` lists one open item, so release 1.4 is not signed off in
+the top's metal revision. Its sign-off in run r7 failed `electrical` alone:
+the metal fix left 10 pins over the 320 ps slew limit at SS in both modes,
+the worst `spare_14_or_0/A` at 382.4 ps on the response inverter that the
+ring's OR gate for bit 3 reads. The fix places its gates on spares by wire
+length. With scan flops as spares it took every OR2x2 of the nine spare
+groups around the registers block, and left two of the ring's OR gates, a
+gate of the counters and the first buffer of the forced flag's tree 95 to
+154 um from weak (INVx1) drivers (`runs/r7_release.rst`). Changing the fix's weights or reach, on run s1's
+build, left 4 to 28 pins over the limit or cost up to 108 ps of setup. A
+placement of the patch that sees slew, or more OR gates among the spares
+near the registers block, is what remains. The other seven sign-off runs of
+run r7 gave SIGNOFF PASS.
 
 These stand as known weaknesses:
 
-- The top's metal revision has +0.6 ps of setup at SS in its sign-off and
-  +0.2 ps in the flat timing (run r6), on the crossbar's paths to the port
-  registers, whose cells the fix does not touch. The fix's new wires run on
-  M6 and M7 beside three trunk nets of the crossbar's clock branch, whose
-  launch clock arrives 1.5 to 1.8 ps later than in the ECO revision while
-  the port registers' capture clock does not move (run m9,
-  `runs/m9_metal_paths.rst`, from `make report-metal-paths`). Keeping the
-  new wires off the trunk, or off M6 and M7, cost 2.1 to 6.8 ps more in the
-  flow, so the fix's settings are unchanged. A later fix in metal there has
-  no margin to spend.
+- The top's metal revision loses 1.6 ps of setup against the ECO revision
+  (+7.8 ps to +6.2 ps in run r7, +2.2 ps to +0.6 ps in run r6) on the
+  crossbar's paths to the port registers, whose cells the fix does not
+  touch. The fix's new wires run on M6 and M7 beside three trunk nets of the
+  crossbar's clock branch, whose launch clock arrives 1.5 to 1.8 ps later
+  while the port registers' capture clock does not move (run m9,
+  `runs/m9_metal_paths.rst`, from `make report-metal-paths`, on run r6's
+  build). Keeping the new wires off the trunk, or off M6 and M7, cost 2.1 to
+  6.8 ps more in the flow, so the fix's settings are unchanged.
+- The metal fix's placement of its patch is annealed from a seed that is a
+  setting of each level. The partition uses seed 3: with scan flops as
+  spares, seed 1 laid the address decode, terms and mask enable across the
+  partition at -54.8 ps of setup, and seeds 2 to 5 gave -15.4 to -1.8 ps
+  (run s1). The wire cost sees neither the patch's longest paths nor slew,
+  which is also the cause of the open item above.
+- The stitched spare flops are the worst hold of both metal revisions at
+  FF (+5.1 ps in the partition, +5.6 ps in the top), because a spare flop
+  sits on a leaf up to 60 ps later than the chain element before it. A
+  stitch chosen by the clock arrivals at both ends would keep more.
 - The partition's metal abstract keeps the ECO revision's cover over the
-  wires that the fix took away (551 shapes), so it shows more metal than
-  there is. The top's own metal fix routes against the ECO abstract inside
-  its database, and only the top's sign-off, which reads the metal
-  abstract, checks its wires against the partition's new ones.
-- The partition's flow reads setup on its output ports 22 to 32 ps harsher
-  than sign-off, because the router's timer times an output delay against a
+  wires that the fix took away, so it shows more metal than there is. The
+  top's own metal fix routes against the ECO abstract inside its database,
+  and only the top's sign-off, which reads the metal abstract, checks its
+  wires against the partition's new ones.
+- The partition's flow reads setup 4.2 to 5.7 ps harsher than sign-off
+  (run r7), because the router's timer times an output delay against a
   reference pin from the reference register's early arrival with
-  reconvergence credit. It also picks a different mean-arrival register.
-  The flow is therefore pessimistic on the partition's setup; its hold
-  agrees with sign-off within 0.1 ps (`tools/README.rst`).
+  reconvergence credit, and picks a different mean-arrival register. It is
+  pessimistic only; its hold agrees with sign-off within 0.1 ps
+  (`tools/README.rst`).
+- The base's flat hold is +2.2 ps at FF and +0.5 ps at SS (run r7), on the
+  port path from `s_axis_tvalid` to `u_input.count_stall`, which the flat
+  check times against the mean clock arrival of every register of the
+  block; the top's own sign-off reads +5.0 ps.
 - The metal revision's netlists are not simulated near the counters' top:
   a routed netlist takes no deposit, and the sign-off runs never bring a
   counter near 2^32. The equivalence proofs against the RTL with the
@@ -247,9 +300,6 @@ These stand as known weaknesses:
   the ports show (design specification, Known weaknesses). Two of those
   reasons rest on proofs run once outside the project's checks, and two on
   reasoning with a monitor, not on a proof.
-- The top's hold margin is 4.3 ps at FF in the base revision, on the write
-  data of a lane buffer's register file (`u_hash4.key[27]`), whose view is
-  typical only; the ECO revision has 9.9 ps.
 - The flat timing check counts the port budgets from the mean clock arrival
   of all registers of the block, the partitions' included, and the top's
   sign-off from those of the top alone, so the two read port paths apart.
@@ -266,6 +316,8 @@ These stand as known weaknesses:
   nothing. `check-new-mutants` therefore mutates the exclusion elsewhere.
 - The drain hold waits for the slowest partition, and a record of batch
   b + 2 holds back the later records of its lane while it waits.
+- `report-boundary-timing` reads the base and ECO sign-off runs only, not
+  the metal revision or the speed grade.
 
 ## Building
 
@@ -280,8 +332,9 @@ programs and the step each one runs are listed in `tools/README.rst`.
 | `make bench` | both testbenches |
 | `make gds-partition views-partition` | the partition to GDS and its views for the top |
 | `make gds-top` | the top to GDS, with the partitions' layouts merged |
-| `make signoff` | every level and all three revisions from a clean checkout to GDS (the base, the timing ECO and the metal fix), the sign-off command on each, then the project's own checks, the flat timing of the three revisions and `report-boundary-timing` (`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`) |
-| `make handoff` | the hand-off views of the three revisions of each level under `build/handoff/`: database, DEF, GDS, LEF (the top's as the L, with its `OVERLAP` layer fragment), Liberty of both modes and SPEF and SDC of each mode at each corner, netlist, pin order, spare-cell map and ECO records, then `check-top-abstract`, `check-handoff-list`, `check-shift-views` and `check-handoff-timing` |
+| `make signoff` | every level and revision from a clean checkout to GDS (the base, the timing ECO, the metal fix and the speed grade), the sign-off command on each, then the project's own checks, the flat timing of the four revisions and `report-boundary-timing` (`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`) |
+| `make gds-partition-fast gds-top-fast` | the speed grade at 0.869 ns under `build/fast` |
+| `make handoff` | the hand-off views of the four revisions of each level under `build/handoff/`: database, DEF, GDS, LEF (the top's as the L, with its `OVERLAP` layer fragment), Liberty of both modes and SPEF and SDC of each mode at each corner, netlist, pin order, spare-cell map and ECO records, then `check-top-abstract`, `check-handoff-list`, `check-shift-views` and `check-handoff-timing` |
 | `python3 model/alloc_order.py` | the search for the allocator's worst record order (`--emit` rewrites the bench's order, `--rule 1.0` searches the rule of release 1.0) |
 
 `build/` holds every result and is never committed.
