@@ -754,6 +754,22 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 1126 "metal fix: [dict size $touched] nets lose their wires"
 
+# A tie net whose every load the fix took keeps its tie cell alone: it loses its wire and has
+# nothing left to route. Any other net of fewer than two pins is a fault of the patch.
+set bare {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    if {![regexp {^spare_\d+_low_[ab]$} $name]} {
+        utl::error FLW 1176 "metal fix: $name is left with fewer than two pins"
+    }
+    lappend bare $name
+    dict unset touched $name
+}
+if {[llength $bare]} {
+    utl::info FLW 1177 "metal fix: tie nets left with their tie cell alone, unrouted: [join [lsort $bare] { }]"
+}
+
 # The router moves wires of untouched nets to make way for new ones, and a routed database's top
 # layer can't be lowered for some nets alone. So the touched nets are routed in a session of their
 # own from the patched DEF, with every other net held as fixed special shapes and the fix's layers
@@ -913,6 +929,7 @@ dict for {master count} $spares_before {
 puts $file ""
 puts $file "[llength $gates] gates on spares, [expr {[llength $rewires] / 3}] pins moved to new nets"
 puts $file "[dict size $touched] nets touched and routed again, $violations routing violations left"
+puts $file "[llength $bare] tie nets left with their tie cell alone and no wire"
 puts $file ""
 puts $file "timing with the layout constraints (ps)   before   after"
 foreach label {"setup WNS, slow" "hold WNS, fast" "pins over the slew limit"} before $timing_before \
