@@ -14,8 +14,15 @@ buffer_ports
 
 global_placement -timing_driven -density $density
 
-# spare cells, about 1% of the placed cells, over the northwest area and the strip
+# spare cells, about 1.4% of the placed cells, over the northwest area and the strip
 source [file join [file dirname [info script]] .. common spares.tcl]
+# The top's fixes go through the registers block, whose words a fix masks or forces bit by bit,
+# and the response fix of release 1.4 took every OR2x2 and most AND2x2 and INVx1 of the groups
+# around it, leaving patch gates 95 to 154 um from INVx1 drivers (run r7). Each top group so
+# carries six AND2x2 and OR2x2 and three INVx1, where the partition's carry four and two.
+foreach {kind copies} {and 6 or 6 inv 3} {
+    lset ::spare_mix [expr {[lsearch -exact $::spare_mix $kind] + 2}] $copies
+}
 add_spare_groups 19 clk ddu_partition
 
 estimate_parasitics -placement
