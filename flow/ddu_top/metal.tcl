@@ -4,6 +4,11 @@ set metal_clock_layers {M4 M7}
 # clear of them: kept off the tracks beside the clock trunk, its response gates' wires went
 # round, and two pins broke the slew limit with setup 1.9 ps short (development run m8).
 set metal_spacing 2
+# An existing driver that a patch gate reads may be as weak as an INVx1 (the response register's
+# inverter): a gate more than 40 um from the nearest pin of that net costs far more. At 60 um a
+# ring OR gate still sat 90 um from its inverter and four pins broke the slew limit; at 40 um
+# none did, with setup unchanged (run s3, one layout: the reach is chosen, not proved).
+set metal_existing_reach 40
 
 proc qn {name} { net_at $name QN }
 proc d {name} { net_at $name D }
@@ -111,8 +116,9 @@ proc patch_gates {} {
         Y metal_forced_next]
     lappend gates [list forced $flop [list D metal_forced_next] QN metal_forced_n]
     lappend gates [list forced_loop $inv [list A metal_forced_n] Y metal_forced_loop]
+    lappend gates [list forced_root "$and|$or" [list A metal_forced_loop B metal_forced_loop] Y metal_forced_root]
     for {set copy 0} {$copy < 2} {incr copy} {
-        lappend gates [list forced_trunk$copy "$and|$or" [list A metal_forced_loop B metal_forced_loop] \
+        lappend gates [list forced_trunk$copy "$and|$or" [list A metal_forced_root B metal_forced_root] \
             Y metal_forced_trunk$copy]
     }
     for {set copy 0} {$copy < 4} {incr copy} {
@@ -204,8 +210,10 @@ proc ring_pins {bit} {
     return $pins
 }
 
-# The forced flag goes out through an inverter and a tree of two, four and eight buffers, and
-# each copy serves the gates nearest it.
+# The forced flag goes out through an inverter, a root buffer and a tree of two, four and eight
+# buffers, and each copy serves the gates nearest it. The inverter drives the flag's own loop
+# and the root alone: driving the two trunk buffers itself, it was left with 107 to 133 um of
+# wire on an INVx1 and broke the slew limit (runs r7 and s2).
 proc patch_splits {} {
     list metal_running_buffered 2 metal_forced 8 metal_forced_mid 4 metal_forced_trunk 2
 }
