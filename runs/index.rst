@@ -495,6 +495,46 @@ column its routing markers.
      - not checked
      - not counted
      - :doc:`m9_metal_paths`
+   * - s2
+     - top
+     - six AND2x2 and OR2x2 and three INVx1 a spare group, base, ECO and metal fix in the flow
+     - +40.8 (+7.0 ECO, +7.0 metal, at 0.952 ns)
+     - not read
+     - +4.5 (+10.1, +4.6)
+     - not read
+     - 0 (6 pins over the slew limit in the metal revision)
+     - not counted
+     - :doc:`s2_top_spares`
+   * - s3
+     - top
+     - s2's layout, the metal fix with the flag's root buffer and an existing-net reach of 40 um
+     - +7.0 metal, at 0.952 ns
+     - not read
+     - +5.4
+     - not read
+     - 0 (no pin over the slew limit)
+     - not counted
+     - :doc:`s2_top_spares`
+   * - r8
+     - partition
+     - release 1.4, whole sign-off, four revisions
+     - +2.7 (+2.1 ECO, +2.7 metal, at 0.952 ns; +5.5 fast, at 0.869 ns)
+     - 0
+     - +8.1 (+8.1, +5.1, +7.2)
+     - 0
+     - 0
+     - 36,028 (36,029 fast)
+     - :doc:`r8_release`
+   * - r8
+     - top
+     - release 1.4, whole sign-off, four revisions
+     - +41.4 (+8.7 ECO, +7.4 metal, at 0.952 ns; +10.3 fast, at 0.869 ns)
+     - 0
+     - +4.4 (+9.6, +5.4, +5.1)
+     - 0
+     - 0
+     - 37,266 (37,542 ECO, 36,967 fast)
+     - :doc:`r8_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
