@@ -18,7 +18,9 @@ reading the hand-off of release 1.2 in the same way, and are part of release
 the first two release runs of 1.3 (runs r4 and r5), whose top metal revision
 failed sign-off. H12 to H15 were found by reading the metal revision of
 release 1.3 as a chip of its own, for its constraints, crossings, test and
-timing, and are part of release 1.4 with the speed grade.
+timing, and are part of release 1.4 with the speed grade. H16 was found by
+release 1.4's first release run (run r7), whose top metal revision failed
+sign-off.
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
@@ -488,3 +490,19 @@ beside sign-off.
        on those trunk nets alone was not tried.
      - ``report-metal-paths`` (ECO against metal per stage, clock arrival,
        skew, wire and coupling), ``tests/test_metal_paths.py``
+   * - H16
+     - The top's metal revision failed sign-off's ``electrical`` check in
+       release run r7: ten pins over the 320 ps slew limit at SS, worst
+       382.4 ps. With four ``OR2x2`` a spare group, the fix took every one
+       around the registers block and left four patch gates 95 to 154 um
+       from ``INVx1`` drivers, among them the forced flag's first trunk
+       buffer 133 um from the flag's loop inverter.
+     - serious
+     - Each top spare group carries six ``AND2x2`` and ``OR2x2`` and three
+       ``INVx1`` (a base change of the top alone); the flag's loop inverter
+       drives a root buffer, which drives the trunk; and the top's fix gives
+       existing nets a reach of 40 um in its placement cost (runs s2 and
+       s3). A tie net whose every load the fix takes is no longer sent to
+       the router, which had stopped the fix on the richer mix.
+     - sign-off ``electrical`` of ``ddu_top-metal`` (release run r8), the
+       metal record's count of pins over the slew limit

@@ -948,8 +948,13 @@ Both levels carry spare cells for a fix in metal alone after tapeout. They
 stand in groups, each group at one spot of the standard-cell area, and the
 groups are spread evenly by farthest-point picks: over the whole core of the
 partition, and over the northwest area and the strip of the top. The
-partition has 18 groups and the top 19, about 1% of each level's placed
-cells.
+partition has 18 groups of 22 cells (396) and the top 19 groups of 27
+(513), about 1.1% and 1.4% of each level's placed cells. A top group carries
+two more ``AND2x2`` and ``OR2x2`` and one more ``INVx1`` than a partition
+group, because the top's fixes go through the registers block: the response
+fix of release 1.4 needs 36 ``OR2x2`` there, and with four a group it took
+every one near the block and left patch gates up to 154 um from ``INVx1``
+drivers (runs r7 and s2).
 
 .. list-table::
    :header-rows: 1
@@ -959,13 +964,15 @@ cells.
      - Per group
      - Use in a fix
    * - ``AND2x2``, ``OR2x2``
-     - 4 each
+     - 4 each (top 6)
      - masking or forcing one bit of a 32-bit register word, so that the
        groups nearest any word hold its 32 gates
-   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+   * - ``NAND2x1``, ``NOR2x1``
      - 2 each
-     - address and state decode, and inverters beside the registers that a
-       fix reads
+     - address and state decode
+   * - ``INVx1``
+     - 2 (top 3)
+     - inverters beside the registers that a fix reads
    * - ``AOI21x1``, ``OAI21x1``
      - 1 each
      - set and clear terms of a new state bit
@@ -1211,9 +1218,9 @@ in two settings:
    * - threshold voltages in repair
      - LVT, RVT and SLVT at both levels (``ASAP7_USE_VT``, ``TOP_VTS``),
        with LVT first, so flops, clock buffers, taps and ties start in LVT
-       and repair takes SLVT only where a path misses; run r7 ended with
-       15.9% SLVT in the routed partition and 12.7% in the top, against the
-       25% limit
+       and repair takes SLVT only where a path misses; run r8 ended with
+       15.9% SLVT in the routed partition and 5.3% in the top (12.7% in
+       run r7, before the top's spare mix changed), against the 25% limit
    * - bank clock buffer
      - a BUFx16f beside each slot bank (``BANK_CLOCK_BUFFER``) in place of
        the nearest leaf's size, because the BUFx8 of the base drove the two
