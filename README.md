@@ -9,13 +9,13 @@ inverse-map entries for every 256-ID batch. It is built in ASAP7 as one top
 level, `ddu_top`, with four copies of one hardened partition, `ddu_partition`,
 and 40 register-file macros.
 
-![Routed top level of the speed grade with its four partitions, run r7](runs/ddu_top_r7_fast_route.png)
+![Routed top level of the speed grade with its four partitions, run r8](runs/ddu_top_r8_fast_route.png)
 
 ## Releases
 
-Release 1.4 describes commit a986d3f. It adds a speed grade and mends four
+Release 1.4 describes commit 0308057. It adds a speed grade and mends four
 faults of the metal revision that a reading of release 1.3 found (design
-review, H12 to H15):
+review, H12 to H15), and one that its first release run found (H16):
 
 - A speed grade, `fast`, for the 9.2 Gb/s HBM3E bin: `clk` at 0.869 ns
   (1.150 GHz), a base of its own with its own mask set, built by the base
@@ -37,11 +37,17 @@ review, H12 to H15):
 - `check-netlists` holds the synthesized netlists of the base and of the
   metal revision to those of release 1.3, and `check-spares-*` holds every
   revision's spares to the base's map (run c1).
+- Each of the top's spare groups carries six `AND2x2` and `OR2x2` and three
+  `INVx1`, the top's metal fix drives the forced flag's trunk through a root
+  buffer, and its placement keeps patch gates within 40 um of the weak
+  existing drivers that they read (H16, runs s2 and s3). Release run r7, of
+  commit a986d3f with four of each a group, failed the top's metal revision
+  on ten pins over the slew limit (`runs/r7_release.rst`).
 
 The base and the ECO revision keep the RTL of 1.3, and their synthesized
 netlists are those of 1.3 (`check-netlists`), but their layouts differ
-from 1.3's because the spare flops changed, so all three revisions are
-released again.
+from 1.3's because the spare flops changed, and the top's also because its
+spare mix changed, so all three revisions are released again.
 
 `check-netlists`, a step of `make signoff`, holds the synthesized netlists of
 the base (which the ECO revision starts from) and of the metal revision at
@@ -50,17 +56,15 @@ both levels to those of release 1.3 (run r6), by the SHA-256 digests in
 behind a define must leave them unchanged. Synthesized again from commit
 b485552, all four came out equal, and so did the base's two from a checkout
 of release 1.2 (1760819), with the synthesis program of `tools/README.rst`.
-Run r7 found all four equal as well. A new version of that program or of the kit's libraries can change them,
+Runs r7 and r8 found all four equal as well. A new version of that program or of the kit's libraries can change them,
 and the digests are then written again from a build that has passed
 sign-off.
 
-One `make signoff` from a clean checkout of a986d3f (release run r7,
-`runs/r7_release.rst`) measured every figure below, and `make handoff` ran in
-the same build and passed for all four revisions. Seven of the eight sign-off
-runs gave SIGNOFF PASS. The
-top's metal revision failed `electrical` on ten pins over the slew limit that
-its metal fix left, so release 1.4 is not signed off in that revision, and
-`signoff/pending` lists it (Open items below). Every project check passed.
+One `make signoff` from a clean checkout of 0308057 (release run r8,
+`runs/r8_release.rst`) measured every figure below, and `make handoff` ran in
+the same build and passed for all four revisions. All eight sign-off runs
+gave SIGNOFF PASS, `signoff/pending` is empty, and every project check
+passed.
 
 Release 1.3 describes commit 5b80579. It keeps the RTL of release 1.2 for the
 base and the 1.050 GHz revision, whose synthesized netlists are byte for byte
@@ -154,32 +158,32 @@ The digests are those of `signoff/ddu_top.limits.toml` and
 
 ## Targets and results of release 1.4
 
-Every figure below is from run r7 unless its row names another run. Setup is
+Every figure below is from run r8 unless its row names another run. Setup is
 at SS and hold at FF unless a row says otherwise. The speed grade is timed at
 0.869 ns, the ECO and metal revisions at 0.952 ns and the base at 1.000 ns.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +2.7 ps, hold +8.1 ps | run r7 |
-| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.1 ps, hold +8.1 ps | run r7 |
-| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +2.7 ps, hold +5.1 ps | run r7 |
-| Sign-off, partition, 1.150 GHz | SIGNOFF PASS | PASS: setup +5.5 ps, hold +7.2 ps | run r7 |
-| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +25.5 ps, hold +5.0 ps | run r7 |
-| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +7.8 ps, hold +10.0 ps | run r7 |
-| Sign-off, top, metal fix | SIGNOFF PASS | FAIL on `electrical` alone: 10 pins over the 320 ps slew limit, worst 382.4 ps; setup +6.2 ps, hold +5.6 ps | run r7, `signoff/pending` |
-| Sign-off, top, 1.150 GHz | SIGNOFF PASS | PASS: setup +22.8 ps, hold +5.2 ps | run r7 |
-| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +29.0 ps (inside a partition), hold +2.2 ps (a top port path) | `check-flat-timing` |
-| Flat timing, all five levels, 1.050 GHz | no negative slack | setup +3.8 ps (inside a partition), hold +6.0 ps (in the top) | `check-flat-timing-eco` |
+| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +2.7 ps, hold +8.1 ps | run r8 |
+| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.1 ps, hold +8.1 ps | run r8 |
+| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +2.7 ps, hold +5.1 ps | run r8 |
+| Sign-off, partition, 1.150 GHz | SIGNOFF PASS | PASS: setup +5.5 ps, hold +7.2 ps | run r8 |
+| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +41.4 ps, hold +4.4 ps | run r8 |
+| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +8.7 ps, hold +9.6 ps | run r8 |
+| Sign-off, top, metal fix | SIGNOFF PASS | PASS: setup +7.4 ps, hold +5.4 ps, no pin over the slew limit | run r8 |
+| Sign-off, top, 1.150 GHz | SIGNOFF PASS | PASS: setup +10.3 ps, hold +5.1 ps | run r8 |
+| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +29.0 ps (inside a partition), hold +4.5 ps (in the top) | `check-flat-timing` |
+| Flat timing, all five levels, 1.050 GHz | no negative slack | setup +3.8 ps (inside a partition), hold +6.2 ps (top to a partition) | `check-flat-timing-eco` |
 | Flat timing, all five levels, metal fix | no negative slack | setup +2.5 ps (inside a partition), hold +5.0 ps (inside a partition) | `check-flat-timing-metal` |
 | Flat timing, all five levels, 1.150 GHz | no negative slack | setup +6.1 ps (inside a partition), hold +5.1 ps (in the top) | `check-flat-timing-fast` |
-| SLVT | at most 25% of each level's cells | base and ECO under 1%; speed grade 13.0% of the partition placed (15.9% routed) and 12.7% of the top | `check-floorplan-*`, `eco/*/summary.txt` |
-| Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 96 (0.27%), top 283 (0.75%, 253 of them hold buffers); no spare changed | `eco/`, `check-spares-eco` |
-| Metal fix | no cell added, removed, moved or resized | none at either level; 109 gates on spares in the partition and 124 in the top | `check-metal-*`, sign-off `frozen` |
-| Metal fix, rerouting | only the touched nets | 190 and 209 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
+| SLVT | at most 25% of each level's cells | base and ECO under 1%; speed grade 13.0% of the partition placed (15.9% routed) and 5.3% of the top | `check-floorplan-*`, `eco/*/summary.txt` |
+| Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 96 (0.27%), top 279 (0.75%, 276 of them added buffers); no spare changed | `eco/`, `check-spares-eco` |
+| Metal fix | no cell added, removed, moved or resized | none at either level; 109 gates on spares in the partition and 125 in the top | `check-metal-*`, sign-off `frozen` |
+| Metal fix, rerouting | only the touched nets | 190 and 208 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
 | Full scan of every revision | every flop on a chain but the synchronizer stages and free spares | base, metal and speed grade pass at both levels; the metal fix stitched its 10 and 9 flops into chains | `check-scan-*` |
 | Synthesized netlists | base and metal revision as in release 1.3 | equal at both levels | `check-netlists` |
 | Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | proved at both levels and in every revision | `equiv-*`, sign-off `equiv` and `rtl` |
-| Spare cells | about 1% of each level's cells | partition 396 (18 groups), top 418 (19 groups), scan flops among them | `check-spares-*` |
+| Spare cells | about 1% of each level's cells | partition 396 (18 groups, 1.1%), top 513 (19 groups, 1.4%, with six AND2x2 and OR2x2 and three INVx1 a group), scan flops among them | `check-spares-*` |
 | Spare cells kept | every spare of the base's map in each revision with its cell, place and orientation, and with its ties unless the metal fix uses it | kept in all revisions at both levels | `check-spares-*` |
 | Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2) in every revision | `check-floorplan-partition`, sign-off `size` |
 | Top outline | at most 153,000 um2 | 501.1 x 300.2 um (150,456 um2) in every revision | sign-off `size` |
@@ -188,11 +192,11 @@ at SS and hold at FF unless a row says otherwise. The speed grade is timed at
 | Read-out latency | at most 11 cycles | 9 | partition bench |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 19, in every revision and the speed grade | sign-off `mutants` |
 | Mutants of the new logic | every one caught | 58 of 58: 12 of the candidate slots and the drain hold and 46 of the saturating counters | `check-new-mutants` |
-| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal), 0.77/0.67% (speed grade); top 0.98/1.14% (base), 1.02/1.19% (ECO and metal), 1.20/1.30% (speed grade), VDD/VSS | sign-off `ir` |
-| Power (workload) | none | a partition 56.8 mW (base), 59.2 mW (ECO and metal), 64.2 mW (speed grade); the top with its partitions 291.8, 303.9, 304.0 and 329.5 mW | sign-off `power` |
+| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal), 0.77/0.67% (speed grade); top 0.98/1.14% (base), 1.02/1.19% (ECO and metal), 1.20/1.29% (speed grade), VDD/VSS | sign-off `ir` |
+| Power (workload) | none | a partition 56.8 mW (base), 59.2 mW (ECO and metal), 64.2 mW (speed grade); the top with its partitions 291.8, 303.9, 304.0 and 329.0 mW | sign-off `power` |
 
 Flow against sign-off (design review, H9), setup at SS and hold at FF in ps,
-from run r7:
+from run r8:
 
 | Level and revision | Setup, flow | Setup, sign-off | Hold, flow | Hold, sign-off |
 |---|---|---|---|---|
@@ -200,29 +204,30 @@ from run r7:
 | partition, ECO | -2.1 | +2.1 | +8.1 | +8.1 |
 | partition, metal | -1.8 | +2.7 | +5.0 | +5.1 |
 | partition, speed grade | -0.2 | +5.5 | +7.2 | +7.2 |
-| top, base | +23.7 | +25.5 | +5.2 | +5.0 |
-| top, ECO | +7.8 | +7.8 | +10.0 | +10.0 |
-| top, metal | +6.2 | +6.2 | +5.5 | +5.6 |
-| top, speed grade | +21.7 | +22.8 | +5.2 | +5.2 |
+| top, base | +40.8 | +41.4 | +4.5 | +4.4 |
+| top, ECO | +7.0 | +8.7 | +10.1 | +9.6 |
+| top, metal | +7.0 | +7.4 | +5.4 | +5.4 |
+| top, speed grade | +10.6 | +10.3 | +5.1 | +5.1 |
 
-The top agrees within 1.8 ps on setup and 0.2 ps on hold, and the
+The top agrees within 1.7 ps on setup and 0.5 ps on hold, and the
 partition's hold within 0.1 ps. The partition's setup reads 4.2 to 5.7 ps
 worse in the flow, a pessimism of the router's timer on the port paths
 (`tools/README.rst`). The metal fix now starts from the ECO round's own
 figures (H12).
 
-The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r7:
+The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r8:
 
 | Metal fix | Partition | Top |
 |---|---|---|
-| gates on spare cells | 109 | 124 |
-| spares used | INV 9, NAND2 10, NOR2 8, AND2 36, OR2 19, AOI21 10, OAI21 7, SDFH 10 | INV 16, NAND2 15, NOR2 5, AND2 26, OR2 40, AOI21 4, OAI21 4, AO22 4, XOR2 1, SDFH 9 |
+| gates on spare cells | 109 | 125 |
+| spares used | INV 9, NAND2 10, NOR2 8, AND2 36, OR2 19, AOI21 10, OAI21 7, SDFH 10 | INV 16, NAND2 15, NOR2 5, AND2 21, OR2 46, AOI21 4, OAI21 4, AO22 4, XOR2 1, SDFH 9 |
 | flops stitched into a scan chain | 10 | 9 |
-| nets touched and routed again | 190 | 209 |
-| untouched nets whose wiring changed | 0 of 36,285 | 0 of 41,594 |
+| nets touched and routed again | 190 | 208 |
+| tie nets left with their tie cell alone | 0 | 0 |
+| untouched nets whose wiring changed | 0 of 36,285 | 0 of 41,158 |
 | layers changed | M1 to M5 | M1 to M7 |
-| setup at SS, sign-off, ECO and metal | +2.1 ps, +2.7 ps | +7.8 ps, +6.2 ps |
-| pins over the slew limit | 0 | 10 |
+| setup at SS, sign-off, ECO and metal | +2.1 ps, +2.7 ps | +8.7 ps, +7.4 ps |
+| pins over the slew limit | 0 | 0 |
 
 The speed grade met 0.869 ns at the first attempt after the paths were read
 by class (run f1): SLVT in repair and a BUFx16f on each bank's clock pins,
@@ -236,28 +241,23 @@ figure through a register file is an estimate.
 
 ## Open items and weaknesses
 
-`signoff/pending` lists one open item, so release 1.4 is not signed off in
-the top's metal revision. Its sign-off in run r7 failed `electrical` alone:
-the metal fix left 10 pins over the 320 ps slew limit at SS in both modes,
-the worst `spare_14_or_0/A` at 382.4 ps on the response inverter that the
-ring's OR gate for bit 3 reads. The fix places its gates on spares by wire
-length. With scan flops as spares it took every OR2x2 of the nine spare
-groups around the registers block, and left two of the ring's OR gates, a
-gate of the counters and the first buffer of the forced flag's tree 95 to
-154 um from weak (INVx1) drivers (`runs/r7_release.rst`). Changing the fix's weights or reach, on run s1's
-build, left 4 to 28 pins over the limit or cost up to 108 ps of setup. A
-placement of the patch that sees slew, or more OR gates among the spares
-near the registers block, is what remains. The other seven sign-off runs of
-run r7 gave SIGNOFF PASS.
+`signoff/pending` is empty. Release run r7, of commit a986d3f, failed the
+top's metal revision on `electrical` alone, with ten pins over the 320 ps
+slew limit that its metal fix left (`runs/r7_release.rst`); the top's richer
+spare groups, the forced flag's root buffer and the fix's reach for weak
+existing drivers mend it (design review, H16; runs s2 and s3), and run r8
+passed it.
 
 These stand as known weaknesses:
 
-- The top's metal revision loses 1.6 ps of setup against the ECO revision
-  (+7.8 ps to +6.2 ps in run r7, +2.2 ps to +0.6 ps in run r6) on the
-  crossbar's paths to the port registers, whose cells the fix does not
-  touch. The fix's new wires run on M6 and M7 beside three trunk nets of the
-  crossbar's clock branch, whose launch clock arrives 1.5 to 1.8 ps later
-  while the port registers' capture clock does not move (run m9,
+- The top's metal revision loses setup against the ECO revision at
+  sign-off, whose paths the fix does not touch: +8.7 ps to +7.4 ps in run
+  r8, on the salt read from `s_axis_tuser` into `u_input.t0_salt`, which was
+  not traced, and +7.8 ps to +6.2 ps in run r7. Run r6's loss, +2.2 ps to
+  +0.6 ps on the crossbar's paths to the port registers, was traced to the
+  fix's new wires on M6 and M7 beside three trunk nets of the crossbar's
+  clock branch, whose launch clock arrives 1.5 to 1.8 ps later while the
+  port registers' capture clock does not move (run m9,
   `runs/m9_metal_paths.rst`, from `make report-metal-paths`, on run r6's
   build). Keeping the new wires off the trunk, or off M6 and M7, cost 2.1 to
   6.8 ps more in the flow, so the fix's settings are unchanged.
@@ -265,8 +265,16 @@ These stand as known weaknesses:
   setting of each level. The partition uses seed 3: with scan flops as
   spares, seed 1 laid the address decode, terms and mask enable across the
   partition at -54.8 ps of setup, and seeds 2 to 5 gave -15.4 to -1.8 ps
-  (run s1). The wire cost sees neither the patch's longest paths nor slew,
-  which is also the cause of the open item above.
+  (run s1). The wire cost sees neither the patch's longest paths nor slew.
+  It keeps gates near weak drivers by reach alone: the top's reach for
+  existing nets, 40 um, was chosen between 60 and 40 um on one layout
+  (run s3), where 60 um left four pins over the slew limit. The slew of
+  another fix is known only after it is routed, from the fix's own report.
+- The top's spare groups carry six AND2x2 and OR2x2 and three INVx1 each,
+  sized for the response fix of release 1.4; a fix that needs more of one
+  kind around one block may again run short there. With the richer mix the
+  top's base placement changed, and the speed grade's top keeps +10.3 ps of
+  setup at sign-off against +22.8 ps in run r7.
 - The stitched spare flops are the worst hold of both metal revisions at
   FF (+5.1 ps in the partition, +5.6 ps in the top), because a spare flop
   sits on a leaf up to 60 ps later than the chain element before it. A
@@ -277,15 +285,15 @@ These stand as known weaknesses:
   and only the top's sign-off, which reads the metal abstract, checks its
   wires against the partition's new ones.
 - The partition's flow reads setup 4.2 to 5.7 ps harsher than sign-off
-  (run r7), because the router's timer times an output delay against a
+  (runs r7 and r8), because the router's timer times an output delay against a
   reference pin from the reference register's early arrival with
   reconvergence credit, and picks a different mean-arrival register. It is
   pessimistic only; its hold agrees with sign-off within 0.1 ps
   (`tools/README.rst`).
-- The base's flat hold is +2.2 ps at FF and +0.5 ps at SS (run r7), on the
-  port path from `s_axis_tvalid` to `u_input.count_stall`, which the flat
-  check times against the mean clock arrival of every register of the
-  block; the top's own sign-off reads +5.0 ps.
+- The top's base keeps +4.4 ps of hold at FF at sign-off and +4.5 ps flat,
+  on a register file's write data (`u_hash5.key[14]` to
+  `u_buffer5.u_ram.u_macro`), the least of any revision (run r8); run r7
+  read +5.0 ps there.
 - The metal revision's netlists are not simulated near the counters' top:
   a routed netlist takes no deposit, and the sign-off runs never bring a
   counter near 2^32. The equivalence proofs against the RTL with the
