@@ -202,6 +202,10 @@ edge applies from the next batch. The key of an ID is
 ``(((id[63:32] ^ id[31:0]) ^ salt) * 0x9E3779B1)`` modulo 2^32. Key bits
 [31:30] give the stack and bits [29:26] the sub-bucket.
 
+``s_axis_tready`` is low while a lane buffer is short of room, and while the
+beat that it would accept could belong to the fourth batch after the oldest
+batch whose close token has not yet gone to every partition, or a later one.
+
 Protocol errors are counted as follows, and neither changes the framing or
 the table of the batch.
 
@@ -560,8 +564,8 @@ Where requests meet
        Which bank and slot a stored record takes is not seen at the ports:
        a sub-bucket beat is determined by the set of its stored records.
    * - records of batch b + 2 before the half of batch b is free
-     - They wait in the top's lanes until every partition has drained batch
-       b. A lane holds its later records behind them, and ``s_axis_tready``
+     - They wait in the top's lanes until their own partition has drained
+       batch b. A lane holds its later records behind them, and ``s_axis_tready``
        falls once a lane buffer runs short of room, as it does for any
        partition that falls behind.
    * - which records of an overflowing sub-bucket are stored

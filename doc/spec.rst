@@ -42,7 +42,8 @@ Units
      - top
      - Ranks 16 candidates within their shards, grants up to four records
        per shard and cycle, applies the two-batch hold and the drain hold,
-       keeps the credit counters and issues close tokens.
+       keeps the credit counters and the records of each batch in the lanes,
+       and issues each partition's close tokens.
    * - crossbar
      - top
      - Carries granted records and close tokens to the partitions through
@@ -109,8 +110,9 @@ with one batch while the other half drains the previous batch. A record that
 finds its sub-bucket full is not stored. It passes through undeduplicated and
 is counted.
 
-When every lane has finished with a batch, the ranker sends a close token for
-it to each partition. The partition then reads the non-empty sub-buckets of
+Once every record of a batch for a partition has been granted and the
+batch's last beat has left the hash pipeline, the ranker sends that
+partition its close token for the batch. The partition then reads the non-empty sub-buckets of
 the batch's half in ascending order. Each read takes all eight banks in one
 cycle, sorts the eight slots, removes equal neighbours and produces one beat
 on each output stream.
@@ -238,12 +240,11 @@ Two-batch hold
 
 A half of a partition holds one batch, so a record of batch o + 2 must not
 reach a partition before the half of batch o has been closed. The hold above
-keeps records of o + 2 and later in the lanes. The comparison is made on
-8-bit batch numbers because early TLAST can make batches one beat long, so a
-lane can hold records of many batches at once. A lane holds at most 64
-buffered records, three in its front queue and the four of T0 to T3, so the
-batches present in the top span fewer than 128 numbers and the modulo-256
-difference is never ambiguous.
+keeps records of o + 2 and later in the lanes. Early TLAST can make batches
+one beat long. The input stage takes a beat only while it belongs to the
+oldest open batch or one of the next three (Close tokens), so the batches in
+the top span four numbers at most and the modulo-256 difference is never
+ambiguous.
 
 Drain hold
 ~~~~~~~~~~
@@ -253,13 +254,16 @@ busy until the drain of b - 2 has issued its last read. Each partition
 pulses its ``drained`` output for one cycle each time a half becomes free,
 once for every batch. The pulses are registered at the partition's pin,
 beside it in the top (X2) and again beside the ranker, as the credits are.
-For each partition the ranker keeps a lag of two bits, the number of closed
-batches that the partition has not drained yet: a close adds one and a pulse
-takes one away. The oldest open batch o is eligible only while every lag is
-at most one (every partition has drained o - 2), and o + 1 only while every
-lag is zero (every partition has drained o - 1). The lane buffers and the
-input stage register the test with the batch test above, so a test made a
-cycle early can only be more cautious.
+For each partition the ranker keeps a lag of two bits, the number of close
+tokens that the partition has taken and not drained yet: its own token adds
+one and a pulse takes one away. Let s be 1 once the partition has its token
+of the oldest open batch o, and 0 before. A record of o in the partition's
+shard is eligible only while the lag is at most 1 + s (the partition has
+drained o - 2), and a record of o + 1 only while the lag is at most s (it has
+drained o - 1). Each shard is held by its own partition's drains alone. The
+lane buffers and the input stage register the test, one for each shard, with
+the batch test above, so a test made a cycle early can only be more
+cautious.
 
 Without this hold, records of batch b + 2 could reach the head of a
 partition's queue while their half still drained batch b, and the records of
@@ -269,8 +273,8 @@ no record waits for its half in the allocator. An assertion in the top's RTL
 fails any run in which a record at the head of a partition's queue waits for
 its half.
 
-A lag never exceeds two: a batch is closed only after its records have been
-granted, which needed the batch two before it to be drained everywhere. From
+A lag never exceeds two: a partition's token of o waits until its lag is at
+most one (it has drained o - 2), so only o - 1 and o can be left. From
 the cycle in which a half becomes free to the cycle in which a record of the
 batch two later can reach the allocator takes nine cycles: the pulse's pin
 register, X2 and the ranker's register (3), the lag (4), the lane's head
@@ -280,22 +284,27 @@ register (5), the grant (6), X1 (7), X2 (8) and the partition's pin register
 Close tokens
 ~~~~~~~~~~~~
 
-A lane is finished with batch b when its record flagged last has been
-granted and no record of b remains in its buffer, prefetch or head
-registers. The buffer and front queue keep arrival order, so no record of b
-remains when they are empty or when the head belongs to a later batch. A
-record that leaves the hash pipeline can be granted ahead of older buffered
-records of the same batch, so the last flag alone does not finish a lane.
+Each partition takes its own close token of each batch. For every batch in
+the top and every shard the ranker counts the records that have left the
+hash pipeline and have not been granted, and it flags a batch once its last
+beat has left the pipeline. The counts are kept by batch number modulo four,
+because the input stage holds ``s_axis_tready`` low while the beat that it
+would take next could belong to the fourth batch after the oldest open one
+or later. Entries and grants are counted a cycle after they happen, the flag
+with the entries, so a count is never below the records that it stands for.
 
-When all eight lanes are finished with the oldest open batch, a close token
-carrying its number modulo 4 and its table goes to each partition as soon as
-that partition has a credit. The table is the one carried by lane 0's record
-flagged last, because every beat of a batch has an ID in lane 0. A close token takes its credit before the
-records of the same cycle. The batch is closed, and the oldest open batch
-advances, when all four tokens have been sent. Close tokens follow the same
-X1 and X2 stages as records, and within one cycle a partition enqueues its
-records ahead of the close, so a token never overtakes a record of its own
-batch.
+A partition's token of the oldest open batch is due once the batch is
+flagged and its count in the partition's shard is zero, so no record of the
+batch for that partition remains in the lanes or the pipeline. The token
+carries the batch number modulo 4 and the table of the batch's last beat,
+and goes to the partition as soon as the partition has a credit and has
+drained the batch two before (Drain hold). A partition with no record in the
+batch takes its token once the last beat has left the pipeline. A close
+token takes its credit before the records of the same cycle. The batch is
+closed, and the oldest open batch advances, when all four tokens have been
+sent. Close tokens follow the same X1 and X2 stages as records, and within
+one cycle a partition enqueues its records ahead of the close, so a token
+never overtakes a record of its own batch.
 
 Credits and queue depth
 -----------------------
@@ -349,7 +358,11 @@ The input stage deasserts ``s_axis_tready`` while any lane buffer has fewer
 than six free entries, because up to six records of a lane can still be
 written after the occupancy is sampled (the one written at the end of that
 cycle, the four in T0 to T3 and the beat accepted at the edge at which the
-registered ready falls).
+registered ready falls). It also deasserts it while the beat that it would
+take next could belong to the fourth batch after the oldest open one or
+later (Close tokens): the count of batches ends at the pin register and the
+beat taken in this cycle each add one, since either may end a batch. With
+full batches this never binds, because the lanes hold about two batches.
 
 Slot allocation
 ---------------
@@ -606,8 +619,11 @@ cycles a batch for every balanced order rests on three parts:
   cycles after its close, before the input has delivered the batch two
   later.
 * Hold: the records of batch b + 2 reach the allocator at the earliest nine
-  cycles after the half of b is free. Until then they wait in the lanes,
-  which hold 64 records each, and they then come at up to four a cycle.
+  cycles after the half of b is free in their own partition. Until then they
+  wait in the lanes, which hold 64 records each, and they then come at up to
+  four a cycle. A partition's token of b goes once its own records of b have
+  been granted and the last beat of b has left the hash pipeline, so its
+  drain of b does not wait for the other partitions.
 
 These parts were composed in a cycle model of one partition fed by the
 input (``Stream`` in the same script), which was searched over orders from
@@ -634,7 +650,25 @@ while instead, left some stacks without a retry at 1.050 GHz (run e4). The
 stop stays as a last step, without a retry count: with the gather engines
 stopped for 300 cycles and six batches queued, the partitions fall two
 batches behind the lanes, and the top's assertion shows that no record
-reaches a half that still drains. The sustained rate for hashed
+reaches a half that still drains.
+
+The ``worst_order`` run ends with a continuous stream of 24 balanced batches
+whose stacks come in runs of eight beats (beats 8k to 8k + 7 carry all 64
+records of stack k), each stack with the worst drain's sub-buckets, one of 49
+records and fifteen of one. Each partition then takes the records of a batch
+at four a cycle over 16 cycles, and the lanes hold a backlog of up to four
+records each that the input never lets them clear, because eight records
+arrive a cycle and the ranker grants four of the heads' stack and four of the
+new records' stack. Any cycle in which the hold keeps the first records of a
+batch back therefore stays in the backlog. Partition 0's token of batch b goes
+a few cycles after b's last beat, and its drain of b (22 slots) must be seen
+by the ranker before b + 2's stack 0 records arrive 33 cycles after that
+beat; partition 3's records of b are granted up to about eight cycles after
+the last beat, and b + 2's stack 3 records come 24 cycles later than stack 0's.
+The run measures 32.00 cycles a batch with ``s_axis_tready`` never low
+(``bench_batch_cycles_stack_runs``, at most 32.0, run r9).
+
+The sustained rate for hashed
 keys is measured by the workload run of the top testbench
 (``bench_batch_cycles``, at most 32.0).
 

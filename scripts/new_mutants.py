@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Mutants of the allocation's candidate slots, of the drain hold and of the saturating counters, each killed by a bench run.
+"""Mutants of the allocation's candidate slots, of the drain hold and close tokens and of the saturating counters, each killed by a bench run.
 
 The sign-off command draws its own mutants at random over the whole design. This check
 adds one mutant, at least, for every arbitration and credit decision that release 1.1
 brought in: which banks a record may take, which it takes, when it waits, and when a
-batch is eligible. Each of these is one textual change to a copy of the RTL. The bench
+batch is eligible; and for the close tokens: when a partition's token is due and what
+its lag counts. Each of these is one textual change to a copy of the RTL. The bench
 that covers the decision is built on the copy and its listed runs are started.
 
 It also mutates every condition, constant and register of the saturating counters,
@@ -73,29 +74,57 @@ MUTANTS = [
      "          if (k == 0) begin\n            for (int m = 1; m <= PORTS; m++) begin",
      "partition", ["alloc"]),
     ("next batch always eligible", RANKER,
-     "allow_next = allow_next & (lag[k] == 2'd0);",
-     "allow_next = allow_next;",
+     "allow_next[k] = lag[k] <= 2'(close_sent[k]);",
+     "allow_next[k] = 1'b1;",
      "top", ["worst_order", "skew"]),
     ("oldest batch eligible with a lag of two", RANKER,
-     "allow_oldest = allow_oldest & (lag[k] <= 2'd1);",
-     "allow_oldest = allow_oldest & (lag[k] <= 2'd2);",
+     "allow_oldest[k] = lag[k] <= 2'd1 + 2'(close_sent[k]);",
+     "allow_oldest[k] = lag[k] <= 2'd2;",
      "top", ["worst_order", "skew", "workload"]),
     ("drain pulses not counted", RANKER,
-     "lag[k] <= lag[k] + 2'(batch_closed) - 2'(drained_seen[k]);",
-     "lag[k] <= lag[k] + 2'(batch_closed);",
+     "lag[k] <= lag[k] + 2'(close_send[k]) - 2'(drained_seen[k]);",
+     "lag[k] <= lag[k] + 2'(close_send[k]);",
      "top", ["workload"]),
+    ("lag raised when the batch closes, not by the partition's token", RANKER,
+     "lag[k] <= lag[k] + 2'(close_send[k]) - 2'(drained_seen[k]);",
+     "lag[k] <= lag[k] + 2'(batch_closed) - 2'(drained_seen[k]);",
+     "top", ["one_stack"]),
+    ("token with records of its shard left in the lanes", RANKER,
+     "close_pending[k] <= !batch_closed & entered[oldest_slot] & (outstanding[oldest_slot][k] == 9'd0);",
+     "close_pending[k] <= !batch_closed & entered[oldest_slot];",
+     "top", ["workload", "worst_order"]),
+    ("token before the batch's last beat", RANKER,
+     "close_pending[k] <= !batch_closed & entered[oldest_slot] & (outstanding[oldest_slot][k] == 9'd0);",
+     "close_pending[k] <= !batch_closed & (outstanding[oldest_slot][k] == 9'd0);",
+     "top", ["workload", "worst_order"]),
+    ("token without the drain of the batch two before", RANKER,
+     "close_send[k] = close_pending[k] & !close_sent[k] & (credits[k] != 6'd0) & (lag[k] <= 2'd1);",
+     "close_send[k] = close_pending[k] & !close_sent[k] & (credits[k] != 6'd0);",
+     "top", ["one_stack", "framing", "skew", "ready_random"]),
+    ("grants not counted", RANKER,
+     "taken = {6'd0, grant_count[oldest_slot[0]][k]};",
+     "taken = 9'd0;",
+     "top", ["workload"]),
+    ("grants of the next batch counted against the oldest", RANKER,
+     "taken = {6'd0, grant_count[next_slot[0]][k]};",
+     "taken = {6'd0, grant_count[oldest_slot[0]][k]};",
+     "top", ["workload", "worst_order"]),
     ("no drain pulse", PARTITION,
      "drained_n <= !(|half_free);",
      "drained_n <= 1'b1;",
      "top", ["workload"]),
     ("lane heads ignore the hold", LANE,
-     "assign entry_eligible[entry] = ((stored[RECORD_W-2-:BATCH_W] == oldest_batch) & allow_oldest) | ((stored[RECORD_W-2-:BATCH_W] == oldest_batch_next) & allow_next);",
-     "assign entry_eligible[entry] = (stored[RECORD_W-2-:BATCH_W] == oldest_batch) | (stored[RECORD_W-2-:BATCH_W] == oldest_batch_next);",
+     "assign entry_eligible[entry] = ((stored[RECORD_W-1-:BATCH_W] == oldest_batch) & allow_oldest[stored[KEY_W-1-:2]]) | ((stored[RECORD_W-1-:BATCH_W] == oldest_batch_next) & allow_next[stored[KEY_W-1-:2]]);",
+     "assign entry_eligible[entry] = (stored[RECORD_W-1-:BATCH_W] == oldest_batch) | (stored[RECORD_W-1-:BATCH_W] == oldest_batch_next);",
      "top", ["worst_order", "skew"]),
     ("new records ignore the hold", INPUT,
-     "t3_eligible <= ((t2_batch == oldest_batch) & allow_oldest) | ((t2_batch == oldest_batch_next) & allow_next);",
-     "t3_eligible <= (t2_batch == oldest_batch) | (t2_batch == oldest_batch_next);",
+     "t3_eligible <= ({STACKS{t2_batch == oldest_batch}} & allow_oldest) | ({STACKS{t2_batch == oldest_batch_next}} & allow_next);",
+     "t3_eligible <= {STACKS{(t2_batch == oldest_batch) | (t2_batch == oldest_batch_next)}};",
      "top", ["worst_order", "skew", "workload"]),
+    ("no bound on the open batches", INPUT,
+     "tready_reg <= (&lane_room) & (batches_ahead <= 8'd3);",
+     "tready_reg <= &lane_room;",
+     "top", ["framing"]),
 ]
 
 NOOP = ("swapped operands (changes nothing)", ALLOC,

@@ -24,10 +24,10 @@ module ddu_input_stage
 
   input  logic [BATCH_W-1:0]         oldest_batch,
   input  logic [BATCH_W-1:0]         oldest_batch_next,
-  input  logic                       allow_oldest,
-  input  logic                       allow_next,
+  input  logic [STACKS-1:0]          allow_oldest,
+  input  logic [STACKS-1:0]          allow_next,
   output logic                       t3_valid,
-  output logic                       t3_eligible,
+  output logic [STACKS-1:0]          t3_eligible,
   output logic [4:0]                 t3_beat,
   output logic [TABLE_W-1:0]         t3_table,
   output logic [BATCH_W-1:0]         t3_batch,
@@ -67,12 +67,19 @@ module ddu_input_stage
   logic [BATCH_W-1:0]   t2_batch;
   logic                 t2_last;
 
-  // ready from lane room
+  // Ready from lane room, and while the beat that it takes would belong to the oldest open
+  // batch or one of the next three: the ranker counts the records of each batch in the
+  // lanes by its number modulo four. Each beat at the pin register and each beat taken
+  // now may end a batch, so the beat taken next belongs at most that many batches later.
+  logic [BATCH_W-1:0]   batches_ahead;
+
+  assign batches_ahead = batch_number - oldest_batch + {7'd0, t0_valid & beat_ends_batch} + {7'd0, load_t0};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tready_reg <= 1'b0;
     end else begin
-      tready_reg <= &lane_room;
+      tready_reg <= (&lane_room) & (batches_ahead <= 8'd3);
     end
   end
 
@@ -174,13 +181,14 @@ module ddu_input_stage
     t2_last <= t1_last;
   end
 
-  // the hold test uses the previous oldest batch and drains, which can only be more cautious
+  // the hold test, one for each shard, uses the previous oldest batch and drains, which can
+  // only be more cautious
   always_ff @(posedge clk) begin
     t3_beat <= t2_beat;
     t3_table <= t2_table;
     t3_batch <= t2_batch;
     t3_last <= t2_last;
-    t3_eligible <= ((t2_batch == oldest_batch) & allow_oldest) | ((t2_batch == oldest_batch_next) & allow_next);
+    t3_eligible <= ({STACKS{t2_batch == oldest_batch}} & allow_oldest) | ({STACKS{t2_batch == oldest_batch_next}} & allow_next);
   end
 
   // counter events

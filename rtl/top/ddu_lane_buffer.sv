@@ -10,14 +10,12 @@ module ddu_lane_buffer
   input  logic [4:0]         new_beat,
   input  logic [TABLE_W-1:0] new_table,
   input  logic [BATCH_W-1:0] new_batch,
-  input  logic               new_last,
   input  logic               new_grant,
 
   input  logic [BATCH_W-1:0] oldest_batch,
   input  logic [BATCH_W-1:0] oldest_batch_next,
-  input  logic               batch_closed,
-  input  logic               allow_oldest,
-  input  logic               allow_next,
+  input  logic [STACKS-1:0]  allow_oldest,
+  input  logic [STACKS-1:0]  allow_next,
 
   output logic               head_valid,
   output logic               head_eligible,
@@ -26,15 +24,13 @@ module ddu_lane_buffer
   output logic [4:0]         head_beat,
   output logic [TABLE_W-1:0] head_table,
   output logic [BATCH_W-1:0] head_batch,
-  output logic               head_last,
   input  logic               head_grant,
 
-  output logic               room,
-  output logic               finished
+  output logic               room
 );
 
-  // record word: {last, batch, table, beat, key}
-  localparam int RECORD_W = 1 + BATCH_W + TABLE_W + 5 + KEY_W;
+  // record word: {batch, table, beat, key}, the key's top bits naming the shard
+  localparam int RECORD_W = BATCH_W + TABLE_W + 5 + KEY_W;
   localparam int FRONT = 3;
   // records still in flight when the loader sees ready fall
   localparam int ROOM_LIMIT = 64 - 6;
@@ -84,10 +80,8 @@ module ddu_lane_buffer
   logic [1:0]        view_shard;
 
   logic [7:0]        occupancy;
-  logic              storage_empty;
-  logic [1:0]        last_granted;
 
-  assign new_record = {new_last, new_batch, new_table, new_beat, new_key};
+  assign new_record = {new_batch, new_table, new_beat, new_key};
   assign ram_record = ram_read_data[RECORD_W-1:0];
 
   // front queue and ram order
@@ -139,7 +133,7 @@ module ddu_lane_buffer
   assign front_push = read_pending | (bypass_open & new_valid & !new_grant);
   assign front_pop = head_grant;
   assign front_source = read_pending ? ram_record : new_record;
-  assign source_eligible = ((front_source[RECORD_W-2-:BATCH_W] == oldest_batch) & allow_oldest) | ((front_source[RECORD_W-2-:BATCH_W] == oldest_batch_next) & allow_next);
+  assign source_eligible = ((front_source[RECORD_W-1-:BATCH_W] == oldest_batch) & allow_oldest[front_source[KEY_W-1-:2]]) | ((front_source[RECORD_W-1-:BATCH_W] == oldest_batch_next) & allow_next[front_source[KEY_W-1-:2]]);
 
   for (genvar entry = 0; entry < FRONT; entry++) begin : gen_front
     assign front_load[entry] = front_write & (front_tail == entry[1:0]);
@@ -159,8 +153,9 @@ module ddu_lane_buffer
 
     assign front[entry] = stored;
 
-    // the hold test uses this cycle's oldest batch and drains, which can only be more cautious
-    assign entry_eligible[entry] = ((stored[RECORD_W-2-:BATCH_W] == oldest_batch) & allow_oldest) | ((stored[RECORD_W-2-:BATCH_W] == oldest_batch_next) & allow_next);
+    // the hold test, in the record's shard, uses this cycle's oldest batch and drains,
+    // which can only be more cautious
+    assign entry_eligible[entry] = ((stored[RECORD_W-1-:BATCH_W] == oldest_batch) & allow_oldest[stored[KEY_W-1-:2]]) | ((stored[RECORD_W-1-:BATCH_W] == oldest_batch_next) & allow_next[stored[KEY_W-1-:2]]);
   end
 
   always_ff @(posedge clk) begin
@@ -220,7 +215,7 @@ module ddu_lane_buffer
     endcase
   end
 
-  assign {head_last, head_batch, head_table, head_beat, head_key} = head_record;
+  assign {head_batch, head_table, head_beat, head_key} = head_record;
 
   // The ranker reads the head's valid, hold test and shard from registers, which
   // take the next head's values with the grants as the last select.
@@ -252,37 +247,6 @@ module ddu_lane_buffer
   // room for the records in flight
   assign occupancy = {1'b0, ram_count} + {6'd0, front_count} + {7'd0, read_pending};
   assign room = occupancy <= 8'(ROOM_LIMIT);
-
-  // batch completion
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      last_granted <= 2'b00;
-    end else begin
-      for (int parity = 0; parity < 2; parity++) begin
-        if (batch_closed & (oldest_batch[0] == parity[0])) begin
-          last_granted[parity] <= 1'b0;
-        end
-        if (head_grant & head_last & (head_batch[0] == parity[0])) begin
-          last_granted[parity] <= 1'b1;
-        end
-        if (new_grant & new_last & (new_batch[0] == parity[0])) begin
-          last_granted[parity] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // The queue is in arrival order, so no record of the oldest batch is left once the
-  // head holds a later batch. While a read is in flight the answer waits a cycle.
-  assign storage_empty = ram_empty & !read_pending & !head_valid;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      finished <= 1'b0;
-    end else begin
-      finished <= last_granted[oldest_batch[0]] & !batch_closed & (storage_empty | (head_valid & (head_batch != oldest_batch)));
-    end
-  end
 
   // checks
   no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(new_valid & !bypass_open & !new_grant & ram_full));

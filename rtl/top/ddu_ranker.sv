@@ -13,13 +13,11 @@ module ddu_ranker
   output logic [LANES-1:0][1:0]      head_rank,
   output logic [LANES-1:0][1:0]      new_rank,
 
-  input  logic [LANES-1:0]           lane_finished,
-  input  logic                       first_head_last,
-  input  logic                       first_head_parity,
-  input  logic [TABLE_W-1:0]         first_head_table,
-  input  logic                       first_new_last,
-  input  logic                       first_new_parity,
-  input  logic [TABLE_W-1:0]         first_new_table,
+  input  logic [LANES-1:0]           head_parity,
+  input  logic                       new_valid,
+  input  logic [1:0]                 new_slot,
+  input  logic                       new_last,
+  input  logic [TABLE_W-1:0]         new_table,
 
   input  logic [STACKS-1:0][2:0]     credit_return,
   input  logic [STACKS-1:0]          drained_return,
@@ -29,9 +27,8 @@ module ddu_ranker
   output logic [TABLE_W-1:0]         close_table,
   output logic [BATCH_W-1:0]         oldest_batch,
   output logic [BATCH_W-1:0]         oldest_batch_next,
-  output logic                       batch_closed,
-  output logic                       allow_oldest,
-  output logic                       allow_next
+  output logic [STACKS-1:0]          allow_oldest,
+  output logic [STACKS-1:0]          allow_next
 );
 
   // count of set inputs as a thermometer saturated at four: bit k-1 means at least k
@@ -73,8 +70,10 @@ module ddu_ranker
   logic [STACKS-1:0][2:0]     credit_returned;
   logic [STACKS-1:0]          close_sent;
   logic [STACKS-1:0]          close_send;
-  logic                       close_pending;
-  logic [1:0][TABLE_W-1:0]    batch_table;
+  logic [STACKS-1:0]          close_pending;
+  logic                       batch_closed;
+  logic [3:0][TABLE_W-1:0]    batch_table;
+  logic [STACKS-1:0][1:0]     lag;
   logic [STACKS-1:0][3:0]     limit;
 
   logic [LANES-1:0][3:0]      head_count;
@@ -102,12 +101,11 @@ module ddu_ranker
     end
   end
 
-  // close token takes its credit first
-  assign close_pending = &lane_finished;
-
+  // A partition's close token takes its credit first, and waits until the partition has
+  // drained the batch two before (see the drain hold below).
   always_comb begin
     for (int k = 0; k < STACKS; k++) begin
-      close_send[k] = close_pending & !close_sent[k] & (credits[k] != 6'd0);
+      close_send[k] = close_pending[k] & !close_sent[k] & (credits[k] != 6'd0) & (lag[k] <= 2'd1);
       limit[k][0] = credits[k] > {5'd0, close_send[k]};
       limit[k][1] = credits[k] > {4'd0, close_send[k], !close_send[k]};
       limit[k][2] = credits[k] > {4'd0, 1'b1, close_send[k]};
@@ -186,8 +184,131 @@ module ddu_ranker
     end
   end
 
-  // close tokens and the oldest open batch
-  assign batch_closed = close_pending & &(close_sent | close_send);
+  // Close tokens, each partition's own. A partition's token of the oldest open batch is
+  // due once every record of that batch has passed the input stage and every one of them
+  // in the partition's shard has been granted. Records in the lanes belong to the oldest
+  // open batch or to one of the next three, so each count is kept by the batch number
+  // modulo four. Entries and grants are counted a cycle late, the entries with the flag of
+  // the batch's last beat, so a count is never below the records that it stands for.
+  logic                       entry_valid;
+  logic [1:0]                 entry_slot;
+  logic                       entry_last;
+  logic [STACKS-1:0][3:0]     entry_count;
+  logic [LANES-1:0]           granted_head;
+  logic [LANES-1:0][1:0]      granted_head_shard;
+  logic [LANES-1:0]           granted_head_parity;
+  logic [LANES-1:0]           granted_new;
+  logic [LANES-1:0][1:0]      granted_new_shard;
+  logic                       granted_new_parity;
+  logic [1:0][STACKS-1:0][2:0] grant_count;
+  logic [3:0][STACKS-1:0][8:0] outstanding;
+  logic [3:0]                 entered;
+  logic [1:0]                 oldest_slot;
+  logic [1:0]                 next_slot;
+
+  assign oldest_slot = oldest_batch[1:0];
+  assign next_slot = oldest_batch_next[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= 1'b0;
+      granted_head <= '0;
+      granted_new <= '0;
+    end else begin
+      entry_valid <= new_valid;
+      granted_head <= head_grant;
+      granted_new <= new_grant;
+    end
+  end
+
+  // the records of a beat in each shard
+  logic [STACKS-1:0][3:0]     beat_count;
+
+  always_comb begin
+    for (int k = 0; k < STACKS; k++) begin
+      beat_count[k] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        beat_count[k] = beat_count[k] + {3'd0, new_shard[j] == k[1:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_slot <= new_slot;
+    entry_last <= new_last;
+    entry_count <= beat_count;
+    granted_head_shard <= head_shard;
+    granted_head_parity <= head_parity;
+    granted_new_shard <= new_shard;
+    granted_new_parity <= new_slot[0];
+  end
+
+  // the grants of a cycle, by batch parity and shard: at most four a shard
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int k = 0; k < STACKS; k++) begin
+        grant_count[parity][k] = '0;
+        for (int j = 0; j < LANES; j++) begin
+          grant_count[parity][k] = grant_count[parity][k]
+            + {2'd0, granted_head[j] & (granted_head_shard[j] == k[1:0]) & (granted_head_parity[j] == parity[0])}
+            + {2'd0, granted_new[j] & (granted_new_shard[j] == k[1:0]) & (granted_new_parity == parity[0])};
+        end
+      end
+    end
+  end
+
+  // Only the oldest open batch and the next are granted, and they differ in parity. A
+  // grant counted here was made a cycle before, when the oldest batch was this one or,
+  // if that batch closed then, the one before; a closed batch has no record left, so the
+  // parity still names the batch.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int k = 0; k < STACKS; k++) begin
+          logic [8:0] added;
+          logic [8:0] taken;
+          added = (entry_valid & (entry_slot == slot[1:0])) ? {5'd0, entry_count[k]} : 9'd0;
+          if (oldest_slot == slot[1:0]) begin
+            taken = {6'd0, grant_count[oldest_slot[0]][k]};
+          end else if (next_slot == slot[1:0]) begin
+            taken = {6'd0, grant_count[next_slot[0]][k]};
+          end else begin
+            taken = 9'd0;
+          end
+          outstanding[slot][k] <= outstanding[slot][k] + added - taken;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entered <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (batch_closed & (oldest_slot == slot[1:0])) begin
+          entered[slot] <= 1'b0;
+        end else if (entry_valid & entry_last & (entry_slot == slot[1:0])) begin
+          entered[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      close_pending <= '0;
+    end else begin
+      for (int k = 0; k < STACKS; k++) begin
+        close_pending[k] <= !batch_closed & entered[oldest_slot] & (outstanding[oldest_slot][k] == 9'd0);
+      end
+    end
+  end
+
+  // the batch closes once every partition has its token
+  assign batch_closed = &(close_sent | close_send);
   assign oldest_batch_next = oldest_batch + 8'd1;
 
   always_ff @(posedge clk) begin
@@ -204,27 +325,22 @@ module ddu_ranker
 
   assign close_valid = close_send;
   assign close_batch = oldest_batch[PORT_BATCH_W-1:0];
-  assign close_table = batch_table[oldest_batch[0]];
+  assign close_table = batch_table[oldest_slot];
 
-  // table of each open batch, from lane 0's last record
+  // table of each batch in the lanes, from its last beat
   always_ff @(posedge clk) begin
-    for (int parity = 0; parity < 2; parity++) begin
-      if (head_grant[0] & first_head_last & (first_head_parity == parity[0])) begin
-        batch_table[parity] <= first_head_table;
-      end
-      if (new_grant[0] & first_new_last & (first_new_parity == parity[0])) begin
-        batch_table[parity] <= first_new_table;
-      end
+    if (new_valid & new_last) begin
+      batch_table[new_slot] <= new_table;
     end
   end
 
-  // Drain hold. A record of batch b goes to the half that batch b - 2 used, so it is
-  // eligible only once every partition has freed that half. lag counts the closed
-  // batches that a partition has not drained yet: the oldest open batch is eligible
-  // with a lag of one at most, the next with none. The drain pulses are registered
-  // here again, as the credits are.
+  // Drain hold. A record of batch b goes to the half of its partition that batch b - 2
+  // used, so it is eligible only once that partition has freed the half. lag counts the
+  // close tokens that a partition has taken and not drained yet: the oldest open batch o
+  // is eligible in a shard while its lag is at most one, and the next while it is zero,
+  // both raised by one once the partition has its token of o. The drain pulses are
+  // registered here again, as the credits are.
   logic [STACKS-1:0]      drained_seen;
-  logic [STACKS-1:0][1:0] lag;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -233,25 +349,24 @@ module ddu_ranker
     end else begin
       drained_seen <= drained_return;
       for (int k = 0; k < STACKS; k++) begin
-        lag[k] <= lag[k] + 2'(batch_closed) - 2'(drained_seen[k]);
+        lag[k] <= lag[k] + 2'(close_send[k]) - 2'(drained_seen[k]);
       end
     end
   end
 
   always_comb begin
-    allow_oldest = 1'b1;
-    allow_next = 1'b1;
     for (int k = 0; k < STACKS; k++) begin
-      allow_oldest = allow_oldest & (lag[k] <= 2'd1);
-      allow_next = allow_next & (lag[k] == 2'd0);
+      allow_oldest[k] = lag[k] <= 2'd1 + 2'(close_sent[k]);
+      allow_next[k] = lag[k] <= 2'(close_sent[k]);
     end
   end
 
   // checks
-  // a partition drains only what was closed, and a batch closes only once the one
-  // before the last has been drained everywhere
+  // a partition drains only batches whose token it has taken, and holds two at most
   lag_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (lag[0] <= 2'd2) && (lag[1] <= 2'd2) && (lag[2] <= 2'd2) && (lag[3] <= 2'd2));
-  drain_follows_close: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ((lag[0] != 2'd0) || !drained_seen[0] || batch_closed) && ((lag[1] != 2'd0) || !drained_seen[1] || batch_closed) && ((lag[2] != 2'd0) || !drained_seen[2] || batch_closed) && ((lag[3] != 2'd0) || !drained_seen[3] || batch_closed));
+  drain_follows_close: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ((lag[0] != 2'd0) || !drained_seen[0]) && ((lag[1] != 2'd0) || !drained_seen[1]) && ((lag[2] != 2'd0) || !drained_seen[2]) && ((lag[3] != 2'd0) || !drained_seen[3]));
+  // a batch's count stays within its records, and a token leaves none of them behind
+  outstanding_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (outstanding[0][0] <= 9'd256) && (outstanding[1][0] <= 9'd256) && (outstanding[2][0] <= 9'd256) && (outstanding[3][0] <= 9'd256) && (outstanding[0][1] <= 9'd256) && (outstanding[1][1] <= 9'd256) && (outstanding[2][1] <= 9'd256) && (outstanding[3][1] <= 9'd256) && (outstanding[0][2] <= 9'd256) && (outstanding[1][2] <= 9'd256) && (outstanding[2][2] <= 9'd256) && (outstanding[3][2] <= 9'd256) && (outstanding[0][3] <= 9'd256) && (outstanding[1][3] <= 9'd256) && (outstanding[2][3] <= 9'd256) && (outstanding[3][3] <= 9'd256));
 
   function automatic logic [4:0] grants_in_shard(
     input logic [LANES-1:0]      heads,

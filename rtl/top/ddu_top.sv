@@ -76,7 +76,7 @@ module ddu_top
   logic                                    t1_valid;
   logic                                    t2_valid;
   logic                                    t3_valid;
-  logic                                    t3_eligible;
+  logic [STACKS-1:0]                       t3_eligible;
   logic [4:0]                              t3_beat;
   logic [TABLE_W-1:0]                      t3_table;
   logic [BATCH_W-1:0]                      t3_batch;
@@ -98,22 +98,17 @@ module ddu_top
   logic [LANES-1:0][4:0]                   head_beat;
   logic [LANES-1:0][TABLE_W-1:0]           head_table;
   logic [LANES-1:0][BATCH_W-1:0]           head_batch;
-  // only lane 0 records the table of a closing batch
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANES-1:0]                        head_last;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0]                        head_grant;
   logic [LANES-1:0]                        head_request;
+  logic [LANES-1:0]                        head_parity;
   logic [LANES-1:0][1:0]                   head_shard;
   logic [LANES-1:0][1:0]                   head_rank;
-  logic [LANES-1:0]                        lane_finished;
 
   // ranker
   logic [BATCH_W-1:0]                      oldest_batch;
   logic [BATCH_W-1:0]                      oldest_batch_next;
-  logic                                    batch_closed;
-  logic                                    allow_oldest;
-  logic                                    allow_next;
+  logic [STACKS-1:0]                       allow_oldest;
+  logic [STACKS-1:0]                       allow_next;
   logic [STACKS-1:0]                       ranker_close_valid;
   logic [PORT_BATCH_W-1:0]                 ranker_close_batch;
   logic [TABLE_W-1:0]                      ranker_close_table;
@@ -386,11 +381,9 @@ module ddu_top
     .new_beat(t3_beat),
     .new_table(t3_table),
     .new_batch(t3_batch),
-    .new_last(t3_last),
     .new_grant(new_grant[0]),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed),
     .allow_oldest(allow_oldest),
     .allow_next(allow_next),
     .head_valid(head_valid[0]),
@@ -400,10 +393,8 @@ module ddu_top
     .head_beat(head_beat[0]),
     .head_table(head_table[0]),
     .head_batch(head_batch[0]),
-    .head_last(head_last[0]),
     .head_grant(head_grant[0]),
-    .room(lane_room[0]),
-    .finished(lane_finished[0])
+    .room(lane_room[0])
   );
 
   ddu_lane_buffer u_buffer1 (
@@ -415,11 +406,9 @@ module ddu_top
     .new_beat(t3_beat),
     .new_table(t3_table),
     .new_batch(t3_batch),
-    .new_last(t3_last),
     .new_grant(new_grant[1]),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed),
     .allow_oldest(allow_oldest),
     .allow_next(allow_next),
     .head_valid(head_valid[1]),
@@ -429,10 +418,8 @@ module ddu_top
     .head_beat(head_beat[1]),
     .head_table(head_table[1]),
     .head_batch(head_batch[1]),
-    .head_last(head_last[1]),
     .head_grant(head_grant[1]),
-    .room(lane_room[1]),
-    .finished(lane_finished[1])
+    .room(lane_room[1])
   );
 
   ddu_lane_buffer u_buffer2 (
@@ -444,11 +431,9 @@ module ddu_top
     .new_beat(t3_beat),
     .new_table(t3_table),
     .new_batch(t3_batch),
-    .new_last(t3_last),
     .new_grant(new_grant[2]),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed),
     .allow_oldest(allow_oldest),
     .allow_next(allow_next),
     .head_valid(head_valid[2]),
@@ -458,10 +443,8 @@ module ddu_top
     .head_beat(head_beat[2]),
     .head_table(head_table[2]),
     .head_batch(head_batch[2]),
-    .head_last(head_last[2]),
     .head_grant(head_grant[2]),
-    .room(lane_room[2]),
-    .finished(lane_finished[2])
+    .room(lane_room[2])
   );
 
   ddu_lane_buffer u_buffer3 (
@@ -473,11 +456,9 @@ module ddu_top
     .new_beat(t3_beat),
     .new_table(t3_table),
     .new_batch(t3_batch),
-    .new_last(t3_last),
     .new_grant(new_grant[3]),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed),
     .allow_oldest(allow_oldest),
     .allow_next(allow_next),
     .head_valid(head_valid[3]),
@@ -487,10 +468,8 @@ module ddu_top
     .head_beat(head_beat[3]),
     .head_table(head_table[3]),
     .head_batch(head_batch[3]),
-    .head_last(head_last[3]),
     .head_grant(head_grant[3]),
-    .room(lane_room[3]),
-    .finished(lane_finished[3])
+    .room(lane_room[3])
   );
 
   ddu_lane_buffer u_buffer4 (
@@ -502,11 +481,9 @@ module ddu_top
     .new_beat(t3_beat),
     .new_table(t3_table),
     .new_batch(t3_batch),
-    .new_last(t3_last),
     .new_grant(new_grant[4]),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed),
     .allow_oldest(allow_oldest),
     .allow_next(allow_next),
     .head_valid(head_valid[4]),
@@ -516,10 +493,8 @@ module ddu_top
     .head_beat(head_beat[4]),
     .head_table(head_table[4]),
     .head_batch(head_batch[4]),
-    .head_last(head_last[4]),
     .head_grant(head_grant[4]),
-    .room(lane_room[4]),
-    .finished(lane_finished[4])
+    .room(lane_room[4])
   );
 
   ddu_lane_buffer u_buffer5 (
@@ -531,11 +506,9 @@ module ddu_top
     .new_beat(t3_beat),
     .new_table(t3_table),
     .new_batch(t3_batch),
-    .new_last(t3_last),
     .new_grant(new_grant[5]),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed),
     .allow_oldest(allow_oldest),
     .allow_next(allow_next),
     .head_valid(head_valid[5]),
@@ -545,10 +518,8 @@ module ddu_top
     .head_beat(head_beat[5]),
     .head_table(head_table[5]),
     .head_batch(head_batch[5]),
-    .head_last(head_last[5]),
     .head_grant(head_grant[5]),
-    .room(lane_room[5]),
-    .finished(lane_finished[5])
+    .room(lane_room[5])
   );
 
   ddu_lane_buffer u_buffer6 (
@@ -560,11 +531,9 @@ module ddu_top
     .new_beat(t3_beat),
     .new_table(t3_table),
     .new_batch(t3_batch),
-    .new_last(t3_last),
     .new_grant(new_grant[6]),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed),
     .allow_oldest(allow_oldest),
     .allow_next(allow_next),
     .head_valid(head_valid[6]),
@@ -574,10 +543,8 @@ module ddu_top
     .head_beat(head_beat[6]),
     .head_table(head_table[6]),
     .head_batch(head_batch[6]),
-    .head_last(head_last[6]),
     .head_grant(head_grant[6]),
-    .room(lane_room[6]),
-    .finished(lane_finished[6])
+    .room(lane_room[6])
   );
 
   ddu_lane_buffer u_buffer7 (
@@ -589,11 +556,9 @@ module ddu_top
     .new_beat(t3_beat),
     .new_table(t3_table),
     .new_batch(t3_batch),
-    .new_last(t3_last),
     .new_grant(new_grant[7]),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed),
     .allow_oldest(allow_oldest),
     .allow_next(allow_next),
     .head_valid(head_valid[7]),
@@ -603,18 +568,16 @@ module ddu_top
     .head_beat(head_beat[7]),
     .head_table(head_table[7]),
     .head_batch(head_batch[7]),
-    .head_last(head_last[7]),
     .head_grant(head_grant[7]),
-    .room(lane_room[7]),
-    .finished(lane_finished[7])
+    .room(lane_room[7])
   );
 
   // candidates: heads in 0 to 7, new records in 8 to 15
-  assign new_request = {LANES{t3_valid & t3_eligible}};
-
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_candidate
-    assign head_request[lane] = head_valid[lane] & head_eligible[lane];
     assign new_shard[lane] = new_key[lane][KEY_W-1-:2];
+    assign new_request[lane] = t3_valid & t3_eligible[new_shard[lane]];
+    assign head_parity[lane] = head_batch[lane][0];
+    assign head_request[lane] = head_valid[lane] & head_eligible[lane];
     assign candidate_record[lane] = {head_batch[lane][PORT_BATCH_W-1:0], head_table[lane], head_beat[lane], 3'(lane), head_key[lane]};
     assign candidate_record[LANES+lane] = {t3_batch[PORT_BATCH_W-1:0], t3_table, t3_beat, 3'(lane), new_key[lane]};
   end
@@ -634,13 +597,11 @@ module ddu_top
     .new_grant(new_grant),
     .head_rank(head_rank),
     .new_rank(new_rank),
-    .lane_finished(lane_finished),
-    .first_head_last(head_last[0]),
-    .first_head_parity(head_batch[0][0]),
-    .first_head_table(head_table[0]),
-    .first_new_last(t3_last),
-    .first_new_parity(t3_batch[0]),
-    .first_new_table(t3_table),
+    .head_parity(head_parity),
+    .new_valid(t3_valid),
+    .new_slot(t3_batch[1:0]),
+    .new_last(t3_last),
+    .new_table(t3_table),
     .credit_return(credit_return),
     .drained_return(drained_return),
     .close_valid(ranker_close_valid),
@@ -648,7 +609,6 @@ module ddu_top
     .close_table(ranker_close_table),
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
-    .batch_closed(batch_closed),
     .allow_oldest(allow_oldest),
     .allow_next(allow_next)
   );
