@@ -38,7 +38,7 @@ check-x-reset:
 	  --simulator '$(call sim_four_state,x_after_reset_tb,$(CHECK_X_DIR)/files.f)',$(CHECK_DIR)/x_reset.log)
 
 # the synthesized netlists of the base and the metal revision against those of the release
-# Only the netlists that the RTL of release 1.3 gives are listed. A speed grade's define must leave
+# Only the netlists that the RTL of release 1.5 gives are listed. A speed grade's define must leave
 # them as they are, so its own netlists are synthesized in a build folder of its own.
 NETLIST_DIGESTS := flow/netlists.sha256
 NETLISTS := $(PART)/synth.v $(TOP)/synth.v $(PART)/metal/synth.v $(TOP)/metal/synth.v
