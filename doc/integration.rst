@@ -261,14 +261,15 @@ Clocks and resets
      - Requirement at the boundary
    * - ``clk``
      - core clock
-     - 1.000 ns, 0.952 ns in the ECO revision, 10 ns in ``shift``
+     - 1.000 ns, 0.952 ns in the ECO revision, 0.869 ns in the speed grade,
+       10 ns in ``shift``
    * - ``ring_clk``
      - register ring clock
      - 5.0 ns, asynchronous to ``clk``, 10 ns in ``shift``
    * - ``rst_n``
      - core reset, active low
      - asynchronous assertion, held low for at least 16 ``clk`` cycles
-       (16.0 ns, 15.2 ns in the ECO revision)
+       (16.0 ns, 15.2 ns in the ECO revision, 13.9 ns in the speed grade)
    * - ``ring_rst_n``
      - ring reset, active low
      - asynchronous assertion, held low for at least 6 ``ring_clk`` periods

@@ -294,7 +294,9 @@ otherwise empty queue, no earlier batch has reads or full collectors pending,
 the batch has no pass-through records and every place of output room is free
 (``readout_latency_cycles``). Bank retries of records queued with the close,
 reads of an earlier batch and pass-through beats lengthen the time from the
-close to the first beat, but not the 7 cycles from the read.
+close to the first beat, but not the 7 cycles from the read. The time from the
+batch's last beat on ``s_axis`` to its close token at the partitions is not
+specified; it depends on the lane buffers and the credits.
 
 Register ring
 -------------
@@ -328,7 +330,9 @@ responses and requests for other nodes, is forwarded unchanged. The node
 holds at most one packet, and ``ring_in_ready`` is low while it holds one.
 Whether a new packet can be accepted at the edge at which the held packet, or
 its response, leaves on ``ring_out`` is free. Packets leave in the order they
-arrived.
+arrived. With ``ring_out_ready`` high, the response to a request for this node
+leaves ``ring_out`` at most seven ``ring_clk`` cycles after the request is
+accepted.
 
 Register map
 ~~~~~~~~~~~~
@@ -405,8 +409,9 @@ Counters
    * - batches framed
      - 1 at each accepted beat that ends a batch
    * - stall cycles
-     - 1 at each ``clk`` edge, outside the core reset, at which
-       ``s_axis_tvalid`` is high and ``s_axis_tready`` is low
+     - 1 at each ``clk`` edge from the fourth after ``rst_n`` rises (the
+       fifth when the synchronizer resolves late) at which ``s_axis_tvalid``
+       is high and ``s_axis_tready`` is low
    * - protocol errors
      - the number of errors (0, 1 or 2) of each accepted beat, as defined
        under Input stream
@@ -630,14 +635,17 @@ normal response. A request that gets an error response is never executed
 after the core reset ends. The ring node sees the assertion of ``rst_n``
 within three ``ring_clk`` periods and its release four ``ring_clk`` edges
 after ``rst_n`` rises, or five when a synchronizer stage resolves late.
-Requests to core registers accepted on ``ring_in`` after that are executed.
+A request to a core register accepted after ``rst_n`` falls, up to and
+including the edge at which the ring node sees the release, gets an error
+response; one accepted later is executed.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 ``ring_rst_n`` clears the ring node. A packet held in the node is lost, and
 no response is sent for it. A core-register request that was in flight is
-executed at most once, and whether it is executed is free. The core keeps
+executed at most once, and whether it is executed is free, and it is
+executed, if at all, before ``ring_rst_n`` rises. The core keeps
 running with its salts and counters. ``ring_in_ready`` is first high after
 the third ``ring_clk`` edge that follows the rise of ``ring_rst_n``, or the
 fourth when the first synchronizer stage resolves late.
@@ -668,13 +676,15 @@ asynchronous, which gives a margin.
      - 1 cycle
    * - sum in ``clk``
      - 6 cycles
-   * - the ring node's view (first ``ring_clk`` edge and two synchronizer
-       stages)
-     - 3 ``ring_clk`` periods, 15 ns
+   * - the ring node's view: its copy of ``rst_n`` is asserted
+       asynchronously and released at the second ``ring_clk`` edge after
+       ``rst_n`` rises, so it sees every core reset whatever its length
+     - none
 
-``rst_n`` must be held low for at least 16 ``clk`` cycles. That is 16.0 ns
-in the base revision and 15.2 ns in the ECO revision, both above the 15 ns
-that the ring node needs and the 6 cycles of the core.
+``rst_n`` must be held low for at least 16 ``clk`` cycles, above the 6
+cycles of the core. That is 16.0 ns in the base revision, 15.2 ns in the ECO
+revision and 13.9 ns in the speed grade (``clk`` at 1.000, 0.952 and
+0.869 ns).
 
 .. list-table::
    :header-rows: 1

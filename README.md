@@ -151,7 +151,7 @@ place it fails that goal as well (47.79 cycles a batch against 32).
 | 1.1 | c7c1bbf | 56b2c6d0839f... | d721ba41c534... | as 1.0, and `bench_batch_cycles_worst_order` at most 32 |
 | 1.2 | 1760819 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
 | 1.3 | 5b80579 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
-| 1.4 | a986d3f | 56b2c6d0839f... | d721ba41c534... | as 1.1, with `period_ns` at most 0.869 in the speed grade's own configurations |
+| 1.4 | 0308057 | 56b2c6d0839f... | d721ba41c534... | as 1.1, with `period_ns` at most 0.869 in the speed grade's own configurations |
 
 The digests are those of `signoff/ddu_top.limits.toml` and
 `signoff/ddu_partition.limits.toml` at each commit.
