@@ -62,9 +62,12 @@ proc patch_gates {} {
         lappend gates [list address_decode$bit $inv [list A metal_address_n$bit] Y metal_address_decode$bit]
     }
 
-    # decode state, a write to a counter address
+    # decode state, a write to a counter address. The state is decoded twice, once for the
+    # counters' write south of the registers and once for the forced flag north of them: one
+    # NOR2x1 for both had 144 um of wire and 336 ps of slew (development run d9b).
     lappend gates [list low_state $nand [list A $state_n(2) B $state_n(1)] Y metal_low_state_n]
     lappend gates [list decode $nor [list A metal_low_state_n B $state_n(0)] Y metal_decode]
+    lappend gates [list decode_flag $nor [list A metal_low_state_n B $state_n(0)] Y metal_decode_flag]
     lappend gates [list page75 $and [list A $address_n(7) B $address_n(5)] Y metal_page75]
     lappend gates [list page43 $and [list A $address_n(4) B $address_n(3)] Y metal_page43]
     lappend gates [list page62 $and [list A metal_address6 B $address_n(2)] Y metal_page62]
@@ -112,7 +115,7 @@ proc patch_gates {} {
     lappend gates [list load $and [list A metal_past_salts B metal_shown] Y metal_load]
     lappend gates [list decode_or_wait $xor [list A $state_n(1) B $state_n(0)] Y metal_one_low_bit]
     lappend gates [list hold $nand [list A $state_n(2) B metal_one_low_bit] Y metal_hold]
-    lappend gates [list forced_next $mux [list A1 metal_decode A2 metal_load B1 metal_hold B2 metal_forced_loop] \
+    lappend gates [list forced_next $mux [list A1 metal_decode_flag A2 metal_load B1 metal_hold B2 metal_forced_loop] \
         Y metal_forced_next]
     lappend gates [list forced $flop [list D metal_forced_next] QN metal_forced_n]
     lappend gates [list forced_loop $inv [list A metal_forced_n] Y metal_forced_loop]
@@ -171,7 +174,8 @@ proc reset_tap {} {
 }
 
 # The response register's true output comes from an inverter on QN, which feeds both the
-# register's own hold logic and the ring node. Only the ring node's pins move.
+# register's own hold logic and the ring node. Repair may have put buffers between QN and
+# the inverter, so the search goes through buffers. Only the ring node's pins move.
 proc response_register {bit} {
     return "u_regs.response_data\[$bit\]\$_DFFE_PP_"
 }
@@ -179,13 +183,25 @@ proc response_register {bit} {
 proc response_true {bit} {
     set block [ord::get_db_block]
     set flop [$block findInst [response_register $bit]]
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[string match INV* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            return [[[$inst findITerm Y] getNet] getName]
+    set frontier [list [[$flop findITerm QN] getNet]]
+    for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match INV* $master]} {
+                    return [[[$inst findITerm Y] getNet] getName]
+                }
+                if {[string match BUF* $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
         }
+        set frontier $next
     }
-    utl::error FLW 1131 "metal fix: no inverter on the output of [response_register $bit]"
+    utl::error FLW 1131 "metal fix: no inverter on the output of [response_register $bit], through up to three buffers"
 }
 
 proc ring_pins {bit} {
