@@ -20,7 +20,8 @@ failed sign-off. H12 to H15 were found by reading the metal revision of
 release 1.3 as a chip of its own, for its constraints, crossings, test and
 timing, and are part of release 1.4 with the speed grade. H16 was found by
 release 1.4's first release run (run r7), whose top metal revision failed
-sign-off.
+sign-off. H17 and H18 were found at the top's ports on release 1.4 and are
+the reason for release 1.5.
 
 Each row names what covers it. Testbench runs are selected with
 ``+test=NAME`` on the partition bench or the top bench. Runs p1 and t1 are
@@ -506,3 +507,39 @@ beside sign-off.
        the router, which had stopped the fix on the richer mix.
      - sign-off ``electrical`` of ``ddu_top-metal`` (release run r8), the
        metal record's count of pins over the slew limit
+   * - H17
+     - With ``uk2_ready`` low for 400 cycles, a batch all in stack 0 and the
+       next all in one sub-bucket of stack 2, partition 2 had no credit for
+       the first batch's close token. Partitions 1 and 3 took theirs and
+       drained the batch before it was closed, their lags, raised only when
+       all four tokens had gone, became 3, and ``drain_follows_close`` and
+       ``lag_in_range`` fired on legal input.
+     - serious
+     - Each partition's lag counts the tokens that it has taken, and the
+       eligibility thresholds rise by one once it has its token of the
+       oldest open batch; a token also waits until its partition has
+       drained the batch two before, so a lag never exceeds two (design
+       specification, Drain hold).
+     - top ``+test=one_stack`` (``test_late_close``), the ranker's
+       ``lag_in_range`` and ``drain_follows_close``, ``check-new-mutants``
+       (the lag raised at the batch's close)
+   * - H18
+     - Balanced batches whose stacks come in runs of eight beats, each stack
+       with the worst drain's sub-buckets, ran at 46.13 cycles a batch: one
+       close of each batch to all four partitions came only after the last
+       stack's backlog in the lanes had been granted, every partition's drain
+       started there, and the records of batch b + 2 waited for the slowest
+       drain of b at the head of every lane.
+     - serious
+     - Each partition takes its own close token once its records of the
+       batch have been granted and the batch's last beat has left the hash
+       pipeline, counted by the ranker for each batch and shard; the drain
+       hold is tested per shard; and the input stage keeps the batches in
+       the top within four numbers, so the counts by batch number modulo
+       four never alias (design specification, Close tokens, Drain hold,
+       Two-batch hold, Throughput). The stream runs at 32.00 cycles a batch
+       (run r9).
+     - top ``+test=worst_order`` (``bench_batch_cycles_stack_runs``),
+       ``+test=framing`` (one-beat batches), ``check-new-mutants`` (a token
+       with records left, a token before the last beat, grants not counted,
+       no bound on open batches)

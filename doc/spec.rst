@@ -659,13 +659,16 @@ records and fifteen of one. Each partition then takes the records of a batch
 at four a cycle over 16 cycles, and the lanes hold a backlog of up to four
 records each that the input never lets them clear, because eight records
 arrive a cycle and the ranker grants four of the heads' stack and four of the
-new records' stack. Any cycle in which the hold keeps the first records of a
-batch back therefore stays in the backlog. Partition 0's token of batch b goes
-a few cycles after b's last beat, and its drain of b (22 slots) must be seen
-by the ranker before b + 2's stack 0 records arrive 33 cycles after that
-beat; partition 3's records of b are granted up to about eight cycles after
-the last beat, and b + 2's stack 3 records come 24 cycles later than stack 0's.
-The run measures 32.00 cycles a batch with ``s_axis_tready`` never low
+new records' stack. Partition 0's token of batch b goes three cycles after b's last beat
+has left the hash pipeline, and its drain of b (22 slots) reaches the ranker
+about 30 cycles later, when b + 2's first stack 0 records have just arrived:
+the hold keeps them in the lanes for three to seven cycles of each batch, and
+no record of another stack waits (run q1, a probe of the top testbench).
+That wait joins the backlog without growing it, because each partition's
+token is timed by its own records and the batch's last beat, not by the
+backlog. Partition 3's records of b are granted up to about eight cycles
+after the last beat, and b + 2's stack 3 records come 24 cycles after stack
+0's. The run measures 32.00 cycles a batch with ``s_axis_tready`` never low
 (``bench_batch_cycles_stack_runs``, at most 32.0, run r9).
 
 The sustained rate for hashed
@@ -1303,3 +1306,11 @@ the same in both revisions.
        changes.
      - a SAT miter over all states and inputs for places 1 to 3, run once
        outside the project's checks
+
+Top mutant 109 of the same draw, ``u_input.t3_valid`` stuck at 0 in
+``t3_valid & t3_eligible[new_shard[lane]]`` (the new records' requests),
+survives both testbenches as well, but the ports can show it: every record
+then goes through its lane buffer before it is granted, which changes no
+output beat and lowers the rate. The testbenches judge the rate only through
+their figures, which sign-off's goals read for the design and not for its
+mutants.
