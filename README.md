@@ -9,9 +9,59 @@ inverse-map entries for every 256-ID batch. It is built in ASAP7 as one top
 level, `ddu_top`, with four copies of one hardened partition, `ddu_partition`,
 and 40 register-file macros.
 
-![Routed top level of the speed grade with its four partitions, run r8](runs/ddu_top_r8_fast_route.png)
+![Routed top level of the speed grade with its four partitions, run r9](runs/ddu_top_r9_fast_route.png)
 
 ## Releases
+
+Release 1.5 describes commit 6e649b2. It mends two faults of the top's batch
+flow control found at the top's ports on release 1.4 (design review, H17 and
+H18), and changes the top alone:
+
+- Each partition takes its own close token of a batch once its own records
+  of the batch have been granted and the batch's last beat has left the hash
+  pipeline. The ranker counts, for every batch in the top and every shard,
+  the records not yet granted, by batch number modulo four, and the input
+  stage keeps the batches in the top within four numbers (design
+  specification, Close tokens, Two-batch hold).
+- Each partition's lag counts the tokens that it has taken and not drained,
+  the drain hold is tested in each shard against its own partition, and a
+  token waits until its partition has drained the batch two before (Drain
+  hold). With the two changes the top's assertions hold when one partition
+  takes its token late (`test_late_close`, H17), and balanced batches whose
+  stacks come in runs of eight beats run at one batch per 32 cycles (H18,
+  run q1).
+- The locked top testbench and top limits add that case, that stream and
+  its goal, `bench_batch_cycles_stack_runs` at most 32.0.
+- The top's metal fix finds the response register's inverter through the
+  buffers that repair put after its output, and decodes the state twice, once
+  for the counters' write and once for the forced flag, so that no NOR2x1
+  drives both across the registers block; the top metal configuration's
+  crossing names the forced flag's new flop, `spare_07_dff_0` (development
+  run d9b, on a copy of run r9's build).
+
+The partition's RTL and synthesized netlists are those of 1.4. The top's two
+synthesized netlists change, and `flow/netlists.sha256` holds the new ones
+(from commit 0147500). Every revision of both levels is laid out again from
+a clean checkout. The ECO's scripts and the partition's metal fix are those
+of 1.4, run on the new layouts.
+
+`check-netlists`, a step of `make signoff`, holds the synthesized netlists of
+the base (which the ECO revision starts from) and of the metal revision at
+both levels to the SHA-256 digests in `flow/netlists.sha256` (written by
+`make netlist-digests`), so RTL added behind a define must leave them
+unchanged. Release 1.5 changes the top's RTL, so the top's two digests were
+written again from a synthesis of commit 0147500 (development build d9)
+before release run r9, which found all four equal; the partition's two are
+those of releases 1.3 and 1.4. A new version of the synthesis program of
+`tools/README.rst` or of the kit's libraries can change them, and the
+digests are then written again from a build that has passed sign-off.
+
+One `make signoff` from a clean checkout of 4fee68e, fast-forwarded to
+6e649b2 before the top's metal revision, and `make handoff` in the same build
+(release run r9, `runs/r9_release.rst`) measured every figure below. The
+steps before the top's metal revision read neither file that 6e649b2
+changes. All eight sign-off runs gave SIGNOFF PASS, `signoff/pending` is
+empty, and every project check passed.
 
 Release 1.4 describes commit 0308057. It adds a speed grade and mends four
 faults of the metal revision that a reading of release 1.3 found (design
@@ -49,22 +99,9 @@ netlists are those of 1.3 (`check-netlists`), but their layouts differ
 from 1.3's because the spare flops changed, and the top's also because its
 spare mix changed, so all three revisions are released again.
 
-`check-netlists`, a step of `make signoff`, holds the synthesized netlists of
-the base (which the ECO revision starts from) and of the metal revision at
-both levels to those of release 1.3 (run r6), by the SHA-256 digests in
-`flow/netlists.sha256` (written by `make netlist-digests`), so RTL added
-behind a define must leave them unchanged. Synthesized again from commit
-b485552, all four came out equal, and so did the base's two from a checkout
-of release 1.2 (1760819), with the synthesis program of `tools/README.rst`.
-Runs r7 and r8 found all four equal as well. A new version of that program or of the kit's libraries can change them,
-and the digests are then written again from a build that has passed
-sign-off.
-
 One `make signoff` from a clean checkout of 0308057 (release run r8,
-`runs/r8_release.rst`) measured every figure below, and `make handoff` ran in
-the same build and passed for all four revisions. All eight sign-off runs
-gave SIGNOFF PASS, `signoff/pending` is empty, and every project check
-passed.
+`runs/r8_release.rst`) measured release 1.4's figures, and `make handoff` ran
+in the same build and passed for all four revisions.
 
 Release 1.3 describes commit 5b80579. It keeps the RTL of release 1.2 for the
 base and the 1.050 GHz revision, whose synthesized netlists are byte for byte
@@ -152,51 +189,53 @@ place it fails that goal as well (47.79 cycles a batch against 32).
 | 1.2 | 1760819 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
 | 1.3 | 5b80579 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
 | 1.4 | 0308057 | 56b2c6d0839f... | d721ba41c534... | as 1.1, with `period_ns` at most 0.869 in the speed grade's own configurations |
+| 1.5 | 6e649b2 | bb24bbc98505... | d721ba41c534... | as 1.4, and `bench_batch_cycles_stack_runs` at most 32 |
 
 The digests are those of `signoff/ddu_top.limits.toml` and
 `signoff/ddu_partition.limits.toml` at each commit.
 
-## Targets and results of release 1.4
+## Targets and results of release 1.5
 
-Every figure below is from run r8 unless its row names another run. Setup is
+Every figure below is from run r9 unless its row names another run. Setup is
 at SS and hold at FF unless a row says otherwise. The speed grade is timed at
 0.869 ns, the ECO and metal revisions at 0.952 ns and the base at 1.000 ns.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +2.7 ps, hold +8.1 ps | run r8 |
-| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.1 ps, hold +8.1 ps | run r8 |
-| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +2.7 ps, hold +5.1 ps | run r8 |
-| Sign-off, partition, 1.150 GHz | SIGNOFF PASS | PASS: setup +5.5 ps, hold +7.2 ps | run r8 |
-| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +41.4 ps, hold +4.4 ps | run r8 |
-| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +8.7 ps, hold +9.6 ps | run r8 |
-| Sign-off, top, metal fix | SIGNOFF PASS | PASS: setup +7.4 ps, hold +5.4 ps, no pin over the slew limit | run r8 |
-| Sign-off, top, 1.150 GHz | SIGNOFF PASS | PASS: setup +10.3 ps, hold +5.1 ps | run r8 |
-| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +29.0 ps (inside a partition), hold +4.5 ps (in the top) | `check-flat-timing` |
-| Flat timing, all five levels, 1.050 GHz | no negative slack | setup +3.8 ps (inside a partition), hold +6.2 ps (top to a partition) | `check-flat-timing-eco` |
+| Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +2.7 ps, hold +8.1 ps | run r9 |
+| Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.1 ps, hold +8.1 ps | run r9 |
+| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +2.7 ps, hold +5.1 ps | run r9 |
+| Sign-off, partition, 1.150 GHz | SIGNOFF PASS | PASS: setup +5.5 ps, hold +7.2 ps | run r9 |
+| Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +49.0 ps, hold +5.2 ps | run r9 |
+| Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +6.6 ps, hold +10.0 ps | run r9 |
+| Sign-off, top, metal fix | SIGNOFF PASS | PASS: setup +4.5 ps, hold +8.0 ps, no pin over the slew limit | run r9 |
+| Sign-off, top, 1.150 GHz | SIGNOFF PASS | PASS: setup +25.6 ps, hold +5.1 ps | run r9 |
+| Flat timing, all five levels, 1.000 GHz | no negative slack | setup +29.0 ps (inside a partition), hold +1.3 ps (top to a partition, a port path) | `check-flat-timing` |
+| Flat timing, all five levels, 1.050 GHz | no negative slack | setup +3.8 ps (inside a partition), hold +7.7 ps (in the top) | `check-flat-timing-eco` |
 | Flat timing, all five levels, metal fix | no negative slack | setup +2.5 ps (inside a partition), hold +5.0 ps (inside a partition) | `check-flat-timing-metal` |
-| Flat timing, all five levels, 1.150 GHz | no negative slack | setup +6.1 ps (inside a partition), hold +5.1 ps (in the top) | `check-flat-timing-fast` |
-| SLVT | at most 25% of each level's cells | base and ECO under 1%; speed grade 13.0% of the partition placed (15.9% routed) and 5.3% of the top | `check-floorplan-*`, `eco/*/summary.txt` |
-| Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 96 (0.27%), top 279 (0.75%, 276 of them added buffers); no spare changed | `eco/`, `check-spares-eco` |
-| Metal fix | no cell added, removed, moved or resized | none at either level; 109 gates on spares in the partition and 125 in the top | `check-metal-*`, sign-off `frozen` |
-| Metal fix, rerouting | only the touched nets | 190 and 208 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
+| Flat timing, all five levels, 1.150 GHz | no negative slack | setup +6.1 ps (inside a partition), hold +4.9 ps (top to a partition) | `check-flat-timing-fast` |
+| SLVT | at most 25% of each level's cells | base and ECO under 1%; speed grade 13.0% of the partition placed (15.9% routed) and 15.8% of the top | `check-floorplan-*`, `eco/*/summary.txt` |
+| Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 96 (0.27%), top 410 (1.04%, 378 of them added buffers); no spare changed | `eco/`, `check-spares-eco` |
+| Metal fix | no cell added, removed, moved or resized | none at either level; 109 gates on spares in the partition and 126 in the top | `check-metal-*`, sign-off `frozen` |
+| Metal fix, rerouting | only the touched nets | 190 and 213 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
 | Full scan of every revision | every flop on a chain but the synchronizer stages and free spares | base, metal and speed grade pass at both levels; the metal fix stitched its 10 and 9 flops into chains | `check-scan-*` |
-| Synthesized netlists | base and metal revision as in release 1.3 | equal at both levels | `check-netlists` |
+| Synthesized netlists | base and metal revision: the partition's as in release 1.4, the top's as synthesized from commit 0147500 | equal at both levels | `check-netlists` |
 | Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | proved at both levels and in every revision | `equiv-*`, sign-off `equiv` and `rtl` |
-| Spare cells | about 1% of each level's cells | partition 396 (18 groups, 1.1%), top 513 (19 groups, 1.4%, with six AND2x2 and OR2x2 and three INVx1 a group), scan flops among them | `check-spares-*` |
+| Spare cells | about 1% of each level's cells | partition 396 (18 groups, 1.1%), top 513 (19 groups, 1.3%, with six AND2x2 and OR2x2 and three INVx1 a group), scan flops among them | `check-spares-*` |
 | Spare cells kept | every spare of the base's map in each revision with its cell, place and orientation, and with its ties unless the metal fix uses it | kept in all revisions at both levels | `check-spares-*` |
 | Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2) in every revision | `check-floorplan-partition`, sign-off `size` |
 | Top outline | at most 153,000 um2 | 501.1 x 300.2 um (150,456 um2) in every revision | sign-off `size` |
 | Throughput, hashed keys | one 256-ID batch per 32 cycles | 32.00 cycles | top bench `workload` |
 | Throughput, worst record order | one batch per 32 cycles | 32.00 cycles | top bench `worst_order` |
+| Throughput, stacks in runs of eight beats, worst drain | one batch per 32 cycles | 32.00 cycles, `s_axis_tready` never low | top bench `worst_order` (`bench_batch_cycles_stack_runs`; run q1 for the ready) |
 | Read-out latency | at most 11 cycles | 9 | partition bench |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 19, in every revision and the speed grade | sign-off `mutants` |
-| Mutants of the new logic | every one caught | 58 of 58: 12 of the candidate slots and the drain hold and 46 of the saturating counters | `check-new-mutants` |
-| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal), 0.77/0.67% (speed grade); top 0.98/1.14% (base), 1.02/1.19% (ECO and metal), 1.20/1.29% (speed grade), VDD/VSS | sign-off `ir` |
-| Power (workload) | none | a partition 56.8 mW (base), 59.2 mW (ECO and metal), 64.2 mW (speed grade); the top with its partitions 291.8, 303.9, 304.0 and 329.0 mW | sign-off `power` |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 18, in every revision and the speed grade | sign-off `mutants` |
+| Mutants of the new logic | every one caught | 65 of 65: 19 of the candidate slots, the drain hold, the close tokens and the bound on open batches, and 46 of the saturating counters | `check-new-mutants` |
+| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal), 0.77/0.67% (speed grade); top 0.98/1.14% (base), 1.02/1.19% (ECO and metal), 1.11/1.29% (speed grade), VDD/VSS | sign-off `ir` |
+| Power (workload) | none | a partition 56.8 mW (base), 59.2 mW (ECO and metal), 64.2 mW (speed grade); the top with its partitions 292.1, 304.2, 304.3 and 329.5 mW | sign-off `power` |
 
 Flow against sign-off (design review, H9), setup at SS and hold at FF in ps,
-from run r8:
+from run r9:
 
 | Level and revision | Setup, flow | Setup, sign-off | Hold, flow | Hold, sign-off |
 |---|---|---|---|---|
@@ -204,29 +243,29 @@ from run r8:
 | partition, ECO | -2.1 | +2.1 | +8.1 | +8.1 |
 | partition, metal | -1.8 | +2.7 | +5.0 | +5.1 |
 | partition, speed grade | -0.2 | +5.5 | +7.2 | +7.2 |
-| top, base | +40.8 | +41.4 | +4.5 | +4.4 |
-| top, ECO | +7.0 | +8.7 | +10.1 | +9.6 |
-| top, metal | +7.0 | +7.4 | +5.4 | +5.4 |
-| top, speed grade | +10.6 | +10.3 | +5.1 | +5.1 |
+| top, base | +48.7 | +49.0 | +5.2 | +5.2 |
+| top, ECO | +5.9 | +6.6 | +10.0 | +10.0 |
+| top, metal | +3.8 | +4.5 | +8.0 | +8.0 |
+| top, speed grade | +26.7 | +25.6 | +5.0 | +5.1 |
 
-The top agrees within 1.7 ps on setup and 0.5 ps on hold, and the
+The top agrees within 1.1 ps on setup and 0.1 ps on hold, and the
 partition's hold within 0.1 ps. The partition's setup reads 4.2 to 5.7 ps
 worse in the flow, a pessimism of the router's timer on the port paths
 (`tools/README.rst`). The metal fix now starts from the ECO round's own
 figures (H12).
 
-The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r8:
+The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r9:
 
 | Metal fix | Partition | Top |
 |---|---|---|
-| gates on spare cells | 109 | 125 |
-| spares used | INV 9, NAND2 10, NOR2 8, AND2 36, OR2 19, AOI21 10, OAI21 7, SDFH 10 | INV 16, NAND2 15, NOR2 5, AND2 21, OR2 46, AOI21 4, OAI21 4, AO22 4, XOR2 1, SDFH 9 |
+| gates on spare cells | 109 | 126 |
+| spares used | INV 9, NAND2 10, NOR2 8, AND2 36, OR2 19, AOI21 10, OAI21 7, SDFH 10 | INV 16, NAND2 15, NOR2 6, AND2 27, OR2 40, AOI21 4, OAI21 4, AO22 4, XOR2 1, SDFH 9 |
 | flops stitched into a scan chain | 10 | 9 |
-| nets touched and routed again | 190 | 208 |
+| nets touched and routed again | 190 | 213 |
 | tie nets left with their tie cell alone | 0 | 0 |
-| untouched nets whose wiring changed | 0 of 36,285 | 0 of 41,158 |
+| untouched nets whose wiring changed | 0 of 36,285 | 0 of 43,469 |
 | layers changed | M1 to M5 | M1 to M7 |
-| setup at SS, sign-off, ECO and metal | +2.1 ps, +2.7 ps | +8.7 ps, +7.4 ps |
+| setup at SS, sign-off, ECO and metal | +2.1 ps, +2.7 ps | +6.6 ps, +4.5 ps |
 | pins over the slew limit | 0 | 0 |
 
 The speed grade met 0.869 ns at the first attempt after the paths were read
@@ -241,19 +280,15 @@ figure through a register file is an estimate.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty. Release run r7, of commit a986d3f, failed the
-top's metal revision on `electrical` alone, with ten pins over the 320 ps
-slew limit that its metal fix left (`runs/r7_release.rst`); the top's richer
-spare groups, the forced flag's root buffer and the fix's reach for weak
-existing drivers mend it (design review, H16; runs s2 and s3), and run r8
-passed it.
+`signoff/pending` is empty, and run r9 passed every sign-off run and
+every project check.
 
 These stand as known weaknesses:
 
 - The top's metal revision loses setup against the ECO revision at
-  sign-off, whose paths the fix does not touch: +8.7 ps to +7.4 ps in run
-  r8, on the salt read from `s_axis_tuser` into `u_input.t0_salt`, which was
-  not traced, and +7.8 ps to +6.2 ps in run r7. Run r6's loss, +2.2 ps to
+  sign-off, on paths that the fix does not touch: +6.6 ps to +4.5 ps in run
+  r9, on the counters' carry chain (`u_regs.counters[0]` to `[31]`), which
+  was not traced. Run r6's loss, +2.2 ps to
   +0.6 ps on the crossbar's paths to the port registers, was traced to the
   fix's new wires on M6 and M7 beside three trunk nets of the crossbar's
   clock branch, whose launch clock arrives 1.5 to 1.8 ps later while the
@@ -268,15 +303,16 @@ These stand as known weaknesses:
   (run s1). The wire cost sees neither the patch's longest paths nor slew.
   It keeps gates near weak drivers by reach alone: the top's reach for
   existing nets, 40 um, was chosen between 60 and 40 um on one layout
-  (run s3), where 60 um left four pins over the slew limit. The slew of
+  (run s3), where 60 um left four pins over the slew limit. A patch gate
+  whose loads lie on both sides of a block is split in the patch's own
+  description: on run r9's layout one NOR2x1 for the decode state broke the
+  limit at two pins until the state was decoded twice (run d9b). The slew of
   another fix is known only after it is routed, from the fix's own report.
 - The top's spare groups carry six AND2x2 and OR2x2 and three INVx1 each,
   sized for the response fix of release 1.4; a fix that needs more of one
-  kind around one block may again run short there. With the richer mix the
-  top's base placement changed, and the speed grade's top keeps +10.3 ps of
-  setup at sign-off against +22.8 ps in run r7.
-- The stitched spare flops are the worst hold of both metal revisions at
-  FF (+5.1 ps in the partition, +5.6 ps in the top), because a spare flop
+  kind around one block may again run short there.
+- The stitched spare flops are the worst hold of the partition's metal
+  revision at FF (+5.1 ps, run r9), because a spare flop
   sits on a leaf up to 60 ps later than the chain element before it. A
   stitch chosen by the clock arrivals at both ends would keep more.
 - The partition's metal abstract keeps the ECO revision's cover over the
@@ -285,15 +321,16 @@ These stand as known weaknesses:
   and only the top's sign-off, which reads the metal abstract, checks its
   wires against the partition's new ones.
 - The partition's flow reads setup 4.2 to 5.7 ps harsher than sign-off
-  (runs r7 and r8), because the router's timer times an output delay against a
+  (runs r7 to r9), because the router's timer times an output delay against a
   reference pin from the reference register's early arrival with
   reconvergence credit, and picks a different mean-arrival register. It is
   pessimistic only; its hold agrees with sign-off within 0.1 ps
   (`tools/README.rst`).
-- The top's base keeps +4.4 ps of hold at FF at sign-off and +4.5 ps flat,
-  on a register file's write data (`u_hash5.key[14]` to
-  `u_buffer5.u_ram.u_macro`), the least of any revision (run r8); run r7
-  read +5.0 ps there.
+- The base's flat check keeps +1.3 ps of hold at FF, the least of any
+  revision, on the port path from `uk3_ready` into `u_part3`'s output-valid
+  register, whose input delay it counts from the mean clock arrival of all
+  registers (run r9); the top's own sign-off reads its worst hold at
+  +5.2 ps, on a salt's scan input.
 - The metal revision's netlists are not simulated near the counters' top:
   a routed netlist takes no deposit, and the sign-off runs never bring a
   counter near 2^32. The equivalence proofs against the RTL with the
@@ -322,8 +359,23 @@ These stand as known weaknesses:
 - The allocator's exclusion carries a redundant term: records of one row
   never share a candidate, so excluding a record's own row would change
   nothing. `check-new-mutants` therefore mutates the exclusion elsewhere.
-- The drain hold waits for the slowest partition, and a record of batch
-  b + 2 holds back the later records of its lane while it waits.
+- A record of batch b + 2 waits at the head of its lane for its own
+  partition's drain of b and holds back the later records of its lane. In
+  the stream whose stacks come in runs of eight beats, partition 0's drain of
+  b reaches the ranker just after b + 2's first stack 0 records, and the hold
+  keeps them 3 to 7 cycles each batch (run q1). The rate stays at 32 cycles
+  a batch because the lanes' backlog does not grow, not by any margin: the
+  ranker then grants eight records a cycle, as many as arrive.
+- The input stage's bound on open batches counts the beat at the pin
+  register and the beat being taken as if each ended a batch, so with
+  one-beat batches `s_axis_tready` falls while the lanes still have room.
+  Batches shorter than 32 beats have no rate target.
+- Sign-off's draw of the top has a control mutant that the benches cannot
+  catch although the ports show it: 109, `u_input.t3_valid` stuck at 0 in the
+  new records' requests, sends every record through its lane buffer and
+  lowers only the rate. The bench's verdict does not judge the rate (the
+  goals judge the design's own figures), and the top testbench is the locked
+  one, so no test was added (design specification, Known weaknesses).
 - `report-boundary-timing` reads the base and ECO sign-off runs only, not
   the metal revision or the speed grade.
 
