@@ -1255,9 +1255,9 @@ in two settings:
    * - threshold voltages in repair
      - LVT, RVT and SLVT at both levels (``ASAP7_USE_VT``, ``TOP_VTS``),
        with LVT first, so flops, clock buffers, taps and ties start in LVT
-       and repair takes SLVT only where a path misses; run r8 ended with
-       15.9% SLVT in the routed partition and 5.3% in the top (12.7% in
-       run r7, before the top's spare mix changed), against the 25% limit
+       and repair takes SLVT only where a path misses; run r9 ended with
+       15.9% SLVT in the routed partition and 15.8% in the top, against
+       the 25% limit
    * - bank clock buffer
      - a BUFx16f beside each slot bank (``BANK_CLOCK_BUFFER``) in place of
        the nearest leaf's size, because the BUFx8 of the base drove the two

@@ -535,6 +535,36 @@ column its routing markers.
      - 0
      - 37,266 (37,542 ECO, 36,967 fast)
      - :doc:`r8_release`
+   * - d9b
+     - top
+     - ECO and metal fix on a copy of run r9's build
+     - +5.9 ECO, +3.8 metal, at 0.952 ns (flow)
+     - 0
+     - +10.0, +8.0
+     - 0
+     - 0 (no pin over the slew limit in the third attempt; two in the second)
+     - not counted
+     - :doc:`d9b_top_metal`
+   * - r9
+     - partition
+     - release 1.5, whole sign-off, four revisions
+     - +2.7 (+2.1 ECO, +2.7 metal, at 0.952 ns; +5.5 fast, at 0.869 ns)
+     - 0
+     - +8.1 (+8.1, +5.1, +7.2)
+     - 0
+     - 0
+     - 36,028 (36,029 fast)
+     - :doc:`r9_release`
+   * - r9
+     - top
+     - release 1.5, whole sign-off, four revisions
+     - +49.0 (+6.6 ECO, +4.5 metal, at 0.952 ns; +25.6 fast, at 0.869 ns)
+     - 0
+     - +5.2 (+10.0, +8.0, +5.1)
+     - 0
+     - 0
+     - 39,293 (39,671 ECO, 39,451 fast)
+     - :doc:`r9_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.

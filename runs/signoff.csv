@@ -46,7 +46,7 @@ ddu_partition-metal,excepted_endpoints,28
 ddu_partition-metal,exceptions,6
 ddu_partition-metal,hold_slack_ns,0.005062
 ddu_partition-metal,period_ns,0.952
-ddu_partition-metal,power_mw,59.1889
+ddu_partition-metal,power_mw,59.1888
 ddu_partition-metal,setup_slack_ns,0.002661
 ddu_partition-metal,synth_cells,30630
 ddu_partition-metal,timed_endpoints,34258
@@ -54,68 +54,72 @@ ddu_partition-metal,wire_length_um,261291
 ddu_top-base,bench_batch_cycles,32
 ddu_top-base,bench_batch_cycles_conflict_worst,32
 ddu_top-base,bench_batch_cycles_pairs_order,32
+ddu_top-base,bench_batch_cycles_stack_runs,32
 ddu_top-base,bench_batch_cycles_worst_order,32
-ddu_top-base,cell_area_um2,5899.17
+ddu_top-base,cell_area_um2,6131.52
 ddu_top-base,core_area_um2,148730
 ddu_top-base,die_area_um2,150456
 ddu_top-base,excepted_endpoints,511
 ddu_top-base,exceptions,17
-ddu_top-base,hold_slack_ns,0.004416
+ddu_top-base,hold_slack_ns,0.005204
 ddu_top-base,max_delays_ns,16
 ddu_top-base,period_ns,1
-ddu_top-base,power_mw,291.771
-ddu_top-base,setup_slack_ns,0.04137
-ddu_top-base,synth_cells,27162
-ddu_top-base,timed_endpoints,34317
-ddu_top-base,wire_length_um,531206
+ddu_top-base,power_mw,292.058
+ddu_top-base,setup_slack_ns,0.048956
+ddu_top-base,synth_cells,28984
+ddu_top-base,timed_endpoints,35085
+ddu_top-base,wire_length_um,536097
 ddu_top-eco,bench_batch_cycles,32
 ddu_top-eco,bench_batch_cycles_conflict_worst,32
 ddu_top-eco,bench_batch_cycles_pairs_order,32
+ddu_top-eco,bench_batch_cycles_stack_runs,32
 ddu_top-eco,bench_batch_cycles_worst_order,32
-ddu_top-eco,cell_area_um2,5919.35
+ddu_top-eco,cell_area_um2,6159.76
 ddu_top-eco,core_area_um2,148730
 ddu_top-eco,die_area_um2,150456
 ddu_top-eco,excepted_endpoints,511
 ddu_top-eco,exceptions,17
-ddu_top-eco,hold_slack_ns,0.009627
+ddu_top-eco,hold_slack_ns,0.009998
 ddu_top-eco,max_delays_ns,15.952
 ddu_top-eco,period_ns,0.952
-ddu_top-eco,power_mw,303.924
-ddu_top-eco,setup_slack_ns,0.008685
-ddu_top-eco,synth_cells,27162
-ddu_top-eco,timed_endpoints,34317
-ddu_top-eco,wire_length_um,531387
+ddu_top-eco,power_mw,304.229
+ddu_top-eco,setup_slack_ns,0.006606
+ddu_top-eco,synth_cells,28984
+ddu_top-eco,timed_endpoints,35085
+ddu_top-eco,wire_length_um,536305
 ddu_top-fast,bench_batch_cycles,32
 ddu_top-fast,bench_batch_cycles_conflict_worst,32
 ddu_top-fast,bench_batch_cycles_pairs_order,32
+ddu_top-fast,bench_batch_cycles_stack_runs,32
 ddu_top-fast,bench_batch_cycles_worst_order,32
-ddu_top-fast,cell_area_um2,5891.11
+ddu_top-fast,cell_area_um2,6165.42
 ddu_top-fast,core_area_um2,148730
 ddu_top-fast,die_area_um2,150456
 ddu_top-fast,excepted_endpoints,511
 ddu_top-fast,exceptions,17
-ddu_top-fast,hold_slack_ns,0.005117
+ddu_top-fast,hold_slack_ns,0.005061
 ddu_top-fast,max_delays_ns,15.869
 ddu_top-fast,period_ns,0.869
-ddu_top-fast,power_mw,329.036
-ddu_top-fast,setup_slack_ns,0.010343
-ddu_top-fast,synth_cells,27263
-ddu_top-fast,timed_endpoints,34353
-ddu_top-fast,wire_length_um,534664
+ddu_top-fast,power_mw,329.534
+ddu_top-fast,setup_slack_ns,0.02563
+ddu_top-fast,synth_cells,29171
+ddu_top-fast,timed_endpoints,35121
+ddu_top-fast,wire_length_um,543431
 ddu_top-metal,bench_batch_cycles,32
 ddu_top-metal,bench_batch_cycles_conflict_worst,32
 ddu_top-metal,bench_batch_cycles_pairs_order,32
+ddu_top-metal,bench_batch_cycles_stack_runs,32
 ddu_top-metal,bench_batch_cycles_worst_order,32
-ddu_top-metal,cell_area_um2,5919.35
+ddu_top-metal,cell_area_um2,6159.76
 ddu_top-metal,core_area_um2,148730
 ddu_top-metal,die_area_um2,150456
 ddu_top-metal,excepted_endpoints,511
 ddu_top-metal,exceptions,17
-ddu_top-metal,hold_slack_ns,0.005385
+ddu_top-metal,hold_slack_ns,0.00798
 ddu_top-metal,max_delays_ns,15.952
 ddu_top-metal,period_ns,0.952
-ddu_top-metal,power_mw,303.976
-ddu_top-metal,setup_slack_ns,0.007396
-ddu_top-metal,synth_cells,27115
-ddu_top-metal,timed_endpoints,34353
-ddu_top-metal,wire_length_um,541432
+ddu_top-metal,power_mw,304.281
+ddu_top-metal,setup_slack_ns,0.004523
+ddu_top-metal,synth_cells,29146
+ddu_top-metal,timed_endpoints,35121
+ddu_top-metal,wire_length_um,545533
