@@ -376,6 +376,11 @@ These stand as known weaknesses:
   lowers only the rate. The bench's verdict does not judge the rate (the
   goals judge the design's own figures), and the top testbench is the locked
   one, so no test was added (design specification, Known weaknesses).
+- The partition's metal fix, from an ECO revision with the same changes and
+  figures as in run r8 and at the same thread count, routed its 81 nets with
+  changed pins with slightly different shapes in run r9 (one net more or
+  fewer on M2, M4, M5 and VIA34), with the same gates, nets and figures, so
+  the fix's routing may not repeat exactly.
 - `report-boundary-timing` reads the base and ECO sign-off runs only, not
   the metal revision or the speed grade.
 
