@@ -18,12 +18,16 @@ package ddu_pkg;
   localparam int UK_W = 256;
   localparam int IM_W = 120;
 
+  // batches open in the top at most, and the bits of a batch number that tell them apart
+  localparam int OPEN_BATCHES = 8;
+  localparam int OPEN_W = $clog2(OPEN_BATCHES);
+
   // partition input queue, also the top's initial credits per partition
   localparam int QUEUE_DEPTH = 40;
 
   // scan chains
   localparam int PART_SCAN_CHAINS = 14;
-  localparam int TOP_OWN_SCAN_CHAINS = 15;
+  localparam int TOP_OWN_SCAN_CHAINS = 25;
   localparam int TOP_SCAN_CHAINS = STACKS * PART_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
   // hash constant

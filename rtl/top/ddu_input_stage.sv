@@ -68,18 +68,21 @@ module ddu_input_stage
   logic                 t2_last;
 
   // Ready from lane room, and while the beat that it takes would belong to the oldest open
-  // batch or one of the next three: the ranker counts the records of each batch in the
-  // lanes by its number modulo four. Each beat at the pin register and each beat taken
+  // batch or one of the next seven: the ranker counts the records of each batch in the
+  // lanes by its number modulo eight. Each beat at the pin register and each beat taken
   // now may end a batch, so the beat taken next belongs at most that many batches later.
+  // The count leaves out the beat taken now, whose valid at the pin selects the bound last.
   logic [BATCH_W-1:0]   batches_ahead;
+  logic                 ahead_within;
 
-  assign batches_ahead = batch_number - oldest_batch + {7'd0, t0_valid & beat_ends_batch} + {7'd0, load_t0};
+  assign batches_ahead = batch_number - oldest_batch + {7'd0, t0_valid & beat_ends_batch};
+  assign ahead_within = load_t0 ? (batches_ahead <= 8'(OPEN_BATCHES - 2)) : (batches_ahead <= 8'(OPEN_BATCHES - 1));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tready_reg <= 1'b0;
     end else begin
-      tready_reg <= (&lane_room) & (batches_ahead <= 8'd3);
+      tready_reg <= (&lane_room) & ahead_within;
     end
   end
 

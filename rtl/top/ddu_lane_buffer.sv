@@ -1,5 +1,10 @@
 module ddu_lane_buffer
   import ddu_pkg::*;
+#(
+  // rotates the shard preference of the head and of the reads, so that the lanes
+  // offer different shards in the same cycle
+  parameter int LANE = 0
+)
 (
   input  logic               clk,
   input  logic               reset_n,
@@ -31,11 +36,43 @@ module ddu_lane_buffer
 
   // record word: {batch, table, beat, key}, the key's top bits naming the shard
   localparam int RECORD_W = BATCH_W + TABLE_W + 5 + KEY_W;
+  // Each shard has its own queue: a list of pages of the macro and a front queue of three
+  // entries (the head and two prefetched records) after the read port. A page is two
+  // words, and the 32 pages are shared by the shards.
   localparam int FRONT = 3;
-  // records still in flight when the loader sees ready fall
-  localparam int ROOM_LIMIT = 64 - 6;
+  localparam int PAGE_WORDS = 2;
+  localparam int WORD_W = $clog2(PAGE_WORDS);
+  localparam int PAGES = 64 / PAGE_WORDS;
+  localparam int PAGE_W = 6 - WORD_W;
+  // The records still in flight when the loader sees ready fall are six, and they need
+  // five new pages at most: three in one shard and one in each other, each shard's last
+  // page full.
+  localparam int PAGES_IN_FLIGHT = 5;
 
   typedef logic [RECORD_W-1:0] record_t;
+
+  function automatic logic [1:0] front_next(input logic [1:0] entry);
+    return (entry == 2'(FRONT - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  // The hold test of a record, in its own shard, against this cycle's oldest batch and
+  // drains, which can only be more cautious a cycle later. The batches in the top span
+  // OPEN_BATCHES numbers at most, so the low bits of twice that many tell them apart.
+  localparam int TELL_W = OPEN_W + 1;
+
+  function automatic logic record_eligible(
+    input record_t           record,
+    input logic [BATCH_W-1:0] oldest,
+    input logic [BATCH_W-1:0] oldest_next,
+    input logic [STACKS-1:0]  allow_o,
+    input logic [STACKS-1:0]  allow_n
+  );
+    logic [TELL_W-1:0]  batch;
+    logic [1:0]         shard;
+    batch = record[RECORD_W-BATCH_W+:TELL_W];
+    shard = record[KEY_W-1-:2];
+    return ((batch == oldest[TELL_W-1:0]) & allow_o[shard]) | ((batch == oldest_next[TELL_W-1:0]) & allow_n[shard]);
+  endfunction
 
   record_t           new_record;
   record_t           ram_record;
@@ -44,213 +81,358 @@ module ddu_lane_buffer
   logic [63:0]       ram_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]       ram_write_data;
+  logic [1:0]        new_shard;
 
-  logic [5:0]        write_pointer;
-  logic [5:0]        read_pointer;
-  logic [6:0]        ram_count;
-  logic              ram_empty;
-  logic              ram_full;
-  logic              read_pending;
+  // pages: which are free, how many, and the page after each one in its shard's list
+  logic [PAGES-1:0]       page_free;
+  logic [PAGE_W:0]        free_pages;
+  logic [PAGES-1:0][PAGE_W-1:0] page_next;
+  logic [PAGE_W-1:0]      first_free;
+  // each shard's list: its first page and word, its last page and the words used in it,
+  // and the words held
+  logic [STACKS-1:0][PAGE_W-1:0] head_page;
+  logic [STACKS-1:0][WORD_W-1:0] head_word;
+  logic [STACKS-1:0][PAGE_W-1:0] tail_page;
+  logic [STACKS-1:0][WORD_W:0] tail_used;
+  logic [STACKS-1:0][6:0] ram_count;
+  // the shard whose read returns in this cycle, one bit a shard
+  logic [STACKS-1:0] pending;
+  logic [1:0]        preference;
+
+  logic [STACKS-1:0] need;
+  logic [STACKS-1:0] starved;
   logic              read_issue;
+  logic [1:0]        issue_shard;
+  logic              page_done;
+  logic [STACKS-1:0] bypass_open;
+  logic              new_bypass;
+  logic              new_page;
+  logic [5:0]        write_address;
   logic              ram_write;
   logic              ram_commit;
 
-  record_t           front [FRONT];
-  logic [FRONT-1:0]  entry_eligible;
-  logic [FRONT-1:0]  front_clock;
-  logic [FRONT-1:0]  front_load;
-  logic [1:0]        front_head;
-  logic [1:0]        front_tail;
-  logic [1:0]        front_count;
-  logic [1:0]        head_after;
-  logic [6:0]        ram_count_kept;
-  logic [6:0]        ram_count_stored;
-  logic              bypass_open;
-  logic              front_write;
-  logic              front_push;
-  logic              front_pop;
-  record_t           front_source;
-  logic              source_eligible;
-  record_t           head_record;
-  logic [1:0]        after_shard;
-  logic              head_entry_eligible;
-  logic              after_entry_eligible;
-  logic              view_valid;
-  logic              view_eligible;
-  logic [1:0]        view_shard;
+  logic [STACKS-1:0][1:0] front_head;
+  logic [STACKS-1:0][1:0] front_tail;
+  logic [STACKS-1:0][1:0] front_count;
+  logic [STACKS-1:0] front_write;
+  logic [STACKS-1:0] front_return;
+  logic [STACKS-1:0] front_bypass;
+  logic [STACKS-1:0] front_pop;
+  record_t           front_source [STACKS];
+  logic [STACKS-1:0] source_eligible;
+  record_t           front [STACKS][FRONT];
+  logic [STACKS-1:0][FRONT-1:0] entry_eligible;
+  logic [STACKS-1:0] first_eligible;
+  logic [STACKS-1:0] second_eligible;
+  logic [STACKS-1:0] source_oldest;
+  logic [STACKS-1:0][FRONT-1:0] entry_oldest;
+  logic [STACKS-1:0] first_oldest;
+  logic [STACKS-1:0] second_oldest;
 
-  logic [7:0]        occupancy;
+  logic [1:0]        head_select;
+  record_t           head_record;
 
   assign new_record = {new_batch, new_table, new_beat, new_key};
   assign ram_record = ram_read_data[RECORD_W-1:0];
+  assign new_shard = new_key[KEY_W-1-:2];
 
-  // front queue and ram order
-  assign ram_empty = ram_count == 7'd0;
-  assign ram_full = ram_count[6];
-  assign read_issue = !ram_empty & ({1'b0, front_count} + {2'b00, read_pending} < 3'd3);
-  assign bypass_open = ram_empty & !read_pending & (front_count != 2'd3);
+  // the hold test of each source of a front entry
+  logic              ram_eligible;
+  logic              ram_oldest;
+  logic              new_eligible;
+  logic              new_oldest;
 
-  // The new record is written every cycle into the free slot at the tail, and the
-  // pointer moves only when it was not granted, so no grant reaches a macro pin.
-  assign ram_write = new_valid & !bypass_open & !ram_full;
+  assign ram_eligible = record_eligible(ram_record, oldest_batch, oldest_batch_next, allow_oldest, allow_next);
+  assign ram_oldest = ram_record[RECORD_W-BATCH_W+:TELL_W] == oldest_batch[TELL_W-1:0];
+  assign new_eligible = record_eligible(new_record, oldest_batch, oldest_batch_next, allow_oldest, allow_next);
+  assign new_oldest = new_batch[TELL_W-1:0] == oldest_batch[TELL_W-1:0];
+
+  // a shard preference that turns every cycle, offset by the lane
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      preference <= 2'(LANE);
+    end else begin
+      preference <= preference + 2'd1;
+    end
+  end
+
+  // One read a cycle refills the front queue of one shard: first a shard whose front
+  // queue is empty, then any with room, each in the order of the preference.
+  always_comb begin
+    for (int k = 0; k < STACKS; k++) begin
+      need[k] = (ram_count[k] != 7'd0) & ({1'b0, front_count[k]} + {2'b00, pending[k]} < 3'(FRONT));
+      starved[k] = need[k] & (front_count[k] == 2'd0) & !pending[k];
+    end
+    read_issue = |need;
+    issue_shard = preference;
+    for (int step = 3; step >= 0; step--) begin
+      if (need[2'(preference + 2'(step))]) issue_shard = 2'(preference + 2'(step));
+    end
+    for (int step = 3; step >= 0; step--) begin
+      if (starved[2'(preference + 2'(step))]) issue_shard = 2'(preference + 2'(step));
+    end
+    for (int k = 0; k < STACKS; k++) begin
+      bypass_open[k] = (ram_count[k] == 7'd0) & !pending[k] & (front_count[k] != 2'(FRONT));
+    end
+  end
+
+  // the lowest free page
+  always_comb begin
+    first_free = '0;
+    for (int page = PAGES - 1; page >= 0; page--) begin
+      if (page_free[page]) first_free = PAGE_W'(page);
+    end
+  end
+
+  // A read that takes the last word of a page frees the page.
+  assign page_done = read_issue & (head_word[issue_shard] == WORD_W'(PAGE_WORDS - 1));
+
+  // counts for both outcomes of the new record's grant, which selects them last
+  logic [PAGE_W:0]        free_pages_kept;
+  logic [PAGE_W:0]        free_pages_taken;
+  logic [STACKS-1:0][6:0] ram_count_kept;
+  logic [STACKS-1:0][6:0] ram_count_stored;
+
+  always_comb begin
+    free_pages_kept = free_pages + (PAGE_W + 1)'(page_done);
+    free_pages_taken = free_pages - (PAGE_W + 1)'(!page_done);
+    for (int k = 0; k < STACKS; k++) begin
+      logic taken;
+      taken = read_issue & (issue_shard == 2'(k));
+      ram_count_kept[k] = ram_count[k] - 7'(taken);
+      ram_count_stored[k] = ram_count[k] + 7'(!taken);
+    end
+  end
+
+  // The new record is written every cycle into the free word at its shard's tail, on a
+  // new page once the last one is full, and the tail moves only when it was not granted,
+  // so no grant reaches a macro pin.
+  assign new_bypass = bypass_open[new_shard];
+  assign new_page = (ram_count[new_shard] == 7'd0) ? (head_word[new_shard] == '0) : tail_used[new_shard][WORD_W];
+  assign write_address = new_page ? {first_free, WORD_W'(0)} : {tail_page[new_shard], tail_used[new_shard][WORD_W-1:0]};
+  assign ram_write = new_valid & !new_bypass & !(new_page & (free_pages == '0));
   assign ram_commit = ram_write & !new_grant;
   assign ram_write_data = {{(64 - RECORD_W){1'b0}}, new_record};
 
   ddu_lane_ram u_ram (
     .clk(clk),
     .read_enable(read_issue),
-    .read_address(read_pointer),
+    .read_address({head_page[issue_shard], head_word[issue_shard]}),
     .read_data(ram_read_data),
     .write_enable(ram_write),
-    .write_address(write_pointer),
+    .write_address(write_address),
     .write_data(ram_write_data)
   );
 
-  // both counts are ready before the grant, which only picks one
-  assign ram_count_kept = ram_count - {6'd0, read_issue};
-  assign ram_count_stored = ram_count + {6'd0, !read_issue};
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= 6'd0;
-      read_pointer <= 6'd0;
-      ram_count <= 7'd0;
-      read_pending <= 1'b0;
+      page_free <= '1;
+      free_pages <= (PAGE_W + 1)'(PAGES);
+      head_page <= '0;
+      head_word <= '0;
+      tail_page <= '0;
+      tail_used <= '0;
+      ram_count <= '0;
+      pending <= '0;
     end else begin
-      if (ram_commit) begin
-        write_pointer <= write_pointer + 6'd1;
-        ram_count <= ram_count_stored;
+      for (int page = 0; page < PAGES; page++) begin
+        if (ram_commit & new_page & (first_free == PAGE_W'(page))) begin
+          page_free[page] <= 1'b0;
+        end else if (page_done & (head_page[issue_shard] == PAGE_W'(page))) begin
+          page_free[page] <= 1'b1;
+        end
+      end
+      free_pages <= (ram_commit & new_page) ? free_pages_taken : free_pages_kept;
+      for (int k = 0; k < STACKS; k++) begin
+        logic stored;
+        logic taken;
+        stored = ram_commit & (new_shard == 2'(k));
+        taken = read_issue & (issue_shard == 2'(k));
+        if (stored) begin
+          if (new_page) begin
+            tail_page[k] <= first_free;
+            tail_used[k] <= (WORD_W + 1)'(1);
+          end else begin
+            tail_used[k] <= tail_used[k] + (WORD_W + 1)'(1);
+          end
+        end
+        // an empty list starts on its new page; a list that empties keeps its last page
+        // while that page has free words
+        if (taken) begin
+          head_word[k] <= head_word[k] + WORD_W'(1);
+          // a page linked in this cycle is not in page_next yet
+          if (head_word[k] == WORD_W'(PAGE_WORDS - 1)) begin
+            head_page[k] <= (stored & new_page & (head_page[k] == tail_page[k])) ? first_free : page_next[head_page[k]];
+          end
+        end
+        if (stored & new_page & (ram_count[k] == 7'd0)) begin
+          head_page[k] <= first_free;
+          head_word[k] <= '0;
+        end
+        ram_count[k] <= stored ? ram_count_stored[k] : ram_count_kept[k];
+      end
+      for (int k = 0; k < STACKS; k++) begin
+        pending[k] <= read_issue & (issue_shard == 2'(k));
+      end
+    end
+  end
+
+  // the link from a shard's last page to its new one
+  always_ff @(posedge clk) begin
+    if (ram_commit & new_page & (ram_count[new_shard] != 7'd0)) begin
+      page_next[tail_page[new_shard]] <= first_free;
+    end
+  end
+
+  // front queues
+  for (genvar shard = 0; shard < STACKS; shard++) begin : gen_shard
+    assign front_return[shard] = pending[shard];
+    assign front_bypass[shard] = new_valid & new_bypass & (new_shard == 2'(shard));
+    assign front_write[shard] = front_return[shard] | front_bypass[shard];
+    assign front_pop[shard] = head_grant & (head_select == 2'(shard));
+    assign front_source[shard] = front_return[shard] ? ram_record : new_record;
+    assign source_eligible[shard] = front_return[shard] ? ram_eligible : new_eligible;
+    assign source_oldest[shard] = front_return[shard] ? ram_oldest : new_oldest;
+
+    for (genvar entry = 0; entry < FRONT; entry++) begin : gen_entry
+      logic    entry_clock;
+      record_t stored;
+
+      ddu_clock_gate u_gate (
+        .clk(clk),
+        .enable(front_write[shard] & (front_tail[shard] == 2'(entry))),
+        .scan_en(scan_en),
+        .gated_clk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        stored <= front_source[shard];
+      end
+
+      assign front[shard][entry] = stored;
+      assign entry_eligible[shard][entry] = record_eligible(stored, oldest_batch, oldest_batch_next, allow_oldest, allow_next);
+      assign entry_oldest[shard][entry] = stored[RECORD_W-BATCH_W+:TELL_W] == oldest_batch[TELL_W-1:0];
+    end
+
+    // a bypassed record enters the queue only when it was not granted
+    logic push;
+    assign push = front_return[shard] | (front_bypass[shard] & !new_grant);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        front_head[shard] <= 2'd0;
+        front_tail[shard] <= 2'd0;
+        front_count[shard] <= 2'd0;
       end else begin
-        ram_count <= ram_count_kept;
+        if (front_pop[shard]) begin
+          front_head[shard] <= front_next(front_head[shard]);
+        end
+        if (push) begin
+          front_tail[shard] <= front_next(front_tail[shard]);
+        end
+        case ({push, front_pop[shard]})
+          2'b10: front_count[shard] <= front_count[shard] + 2'd1;
+          2'b01: front_count[shard] <= front_count[shard] - 2'd1;
+          default: front_count[shard] <= front_count[shard];
+        endcase
       end
-      read_pointer <= read_pointer + {5'd0, read_issue};
-      read_pending <= read_issue;
+    end
+
+    assign first_eligible[shard] = entry_eligible[shard][front_head[shard]];
+    assign second_eligible[shard] = entry_eligible[shard][front_next(front_head[shard])];
+    assign first_oldest[shard] = entry_oldest[shard][front_head[shard]];
+    assign second_oldest[shard] = entry_oldest[shard][front_next(front_head[shard])];
+  end
+
+  // The head offered to the ranker is the first entry of one shard's front queue. The
+  // shard, its valid and its hold test are registers, loaded with the next cycle's
+  // choice: the first shard in the order of the preference whose next head passes the
+  // hold test, or else the first with any next head. The choice is made for each
+  // outcome of this cycle's two grants, which select it last.
+  logic [3:0]        view_valid;
+  logic [3:0]        view_eligible;
+  logic [3:0][1:0]   view_shard;
+  logic [3:0][STACKS-1:0] chosen;
+  // shard k comes before shard j in this cycle's order of the preference
+  logic [STACKS-1:0][STACKS-1:0] ahead_of;
+
+  always_comb begin
+    for (int k = 0; k < STACKS; k++) begin
+      for (int j = 0; j < STACKS; j++) begin
+        ahead_of[k][j] = 2'(2'(k) - preference) < 2'(2'(j) - preference);
+      end
     end
   end
 
-  // front entries
-  assign front_write = read_pending | (bypass_open & new_valid);
-  assign front_push = read_pending | (bypass_open & new_valid & !new_grant);
-  assign front_pop = head_grant;
-  assign front_source = read_pending ? ram_record : new_record;
-  assign source_eligible = ((front_source[RECORD_W-1-:BATCH_W] == oldest_batch) & allow_oldest[front_source[KEY_W-1-:2]]) | ((front_source[RECORD_W-1-:BATCH_W] == oldest_batch_next) & allow_next[front_source[KEY_W-1-:2]]);
-
-  for (genvar entry = 0; entry < FRONT; entry++) begin : gen_front
-    assign front_load[entry] = front_write & (front_tail == entry[1:0]);
-
-    ddu_clock_gate u_gate (
-      .clk(clk),
-      .enable(front_load[entry]),
-      .scan_en(scan_en),
-      .gated_clk(front_clock[entry])
-    );
-
-    record_t stored;
-
-    always_ff @(posedge front_clock[entry]) begin
-      stored <= front_source;
-    end
-
-    assign front[entry] = stored;
-
-    // the hold test, in the record's shard, uses this cycle's oldest batch and drains,
-    // which can only be more cautious
-    assign entry_eligible[entry] = ((stored[RECORD_W-1-:BATCH_W] == oldest_batch) & allow_oldest[stored[KEY_W-1-:2]]) | ((stored[RECORD_W-1-:BATCH_W] == oldest_batch_next) & allow_next[stored[KEY_W-1-:2]]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      front_head <= 2'd0;
-      front_tail <= 2'd0;
-      front_count <= 2'd0;
-    end else begin
-      if (front_pop) begin
-        front_head <= head_after;
-      end
-      if (front_push) begin
-        front_tail <= (front_tail == 2'd2) ? 2'd0 : front_tail + 2'd1;
-      end
-      case ({front_push, front_pop})
-        2'b10: front_count <= front_count + 2'd1;
-        2'b01: front_count <= front_count - 2'd1;
-        default: front_count <= front_count;
-      endcase
-    end
-  end
-
-  assign head_after = (front_head == 2'd2) ? 2'd0 : front_head + 2'd1;
-
-  // head record for the crossbar, and the entry behind it
   always_comb begin
-    case (front_head)
-      2'd1: begin
-        head_record = front[1];
-        head_entry_eligible = entry_eligible[1];
+    for (int outcome = 0; outcome < 4; outcome++) begin
+      logic popped;
+      logic granted;
+      logic [STACKS-1:0] next_valid;
+      logic [STACKS-1:0] next_eligible;
+      logic [STACKS-1:0] next_oldest;
+      popped = outcome[1];
+      granted = outcome[0];
+      for (int k = 0; k < STACKS; k++) begin
+        logic arriving;
+        logic pop;
+        arriving = front_return[k] | (front_bypass[k] & !granted);
+        pop = popped & (head_select == 2'(k));
+        if (pop) begin
+          next_valid[k] = front_count[k][1] | arriving;
+          next_eligible[k] = front_count[k][1] ? second_eligible[k] : source_eligible[k];
+          next_oldest[k] = front_count[k][1] ? second_oldest[k] : source_oldest[k];
+        end else begin
+          next_valid[k] = (front_count[k] != 2'd0) | arriving;
+          next_eligible[k] = (front_count[k] != 2'd0) ? first_eligible[k] : source_eligible[k];
+          next_oldest[k] = (front_count[k] != 2'd0) ? first_oldest[k] : source_oldest[k];
+        end
       end
-      2'd2: begin
-        head_record = front[2];
-        head_entry_eligible = entry_eligible[2];
+      view_valid[outcome] = |next_valid;
+      view_eligible[outcome] = |(next_valid & next_eligible);
+      for (int k = 0; k < STACKS; k++) begin
+        logic [2:0] rank_k;
+        rank_k = {next_valid[k] & next_eligible[k] & next_oldest[k], next_valid[k] & next_eligible[k], next_valid[k]};
+        chosen[outcome][k] = next_valid[k];
+        for (int j = 0; j < STACKS; j++) begin
+          logic [2:0] rank_j;
+          rank_j = {next_valid[j] & next_eligible[j] & next_oldest[j], next_valid[j] & next_eligible[j], next_valid[j]};
+          if (j != k) begin
+            chosen[outcome][k] = chosen[outcome][k] & ((rank_k > rank_j) | ((rank_k == rank_j) & ahead_of[k][j]));
+          end
+        end
       end
-      default: begin
-        head_record = front[0];
-        head_entry_eligible = entry_eligible[0];
-      end
-    endcase
-  end
-
-  always_comb begin
-    case (head_after)
-      2'd1: begin
-        after_shard = front[1][KEY_W-1-:2];
-        after_entry_eligible = entry_eligible[1];
-      end
-      2'd2: begin
-        after_shard = front[2][KEY_W-1-:2];
-        after_entry_eligible = entry_eligible[2];
-      end
-      default: begin
-        after_shard = front[0][KEY_W-1-:2];
-        after_entry_eligible = entry_eligible[0];
-      end
-    endcase
-  end
-
-  assign {head_batch, head_table, head_beat, head_key} = head_record;
-
-  // The ranker reads the head's valid, hold test and shard from registers, which
-  // take the next head's values with the grants as the last select.
-  always_comb begin
-    if (front_pop ? front_count[1] : (front_count != 2'd0)) begin
-      view_valid = 1'b1;
-      view_eligible = front_pop ? after_entry_eligible : head_entry_eligible;
-      view_shard = front_pop ? after_shard : head_record[KEY_W-1-:2];
-    end else begin
-      view_valid = front_push;
-      view_eligible = source_eligible;
-      view_shard = front_source[KEY_W-1-:2];
+      view_shard[outcome] = {chosen[outcome][2] | chosen[outcome][3], chosen[outcome][1] | chosen[outcome][3]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
+      head_select <= 2'd0;
     end else begin
-      head_valid <= view_valid;
+      head_valid <= view_valid[{head_grant, new_grant}];
+      head_select <= view_shard[{head_grant, new_grant}];
     end
   end
 
   always_ff @(posedge clk) begin
-    head_eligible <= view_eligible;
-    head_shard <= view_shard;
+    head_eligible <= view_eligible[{head_grant, new_grant}];
   end
 
+  assign head_shard = head_select;
+  assign head_record = front[head_select][front_head[head_select]];
+  assign {head_batch, head_table, head_beat, head_key} = head_record;
+
   // room for the records in flight
-  assign occupancy = {1'b0, ram_count} + {6'd0, front_count} + {7'd0, read_pending};
-  assign room = occupancy <= 8'(ROOM_LIMIT);
+  assign room = free_pages >= (PAGE_W + 1)'(PAGES_IN_FLIGHT);
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(new_valid & !bypass_open & !new_grant & ram_full));
-  head_view_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid == (front_count != 2'd0));
+  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(new_valid & !new_bypass & !new_grant & new_page & (free_pages == '0)));
+  free_pages_counted: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) free_pages == (PAGE_W + 1)'($countones(page_free)));
+  pages_held: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 7'(PAGES - free_pages) * 7'(PAGE_WORDS) >= ram_count[0] + ram_count[1] + ram_count[2] + ram_count[3]);
+  head_view_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid == ((front_count[0] != 2'd0) | (front_count[1] != 2'd0) | (front_count[2] != 2'd0) | (front_count[3] != 2'd0)));
+  head_view_present: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid |-> front_count[head_select] != 2'd0);
   head_view_shard: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid |-> head_shard == head_key[KEY_W-1-:2]);
   head_grant_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_grant |-> head_valid & head_eligible);
   new_grant_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) new_grant |-> new_valid);

@@ -15,7 +15,7 @@ module ddu_ranker
 
   input  logic [LANES-1:0]           head_parity,
   input  logic                       new_valid,
-  input  logic [1:0]                 new_slot,
+  input  logic [OPEN_W-1:0]          new_slot,
   input  logic                       new_last,
   input  logic [TABLE_W-1:0]         new_table,
 
@@ -72,7 +72,7 @@ module ddu_ranker
   logic [STACKS-1:0]          close_send;
   logic [STACKS-1:0]          close_pending;
   logic                       batch_closed;
-  logic [3:0][TABLE_W-1:0]    batch_table;
+  logic [OPEN_BATCHES-1:0][TABLE_W-1:0] batch_table;
   logic [STACKS-1:0][1:0]     lag;
   logic [STACKS-1:0][3:0]     limit;
 
@@ -187,11 +187,11 @@ module ddu_ranker
   // Close tokens, each partition's own. A partition's token of the oldest open batch is
   // due once every record of that batch has passed the input stage and every one of them
   // in the partition's shard has been granted. Records in the lanes belong to the oldest
-  // open batch or to one of the next three, so each count is kept by the batch number
-  // modulo four. Entries and grants are counted a cycle late, the entries with the flag of
+  // open batch or to one of the next seven, so each count is kept by the batch number
+  // modulo eight. Entries and grants are counted a cycle late, the entries with the flag of
   // the batch's last beat, so a count is never below the records that it stands for.
   logic                       entry_valid;
-  logic [1:0]                 entry_slot;
+  logic [OPEN_W-1:0]          entry_slot;
   logic                       entry_last;
   logic [STACKS-1:0][3:0]     entry_count;
   logic [LANES-1:0]           granted_head;
@@ -201,13 +201,13 @@ module ddu_ranker
   logic [LANES-1:0][1:0]      granted_new_shard;
   logic                       granted_new_parity;
   logic [1:0][STACKS-1:0][2:0] grant_count;
-  logic [3:0][STACKS-1:0][8:0] outstanding;
-  logic [3:0]                 entered;
-  logic [1:0]                 oldest_slot;
-  logic [1:0]                 next_slot;
+  logic [OPEN_BATCHES-1:0][STACKS-1:0][8:0] outstanding;
+  logic [OPEN_BATCHES-1:0]    entered;
+  logic [OPEN_W-1:0]          oldest_slot;
+  logic [OPEN_W-1:0]          next_slot;
 
-  assign oldest_slot = oldest_batch[1:0];
-  assign next_slot = oldest_batch_next[1:0];
+  assign oldest_slot = oldest_batch[OPEN_W-1:0];
+  assign next_slot = oldest_batch_next[OPEN_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -265,14 +265,14 @@ module ddu_ranker
     if (!reset_n) begin
       outstanding <= '0;
     end else begin
-      for (int slot = 0; slot < 4; slot++) begin
+      for (int slot = 0; slot < OPEN_BATCHES; slot++) begin
         for (int k = 0; k < STACKS; k++) begin
           logic [8:0] added;
           logic [8:0] taken;
-          added = (entry_valid & (entry_slot == slot[1:0])) ? {5'd0, entry_count[k]} : 9'd0;
-          if (oldest_slot == slot[1:0]) begin
+          added = (entry_valid & (entry_slot == OPEN_W'(slot))) ? {5'd0, entry_count[k]} : 9'd0;
+          if (oldest_slot == OPEN_W'(slot)) begin
             taken = {6'd0, grant_count[oldest_slot[0]][k]};
-          end else if (next_slot == slot[1:0]) begin
+          end else if (next_slot == OPEN_W'(slot)) begin
             taken = {6'd0, grant_count[next_slot[0]][k]};
           end else begin
             taken = 9'd0;
@@ -287,10 +287,10 @@ module ddu_ranker
     if (!reset_n) begin
       entered <= '0;
     end else begin
-      for (int slot = 0; slot < 4; slot++) begin
-        if (batch_closed & (oldest_slot == slot[1:0])) begin
+      for (int slot = 0; slot < OPEN_BATCHES; slot++) begin
+        if (batch_closed & (oldest_slot == OPEN_W'(slot))) begin
           entered[slot] <= 1'b0;
-        end else if (entry_valid & entry_last & (entry_slot == slot[1:0])) begin
+        end else if (entry_valid & entry_last & (entry_slot == OPEN_W'(slot))) begin
           entered[slot] <= 1'b1;
         end
       end
@@ -309,14 +309,16 @@ module ddu_ranker
 
   // the batch closes once every partition has its token
   assign batch_closed = &(close_sent | close_send);
-  assign oldest_batch_next = oldest_batch + 8'd1;
 
+  // the batch after the oldest has a register of its own, which the lanes' hold tests read
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       oldest_batch <= '0;
+      oldest_batch_next <= 8'd1;
       close_sent <= '0;
     end else if (batch_closed) begin
       oldest_batch <= oldest_batch_next;
+      oldest_batch_next <= oldest_batch_next + 8'd1;
       close_sent <= '0;
     end else begin
       close_sent <= close_sent | close_send;
@@ -362,11 +364,23 @@ module ddu_ranker
   end
 
   // checks
+  next_follows_oldest: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) oldest_batch_next == oldest_batch + 8'd1);
   // a partition drains only batches whose token it has taken, and holds two at most
   lag_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (lag[0] <= 2'd2) && (lag[1] <= 2'd2) && (lag[2] <= 2'd2) && (lag[3] <= 2'd2));
   drain_follows_close: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ((lag[0] != 2'd0) || !drained_seen[0]) && ((lag[1] != 2'd0) || !drained_seen[1]) && ((lag[2] != 2'd0) || !drained_seen[2]) && ((lag[3] != 2'd0) || !drained_seen[3]));
   // a batch's count stays within its records, and a token leaves none of them behind
-  outstanding_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (outstanding[0][0] <= 9'd256) && (outstanding[1][0] <= 9'd256) && (outstanding[2][0] <= 9'd256) && (outstanding[3][0] <= 9'd256) && (outstanding[0][1] <= 9'd256) && (outstanding[1][1] <= 9'd256) && (outstanding[2][1] <= 9'd256) && (outstanding[3][1] <= 9'd256) && (outstanding[0][2] <= 9'd256) && (outstanding[1][2] <= 9'd256) && (outstanding[2][2] <= 9'd256) && (outstanding[3][2] <= 9'd256) && (outstanding[0][3] <= 9'd256) && (outstanding[1][3] <= 9'd256) && (outstanding[2][3] <= 9'd256) && (outstanding[3][3] <= 9'd256));
+  logic outstanding_bounded;
+
+  always_comb begin
+    outstanding_bounded = 1'b1;
+    for (int slot = 0; slot < OPEN_BATCHES; slot++) begin
+      for (int k = 0; k < STACKS; k++) begin
+        if (outstanding[slot][k] > 9'd256) outstanding_bounded = 1'b0;
+      end
+    end
+  end
+
+  outstanding_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) outstanding_bounded);
 
   function automatic logic [4:0] grants_in_shard(
     input logic [LANES-1:0]      heads,

@@ -372,7 +372,7 @@ module ddu_top
   );
 
   // lane buffers
-  ddu_lane_buffer u_buffer0 (
+  ddu_lane_buffer #(.LANE(0)) u_buffer0 (
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
@@ -397,7 +397,7 @@ module ddu_top
     .room(lane_room[0])
   );
 
-  ddu_lane_buffer u_buffer1 (
+  ddu_lane_buffer #(.LANE(1)) u_buffer1 (
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
@@ -422,7 +422,7 @@ module ddu_top
     .room(lane_room[1])
   );
 
-  ddu_lane_buffer u_buffer2 (
+  ddu_lane_buffer #(.LANE(2)) u_buffer2 (
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
@@ -447,7 +447,7 @@ module ddu_top
     .room(lane_room[2])
   );
 
-  ddu_lane_buffer u_buffer3 (
+  ddu_lane_buffer #(.LANE(3)) u_buffer3 (
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
@@ -472,7 +472,7 @@ module ddu_top
     .room(lane_room[3])
   );
 
-  ddu_lane_buffer u_buffer4 (
+  ddu_lane_buffer #(.LANE(4)) u_buffer4 (
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
@@ -497,7 +497,7 @@ module ddu_top
     .room(lane_room[4])
   );
 
-  ddu_lane_buffer u_buffer5 (
+  ddu_lane_buffer #(.LANE(5)) u_buffer5 (
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
@@ -522,7 +522,7 @@ module ddu_top
     .room(lane_room[5])
   );
 
-  ddu_lane_buffer u_buffer6 (
+  ddu_lane_buffer #(.LANE(6)) u_buffer6 (
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
@@ -547,7 +547,7 @@ module ddu_top
     .room(lane_room[6])
   );
 
-  ddu_lane_buffer u_buffer7 (
+  ddu_lane_buffer #(.LANE(7)) u_buffer7 (
     .clk(clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
@@ -599,7 +599,7 @@ module ddu_top
     .new_rank(new_rank),
     .head_parity(head_parity),
     .new_valid(t3_valid),
-    .new_slot(t3_batch[1:0]),
+    .new_slot(t3_batch[OPEN_W-1:0]),
     .new_last(t3_last),
     .new_table(t3_table),
     .credit_return(credit_return),
