@@ -13,7 +13,6 @@ module ddu_lane_buffer
   input  logic               new_valid,
   input  logic [KEY_W-1:0]   new_key,
   input  logic [4:0]         new_beat,
-  input  logic [TABLE_W-1:0] new_table,
   input  logic [BATCH_W-1:0] new_batch,
   input  logic               new_grant,
 
@@ -27,15 +26,19 @@ module ddu_lane_buffer
   output logic [1:0]         head_shard,
   output logic [KEY_W-1:0]   head_key,
   output logic [4:0]         head_beat,
-  output logic [TABLE_W-1:0] head_table,
   output logic [BATCH_W-1:0] head_batch,
   input  logic               head_grant,
 
   output logic               room
 );
 
-  // record word: {batch, table, beat, key}, the key's top bits naming the shard
-  localparam int RECORD_W = BATCH_W + TABLE_W + 5 + KEY_W;
+  // The batches in the top span OPEN_BATCHES numbers at most, so the low OPEN_W bits of a
+  // batch number tell them apart. A queue holds the records of one shard, so a stored
+  // record is {batch bits, beat, key without its shard bits}. The table of a record is that
+  // of its batch, which the ranker keeps.
+  localparam int TELL_W = OPEN_W;
+  localparam int SUB_KEY_W = KEY_W - 2;
+  localparam int RECORD_W = TELL_W + 5 + SUB_KEY_W;
   // Each shard has its own queue: a list of pages of the macro and a front queue of three
   // entries (the head and two prefetched records) after the read port. A page is two
   // words, and the 32 pages are shared by the shards.
@@ -55,23 +58,20 @@ module ddu_lane_buffer
     return (entry == 2'(FRONT - 1)) ? 2'd0 : entry + 2'd1;
   endfunction
 
-  // The hold test of a record, in its own shard, against this cycle's oldest batch and
-  // drains, which can only be more cautious a cycle later. The batches in the top span
-  // OPEN_BATCHES numbers at most, so the low bits of twice that many tell them apart.
-  localparam int TELL_W = OPEN_W + 1;
-
-  function automatic logic record_eligible(
-    input record_t           record,
+  // The hold test of a record of a shard, against this cycle's oldest batch and drains,
+  // which can only be more cautious a cycle later.
+  function automatic logic batch_eligible(
+    input logic [TELL_W-1:0]  batch,
     input logic [BATCH_W-1:0] oldest,
     input logic [BATCH_W-1:0] oldest_next,
-    input logic [STACKS-1:0]  allow_o,
-    input logic [STACKS-1:0]  allow_n
+    input logic               allow_o,
+    input logic               allow_n
   );
-    logic [TELL_W-1:0]  batch;
-    logic [1:0]         shard;
-    batch = record[RECORD_W-BATCH_W+:TELL_W];
-    shard = record[KEY_W-1-:2];
-    return ((batch == oldest[TELL_W-1:0]) & allow_o[shard]) | ((batch == oldest_next[TELL_W-1:0]) & allow_n[shard]);
+    return ((batch == oldest[TELL_W-1:0]) & allow_o) | ((batch == oldest_next[TELL_W-1:0]) & allow_n);
+  endfunction
+
+  function automatic logic [TELL_W-1:0] record_batch(input record_t record);
+    return record[RECORD_W-1-:TELL_W];
   endfunction
 
   record_t           new_record;
@@ -115,37 +115,41 @@ module ddu_lane_buffer
   logic [STACKS-1:0][1:0] front_tail;
   logic [STACKS-1:0][1:0] front_count;
   logic [STACKS-1:0] front_write;
-  logic [STACKS-1:0] front_return;
   logic [STACKS-1:0] front_bypass;
   logic [STACKS-1:0] front_pop;
   record_t           front_source [STACKS];
   logic [STACKS-1:0] source_eligible;
+  logic [STACKS-1:0] source_oldest;
   record_t           front [STACKS][FRONT];
-  logic [STACKS-1:0][FRONT-1:0] entry_eligible;
+  logic [STACKS-1:0][TELL_W-1:0] first_batch;
+  logic [STACKS-1:0][TELL_W-1:0] second_batch;
   logic [STACKS-1:0] first_eligible;
   logic [STACKS-1:0] second_eligible;
-  logic [STACKS-1:0] source_oldest;
-  logic [STACKS-1:0][FRONT-1:0] entry_oldest;
   logic [STACKS-1:0] first_oldest;
   logic [STACKS-1:0] second_oldest;
 
   logic [1:0]        head_select;
   record_t           head_record;
 
-  assign new_record = {new_batch, new_table, new_beat, new_key};
+  assign new_record = {new_batch[TELL_W-1:0], new_beat, new_key[SUB_KEY_W-1:0]};
   assign ram_record = ram_read_data[RECORD_W-1:0];
   assign new_shard = new_key[KEY_W-1-:2];
 
   // the hold test of each source of a front entry
-  logic              ram_eligible;
+  logic [STACKS-1:0] ram_eligible;
   logic              ram_oldest;
-  logic              new_eligible;
+  logic [STACKS-1:0] new_eligible;
   logic              new_oldest;
 
-  assign ram_eligible = record_eligible(ram_record, oldest_batch, oldest_batch_next, allow_oldest, allow_next);
-  assign ram_oldest = ram_record[RECORD_W-BATCH_W+:TELL_W] == oldest_batch[TELL_W-1:0];
-  assign new_eligible = record_eligible(new_record, oldest_batch, oldest_batch_next, allow_oldest, allow_next);
-  assign new_oldest = new_batch[TELL_W-1:0] == oldest_batch[TELL_W-1:0];
+  always_comb begin
+    for (int k = 0; k < STACKS; k++) begin
+      ram_eligible[k] = batch_eligible(record_batch(ram_record), oldest_batch, oldest_batch_next, allow_oldest[k], allow_next[k]);
+      new_eligible[k] = batch_eligible(record_batch(new_record), oldest_batch, oldest_batch_next, allow_oldest[k], allow_next[k]);
+    end
+  end
+
+  assign ram_oldest = record_batch(ram_record) == oldest_batch[TELL_W-1:0];
+  assign new_oldest = record_batch(new_record) == oldest_batch[TELL_W-1:0];
 
   // a shard preference that turns every cycle, offset by the lane
   always_ff @(posedge clk) begin
@@ -184,8 +188,12 @@ module ddu_lane_buffer
     end
   end
 
-  // A read that takes the last word of a page frees the page.
+  // A read that takes the last word of a page frees the page, and the shard's list goes on
+  // at the page after it, looked up once for the shard that is read.
+  logic [PAGE_W-1:0]      page_after;
+
   assign page_done = read_issue & (head_word[issue_shard] == WORD_W'(PAGE_WORDS - 1));
+  assign page_after = page_next[head_page[issue_shard]];
 
   // counts for both outcomes of the new record's grant, which selects them last
   logic [PAGE_W:0]        free_pages_kept;
@@ -204,9 +212,10 @@ module ddu_lane_buffer
     end
   end
 
-  // The new record is written every cycle into the free word at its shard's tail, on a
-  // new page once the last one is full, and the tail moves only when it was not granted,
-  // so no grant reaches a macro pin.
+  // A new record goes straight into its shard's front queue when the shard has no word in
+  // the register file. Otherwise it is written into the free word at its shard's tail, on
+  // a new page once the last one is full, and the tail moves only when it was not
+  // granted, so no grant reaches a macro pin.
   assign new_bypass = bypass_open[new_shard];
   assign new_page = (ram_count[new_shard] == 7'd0) ? (head_word[new_shard] == '0) : tail_used[new_shard][WORD_W];
   assign write_address = new_page ? {first_free, WORD_W'(0)} : {tail_page[new_shard], tail_used[new_shard][WORD_W-1:0]};
@@ -262,7 +271,7 @@ module ddu_lane_buffer
           head_word[k] <= head_word[k] + WORD_W'(1);
           // a page linked in this cycle is not in page_next yet
           if (head_word[k] == WORD_W'(PAGE_WORDS - 1)) begin
-            head_page[k] <= (stored & new_page & (head_page[k] == tail_page[k])) ? first_free : page_next[head_page[k]];
+            head_page[k] <= (stored & new_page & (head_page[k] == tail_page[k])) ? first_free : page_after;
           end
         end
         if (stored & new_page & (ram_count[k] == 7'd0)) begin
@@ -286,13 +295,12 @@ module ddu_lane_buffer
 
   // front queues
   for (genvar shard = 0; shard < STACKS; shard++) begin : gen_shard
-    assign front_return[shard] = pending[shard];
     assign front_bypass[shard] = new_valid & new_bypass & (new_shard == 2'(shard));
-    assign front_write[shard] = front_return[shard] | front_bypass[shard];
+    assign front_write[shard] = pending[shard] | front_bypass[shard];
     assign front_pop[shard] = head_grant & (head_select == 2'(shard));
-    assign front_source[shard] = front_return[shard] ? ram_record : new_record;
-    assign source_eligible[shard] = front_return[shard] ? ram_eligible : new_eligible;
-    assign source_oldest[shard] = front_return[shard] ? ram_oldest : new_oldest;
+    assign front_source[shard] = pending[shard] ? ram_record : new_record;
+    assign source_eligible[shard] = pending[shard] ? ram_eligible[shard] : new_eligible[shard];
+    assign source_oldest[shard] = pending[shard] ? ram_oldest : new_oldest;
 
     for (genvar entry = 0; entry < FRONT; entry++) begin : gen_entry
       logic    entry_clock;
@@ -310,13 +318,11 @@ module ddu_lane_buffer
       end
 
       assign front[shard][entry] = stored;
-      assign entry_eligible[shard][entry] = record_eligible(stored, oldest_batch, oldest_batch_next, allow_oldest, allow_next);
-      assign entry_oldest[shard][entry] = stored[RECORD_W-BATCH_W+:TELL_W] == oldest_batch[TELL_W-1:0];
     end
 
     // a bypassed record enters the queue only when it was not granted
     logic push;
-    assign push = front_return[shard] | (front_bypass[shard] & !new_grant);
+    assign push = pending[shard] | (front_bypass[shard] & !new_grant);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -338,17 +344,21 @@ module ddu_lane_buffer
       end
     end
 
-    assign first_eligible[shard] = entry_eligible[shard][front_head[shard]];
-    assign second_eligible[shard] = entry_eligible[shard][front_next(front_head[shard])];
-    assign first_oldest[shard] = entry_oldest[shard][front_head[shard]];
-    assign second_oldest[shard] = entry_oldest[shard][front_next(front_head[shard])];
+    // the hold test of the first two entries, every entry of the queue being in this shard
+    assign first_batch[shard] = record_batch(front[shard][front_head[shard]]);
+    assign second_batch[shard] = record_batch(front[shard][front_next(front_head[shard])]);
+    assign first_eligible[shard] = batch_eligible(first_batch[shard], oldest_batch, oldest_batch_next, allow_oldest[shard], allow_next[shard]);
+    assign second_eligible[shard] = batch_eligible(second_batch[shard], oldest_batch, oldest_batch_next, allow_oldest[shard], allow_next[shard]);
+    assign first_oldest[shard] = first_batch[shard] == oldest_batch[TELL_W-1:0];
+    assign second_oldest[shard] = second_batch[shard] == oldest_batch[TELL_W-1:0];
   end
 
   // The head offered to the ranker is the first entry of one shard's front queue. The
   // shard, its valid and its hold test are registers, loaded with the next cycle's
-  // choice: the first shard in the order of the preference whose next head passes the
-  // hold test, or else the first with any next head. The choice is made for each
-  // outcome of this cycle's two grants, which select it last.
+  // choice: a head of the oldest open batch that passes the hold test first, then any
+  // head that passes it, then any head, and among equals the first in the order of the
+  // preference. The choice is made for each outcome of this cycle's two grants, which
+  // select it last.
   logic [3:0]        view_valid;
   logic [3:0]        view_eligible;
   logic [3:0][1:0]   view_shard;
@@ -366,18 +376,14 @@ module ddu_lane_buffer
 
   always_comb begin
     for (int outcome = 0; outcome < 4; outcome++) begin
-      logic popped;
-      logic granted;
       logic [STACKS-1:0] next_valid;
       logic [STACKS-1:0] next_eligible;
       logic [STACKS-1:0] next_oldest;
-      popped = outcome[1];
-      granted = outcome[0];
       for (int k = 0; k < STACKS; k++) begin
         logic arriving;
         logic pop;
-        arriving = front_return[k] | (front_bypass[k] & !granted);
-        pop = popped & (head_select == 2'(k));
+        arriving = pending[k] | (front_bypass[k] & !outcome[0]);
+        pop = outcome[1] & (head_select == 2'(k));
         if (pop) begin
           next_valid[k] = front_count[k][1] | arriving;
           next_eligible[k] = front_count[k][1] ? second_eligible[k] : source_eligible[k];
@@ -420,9 +426,15 @@ module ddu_lane_buffer
     head_eligible <= view_eligible[{head_grant, new_grant}];
   end
 
+  // The head's batch number is rebuilt from its low bits and the oldest open batch; the
+  // crossbar takes its two low bits and the table of its batch.
+  logic [TELL_W-1:0] head_tell;
+
   assign head_shard = head_select;
   assign head_record = front[head_select][front_head[head_select]];
-  assign {head_batch, head_table, head_beat, head_key} = head_record;
+  assign {head_tell, head_beat, head_key[SUB_KEY_W-1:0]} = head_record;
+  assign head_key[KEY_W-1-:2] = head_select;
+  assign head_batch = oldest_batch + BATCH_W'(TELL_W'(head_tell - oldest_batch[TELL_W-1:0]));
 
   // room for the records in flight
   assign room = free_pages >= (PAGE_W + 1)'(PAGES_IN_FLIGHT);
@@ -433,10 +445,10 @@ module ddu_lane_buffer
   pages_held: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 7'(PAGES - free_pages) * 7'(PAGE_WORDS) >= ram_count[0] + ram_count[1] + ram_count[2] + ram_count[3]);
   head_view_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid == ((front_count[0] != 2'd0) | (front_count[1] != 2'd0) | (front_count[2] != 2'd0) | (front_count[3] != 2'd0)));
   head_view_present: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid |-> front_count[head_select] != 2'd0);
-  head_view_shard: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid |-> head_shard == head_key[KEY_W-1-:2]);
   head_grant_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_grant |-> head_valid & head_eligible);
   new_grant_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) new_grant |-> new_valid);
   head_within_hold: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_grant |-> (8'(head_batch - oldest_batch) < 8'd2));
   new_within_hold: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) new_grant |-> (8'(new_batch - oldest_batch) < 8'd2));
+  new_within_window: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) new_valid |-> (8'(new_batch - oldest_batch) < 8'(OPEN_BATCHES)));
 
 endmodule

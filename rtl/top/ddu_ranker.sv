@@ -28,7 +28,8 @@ module ddu_ranker
   output logic [BATCH_W-1:0]         oldest_batch,
   output logic [BATCH_W-1:0]         oldest_batch_next,
   output logic [STACKS-1:0]          allow_oldest,
-  output logic [STACKS-1:0]          allow_next
+  output logic [STACKS-1:0]          allow_next,
+  output logic [OPEN_BATCHES-1:0][TABLE_W-1:0] batch_tables
 );
 
   // count of set inputs as a thermometer saturated at four: bit k-1 means at least k
@@ -329,12 +330,15 @@ module ddu_ranker
   assign close_batch = oldest_batch[PORT_BATCH_W-1:0];
   assign close_table = batch_table[oldest_slot];
 
-  // table of each batch in the lanes, from its last beat
+  // Table of each batch in the top, from each of its beats: the input stage gives every
+  // beat of a batch the table of its first. The lanes' records take theirs from here.
   always_ff @(posedge clk) begin
-    if (new_valid & new_last) begin
+    if (new_valid) begin
       batch_table[new_slot] <= new_table;
     end
   end
+
+  assign batch_tables = batch_table;
 
   // Drain hold. A record of batch b goes to the half of its partition that batch b - 2
   // used, so it is eligible only once that partition has freed the half. lag counts the

@@ -97,6 +97,7 @@ module ddu_top
   logic [LANES-1:0][KEY_W-1:0]             head_key;
   logic [LANES-1:0][4:0]                   head_beat;
   logic [LANES-1:0][TABLE_W-1:0]           head_table;
+  logic [OPEN_BATCHES-1:0][TABLE_W-1:0]    batch_tables;
   logic [LANES-1:0][BATCH_W-1:0]           head_batch;
   logic [LANES-1:0]                        head_grant;
   logic [LANES-1:0]                        head_request;
@@ -379,7 +380,6 @@ module ddu_top
     .new_valid(t3_valid),
     .new_key(new_key[0]),
     .new_beat(t3_beat),
-    .new_table(t3_table),
     .new_batch(t3_batch),
     .new_grant(new_grant[0]),
     .oldest_batch(oldest_batch),
@@ -391,7 +391,6 @@ module ddu_top
     .head_shard(head_shard[0]),
     .head_key(head_key[0]),
     .head_beat(head_beat[0]),
-    .head_table(head_table[0]),
     .head_batch(head_batch[0]),
     .head_grant(head_grant[0]),
     .room(lane_room[0])
@@ -404,7 +403,6 @@ module ddu_top
     .new_valid(t3_valid),
     .new_key(new_key[1]),
     .new_beat(t3_beat),
-    .new_table(t3_table),
     .new_batch(t3_batch),
     .new_grant(new_grant[1]),
     .oldest_batch(oldest_batch),
@@ -416,7 +414,6 @@ module ddu_top
     .head_shard(head_shard[1]),
     .head_key(head_key[1]),
     .head_beat(head_beat[1]),
-    .head_table(head_table[1]),
     .head_batch(head_batch[1]),
     .head_grant(head_grant[1]),
     .room(lane_room[1])
@@ -429,7 +426,6 @@ module ddu_top
     .new_valid(t3_valid),
     .new_key(new_key[2]),
     .new_beat(t3_beat),
-    .new_table(t3_table),
     .new_batch(t3_batch),
     .new_grant(new_grant[2]),
     .oldest_batch(oldest_batch),
@@ -441,7 +437,6 @@ module ddu_top
     .head_shard(head_shard[2]),
     .head_key(head_key[2]),
     .head_beat(head_beat[2]),
-    .head_table(head_table[2]),
     .head_batch(head_batch[2]),
     .head_grant(head_grant[2]),
     .room(lane_room[2])
@@ -454,7 +449,6 @@ module ddu_top
     .new_valid(t3_valid),
     .new_key(new_key[3]),
     .new_beat(t3_beat),
-    .new_table(t3_table),
     .new_batch(t3_batch),
     .new_grant(new_grant[3]),
     .oldest_batch(oldest_batch),
@@ -466,7 +460,6 @@ module ddu_top
     .head_shard(head_shard[3]),
     .head_key(head_key[3]),
     .head_beat(head_beat[3]),
-    .head_table(head_table[3]),
     .head_batch(head_batch[3]),
     .head_grant(head_grant[3]),
     .room(lane_room[3])
@@ -479,7 +472,6 @@ module ddu_top
     .new_valid(t3_valid),
     .new_key(new_key[4]),
     .new_beat(t3_beat),
-    .new_table(t3_table),
     .new_batch(t3_batch),
     .new_grant(new_grant[4]),
     .oldest_batch(oldest_batch),
@@ -491,7 +483,6 @@ module ddu_top
     .head_shard(head_shard[4]),
     .head_key(head_key[4]),
     .head_beat(head_beat[4]),
-    .head_table(head_table[4]),
     .head_batch(head_batch[4]),
     .head_grant(head_grant[4]),
     .room(lane_room[4])
@@ -504,7 +495,6 @@ module ddu_top
     .new_valid(t3_valid),
     .new_key(new_key[5]),
     .new_beat(t3_beat),
-    .new_table(t3_table),
     .new_batch(t3_batch),
     .new_grant(new_grant[5]),
     .oldest_batch(oldest_batch),
@@ -516,7 +506,6 @@ module ddu_top
     .head_shard(head_shard[5]),
     .head_key(head_key[5]),
     .head_beat(head_beat[5]),
-    .head_table(head_table[5]),
     .head_batch(head_batch[5]),
     .head_grant(head_grant[5]),
     .room(lane_room[5])
@@ -529,7 +518,6 @@ module ddu_top
     .new_valid(t3_valid),
     .new_key(new_key[6]),
     .new_beat(t3_beat),
-    .new_table(t3_table),
     .new_batch(t3_batch),
     .new_grant(new_grant[6]),
     .oldest_batch(oldest_batch),
@@ -541,7 +529,6 @@ module ddu_top
     .head_shard(head_shard[6]),
     .head_key(head_key[6]),
     .head_beat(head_beat[6]),
-    .head_table(head_table[6]),
     .head_batch(head_batch[6]),
     .head_grant(head_grant[6]),
     .room(lane_room[6])
@@ -554,7 +541,6 @@ module ddu_top
     .new_valid(t3_valid),
     .new_key(new_key[7]),
     .new_beat(t3_beat),
-    .new_table(t3_table),
     .new_batch(t3_batch),
     .new_grant(new_grant[7]),
     .oldest_batch(oldest_batch),
@@ -566,7 +552,6 @@ module ddu_top
     .head_shard(head_shard[7]),
     .head_key(head_key[7]),
     .head_beat(head_beat[7]),
-    .head_table(head_table[7]),
     .head_batch(head_batch[7]),
     .head_grant(head_grant[7]),
     .room(lane_room[7])
@@ -578,6 +563,7 @@ module ddu_top
     assign new_request[lane] = t3_valid & t3_eligible[new_shard[lane]];
     assign head_parity[lane] = head_batch[lane][0];
     assign head_request[lane] = head_valid[lane] & head_eligible[lane];
+    assign head_table[lane] = batch_tables[head_batch[lane][OPEN_W-1:0]];
     assign candidate_record[lane] = {head_batch[lane][PORT_BATCH_W-1:0], head_table[lane], head_beat[lane], 3'(lane), head_key[lane]};
     assign candidate_record[LANES+lane] = {t3_batch[PORT_BATCH_W-1:0], t3_table, t3_beat, 3'(lane), new_key[lane]};
   end
@@ -610,7 +596,8 @@ module ddu_top
     .oldest_batch(oldest_batch),
     .oldest_batch_next(oldest_batch_next),
     .allow_oldest(allow_oldest),
-    .allow_next(allow_next)
+    .allow_next(allow_next),
+    .batch_tables(batch_tables)
   );
 
   // x1 at the inner corner
