@@ -47,6 +47,6 @@ vars = { CLOCK_PERIOD = "952" }
 # unsynchronized. make metal-records fails when the fix puts the flag on another flop.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_07_dff_0"]
+from = ["spare_01_dff_0"]
 to = ["u_ring_node.packet"]
 reason = "the flag of forced ones is loaded with the response in the decode state and held from the acknowledge until the request falls, as the response is"
