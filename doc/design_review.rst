@@ -534,12 +534,36 @@ beside sign-off.
      - Each partition takes its own close token once its records of the
        batch have been granted and the batch's last beat has left the hash
        pipeline, counted by the ranker for each batch and shard; the drain
-       hold is tested per shard; and the input stage keeps the batches in
-       the top within four numbers, so the counts by batch number modulo
-       four never alias (design specification, Close tokens, Drain hold,
-       Two-batch hold, Throughput). The stream runs at 32.00 cycles a batch
-       (run r9).
+       hold is tested per shard; and the input stage bounds the batches in
+       the top (eight numbers since H19), so the counts by batch number
+       modulo that bound never alias (design specification, Close tokens,
+       Drain hold, Two-batch hold, Throughput). The stream runs at 32.00
+       cycles a batch (run q2).
      - top ``+test=worst_order`` (``bench_batch_cycles_stack_runs``),
        ``+test=framing`` (one-beat batches), ``check-new-mutants`` (a token
        with records left, a token before the last beat, grants not counted,
        no bound on open batches)
+   * - H19
+     - The same stream with the order of the stacks changing from batch to
+       batch ran at 47.87 cycles a batch when the order was reversed in
+       every other pair of batches, and at 41.67 with an order drawn for
+       each batch. A record that the drain hold kept at the head of a lane
+       held back every later record of the lane, whatever its shard, and a
+       backlog of one shard at the lanes' heads drained at four grants a
+       cycle, no faster than the next stack's records arrived.
+     - serious
+     - Each lane buffer keeps a queue for each shard, as lists of two-word
+       pages in its register file with a three-entry front queue each, and
+       offers one shard's head a cycle: a head of the oldest open batch that
+       passes its hold test first, the shards in an order that turns every
+       cycle and differs between neighbouring lanes. The window of open
+       batches is eight, and the top has 25 scan chains of its own for its
+       flip-flops (design specification, Shard queues, Throughput, Modes and scan).
+       Both streams run at 32.00 cycles a batch at 1.000, 0.952 and
+       0.869 ns, and so did 690 streams of a probe (run q2).
+     - top ``+test=worst_order`` (``bench_batch_cycles_stack_orders``),
+       ``check-new-mutants`` (lane heads ignore the hold, a head offered
+       whatever its hold test, a bypass into a queue with words in the
+       register file, room without the pages in flight, a page freed at its
+       first word, a page linked in the same cycle not followed, an emptied
+       list starting a new page)

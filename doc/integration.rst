@@ -449,10 +449,10 @@ paths from these pins two ``clk`` cycles of setup with the hold check at the
 launch edge, while sign-off and the handed-off SDC hold them by case
 analysis (0 in ``func``, 1 in ``shift``).
 
-The block has 71 chains of at most 600 flip-flops. Chain 14k + j is chain j
+The block has 81 chains of at most 600 flip-flops. Chain 14k + j is chain j
 of partition k (k = 0 to 3, j = 0 to 13), 577 flip-flops each. Chains 56 to
-69 hold the top's ``clk`` flip-flops and chain 70 the ring node's
-``ring_clk`` flip-flops, so ``scan_in[70]`` and ``scan_out[70]`` are timed
+79 hold the top's ``clk`` flip-flops and chain 80 the ring node's
+``ring_clk`` flip-flops, so ``scan_in[80]`` and ``scan_out[80]`` are timed
 against ``ring_clk``. The top's own chains start and end beside their pins
 on the west edge, and the partitions' chains run from the west edge to each
 partition's north edge and back. ``check-scan-partition`` and
@@ -510,7 +510,7 @@ and a 5 fF load on every output.
      -
      - 2.5 ns
    * - ``scan_in``, ``scan_out`` in ``func``
-     - ``clk``, chain 70 ``ring_clk``
+     - ``clk``, chain 80 ``ring_clk``
      - 380 ps
      - 475 ps
    * - every port in ``shift``

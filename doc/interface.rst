@@ -144,10 +144,10 @@ Top ports
      -
      - chain outputs
 
-C is ``TOP_SCAN_CHAINS``, 4P + 15, where P is ``PART_SCAN_CHAINS``. Scan bit
+C is ``TOP_SCAN_CHAINS``, 4P + 25, where P is ``PART_SCAN_CHAINS``. Scan bit
 Pk + j is chain j of partition k (k = 0 to 3, j = 0 to P - 1). Bits 4P to
-4P + 13 are the top's ``clk`` chains and bit 4P + 14 its ``ring_clk`` chain.
-P is 14, so C is 71, bits 56 to 69 are the ``clk`` chains and bit 70 is the
+4P + 23 are the top's ``clk`` chains and bit 4P + 24 its ``ring_clk`` chain.
+P is 14, so C is 81, bits 56 to 79 are the ``clk`` chains and bit 80 is the
 ``ring_clk`` chain. The RTL drives the top's own ``scan_out`` bits to zero,
 and the chains are stitched in the layout.
 
@@ -203,7 +203,7 @@ edge applies from the next batch. The key of an ID is
 [31:30] give the stack and bits [29:26] the sub-bucket.
 
 ``s_axis_tready`` is low while a lane buffer is short of room, and while the
-beat that it would accept could belong to the fourth batch after the oldest
+beat that it would accept could belong to the eighth batch after the oldest
 batch whose close token has not yet gone to every partition, or a later one.
 
 Protocol errors are counted as follows, and neither changes the framing or
@@ -570,9 +570,10 @@ Where requests meet
        a sub-bucket beat is determined by the set of its stored records.
    * - records of batch b + 2 before the half of batch b is free
      - They wait in the top's lanes until their own partition has drained
-       batch b. A lane holds its later records behind them, and ``s_axis_tready``
-       falls once a lane buffer runs short of room, as it does for any
-       partition that falls behind.
+       batch b. A lane holds its later records of the same stack behind them,
+       and records of the other stacks pass them. ``s_axis_tready`` falls once
+       a lane buffer runs short of room, as it does for any partition that
+       falls behind.
    * - which records of an overflowing sub-bucket are stored
      - Exactly eight are stored, the first eight in the partition's queue
        order, and the rest of the batch's records of that sub-bucket pass

@@ -36,14 +36,17 @@ Units
        constant with a carry-save tree and one final adder.
    * - lane buffer (8)
      - top
-     - One ``ddu_lane_ram`` (64 x 64) per lane with a three-entry front
-       queue (the head and two prefetched records) after its read port.
+     - One ``ddu_lane_ram`` (64 x 64) per lane, shared by four shard
+       queues, each a list of two-word pages in the register file with a
+       three-entry front queue (the head and two prefetched records) after
+       the read port. The lane offers the head of one shard's queue a
+       cycle.
    * - ranker
      - top
      - Ranks 16 candidates within their shards, grants up to four records
        per shard and cycle, applies the two-batch hold and the drain hold,
-       keeps the credit counters and the records of each batch in the lanes,
-       and issues each partition's close tokens.
+       keeps the credit counters, the records of each batch in the lanes and
+       the table of each batch, and issues each partition's close tokens.
    * - crossbar
      - top
      - Carries granted records and close tokens to the partitions through
@@ -96,13 +99,15 @@ batch is 8n + i on beat n. The lane turns the ID into a 32-bit key. Key bits
 [31:30] select the shard, and so the stack and the partition, and bits
 [29:26] select one of 16 sub-buckets within the shard.
 
-Each lane offers two candidates to the ranker every cycle: the head of its
-lane buffer and the record that has just left its hash pipeline. The ranker
-grants up to four records to each shard per cycle. The crossbar delivers a
-granted record to port ``rank`` of its shard's partition. A new record that
-is not granted is written into its lane buffer. Because a lane can send two
-records in one cycle, a lane that has fallen behind catches up while input
-continues, so the full input rate holds when the shards are balanced.
+Each lane offers two candidates to the ranker every cycle: the head of one
+of its lane buffer's shard queues and the record that has just left its hash
+pipeline. The ranker grants up to four records to each shard per cycle. The
+crossbar delivers a granted record to port ``rank`` of its shard's
+partition. A new record that is not granted is written into its shard's
+queue in its lane buffer, so a record that waits in a lane holds back only
+later records of its own shard. Because a lane can send two records in one
+cycle, a lane that has fallen behind catches up while input continues, so
+the full input rate holds when the shards are balanced.
 
 A partition stores records in two halves. Each half has 16 sub-buckets of
 eight slots, and slot b of every sub-bucket lives in bank b. A half fills
@@ -131,10 +136,11 @@ records inside the unit are as follows.
      - Bits
      - Fields
    * - lane record
-     - 52 of 64
-     - [31:0] key, [36:32] beat number, [42:37] table, [50:43] batch number
-       modulo 256, [51] last record of this lane's batch, [63:52] zero, with
-       the position rebuilt as 8 x beat + lane at the crossbar
+     - 38 of 64
+     - [29:0] key without its shard bits, [34:30] beat number, [37:35] batch
+       number modulo 8, [63:38] zero. The shard is that of the record's
+       queue, the table is that of its batch, which the ranker keeps, and
+       the position is rebuilt as 8 x beat + lane at the crossbar.
    * - port record
      - 48
      - [31:0] key, [39:32] position, [45:40] table, [47:46] batch number
@@ -151,7 +157,9 @@ records inside the unit are as follows.
      - [31:0] key, [39:32] position, [45:40] table
 
 Batch numbers in the top are counted from the core reset and carried
-modulo 256. The partitions receive them modulo 4 and report them modulo 16.
+modulo 256 in the pipeline and the ranker, and modulo 8 in the lane buffers,
+since the batches in the top span eight numbers at most. The partitions
+receive them modulo 4 and report them modulo 16.
 
 Top pipeline
 ------------
@@ -176,8 +184,9 @@ Top pipeline
        batch number and last flag. The record is a candidate, and the
        ranker (R) ranks the 16 candidates and grants in this cycle.
    * - T4
-     - A record that was not granted is in the lane buffer, or in the front
-       queue when the buffer is empty.
+     - A record that was not granted is in its shard's queue in the lane
+       buffer: in the register file, or in the front queue when the shard
+       has no word in the register file.
    * - X1
      - Crossbar output register at the inner corner of the L.
    * - X2
@@ -232,8 +241,41 @@ which advances by one every cycle. A candidate is eligible when its batch
 number b and the oldest open batch o satisfy (b - o) mod 256 < 2. A candidate
 is granted when its rank among the eligible candidates of its shard is below
 four and below the shard's credits left after this cycle's close token. A
-head that is not granted stays the head. A new record that is not granted is
-written into the lane buffer.
+head that is not granted stays at the head of its shard's queue. A new record
+that is not granted is written into its shard's queue.
+
+Shard queues
+~~~~~~~~~~~~
+
+Each lane buffer keeps one queue for each shard. The queues share the
+lane's register file, whose 64 words form 32 pages of two words. A map
+marks the free pages, and each shard's records form a list of pages, with
+the page that follows each page in a register. A record is written into the
+next word of its shard's last page, or into the first word of the lowest
+free page once that page is full, and a read that takes the last word of a
+page frees it. A shard keeps its last page while the page has a free word,
+also when its queue is empty. A new record that is not granted goes straight
+into its shard's front queue when the shard has no word in the register file,
+no read under way and room in the front queue. The write takes place in every
+cycle with a record, and only the list's tail moves when the record was not
+granted, so no grant reaches a macro pin. A queue keeps neither the shard nor
+the table of its records: the ranker keeps the table of each batch in the
+top, written at each of its beats (every beat of a batch carries the table of
+its first), and the crossbar takes a head's table from there by the head's
+batch number.
+
+One read a cycle refills the front queue of one shard: a shard whose front
+queue is empty first, then any with room, each in an order of the shards that
+turns by one every cycle and starts from a different shard in neighbouring
+lanes. The head that the lane offers is the first entry of one shard's front
+queue. It is chosen a cycle ahead, for each outcome of the cycle's two
+grants, which select the choice last: a head of the oldest open batch that
+passes its hold test first, then any head that passes it, then any head,
+and among equals the first in the turning order. Heads of the oldest open
+batch go first because every later batch waits for its close tokens, and the
+turning order spreads the lanes' heads over the shards, so that a backlog of
+several shards drains at up to eight heads a cycle while new records of
+another shard are granted beside them.
 
 Two-batch hold
 ~~~~~~~~~~~~~~
@@ -242,9 +284,10 @@ A half of a partition holds one batch, so a record of batch o + 2 must not
 reach a partition before the half of batch o has been closed. The hold above
 keeps records of o + 2 and later in the lanes. Early TLAST can make batches
 one beat long. The input stage takes a beat only while it belongs to the
-oldest open batch or one of the next three (Close tokens), so the batches in
-the top span four numbers at most and the modulo-256 difference is never
-ambiguous.
+oldest open batch or one of the next seven (Close tokens), so the batches in
+the top span eight numbers at most and the modulo-256 difference is never
+ambiguous. The lane buffers' hold tests compare the low four bits of the
+batch numbers, which tell sixteen numbers apart.
 
 Drain hold
 ~~~~~~~~~~
@@ -268,8 +311,8 @@ cautious.
 Without this hold, records of batch b + 2 could reach the head of a
 partition's queue while their half still drained batch b, and the records of
 b + 1 behind them waited too (see Throughput). With it, records of b + 2 wait
-in the lanes, where they hold back only later records of the same lane, and
-no record waits for its half in the allocator. An assertion in the top's RTL
+in their shard's queues in the lanes, where they hold back only later records
+of the same shard, and no record waits for its half in the allocator. An assertion in the top's RTL
 fails any run in which a record at the head of a partition's queue waits for
 its half.
 
@@ -287,16 +330,16 @@ Close tokens
 Each partition takes its own close token of each batch. For every batch in
 the top and every shard the ranker counts the records that have left the
 hash pipeline and have not been granted, and it flags a batch once its last
-beat has left the pipeline. The counts are kept by batch number modulo four,
-because the input stage holds ``s_axis_tready`` low while the beat that it
-would take next could belong to the fourth batch after the oldest open one
-or later. Entries and grants are counted a cycle after they happen, the flag
+beat has left the pipeline. The counts are kept by batch number modulo
+eight, because the input stage holds ``s_axis_tready`` low while the beat
+that it would take next could belong to the eighth batch after the oldest
+open one or later. Entries and grants are counted a cycle after they happen, the flag
 with the entries, so a count is never below the records that it stands for.
 
 A partition's token of the oldest open batch is due once the batch is
 flagged and its count in the partition's shard is zero, so no record of the
 batch for that partition remains in the lanes or the pipeline. The token
-carries the batch number modulo 4 and the table of the batch's last beat,
+carries the batch number modulo 4 and the batch's table,
 and goes to the partition as soon as the partition has a credit and has
 drained the batch two before (Drain hold). A partition with no record in the
 batch takes its token once the last beat has left the pipeline. A close
@@ -355,14 +398,18 @@ queue, the credits run out, records wait in the lane buffers and
 ``s_axis_tready`` is eventually deasserted.
 
 The input stage deasserts ``s_axis_tready`` while any lane buffer has fewer
-than six free entries, because up to six records of a lane can still be
-written after the occupancy is sampled (the one written at the end of that
+than five free pages, because up to six records of a lane can still be
+written after the free pages are counted (the one written at the end of that
 cycle, the four in T0 to T3 and the beat accepted at the edge at which the
-registered ready falls). It also deasserts it while the beat that it would
-take next could belong to the fourth batch after the oldest open one or
-later (Close tokens): the count of batches ends at the pin register and the
-beat taken in this cycle each add one, since either may end a batch. With
-full batches this never binds, because the lanes hold about two batches.
+registered ready falls), and six records need five new pages at most: three
+in one shard and one in each other shard, each shard's last page full. A lane
+of one shard therefore holds at least 54 records in its register file before
+ready falls. The input stage also deasserts ``s_axis_tready`` while the beat
+that it would take next could belong to the eighth batch after the oldest
+open one or later (Close tokens): the count of batches ends at the pin
+register and the beat taken in this cycle each add one, since either may end
+a batch. With full batches this never binds, because the lanes hold about two
+batches.
 
 Slot allocation
 ---------------
@@ -620,8 +667,9 @@ cycles a batch for every balanced order rests on three parts:
   later.
 * Hold: the records of batch b + 2 reach the allocator at the earliest nine
   cycles after the half of b is free in their own partition. Until then they
-  wait in the lanes, which hold 64 records each, and they then come at up to
-  four a cycle. A partition's token of b goes once its own records of b have
+  wait in their shard's queues in the lanes, which hold 54 records or more
+  each, while the records of the other shards pass them, and they then come
+  at up to four a cycle. A partition's token of b goes once its own records of b have
   been granted and the last beat of b has left the hash pipeline, so its
   drain of b does not wait for the other partitions.
 
@@ -652,24 +700,42 @@ stopped for 300 cycles and six batches queued, the partitions fall two
 batches behind the lanes, and the top's assertion shows that no record
 reaches a half that still drains.
 
-The ``worst_order`` run ends with a continuous stream of 24 balanced batches
-whose stacks come in runs of eight beats (beats 8k to 8k + 7 carry all 64
-records of stack k), each stack with the worst drain's sub-buckets, one of 49
-records and fifteen of one. Each partition then takes the records of a batch
-at four a cycle over 16 cycles, and the lanes hold a backlog of up to four
-records each that the input never lets them clear, because eight records
-arrive a cycle and the ranker grants four of the heads' stack and four of the
-new records' stack. Partition 0's token of batch b goes three cycles after b's last beat
-has left the hash pipeline, and its drain of b (22 slots) reaches the ranker
-about 30 cycles later, when b + 2's first stack 0 records have just arrived:
-the hold keeps them in the lanes for three to seven cycles of each batch, and
-no record of another stack waits (run q1, a probe of the top testbench).
-That wait joins the backlog without growing it, because each partition's
-token is timed by its own records and the batch's last beat, not by the
-backlog. Partition 3's records of b are granted up to about eight cycles
-after the last beat, and b + 2's stack 3 records come 24 cycles after stack
-0's. The run measures 32.00 cycles a batch with ``s_axis_tready`` never low
-(``bench_batch_cycles_stack_runs``, at most 32.0, run r9).
+The ``worst_order`` run ends with three continuous streams of 24 balanced
+batches whose stacks come in runs of eight beats (beats 8r to 8r + 7 carry
+all 64 records of one stack), each stack with the worst drain's sub-buckets,
+one of 49 records and fifteen of one: the stacks in ascending order, then in
+the reverse order in every other pair of batches, so that the last stack of
+batch b is the first of batch b + 2, and then in an order drawn for each
+batch. During a stack's run eight of its records arrive a cycle and its
+partition takes four, so the lanes keep half of the run's records in that
+shard's queues, and the lanes offer them as heads during the next runs,
+beside the new records of the next stack, which take the other grants.
+
+A partition's records of batch b + 2 can arrive before its drain of b is
+done. At worst its stack is the last of b and the first of b + 2, whose runs
+start 40 cycles apart, while the partition's token of b waits for its
+records of b and for b's last beat, and its drain (22 slots) reaches the
+ranker 30 to 35 cycles after the token. The records of b + 2 then wait in
+their own shard's queues, up to eight in each lane, the records of every
+other shard pass them, and once the drain hold lets them go the lanes offer
+them at up to four a cycle while the next stack's records arrive. The run
+measures 32.00 cycles a batch in the ascending order
+(``bench_batch_cycles_stack_runs``) and in the slower of the other two
+(``bench_batch_cycles_stack_orders``), both at most 32.0, with
+``s_axis_tready`` never low, at 1.000, 0.952 and 0.869 ns (run q2). With one
+queue for each lane instead (release 1.5) the held records blocked every
+later record of their lanes, and the second and third streams ran at 47.87
+and 41.67 cycles a batch.
+
+A probe of the top testbench (run q2) ran 690 such streams, each of 24
+batches: at each of the three clock periods, for each of ten random seeds,
+the ascending order, the order reversed in every other pair of batches, the
+order rotated by one stack a batch, and 20 orders drawn at random, with the
+worst drain's sub-buckets for eight seeds and sub-buckets drawn uniformly
+for two. Every stream ran at 32.00 cycles a batch. In two of them
+``s_axis_tready`` fell for one and two cycles, which the rate absorbed. The
+probe is not a proof: no order has been shown to take longer than 32 cycles
+a batch, and none has been shown impossible.
 
 The sustained rate for hashed
 keys is measured by the workload run of the top testbench
@@ -773,7 +839,7 @@ Memories
      - 8
      - top
      - 8.36 x 28.0
-     - lane buffer, two batches of 32 records
+     - lane buffer, four shard queues in 32 pages of two words
    * - ``fakeregfile_32x46``
      - 8 per partition, 32 in all
      - partition
@@ -1104,12 +1170,13 @@ flip-flops of run p1 need 14 chains, so ``PART_SCAN_CHAINS`` is 14, and the
 chains are stitched 577 flip-flops each. Each chain's ports stand on the
 partition's north edge over the column of flip-flops that it runs through.
 
-The top has ``TOP_OWN_SCAN_CHAINS`` = 15 chains of its own, 14 in ``clk`` and
-one in ``ring_clk``. The 14 ``clk`` chains have room for 8,400 flip-flops
-against the 7,029 of run t1 (salts, input register, hash pipelines, lane
-heads, ranker, X1 and X2). They are stitched in bands that run east and back,
-so that every chain starts and ends beside its scan pins on the west edge.
-``TOP_SCAN_CHAINS`` is 4 x 14 + 15 = 71, numbered as follows.
+The top has ``TOP_OWN_SCAN_CHAINS`` = 25 chains of its own, 24 in ``clk`` and
+one in ``ring_clk``. The 24 ``clk`` chains have room for 14,400 flip-flops
+against the 13,050 of run d10 (salts, input register, hash pipelines, lane
+buffers' shard queues, ranker, X1 and X2). They are stitched in bands that
+run east and back, so that every chain starts and ends beside its scan pins
+on the west edge. ``TOP_SCAN_CHAINS`` is 4 x 14 + 25 = 81, numbered as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -1119,9 +1186,9 @@ so that every chain starts and ends beside its scan pins on the west edge.
      - Flip-flops
    * - 14k + j (k = 0 to 3, j = 0 to 13)
      - chain j of partition k, 0 to 55
-   * - 56 to 69
+   * - 56 to 79
      - the top's ``clk`` flip-flops
-   * - 70
+   * - 80
      - the ring node's ``ring_clk`` flip-flops
 
 Timing budgets
@@ -1290,27 +1357,24 @@ the same in both revisions.
      - The compare of entry 3 with lane 0 matters only if entry 3 is a fresh
        key in lane 0. The sorter puts valid entries first, so entry 0 is a
        valid fresh key whenever entry 3 is, and entry 3's lane is at least 1.
-     - reasoning, and a monitor over the twelve top runs that never met the
-       case; no proof
-   * - top 19, ``u_buffer6.u_ram.write_enable`` stuck at 1
-     - A write with nothing to store writes the free word at the write
-       pointer, which is written again before it is read unless the register
-       file holds 64 words. It never does, because the room limit (58 records
-       and 6 in flight) caps the lane at 64 and a lane with records in the
-       register file always holds at least two in its front queue and read.
-     - reasoning from the occupancy bound, and a monitor that saw at most 61
-       words; no proof
-   * - top 98, ``u_part3.u_alloc.is_record[0]`` stuck at 1 in ``row_mate``
+     - reasoning, and a monitor over the twelve top runs of an earlier
+       release that never met the case; no proof
+   * - top 101, ``u_part3.u_alloc.is_record[0]`` stuck at 1 in ``row_mate``
      - The term matters only when head 0 of the allocator is a close token,
        and the records behind a close are then held, so no store or pass
        changes.
      - a SAT miter over all states and inputs for places 1 to 3, run once
        outside the project's checks
 
-Top mutant 109 of the same draw, ``u_input.t3_valid`` stuck at 0 in
-``t3_valid & t3_eligible[new_shard[lane]]`` (the new records' requests),
-survives both testbenches as well, but the ports can show it: every record
-then goes through its lane buffer before it is granted, which changes no
-output beat and lowers the rate. The testbenches judge the rate only through
-their figures, which sign-off's goals read for the design and not for its
-mutants.
+Top mutant 19 of the same draw, ``u_buffer6.u_ram.write_enable`` stuck at 1,
+survives both testbenches as well, although the ports could show it. A write with
+nothing to store writes a word that no list holds: the free word at the tail
+of the shard that T3's key names, or the first word of the lowest free page,
+and a word is written again whenever a record is committed to it. Only with
+no page free does the address fall on page 0, which a list may hold. The
+room limit keeps five pages free while ``s_axis_tready`` is high, and the six
+records in flight when it falls take all five only if three fall in one shard
+and one in each other, with every shard's last page full. A monitor of the
+lanes' free pages over the twelve top runs (run q2's probe build) saw one
+free page at least, in ``full_queue`` and ``tail_in_buffer``; no run reaches
+a lane with none, and the top testbench is the locked one.

@@ -565,6 +565,26 @@ column its routing markers.
      - 0
      - 39,293 (39,671 ECO, 39,451 fast)
      - :doc:`r9_release`
+   * - d10
+     - top
+     - routed and signed off, commit 7eed859 (shard queues, first form)
+     - +33.3 (flow)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 56,395 synthesized; sign-off's size check failed (56,380 against 51,000)
+     - :doc:`d10_top_queues`
+   * - d10
+     - top
+     - routed, sign-off up to its mutants, commit 827c913; ECO and metal fix
+     - +25.7 (flow); +6.6 ECO, +6.5 metal, at 0.952 ns (flow)
+     - 0
+     - +5.1 (+9.9, +9.8)
+     - 0
+     - 0
+     - 50,291 synthesized
+     - :doc:`d10_top_queues`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.
