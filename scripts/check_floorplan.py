@@ -658,7 +658,11 @@ def package_parameters(path):
 
 
 def evaluate(expression, values):
-    tree = ast.parse(expression.strip(), mode="eval")
+    # SystemVerilog's $clog2 is read as a call of clog2, the bits that count to its argument
+    try:
+        tree = ast.parse(expression.strip().replace("$clog2(", "clog2("), mode="eval")
+    except SyntaxError:
+        raise CheckError("cannot evaluate %s" % expression.strip())
 
     def walk(node):
         if isinstance(node, ast.Expression):
@@ -667,6 +671,12 @@ def evaluate(expression, values):
             return node.value
         if isinstance(node, ast.Name) and node.id in values:
             return values[node.id]
+        if (isinstance(node, ast.Call) and isinstance(node.func, ast.Name) and node.func.id == "clog2"
+                and len(node.args) == 1 and not node.keywords):
+            argument = walk(node.args[0])
+            if argument < 1:
+                raise CheckError("cannot evaluate %s" % expression.strip())
+            return (argument - 1).bit_length()
         if isinstance(node, ast.BinOp) and isinstance(node.op, (ast.Add, ast.Sub, ast.Mult)):
             left, right = walk(node.left), walk(node.right)
             return {ast.Add: left + right, ast.Sub: left - right, ast.Mult: left * right}[type(node.op)]

@@ -437,3 +437,20 @@ def test_cell_without_lef_fails_loudly(tmp_path):
     result, failed = run_check(tmp_path, "partition", text)
     assert result.returncode == 1
     assert "cannot run: no LEF for MYSTERYx1_ASAP7_75t_R" in result.stdout
+
+
+def test_package_reads_clog2():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_floorplan
+    values = {"OPEN_BATCHES": 8}
+    assert check_floorplan.evaluate("$clog2(OPEN_BATCHES)", values) == 3
+    assert check_floorplan.evaluate("$clog2(9)", values) == 4
+    assert check_floorplan.evaluate("$clog2(1)", values) == 0
+
+
+def test_package_unreadable_expression_fails():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_floorplan
+    for expression in ("$clog2(", "$clog2(0)", "OPEN_BATCHES / 2", "$bits(x)"):
+        with pytest.raises(check_floorplan.CheckError):
+            check_floorplan.evaluate(expression, {"OPEN_BATCHES": 8})
