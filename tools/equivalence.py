@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -28,6 +29,10 @@ def parse_arguments():
                         help="with --reference-netlist: Verilog that defines each --blackbox module, for its ports")
     parser.add_argument("--wall", type=int, default=900, help="budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--x-only", action="append", default=[],
+                        help="a signal, as a glob, that may hold the only x of the reference; with it the job "
+                             "takes an x of the reference as any value (golden_x: dont_care), and fails if "
+                             "gatesyn ref reports an x in any other signal")
     parser.add_argument("--ref-command", default="gatesyn ref")
     parser.add_argument("--check-command", default="eqcheck --config")
     return parser.parse_args()
@@ -105,9 +110,24 @@ def rtl_reference(arguments, work, inputs, outputs, libs):
     if run(command + sources, work, os.path.join(outputs, "ref.log")) != 0:
         print(open(os.path.join(outputs, "ref.log")).read()[-3000:])
         sys.exit("equivalence: the reference could not be written")
-    findings = [line.split()[0] for line in open(os.path.join(inputs, "ref.findings")) if line.strip()]
+    lines = [line.split() for line in open(os.path.join(inputs, "ref.findings")) if line.strip()]
+    findings = [line[0] for line in lines]
     loose = sorted({kind for kind in findings if kind in LOOSE_FINDINGS})
-    if loose:
+    golden_x = "free"
+    if arguments.x_only:
+        # an x finding names a signal, or says what made it in a module ('x Index in M', 'x Const in M')
+        signals = [line[1] for line in lines if line[0] == "x" and not (len(line) == 4 and line[2] == "in")]
+        others = [line[0] for line in lines if line[0] in LOOSE_FINDINGS and line[0] != "x"]
+        outside = [name for name in signals if not any(fnmatch.fnmatchcase(name, glob) for glob in arguments.x_only)]
+        if outside or others:
+            sys.exit("equivalence: the reference holds x or loose logic outside " + ", ".join(arguments.x_only)
+                     + ": " + ", ".join(outside + others))
+        if not signals:
+            sys.exit("equivalence: --x-only names signals, but the reference holds no x in any signal")
+        golden_x = "dont_care"
+        print(f"equivalence: the reference holds x in {', '.join(signals)} alone (in/ref.findings), and an x of "
+              "the reference may be any value that serves")
+    elif loose:
         print(f"equivalence: the reference holds {', '.join(loose)} (in/ref.findings), and the netlist must still agree "
               "whatever an x of the reference holds")
 
@@ -117,7 +137,7 @@ def rtl_reference(arguments, work, inputs, outputs, libs):
         candidate.write(without_ports(text, arguments.top, arguments.remove_port))
 
     designs = [["in/ref.v", "in/ref.v.boxes"], ["in/net.v", "in/ref.v.boxes"]]
-    return designs, ["mode: replace", "golden_x: free", "coarse_cells: true"]
+    return designs, ["mode: replace", f"golden_x: {golden_x}", "coarse_cells: true"]
 
 
 # Both netlists hold the same registers under the same names, so they are paired one to one from the
