@@ -10,7 +10,11 @@ PART_EQUIV_OPTIONS := --clock clk --constant scan_en=0 --remove-port scan_out
 
 # the top around its partitions, which are compared at their pins
 TOP_EQUIV_LIBS = $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS)
-TOP_EQUIV_OPTIONS := --clock clk --clock ring_clk --constant scan_en=0 --blackbox $(PART)
+# The lane buffers' head record reads a front queue by a two-bit pointer over three entries, and the RTL
+# gives x at the fourth, which no state reaches: each pointer is reset to 0 and steps 0, 1, 2, 0. The
+# proof takes that x, the only one of the top's RTL, as any value.
+TOP_EQUIV_OPTIONS := --clock clk --clock ring_clk --constant scan_en=0 --blackbox $(PART) \
+  --x-only 'u_buffer*.head_record'
 
 .PHONY: equiv-partition-place equiv-partition-final equiv-top-synth
 
