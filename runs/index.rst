@@ -585,6 +585,26 @@ column its routing markers.
      - 0
      - 50,291 synthesized
      - :doc:`d10_top_queues`
+   * - r12
+     - partition
+     - release 1.6, whole sign-off, four revisions
+     - +2.7 (+2.1 ECO; +5.5 fast, at 0.869 ns; metal not finished when this row was written)
+     - 0
+     - +8.1 (+8.1; +7.2; metal not finished)
+     - 0
+     - 0
+     - 36,028 (36,029 fast)
+     - :doc:`r12_release`
+   * - r12
+     - top
+     - release 1.6, whole sign-off, four revisions
+     - +26.2 (+7.1 ECO, at 0.952 ns; metal and fast not finished when this row was written)
+     - 0
+     - +5.1 (+9.6; metal and fast not finished)
+     - 0
+     - 0
+     - 61,476 (62,064 ECO)
+     - :doc:`r12_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock
 tree databases, so its figures are estimates for the top alone.

@@ -46,47 +46,49 @@ ddu_partition-metal,excepted_endpoints,28
 ddu_partition-metal,exceptions,6
 ddu_partition-metal,hold_slack_ns,0.005062
 ddu_partition-metal,period_ns,0.952
-ddu_partition-metal,power_mw,59.1888
-ddu_partition-metal,setup_slack_ns,0.002661
+ddu_partition-metal,power_mw,59.1889
+ddu_partition-metal,setup_slack_ns,0.002662
 ddu_partition-metal,synth_cells,30630
 ddu_partition-metal,timed_endpoints,34258
-ddu_partition-metal,wire_length_um,261291
+ddu_partition-metal,wire_length_um,261292
 ddu_top-base,bench_batch_cycles,32
 ddu_top-base,bench_batch_cycles_conflict_worst,32
 ddu_top-base,bench_batch_cycles_pairs_order,32
+ddu_top-base,bench_batch_cycles_stack_orders,32
 ddu_top-base,bench_batch_cycles_stack_runs,32
 ddu_top-base,bench_batch_cycles_worst_order,32
-ddu_top-base,cell_area_um2,6131.52
+ddu_top-base,cell_area_um2,9704.9
 ddu_top-base,core_area_um2,148730
 ddu_top-base,die_area_um2,150456
-ddu_top-base,excepted_endpoints,511
+ddu_top-base,excepted_endpoints,531
 ddu_top-base,exceptions,17
-ddu_top-base,hold_slack_ns,0.005204
+ddu_top-base,hold_slack_ns,0.005118
 ddu_top-base,max_delays_ns,16
 ddu_top-base,period_ns,1
-ddu_top-base,power_mw,292.058
-ddu_top-base,setup_slack_ns,0.048956
-ddu_top-base,synth_cells,28984
-ddu_top-base,timed_endpoints,35085
-ddu_top-base,wire_length_um,536097
+ddu_top-base,power_mw,296.963
+ddu_top-base,setup_slack_ns,0.02623
+ddu_top-base,synth_cells,50287
+ddu_top-base,timed_endpoints,54445
+ddu_top-base,wire_length_um,641719
 ddu_top-eco,bench_batch_cycles,32
 ddu_top-eco,bench_batch_cycles_conflict_worst,32
 ddu_top-eco,bench_batch_cycles_pairs_order,32
+ddu_top-eco,bench_batch_cycles_stack_orders,32
 ddu_top-eco,bench_batch_cycles_stack_runs,32
 ddu_top-eco,bench_batch_cycles_worst_order,32
-ddu_top-eco,cell_area_um2,6159.76
+ddu_top-eco,cell_area_um2,9748.23
 ddu_top-eco,core_area_um2,148730
 ddu_top-eco,die_area_um2,150456
-ddu_top-eco,excepted_endpoints,511
+ddu_top-eco,excepted_endpoints,531
 ddu_top-eco,exceptions,17
-ddu_top-eco,hold_slack_ns,0.009998
+ddu_top-eco,hold_slack_ns,0.009553
 ddu_top-eco,max_delays_ns,15.952
 ddu_top-eco,period_ns,0.952
-ddu_top-eco,power_mw,304.229
-ddu_top-eco,setup_slack_ns,0.006606
-ddu_top-eco,synth_cells,28984
-ddu_top-eco,timed_endpoints,35085
-ddu_top-eco,wire_length_um,536305
+ddu_top-eco,power_mw,309.376
+ddu_top-eco,setup_slack_ns,0.007057
+ddu_top-eco,synth_cells,50287
+ddu_top-eco,timed_endpoints,54445
+ddu_top-eco,wire_length_um,641998
 ddu_top-fast,bench_batch_cycles,32
 ddu_top-fast,bench_batch_cycles_conflict_worst,32
 ddu_top-fast,bench_batch_cycles_pairs_order,32
