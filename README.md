@@ -13,7 +13,7 @@ and 40 register-file macros.
 
 ## Releases
 
-Release 1.6 describes commit 05ed5ab. It mends a fault of the top's lane
+Release 1.6 describes commit f03f9f5. It mends a fault of the top's lane
 buffers found at the top's ports on release 1.5 (design review, H19), and
 changes the top alone:
 
@@ -236,7 +236,7 @@ place it fails that goal as well (47.79 cycles a batch against 32).
 | 1.3 | 5b80579 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
 | 1.4 | 0308057 | 56b2c6d0839f... | d721ba41c534... | as 1.1, with `period_ns` at most 0.869 in the speed grade's own configurations |
 | 1.5 | 6e649b2 | bb24bbc98505... | d721ba41c534... | as 1.4, and `bench_batch_cycles_stack_runs` at most 32 |
-| 1.6 | 05ed5ab | 52bf124d286a... | d721ba41c534... | as 1.5, and `bench_batch_cycles_stack_orders` at most 32 |
+| 1.6 | f03f9f5 | 52bf124d286a... | d721ba41c534... | as 1.5, and `bench_batch_cycles_stack_orders` at most 32 |
 
 The digests are those of `signoff/ddu_top.limits.toml` and
 `signoff/ddu_partition.limits.toml` at each commit.
