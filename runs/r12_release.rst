@@ -115,8 +115,20 @@ In two tracks, 20:26 on:
      - passed
    * - ``signoff-top-metal``, first run (21:03)
      - stopped at 21:38: it had started before ``signoff-partition-metal`` ended, so its ``power`` and ``ir`` checks found no report of the partition's metal revision and failed (a fault of the two tracks, not of the design); run again after it
-   * - ``signoff-top-metal`` again, the metal revision's checks, ``signoff-top-fast`` and the speed grade's checks
+   * - ``equiv-partition-fast``, ``signoff-partition-metal``
+     - passed; SIGNOFF PASS (21:20 to 21:41)
+   * - ``check-netlists``
+     - passed: all four netlists equal to ``flow/netlists.sha256``
+   * - ``signoff-top-metal``, second run (21:42)
+     - killed at 21:46 by the kernel's out-of-memory killer, beside ``signoff-top-fast`` (the run was marked to go first); no third run fitted in the session
+   * - ``check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top``, ``check-spares-metal``, ``check-scan-partition-metal check-scan-top-metal``, ``check-floorplan-partition-metal check-floorplan-top-metal``, ``metal-records``
+     - passed (21:55 to 21:57); the top's fix changed the wiring of 77 of 65,954 nets, all with changed pins, and put the forced flag on ``spare_01_dff_0``
+   * - ``check-flat-timing-metal``
+     - not run: it reads the top's metal sign-off
+   * - ``signoff-top-fast`` (21:38)
      - running when this record was written
+   * - ``equiv-top-fast``, ``check-flat-timing-fast``, ``check-scan-fast``, ``check-floorplan-fast``, ``check-spares-fast``
+     - not run when this record was written
 
 
 Equivalence of the top
@@ -144,10 +156,15 @@ Sign-off
    SIGNOFF PASS ddu_partition-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ddu_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS ddu_partition-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ddu_partition-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+
+The top's metal revision has no sign-off run that ended (above).
 
 Setup at SS and hold at FF, by sign-off (ps): partition base +2.7 and +8.1,
-ECO +2.1 and +8.1, speed grade +5.5 and +7.2 (the partition's figures of run
-r9, its layouts being the same); top base +26.2 and +5.1, ECO +7.1 and +9.6.
+ECO +2.1 and +8.1, metal +2.7 and +5.1, speed grade +5.5 and +7.2 (the
+partition's figures of run r9, its layouts being the same: the ECO database is
+the same byte for byte); top base +26.2 and +5.1, ECO +7.1 and +9.6.
 The top has 50,145 cells of its own by sign-off's count (at most 51,000), 61,476
 placed with the taps and buffers; its mutants: 28 of 30 and 19 of 20 caught,
 survivors 11, 19 and 101. Top power 297.0 mW (base) and 309.4 mW (ECO); static

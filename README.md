@@ -251,22 +251,22 @@ at SS and hold at FF unless a row says otherwise. The speed grade is timed at
 |---|---|---|---|
 | Sign-off, partition, 1.000 GHz | SIGNOFF PASS | PASS: setup +2.7 ps, hold +8.1 ps | run r12 |
 | Sign-off, partition, 1.050 GHz | SIGNOFF PASS | PASS: setup +2.1 ps, hold +8.1 ps | run r12 |
-| Sign-off, partition, metal fix | SIGNOFF PASS | not finished in run r12 when this was written | run r12 |
+| Sign-off, partition, metal fix | SIGNOFF PASS | PASS: setup +2.7 ps, hold +5.1 ps | run r12 |
 | Sign-off, partition, 1.150 GHz | SIGNOFF PASS | PASS: setup +5.5 ps, hold +7.2 ps | run r12 |
 | Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +26.2 ps, hold +5.1 ps | run r12 |
 | Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +7.1 ps, hold +9.6 ps | run r12 |
-| Sign-off, top, metal fix | SIGNOFF PASS | not finished in run r12 when this was written | run r12 |
+| Sign-off, top, metal fix | SIGNOFF PASS | not signed off: no run of it ended in run r12 (its first run found no sign-off report of the partition's metal revision, its second was killed for memory); the fix's own figures: setup +6.5 ps, hold +9.8 ps at 0.952 ns, no pin over the slew limit | run r12, `eco/ddu_top/metal.txt` |
 | Sign-off, top, 1.150 GHz | SIGNOFF PASS | not finished in run r12 when this was written | run r12 |
 | Flat timing, all five levels, 1.000 GHz | no negative slack | setup +25.7 ps (in the top), hold +5.1 ps (in the top) | `check-flat-timing` |
 | Flat timing, all five levels, 1.050 GHz | no negative slack | setup +3.8 ps (inside a partition), hold +8.1 ps (inside a partition) | `check-flat-timing-eco` |
-| Flat timing, all five levels, metal fix | no negative slack | not run yet | `check-flat-timing-metal` |
+| Flat timing, all five levels, metal fix | no negative slack | not run: it reads the top's metal sign-off, which did not end | `check-flat-timing-metal` |
 | Flat timing, all five levels, 1.150 GHz | no negative slack | not run yet | `check-flat-timing-fast` |
 | SLVT | at most 25% of each level's cells | base and ECO under 1%; speed grade 13.0% of the partition placed (15.9% routed) and 15.8% of the top | `check-floorplan-*`, `eco/*/summary.txt` |
 | Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 96 (0.27%), top 715 (1.16%, 588 of them added buffers); no spare changed | `eco/`, `check-spares-eco` |
-| Metal fix | no cell added, removed, moved or resized | none at either level; 109 gates on spares in the partition and 126 in the top | `check-metal-*`, sign-off `frozen` |
-| Metal fix, rerouting | only the touched nets | 190 and 213 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
+| Metal fix | no cell added, removed, moved or resized | none at either level (`check-metal-*`; the top's sign-off `frozen` did not run to its end); 109 gates on spares in the partition and 126 in the top | `check-metal-*`, sign-off `frozen` |
+| Metal fix, rerouting | only the touched nets | 190 and 203 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
 | Full scan of every revision | every flop on a chain but the synchronizer stages and free spares | base, metal and speed grade pass at both levels; the metal fix stitched its 10 and 9 flops into chains | `check-scan-*` |
-| Synthesized netlists | base and metal revision: the partition's as in releases 1.3 to 1.5, the top's as synthesized from commit 827c913 | not run yet | `check-netlists` |
+| Synthesized netlists | base and metal revision: the partition's as in releases 1.3 to 1.5, the top's as synthesized from commit 827c913 | equal at both levels | `check-netlists` |
 | Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | partition: proved in every revision; top: sign-off's `equiv` passed in every revision and the ECO netlist is proved equal to the base's routed netlist, but eqcheck did not decide the top's ECO and metal netlists against the RTL (exit 2, no relation found), so `equiv-top-eco` and `equiv-top-metal` fail; the speed grade's synthesized netlist not run yet | `equiv-*`, sign-off `equiv` and `rtl` |
 | Spare cells | about 1% of each level's cells | partition 396 (18 groups, 1.1%), top 513 (19 groups, 1.3%, with six AND2x2 and OR2x2 and three INVx1 a group), scan flops among them | `check-spares-*` |
 | Spare cells kept | every spare of the base's map in each revision with its cell, place and orientation, and with its ties unless the metal fix uses it | kept in all revisions at both levels | `check-spares-*` |
@@ -289,11 +289,11 @@ from run r12:
 |---|---|---|---|---|
 | partition, base | -2.1 | +2.7 | +8.1 | +8.1 |
 | partition, ECO | -2.1 | +2.1 | +8.1 | +8.1 |
-| partition, metal | -1.8 | not yet | +5.0 | not yet |
+| partition, metal | -1.8 | +2.7 | +5.0 | +5.1 |
 | partition, speed grade | -0.2 | +5.5 | +7.2 | +7.2 |
 | top, base | +25.7 | +26.2 | +5.1 | +5.1 |
 | top, ECO | +6.6 | +7.1 | +9.9 | +9.6 |
-| top, metal | +6.5 | not yet | +9.8 | not yet |
+| top, metal | +6.5 | not run to its end | +9.8 | not run to its end |
 | top, speed grade | +12.4 | not yet | +5.0 | not yet |
 
 The partition's layouts repeat those of run r9 (the same ECO database, byte for
@@ -302,18 +302,18 @@ in the flow, a pessimism of the router's timer on the port paths
 (`tools/README.rst`). The metal fix starts from the ECO round's own figures
 (H12).
 
-The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r9:
+The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r12:
 
 | Metal fix | Partition | Top |
 |---|---|---|
 | gates on spare cells | 109 | 126 |
-| spares used | INV 9, NAND2 10, NOR2 8, AND2 36, OR2 19, AOI21 10, OAI21 7, SDFH 10 | INV 16, NAND2 15, NOR2 6, AND2 27, OR2 40, AOI21 4, OAI21 4, AO22 4, XOR2 1, SDFH 9 |
+| spares used | INV 9, NAND2 10, NOR2 8, AND2 36, OR2 19, AOI21 10, OAI21 7, SDFH 10 | INV 16, NAND2 15, NOR2 6, AND2 28, OR2 39, AOI21 4, OAI21 4, AO22 4, XOR2 1, SDFH 9 |
 | flops stitched into a scan chain | 10 | 9 |
-| nets touched and routed again | 190 | 213 |
+| nets touched and routed again | 190 | 203 |
 | tie nets left with their tie cell alone | 0 | 0 |
-| untouched nets whose wiring changed | 0 of 36,285 | 0 of 43,469 |
+| untouched nets whose wiring changed | 0 of 36,285 | 0 of 65,954 |
 | layers changed | M1 to M5 | M1 to M7 |
-| setup at SS, sign-off, ECO and metal | +2.1 ps, +2.7 ps | +6.6 ps, +4.5 ps |
+| setup at SS, sign-off, ECO and metal | +2.1 ps, +2.7 ps | +7.1 ps, not run to its end |
 | pins over the slew limit | 0 | 0 |
 
 The speed grade met 0.869 ns at the first attempt after the paths were read
@@ -328,7 +328,7 @@ figure through a register file is an estimate.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty. Run r12 gave SIGNOFF PASS for the base and ECO revisions of both levels and for the partition's speed grade; the other three runs were still going when this was written.
+`signoff/pending` is empty. Run r12 gave SIGNOFF PASS for the base, ECO and metal revisions of the partition, the base and ECO revisions of the top and the partition's speed grade. The top's speed grade was still being signed off when this was written, and the top's metal revision has no sign-off run that ended: its first run read no sign-off report of the partition's metal revision, which ran beside it and had not ended, and its second was killed for memory beside the speed grade's.
 
 These are open:
 
@@ -346,17 +346,12 @@ These are open:
 
 These stand as known weaknesses:
 
-- The top's metal revision loses setup against the ECO revision at
-  sign-off, on paths that the fix does not touch: +6.6 ps to +4.5 ps in run
-  r9, on the counters' carry chain (`u_regs.counters[0]` to `[31]`), which
-  was not traced. Run r6's loss, +2.2 ps to
-  +0.6 ps on the crossbar's paths to the port registers, was traced to the
-  fix's new wires on M6 and M7 beside three trunk nets of the crossbar's
-  clock branch, whose launch clock arrives 1.5 to 1.8 ps later while the
-  port registers' capture clock does not move (run m9,
-  `runs/m9_metal_paths.rst`, from `make report-metal-paths`, on run r6's
-  build). Keeping the new wires off the trunk, or off M6 and M7, cost 2.1 to
-  6.8 ps more in the flow, so the fix's settings are unchanged.
+- The top's metal revision lost setup against the ECO revision at sign-off
+  in run r9 (+6.6 ps to +4.5 ps, on the counters' carry chain, not traced;
+  run r6's loss was traced to the fix's wires beside the crossbar's clock
+  trunk, run m9, `runs/m9_metal_paths.rst`). Run r12 has no sign-off of the
+  top's metal revision to compare; the fix's own report reads +6.6 ps to
+  +6.5 ps on the layout constraints.
 - The metal fix's placement of its patch is annealed from a seed that is a
   setting of each level. The partition uses seed 3: with scan flops as
   spares, seed 1 laid the address decode, terms and mask enable across the
