@@ -588,22 +588,22 @@ column its routing markers.
    * - r12
      - partition
      - release 1.6, whole sign-off, four revisions
-     - +2.7 (+2.1 ECO; +5.5 fast, at 0.869 ns; metal not finished when this row was written)
+     - +2.7 (+2.1 ECO, +2.7 metal, at 0.952 ns; +5.5 fast, at 0.869 ns)
      - 0
-     - +8.1 (+8.1; +7.2; metal not finished)
+     - +8.1 (+8.1, +5.1, +7.2)
      - 0
      - 0
      - 36,028 (36,029 fast)
      - :doc:`r12_release`
    * - r12
      - top
-     - release 1.6, whole sign-off, four revisions
-     - +26.2 (+7.1 ECO, at 0.952 ns; metal and fast not finished when this row was written)
+     - release 1.6, sign-off of three revisions (the metal revision's did not end)
+     - +26.2 (+7.1 ECO, at 0.952 ns; +13.2 fast, at 0.869 ns)
      - 0
-     - +5.1 (+9.6; metal and fast not finished)
+     - +5.1 (+9.6, +5.1)
      - 0
      - 0
-     - 61,476 (62,064 ECO)
+     - 61,476 (62,064 ECO, 62,494 fast)
      - :doc:`r12_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock

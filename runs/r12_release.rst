@@ -126,9 +126,9 @@ In two tracks, 20:26 on:
    * - ``check-flat-timing-metal``
      - not run: it reads the top's metal sign-off
    * - ``signoff-top-fast`` (21:38)
-     - running when this record was written
+     - SIGNOFF PASS (21:38 to 22:18)
    * - ``equiv-top-fast``, ``check-flat-timing-fast``, ``check-scan-fast``, ``check-floorplan-fast``, ``check-spares-fast``
-     - not run when this record was written
+     - passed (22:18 to 22:21); the top's speed grade proved equal to its RTL with the head record's x taken as any value
 
 
 Equivalence of the top
@@ -157,7 +157,7 @@ Sign-off
    SIGNOFF PASS ddu_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS ddu_partition-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ddu_partition-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
+   SIGNOFF PASS ddu_top-fast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The top's metal revision has no sign-off run that ended (above).
 
@@ -169,4 +169,7 @@ The top has 50,145 cells of its own by sign-off's count (at most 51,000), 61,476
 placed with the taps and buffers; its mutants: 28 of 30 and 19 of 20 caught,
 survivors 11, 19 and 101. Top power 297.0 mW (base) and 309.4 mW (ECO); static
 drop 1.05/1.14% (base) and 1.11/1.19% (ECO), VDD/VSS. Flat timing: base setup
-+25.7 ps and hold +5.1 ps, ECO +3.8 ps and +8.1 ps.
++25.7 ps and hold +5.1 ps, ECO +3.8 ps and +8.1 ps, speed grade +6.1 ps and
++5.0 ps. The top's speed grade at 0.869 ns: setup +13.2 ps, hold +5.1 ps,
+50,645 cells of its own (at most 51,000), 62,494 placed, 4.8% SLVT, 336.0 mW,
+static drop 1.11/1.30%.

@@ -92,21 +92,22 @@ ddu_top-eco,wire_length_um,641998
 ddu_top-fast,bench_batch_cycles,32
 ddu_top-fast,bench_batch_cycles_conflict_worst,32
 ddu_top-fast,bench_batch_cycles_pairs_order,32
+ddu_top-fast,bench_batch_cycles_stack_orders,32
 ddu_top-fast,bench_batch_cycles_stack_runs,32
 ddu_top-fast,bench_batch_cycles_worst_order,32
-ddu_top-fast,cell_area_um2,6165.42
+ddu_top-fast,cell_area_um2,9883.2
 ddu_top-fast,core_area_um2,148730
 ddu_top-fast,die_area_um2,150456
-ddu_top-fast,excepted_endpoints,511
+ddu_top-fast,excepted_endpoints,531
 ddu_top-fast,exceptions,17
-ddu_top-fast,hold_slack_ns,0.005061
+ddu_top-fast,hold_slack_ns,0.005085
 ddu_top-fast,max_delays_ns,15.869
 ddu_top-fast,period_ns,0.869
-ddu_top-fast,power_mw,329.534
-ddu_top-fast,setup_slack_ns,0.02563
-ddu_top-fast,synth_cells,29171
-ddu_top-fast,timed_endpoints,35121
-ddu_top-fast,wire_length_um,543431
+ddu_top-fast,power_mw,335.954
+ddu_top-fast,setup_slack_ns,0.01323
+ddu_top-fast,synth_cells,50925
+ddu_top-fast,timed_endpoints,54481
+ddu_top-fast,wire_length_um,649249
 ddu_top-metal,bench_batch_cycles,32
 ddu_top-metal,bench_batch_cycles_conflict_worst,32
 ddu_top-metal,bench_batch_cycles_pairs_order,32

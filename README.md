@@ -256,18 +256,18 @@ at SS and hold at FF unless a row says otherwise. The speed grade is timed at
 | Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +26.2 ps, hold +5.1 ps | run r12 |
 | Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +7.1 ps, hold +9.6 ps | run r12 |
 | Sign-off, top, metal fix | SIGNOFF PASS | not signed off: no run of it ended in run r12 (its first run found no sign-off report of the partition's metal revision, its second was killed for memory); the fix's own figures: setup +6.5 ps, hold +9.8 ps at 0.952 ns, no pin over the slew limit | run r12, `eco/ddu_top/metal.txt` |
-| Sign-off, top, 1.150 GHz | SIGNOFF PASS | not finished in run r12 when this was written | run r12 |
+| Sign-off, top, 1.150 GHz | SIGNOFF PASS | PASS: setup +13.2 ps, hold +5.1 ps | run r12 |
 | Flat timing, all five levels, 1.000 GHz | no negative slack | setup +25.7 ps (in the top), hold +5.1 ps (in the top) | `check-flat-timing` |
 | Flat timing, all five levels, 1.050 GHz | no negative slack | setup +3.8 ps (inside a partition), hold +8.1 ps (inside a partition) | `check-flat-timing-eco` |
 | Flat timing, all five levels, metal fix | no negative slack | not run: it reads the top's metal sign-off, which did not end | `check-flat-timing-metal` |
-| Flat timing, all five levels, 1.150 GHz | no negative slack | not run yet | `check-flat-timing-fast` |
-| SLVT | at most 25% of each level's cells | base and ECO under 1%; speed grade 13.0% of the partition placed (15.9% routed) and 15.8% of the top | `check-floorplan-*`, `eco/*/summary.txt` |
+| Flat timing, all five levels, 1.150 GHz | no negative slack | setup +6.1 ps (inside a partition), hold +5.0 ps (in the top) | `check-flat-timing-fast` |
+| SLVT | at most 25% of each level's cells | base and ECO under 1%; speed grade 13.0% of the partition placed (15.9% routed) and 4.8% of the top | `check-floorplan-*`, `eco/*/summary.txt` |
 | Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 96 (0.27%), top 715 (1.16%, 588 of them added buffers); no spare changed | `eco/`, `check-spares-eco` |
 | Metal fix | no cell added, removed, moved or resized | none at either level (`check-metal-*`; the top's sign-off `frozen` did not run to its end); 109 gates on spares in the partition and 126 in the top | `check-metal-*`, sign-off `frozen` |
 | Metal fix, rerouting | only the touched nets | 190 and 203 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
 | Full scan of every revision | every flop on a chain but the synchronizer stages and free spares | base, metal and speed grade pass at both levels; the metal fix stitched its 10 and 9 flops into chains | `check-scan-*` |
 | Synthesized netlists | base and metal revision: the partition's as in releases 1.3 to 1.5, the top's as synthesized from commit 827c913 | equal at both levels | `check-netlists` |
-| Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | partition: proved in every revision; top: sign-off's `equiv` passed in every revision and the ECO netlist is proved equal to the base's routed netlist, but eqcheck did not decide the top's ECO and metal netlists against the RTL (exit 2, no relation found), so `equiv-top-eco` and `equiv-top-metal` fail; the speed grade's synthesized netlist not run yet | `equiv-*`, sign-off `equiv` and `rtl` |
+| Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | partition: proved in every revision; top: sign-off's `equiv` passed in every revision and the ECO netlist is proved equal to the base's routed netlist, but eqcheck did not decide the top's ECO and metal netlists against the RTL (exit 2, no relation found), so `equiv-top-eco` and `equiv-top-metal` fail; the speed grade's synthesized netlists proved equal to the RTL at both levels (the top's with the head record's x taken as any value) | `equiv-*`, sign-off `equiv` and `rtl` |
 | Spare cells | about 1% of each level's cells | partition 396 (18 groups, 1.1%), top 513 (19 groups, 1.3%, with six AND2x2 and OR2x2 and three INVx1 a group), scan flops among them | `check-spares-*` |
 | Spare cells kept | every spare of the base's map in each revision with its cell, place and orientation, and with its ties unless the metal fix uses it | kept in all revisions at both levels | `check-spares-*` |
 | Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2) in every revision | `check-floorplan-partition`, sign-off `size` |
@@ -279,8 +279,8 @@ at SS and hold at FF unless a row says otherwise. The speed grade is timed at
 | Read-out latency | at most 11 cycles | 9 | partition bench |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 19, in every revision and the speed grade | sign-off `mutants` |
 | Mutants of the new logic | every one caught | 71 of 71: 25 of the candidate slots, the drain hold, the close tokens, the bound on open batches and the shard queues, and 46 of the saturating counters (69 of 71 in the sequence, before two mutants were mended; run again in the same build) | `check-new-mutants` |
-| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO), 0.77/0.67% (speed grade); top 1.05/1.14% (base), 1.11/1.19% (ECO), VDD/VSS | sign-off `ir` |
-| Power (workload) | none | a partition 56.8 mW (base), 59.2 mW (ECO), 64.2 mW (speed grade); the top with its partitions 297.0 (base), 309.4 (ECO), the metal revision and the speed grade not measured yet | sign-off `power` |
+| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal), 0.77/0.67% (speed grade); top 1.05/1.14% (base), 1.11/1.19% (ECO), 1.11/1.30% (speed grade), VDD/VSS | sign-off `ir` |
+| Power (workload) | none | a partition 56.8 mW (base), 59.2 mW (ECO and metal), 64.2 mW (speed grade); the top with its partitions 297.0 (base), 309.4 (ECO) and 336.0 mW (speed grade), the metal revision not measured | sign-off `power` |
 
 Flow against sign-off (design review, H9), setup at SS and hold at FF in ps,
 from run r12:
@@ -294,7 +294,7 @@ from run r12:
 | top, base | +25.7 | +26.2 | +5.1 | +5.1 |
 | top, ECO | +6.6 | +7.1 | +9.9 | +9.6 |
 | top, metal | +6.5 | not run to its end | +9.8 | not run to its end |
-| top, speed grade | +12.4 | not yet | +5.0 | not yet |
+| top, speed grade | +12.4 | +13.2 | +5.0 | +5.1 |
 
 The partition's layouts repeat those of run r9 (the same ECO database, byte for
 byte), and so do its figures. The partition's setup reads 4.2 to 5.7 ps worse
@@ -328,7 +328,7 @@ figure through a register file is an estimate.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty. Run r12 gave SIGNOFF PASS for the base, ECO and metal revisions of the partition, the base and ECO revisions of the top and the partition's speed grade. The top's speed grade was still being signed off when this was written, and the top's metal revision has no sign-off run that ended: its first run read no sign-off report of the partition's metal revision, which ran beside it and had not ended, and its second was killed for memory beside the speed grade's.
+`signoff/pending` is empty. Run r12 gave SIGNOFF PASS for the base, ECO and metal revisions of the partition, the base and ECO revisions of the top and the partition's speed grade. Seven of the eight runs gave SIGNOFF PASS, the top's speed grade among them. The top's metal revision has no sign-off run that ended: its first run read no sign-off report of the partition's metal revision, which ran beside it and had not ended, and its second was killed for memory beside the speed grade's.
 
 These are open:
 
@@ -343,6 +343,12 @@ These are open:
   netlist (`equiv-top-eco-base`). An undecided proof is a failed step.
 - `make handoff` did not run for release 1.6: the release run's last steps
   ended too late in the session for it.
+- `make ci` was not run to its end on the released commit. Its run on
+  7a64799 failed at `equiv-top-synth` (exit 2, undecided), which f03f9f5
+  mends (proved in 29 s), and would have failed `check-floorplan-partition`
+  on `$clog2`, which 8bc7e27 mends; a run on 55e80d3 passed `test-model` and
+  both levels' quick sign-off before it was stopped to free the machine for
+  the release run. pytest passes (168 tests).
 
 These stand as known weaknesses:
 
@@ -428,7 +434,7 @@ These stand as known weaknesses:
   decisions whose mutants a bench fails, and the figures of sign-off's goals
   hold the rest.
 - The top synthesizes to 50,291 cells of its own against sign-off's limit of
-  51,000 (34,000 planned), 50,145 by sign-off's count in run r12, so little room is left for
+  51,000 (34,000 planned): 50,145 by sign-off's count in run r12, and 50,645 in the speed grade, so little room is left for
   logic added to the top.
 - The input stage's bound on open batches counts the beat at the pin
   register and the beat being taken as if each ended a batch, so with
