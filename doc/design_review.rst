@@ -161,8 +161,9 @@ beside sign-off.
      - Batch numbers modulo 4 aliased when early TLAST made short batches, so
        a record four batches on passed the two-batch hold.
      - serious
-     - Fixed. Lane records carry 8-bit batch numbers, and the hold compares
-       them modulo 256.
+     - Fixed. The input stage keeps the batches in the top within eight
+       numbers, and lane records carry the batch number modulo 8, which the
+       hold tests compare (design specification, Two-batch hold).
      - top ``+test=framing`` (one-beat batches while lane 0 lags)
    * - S3
      - A popular ID gave 32 pass-through records per shard, one beat each,

@@ -286,8 +286,8 @@ keeps records of o + 2 and later in the lanes. Early TLAST can make batches
 one beat long. The input stage takes a beat only while it belongs to the
 oldest open batch or one of the next seven (Close tokens), so the batches in
 the top span eight numbers at most and the modulo-256 difference is never
-ambiguous. The lane buffers' hold tests compare the low four bits of the
-batch numbers, which tell sixteen numbers apart.
+ambiguous. The lane buffers' hold tests compare the low three bits of the
+batch numbers, which tell the eight open batches apart.
 
 Drain hold
 ~~~~~~~~~~
