@@ -33,6 +33,10 @@ def parse_arguments():
                         help="a signal, as a glob, that may hold the only x of the reference; with it the job "
                              "takes an x of the reference as any value (golden_x: dont_care), and fails if "
                              "gatesyn ref reports an x in any other signal")
+    parser.add_argument("--reset", action="append", default=[],
+                        help="NAME=0 or NAME=1, with --rtl: an input held so from the start for --reset-cycles "
+                             "ticks; the claim is then made for the states that follow the reset")
+    parser.add_argument("--reset-cycles", type=int, default=1, help="ticks for which each --reset is held")
     parser.add_argument("--ref-command", default="gatesyn ref")
     parser.add_argument("--check-command", default="eqcheck --config")
     return parser.parse_args()
@@ -159,6 +163,10 @@ def netlist_reference(arguments, inputs):
 
 def main():
     arguments = parse_arguments()
+    if arguments.reset and arguments.reference_netlist:
+        sys.exit("equivalence: --reset needs --rtl; netlists of the same registers are compared from the first frame")
+    if arguments.reset_cycles < 1:
+        sys.exit("equivalence: --reset-cycles must be 1 or more")
     for path in [arguments.netlist, arguments.reference_netlist] + arguments.box_source:
         if path and not os.path.isfile(path):
             sys.exit(f"equivalence: {path} is missing")
@@ -186,6 +194,9 @@ def main():
     constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in arguments.constant))
     if constants:
         lines.append(f"constants: {{{constants}}}")
+    resets = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in arguments.reset))
+    if resets:
+        lines += [f"reset: {{{resets}}}", f"reset_cycles: {arguments.reset_cycles}"]
     if len(arguments.clock) > 1 and not arguments.reference_netlist:
         lines.append("control_rule: off")
     lines += [
