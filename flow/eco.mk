@@ -156,7 +156,7 @@ $(TOP_ECO)/final.hold.txt: $(TOP_ECO)/final.odb flow/common/report_timing.tcl
 	CLOCK_PERIOD=$(ECO_PERIOD) $(call report_timing,$<,$@,$(TOP_ECO_FAST_LIBS),$(TOP_SDC),route)
 
 # the ECO netlists against the RTL in capture mode; the routed top, like the partition, has its
-# stitched scan outputs left out of both designs
+# stitched scan outputs left out of both designs, and is proved from both resets (flow/equiv.mk)
 .PHONY: equiv-partition-eco equiv-top-eco
 
 equiv-partition-eco:
@@ -165,7 +165,7 @@ equiv-partition-eco:
 
 equiv-top-eco:
 	$(call equivalence,$(TOP),$(TOP_SYNTH_RTL),$(TOP_ECO)/final.v,$(ECO_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS),$(TOP_ECO)/equiv) \
-	  $(TOP_EQUIV_OPTIONS) --remove-port scan_out
+	  $(TOP_ROUTED_EQUIV_OPTIONS)
 
 # the ECO netlists against the frozen base's routed netlists, register by register
 # Both sides hold the same stitched scan chains, so nothing is held constant and no port is taken

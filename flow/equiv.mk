@@ -15,6 +15,11 @@ TOP_EQUIV_LIBS = $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS)
 # proof takes that x, the only one of the top's RTL, as any value.
 TOP_EQUIV_OPTIONS := --clock clk --clock ring_clk --constant scan_en=0 --blackbox $(PART) \
   --x-only 'u_buffer*.head_record'
+# The routed top's proofs start from both resets and hold for every state that follows them, with
+# the registers that no reset sets taken as any value after it: from any state at all, the proof
+# found no relation between the registers of the routed ECO netlist and the RTL. Its stitched
+# scan outputs are left out of both designs, as at the partition.
+TOP_ROUTED_EQUIV_OPTIONS := $(TOP_EQUIV_OPTIONS) --reset rst_n=0 --reset ring_rst_n=0 --remove-port scan_out
 
 .PHONY: equiv-partition-place equiv-partition-final equiv-top-synth
 

@@ -153,7 +153,7 @@ equiv-partition-metal:
 
 equiv-top-metal:
 	$(call equivalence,$(TOP),$(TOP_METAL_RTL),$(TOP_METAL)/final.v,$(ECO_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS),\
-	  $(TOP_METAL)/equiv) $(TOP_EQUIV_OPTIONS) --remove-port scan_out
+	  $(TOP_METAL)/equiv) $(TOP_ROUTED_EQUIV_OPTIONS)
 
 # every macro, and at the top the partitions, where the timing ECO left them
 check-macros-partition-metal:
