@@ -37,6 +37,10 @@ def parse_arguments():
                         help="NAME=0 or NAME=1, with --rtl: an input held so from the start for --reset-cycles "
                              "ticks; the claim is then made for the states that follow the reset")
     parser.add_argument("--reset-cycles", type=int, default=1, help="ticks for which each --reset is held")
+    parser.add_argument("--reference-name", action="append", default=[],
+                        help="NET=NAME, with --rtl: the reference's net NET takes the name NAME, which must be new "
+                             "to it; for one bit of a bus, NET[i], the register output that drives it takes the "
+                             "name. Names guide the pairing of registers and change no logic. Applied in order.")
     parser.add_argument("--ref-command", default="gatesyn ref")
     parser.add_argument("--check-command", default="eqcheck --config")
     return parser.parse_args()
@@ -96,6 +100,42 @@ def box_declarations(modules, sources):
     return "".join(boxes[module] for module in modules)
 
 
+def identifier(name):
+    """A name as written in the netlist: plain, or escaped up to a blank."""
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def occurrences(text, token):
+    if token.endswith(" "):
+        return [match.start() for match in re.finditer(re.escape(token), text)]
+    return [match.start() for match in re.finditer(r"(?<![\\\w$])%s(?![\w$])" % re.escape(token), text)]
+
+
+def renamed(text, top, net, name):
+    """The reference with NET named NAME, or with the register output NET[i] on a new net NAME."""
+    new = identifier(name)
+    if occurrences(text, new) or occurrences(text, new.rstrip()) or occurrences(text, "\\" + name + " "):
+        sys.exit(f"equivalence: --reference-name {net}={name}: the reference already holds {name}")
+    bit = re.fullmatch(r"(.+)\[(\d+)\]", net)
+    if not bit:
+        token = identifier(net)
+        if not occurrences(text, token):
+            sys.exit(f"equivalence: --reference-name {net}={name}: the reference holds no net {net}")
+        if token.endswith(" "):
+            return text.replace(token, new if new.endswith(" ") else new + " ")
+        return re.sub(r"(?<![\\\w$])%s(?![\w$])" % re.escape(token), new, text)
+    output = ".Q(%s[%s])" % (identifier(bit.group(1)), bit.group(2))
+    if text.count(output) != 1:
+        sys.exit(f"equivalence: --reference-name {net}={name}: {text.count(output)} register outputs drive {net}, "
+                 "not one")
+    header = re.search(r"\bmodule\s+%s\s*\(.*?\);" % re.escape(top), text, re.S)
+    if not header:
+        sys.exit(f"equivalence: the reference has no module {top}")
+    end = text.index("endmodule", header.end())
+    return (text[:header.end()] + f"\n  wire {new};" + text[header.end():end].replace(output, f".Q({new})")
+            + f"  assign {output[3:-1]} = {new};\n" + text[end:])
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -114,6 +154,17 @@ def rtl_reference(arguments, work, inputs, outputs, libs):
     if run(command + sources, work, os.path.join(outputs, "ref.log")) != 0:
         print(open(os.path.join(outputs, "ref.log")).read()[-3000:])
         sys.exit("equivalence: the reference could not be written")
+    if arguments.reference_name:
+        with open(os.path.join(inputs, "ref.v")) as reference:
+            text = reference.read()
+        for item in arguments.reference_name:
+            net, _, name = item.partition("=")
+            if not net or not name:
+                sys.exit(f"equivalence: --reference-name {item}: NET=NAME is wanted")
+            text = renamed(text, arguments.top, net, name)
+            print(f"equivalence: the reference's {net} is named {name}")
+        with open(os.path.join(inputs, "ref.v"), "w") as reference:
+            reference.write(text)
     lines = [line.split() for line in open(os.path.join(inputs, "ref.findings")) if line.strip()]
     findings = [line[0] for line in lines]
     loose = sorted({kind for kind in findings if kind in LOOSE_FINDINGS})
@@ -163,6 +214,8 @@ def netlist_reference(arguments, inputs):
 
 def main():
     arguments = parse_arguments()
+    if arguments.reference_name and arguments.reference_netlist:
+        sys.exit("equivalence: --reference-name needs --rtl")
     if arguments.reset and arguments.reference_netlist:
         sys.exit("equivalence: --reset needs --rtl; netlists of the same registers are compared from the first frame")
     if arguments.reset_cycles < 1:
