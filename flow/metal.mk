@@ -151,9 +151,23 @@ equiv-partition-metal:
 	$(call equivalence,$(PART),$(PART_METAL_RTL),$(PART_METAL)/final.v,$(ECO_SLOW_CELL_LIBS) $(PART_MACRO_LIBS),\
 	  $(PART_METAL)/equiv) $(PART_EQUIV_OPTIONS)
 
+# The top's fix holds the saturating counters' registers of the RTL in spare flops and keeps the
+# response register, which the RTL calls the held response, so the proof is given the names that
+# the netlist holds: the held response takes the response register's name, the RTL's response
+# wire another, and each flag the spare that the fix's report gives for it. Names guide the
+# pairing of registers and change no logic; from both resets and without them the proof found no
+# relation between the registers.
+TOP_METAL_NAMES := --reference-name u_regs.response_data=u_regs.response_shown \
+  --reference-name u_regs.gen_saturate.response_held=u_regs.response_data
+TOP_METAL_FLOPS := forced=u_regs.gen_saturate.response_forced \
+  $(foreach n,0 1 2 3,was_high$(n)=u_regs.gen_saturate.top_was_high[$(n)] \
+  flag$(n)=u_regs.gen_saturate.counter_saturated[$(n)])
+
 equiv-top-metal:
+	names="$$(python3 scripts/metal_reference_names.py --record $(TOP_METAL)/metal.txt \
+	  $(addprefix --gate ,$(TOP_METAL_FLOPS)))" || exit 1; set -f; \
 	$(call equivalence,$(TOP),$(TOP_METAL_RTL),$(TOP_METAL)/final.v,$(ECO_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS),\
-	  $(TOP_METAL)/equiv) $(TOP_ROUTED_EQUIV_OPTIONS)
+	  $(TOP_METAL)/equiv) $(TOP_ROUTED_EQUIV_OPTIONS) $(TOP_METAL_NAMES) $$names
 
 # every macro, and at the top the partitions, where the timing ECO left them
 check-macros-partition-metal:
