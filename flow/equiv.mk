@@ -20,6 +20,9 @@ TOP_EQUIV_OPTIONS := --clock clk --clock ring_clk --constant scan_en=0 --blackbo
 # found no relation between the registers of the routed ECO netlist and the RTL. Its stitched
 # scan outputs are left out of both designs, as at the partition.
 TOP_ROUTED_EQUIV_OPTIONS := $(TOP_EQUIV_OPTIONS) --reset rst_n=0 --reset ring_rst_n=0 --remove-port scan_out
+# The proof chooses its search by its time budget (tools/README.rst): from both resets the routed
+# ECO netlist was undecided after 1286 s with 1800 s, and proved in 50 s with 2400 s.
+equiv-top-eco equiv-top-metal: EQUIV_WALL = 2400
 
 .PHONY: equiv-partition-place equiv-partition-final equiv-top-synth
 
