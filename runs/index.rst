@@ -597,13 +597,13 @@ column its routing markers.
      - :doc:`r12_release`
    * - r12
      - top
-     - release 1.6, sign-off of three revisions (the metal revision's did not end)
-     - +26.2 (+7.1 ECO, at 0.952 ns; +13.2 fast, at 0.869 ns)
+     - release 1.6, whole sign-off, four revisions
+     - +26.2 (+7.1 ECO, +6.5 metal, at 0.952 ns; +13.2 fast, at 0.869 ns)
      - 0
-     - +5.1 (+9.6, +5.1)
+     - +5.1 (+9.6, +9.9, +5.1)
      - 0
      - 0
-     - 61,476 (62,064 ECO, 62,494 fast)
+     - 61,476 (62,064 ECO and metal, 62,494 fast)
      - :doc:`r12_release`
 
 Run t1 used an abstract of the partition made from its floorplan and clock

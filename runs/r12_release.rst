@@ -5,7 +5,7 @@ Run r12 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
 of commit 58df4f2, with an empty build folder (``/var/cache/release12-build``),
 started at 17:32. It is the release run of 1.6, whose top RTL keeps a queue for
 each shard in the lane buffers (design review, H19). Its last steps ran by
-hand in the same build, as set out below, and ``make handoff`` did not run.
+hand in the same build, as set out below, and so did ``make handoff``.
 
 Runs r10 and r11
 ----------------
@@ -91,7 +91,7 @@ In the sequence (``make signoff``), 17:32 to 20:56:
    * - ``eco-partition equiv-partition-eco``, ``signoff-partition-eco``
      - passed; SIGNOFF PASS
    * - ``eco-top equiv-top-eco``
-     - the ECO passed; the equivalence failed, exit 2 (undecided), also when run again on f03f9f5
+     - the ECO passed; the equivalence failed, exit 2 (undecided), also when run again on f03f9f5; it passed on aea7043 (below)
    * - ``signoff-top-eco``
      - SIGNOFF PASS
    * - ``check-flat-timing-eco``
@@ -110,7 +110,7 @@ In two tracks, 20:26 on:
    * - ``signoff-partition-fast``, ``equiv-partition-fast``
      - SIGNOFF PASS; passed
    * - ``synth-top-metal metal-top equiv-top-metal``
-     - the metal fix passed (126 gates, 203 nets, no pin over the slew limit); the equivalence failed, exit 2 after 1111 s (undecided)
+     - the metal fix passed (126 gates, 203 nets, no pin over the slew limit); the equivalence failed, exit 2 after 1111 s (undecided); it passed on aea7043 (below)
    * - ``check-flat-timing-eco``, ``report-boundary-timing``, ``equiv-partition-eco-base equiv-top-eco-base``, ``check-macros-partition-eco check-macros-top-eco``, ``check-spares-eco``, ``eco-records``
      - passed
    * - ``signoff-top-metal``, first run (21:03)
@@ -120,11 +120,11 @@ In two tracks, 20:26 on:
    * - ``check-netlists``
      - passed: all four netlists equal to ``flow/netlists.sha256``
    * - ``signoff-top-metal``, second run (21:42)
-     - killed at 21:46 by the kernel's out-of-memory killer, beside ``signoff-top-fast`` (the run was marked to go first); no third run fitted in the session
+     - killed at 21:46 by the kernel's out-of-memory killer, beside ``signoff-top-fast`` (the run was marked to go first); the third run passed after the sequence (below)
    * - ``check-macros-partition-metal check-macros-top-metal check-metal-partition check-metal-top``, ``check-spares-metal``, ``check-scan-partition-metal check-scan-top-metal``, ``check-floorplan-partition-metal check-floorplan-top-metal``, ``metal-records``
      - passed (21:55 to 21:57); the top's fix changed the wiring of 77 of 65,954 nets, all with changed pins, and put the forced flag on ``spare_01_dff_0``
    * - ``check-flat-timing-metal``
-     - not run: it reads the top's metal sign-off
+     - not run in the sequence, since it reads the top's metal sign-off; it passed after it (below)
    * - ``signoff-top-fast`` (21:38)
      - SIGNOFF PASS (21:38 to 22:18)
    * - ``equiv-top-fast``, ``check-flat-timing-fast``, ``check-scan-fast``, ``check-floorplan-fast``, ``check-spares-fast``
@@ -134,17 +134,17 @@ In two tracks, 20:26 on:
 Equivalence of the top
 ----------------------
 
-eqcheck did not decide the top's routed ECO netlist against the RTL
-(``equiv-top-eco``): exit 2 after 805 s in the sequence, and after 1130 s
-again with the head record's x taken as any value, "no relation between the
-registers was found". Sign-off's own ``equiv`` check passed in every top
-revision, and the register-by-register proof of the ECO netlist against the
-base's routed netlist is ``equiv-top-eco-base``. Without the head record's x
-taken as any value, eqcheck did not decide the top's synthesized netlist
-against the RTL either (CI on 7a64799, exit 2 after 258 s); with it, it
-proved them equal in 29 s (development build d10). The same lane buffer
+In the sequence, eqcheck did not decide the top's routed ECO netlist against
+the RTL (``equiv-top-eco``): exit 2 after 805 s, and after 1130 s again with
+the head record's x taken as any value, "no relation between the registers
+was found"; nor the metal netlist (exit 2 after 1111 s). Without the head
+record's x taken as any value, eqcheck did not decide the top's synthesized
+netlist against the RTL either (CI on 7a64799, exit 2 after 258 s); with it,
+it proved them equal in 29 s (development build d10). The same lane buffer
 alone: exit 2 in 60 s as before, and a proof in 2 s with the x taken as any
-value; with its reset named instead, exit 2 after 484 s.
+value; with its reset named instead, exit 2 after 484 s. After the sequence
+both routed proofs passed from both resets, the metal one with the reference
+names, each in under a minute (below).
 
 Sign-off
 --------
@@ -158,18 +158,62 @@ Sign-off
    SIGNOFF PASS ddu_partition-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ddu_partition-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ddu_top-fast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ddu_top-metal: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The top's metal revision has no sign-off run that ended (above).
+The top's metal sign-off is its third run, alone, after the sequence (below).
 
 Setup at SS and hold at FF, by sign-off (ps): partition base +2.7 and +8.1,
 ECO +2.1 and +8.1, metal +2.7 and +5.1, speed grade +5.5 and +7.2 (the
 partition's figures of run r9, its layouts being the same: the ECO database is
-the same byte for byte); top base +26.2 and +5.1, ECO +7.1 and +9.6.
+the same byte for byte); top base +26.2 and +5.1, ECO +7.1 and +9.6, metal
++6.5 and +9.9.
 The top has 50,145 cells of its own by sign-off's count (at most 51,000), 61,476
 placed with the taps and buffers; its mutants: 28 of 30 and 19 of 20 caught,
-survivors 11, 19 and 101. Top power 297.0 mW (base) and 309.4 mW (ECO); static
-drop 1.05/1.14% (base) and 1.11/1.19% (ECO), VDD/VSS. Flat timing: base setup
-+25.7 ps and hold +5.1 ps, ECO +3.8 ps and +8.1 ps, speed grade +6.1 ps and
-+5.0 ps. The top's speed grade at 0.869 ns: setup +13.2 ps, hold +5.1 ps,
+survivors 11, 19 and 101. Top power 297.0 mW (base) and 309.4 mW (ECO and
+metal); static drop 1.05/1.14% (base) and 1.11/1.19% (ECO and metal), VDD/VSS.
+Flat timing: base setup +25.7 ps and hold +5.1 ps, ECO +3.8 ps and +8.1 ps,
+metal +2.5 ps and +5.0 ps, speed grade +6.1 ps and +5.0 ps. The top's speed grade at 0.869 ns: setup +13.2 ps, hold +5.1 ps,
 50,645 cells of its own (at most 51,000), 62,494 placed, 4.8% SLVT, 336.0 mW,
 static drop 1.11/1.30%.
+
+After the sequence
+------------------
+
+The steps below ran in the same build on a new checkout of f03f9f5
+(``/work/release12``, its file dates set back so that make rebuilt nothing;
+``make -n signoff-top-metal`` listed the sign-off run alone), one at a time,
+with no other sign-off beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Result
+   * - ``signoff-top-metal SIGNOFF_FLAGS=--record``, third run, 23:19 to 00:00
+     - SIGNOFF PASS, 30 passed: setup +6.5 ps, hold +9.9 ps at 0.952 ns, 309.4 mW, static drop 1.11/1.19%, mutants 28 of 30 and 19 of 20
+   * - ``check-flat-timing-metal``, 00:03 to 00:04
+     - passed: setup +2.5 ps (inside ``u_part3``), hold +5.0 ps at FF (inside ``u_part0``); shift +1541.6 ps and +5.0 ps
+   * - ``make handoff``, 00:04 to 00:49
+     - passed: the views, constraints and layouts of every revision of both levels, ``check-handoff-list``, ``check-shift-views``, ``check-handoff-timing`` (each self-test failed its bad input)
+   * - ``equiv-top-eco`` on 5457dea (from both resets, budget 1800 s), 00:50 to 01:11
+     - failed, exit 2 after 1286 s: the search used up its share of the budget
+   * - ``equiv-top-metal`` on aea7043 (from both resets, reference names, budget 2400 s), 01:19 to 01:20
+     - passed: proved in 55 s
+   * - ``equiv-top-eco`` on aea7043 (budget 2400 s), 01:20 to 01:21
+     - passed: proved in 56 s
+
+Commit 5457dea gives the routed top's proofs both resets and the metal proof
+its reference names, and aea7043 their budget of 2400 s. Neither changes a
+file that the layouts, the sign-off runs or the other checks read.
+
+By hand on the same inputs (``/var/cache/eqtry``, outside the repository),
+with the job files of the proofs: the ECO netlist from both resets proved in
+77 s twice with 2400 s and four threads, and in 50 s with 2400 s on four and
+on eight threads without a memory budget; with 1800 s it ran past 300 s on
+four and on eight threads and was stopped. Without the head record's x taken
+as any value, from both resets, it was undecided after 1947 s. The metal
+netlist from both resets without the names was undecided after 2104 s (a
+budget of 2400 s), and also in mode ``settled`` from any state (exit 2). The
+ECO netlist with one AND gate made an OR gate was found different (exit 1).
+

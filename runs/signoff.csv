@@ -111,18 +111,19 @@ ddu_top-fast,wire_length_um,649249
 ddu_top-metal,bench_batch_cycles,32
 ddu_top-metal,bench_batch_cycles_conflict_worst,32
 ddu_top-metal,bench_batch_cycles_pairs_order,32
+ddu_top-metal,bench_batch_cycles_stack_orders,32
 ddu_top-metal,bench_batch_cycles_stack_runs,32
 ddu_top-metal,bench_batch_cycles_worst_order,32
-ddu_top-metal,cell_area_um2,6159.76
+ddu_top-metal,cell_area_um2,9748.23
 ddu_top-metal,core_area_um2,148730
 ddu_top-metal,die_area_um2,150456
-ddu_top-metal,excepted_endpoints,511
+ddu_top-metal,excepted_endpoints,531
 ddu_top-metal,exceptions,17
-ddu_top-metal,hold_slack_ns,0.00798
+ddu_top-metal,hold_slack_ns,0.00989
 ddu_top-metal,max_delays_ns,15.952
 ddu_top-metal,period_ns,0.952
-ddu_top-metal,power_mw,304.281
-ddu_top-metal,setup_slack_ns,0.004523
-ddu_top-metal,synth_cells,29146
-ddu_top-metal,timed_endpoints,35121
-ddu_top-metal,wire_length_um,545533
+ddu_top-metal,power_mw,309.427
+ddu_top-metal,setup_slack_ns,0.006543
+ddu_top-metal,synth_cells,50360
+ddu_top-metal,timed_endpoints,54481
+ddu_top-metal,wire_length_um,650513

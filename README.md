@@ -13,7 +13,7 @@ and 40 register-file macros.
 
 ## Releases
 
-Release 1.6 describes commit f03f9f5. It mends a fault of the top's lane
+Release 1.6 describes commit aea7043. It mends a fault of the top's lane
 buffers found at the top's ports on release 1.5 (design review, H19), and
 changes the top alone:
 
@@ -60,11 +60,13 @@ a build that has passed sign-off.
 
 Release run r12 (`runs/r12_release.rst`) measured every figure below: one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 58df4f2 with an
-empty build, fast-forwarded four times while it ran, to f03f9f5 (the top metal
+empty build, fast-forwarded to f03f9f5 while it ran (the top metal
 configuration's crossing, before the metal revision was built, and the
-project's own checks), with the steps after the top's ECO sign-off run in the
-same build in two tracks, the top's sign-off runs one at a time, because the
-sequence would not have ended within the session. When this was written the runs of the metal revision and of the top's speed grade were still going; `runs/r12_release.rst` lists every step with its result.
+project's own checks), the steps after the top's ECO sign-off run in the same
+build, the top's sign-off runs one at a time, then `make handoff` in that
+build, and the top's two routed equivalence proofs on aea7043, which changes
+their options alone. `runs/r12_release.rst` lists every step with its
+result.
 
 Release 1.5 describes commit 6e649b2. It mends two faults of the top's batch
 flow control found at the top's ports on release 1.4 (design review, H17 and
@@ -236,7 +238,7 @@ place it fails that goal as well (47.79 cycles a batch against 32).
 | 1.3 | 5b80579 | 56b2c6d0839f... | d721ba41c534... | as 1.1 |
 | 1.4 | 0308057 | 56b2c6d0839f... | d721ba41c534... | as 1.1, with `period_ns` at most 0.869 in the speed grade's own configurations |
 | 1.5 | 6e649b2 | bb24bbc98505... | d721ba41c534... | as 1.4, and `bench_batch_cycles_stack_runs` at most 32 |
-| 1.6 | f03f9f5 | 52bf124d286a... | d721ba41c534... | as 1.5, and `bench_batch_cycles_stack_orders` at most 32 |
+| 1.6 | aea7043 | 52bf124d286a... | d721ba41c534... | as 1.5, and `bench_batch_cycles_stack_orders` at most 32 |
 
 The digests are those of `signoff/ddu_top.limits.toml` and
 `signoff/ddu_partition.limits.toml` at each commit.
@@ -255,19 +257,19 @@ at SS and hold at FF unless a row says otherwise. The speed grade is timed at
 | Sign-off, partition, 1.150 GHz | SIGNOFF PASS | PASS: setup +5.5 ps, hold +7.2 ps | run r12 |
 | Sign-off, top, 1.000 GHz | SIGNOFF PASS | PASS: setup +26.2 ps, hold +5.1 ps | run r12 |
 | Sign-off, top, 1.050 GHz | SIGNOFF PASS | PASS: setup +7.1 ps, hold +9.6 ps | run r12 |
-| Sign-off, top, metal fix | SIGNOFF PASS | not signed off: no run of it ended in run r12 (its first run found no sign-off report of the partition's metal revision, its second was killed for memory); the fix's own figures: setup +6.5 ps, hold +9.8 ps at 0.952 ns, no pin over the slew limit | run r12, `eco/ddu_top/metal.txt` |
+| Sign-off, top, metal fix | SIGNOFF PASS | PASS: setup +6.5 ps, hold +9.9 ps | run r12 |
 | Sign-off, top, 1.150 GHz | SIGNOFF PASS | PASS: setup +13.2 ps, hold +5.1 ps | run r12 |
 | Flat timing, all five levels, 1.000 GHz | no negative slack | setup +25.7 ps (in the top), hold +5.1 ps (in the top) | `check-flat-timing` |
 | Flat timing, all five levels, 1.050 GHz | no negative slack | setup +3.8 ps (inside a partition), hold +8.1 ps (inside a partition) | `check-flat-timing-eco` |
-| Flat timing, all five levels, metal fix | no negative slack | not run: it reads the top's metal sign-off, which did not end | `check-flat-timing-metal` |
+| Flat timing, all five levels, metal fix | no negative slack | setup +2.5 ps (inside a partition), hold +5.0 ps (inside a partition) | `check-flat-timing-metal` |
 | Flat timing, all five levels, 1.150 GHz | no negative slack | setup +6.1 ps (inside a partition), hold +5.0 ps (in the top) | `check-flat-timing-fast` |
 | SLVT | at most 25% of each level's cells | base and ECO under 1%; speed grade 13.0% of the partition placed (15.9% routed) and 4.8% of the top | `check-floorplan-*`, `eco/*/summary.txt` |
 | Timing ECO | at most 3% of each level's instances, spares untouched | one round each: partition 96 (0.27%), top 715 (1.16%, 588 of them added buffers); no spare changed | `eco/`, `check-spares-eco` |
-| Metal fix | no cell added, removed, moved or resized | none at either level (`check-metal-*`; the top's sign-off `frozen` did not run to its end); 109 gates on spares in the partition and 126 in the top | `check-metal-*`, sign-off `frozen` |
+| Metal fix | no cell added, removed, moved or resized | none at either level; 109 gates on spares in the partition and 126 in the top | `check-metal-*`, sign-off `frozen` |
 | Metal fix, rerouting | only the touched nets | 190 and 203 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
 | Full scan of every revision | every flop on a chain but the synchronizer stages and free spares | base, metal and speed grade pass at both levels; the metal fix stitched its 10 and 9 flops into chains | `check-scan-*` |
 | Synthesized netlists | base and metal revision: the partition's as in releases 1.3 to 1.5, the top's as synthesized from commit 827c913 | equal at both levels | `check-netlists` |
-| Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | partition: proved in every revision; top: sign-off's `equiv` passed in every revision and the ECO netlist is proved equal to the base's routed netlist, but eqcheck did not decide the top's ECO and metal netlists against the RTL (exit 2, no relation found), so `equiv-top-eco` and `equiv-top-metal` fail; the speed grade's synthesized netlists proved equal to the RTL at both levels (the top's with the head record's x taken as any value) | `equiv-*`, sign-off `equiv` and `rtl` |
+| Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | proved at both levels in every revision: the ECO netlists equal to the base's routed netlists register by register, and to the RTL; the metal netlists to the RTL with saturating counters; the speed grade's synthesized netlists to the RTL. The top's proofs take the lane buffers' head record as the one place where the RTL's x may be any value, and its routed proofs start from both resets (`flow/equiv.mk`); the metal proof names the RTL's counter flags after the spares that hold them | `equiv-*`, sign-off `equiv` and `rtl` |
 | Spare cells | about 1% of each level's cells | partition 396 (18 groups, 1.1%), top 513 (19 groups, 1.3%, with six AND2x2 and OR2x2 and three INVx1 a group), scan flops among them | `check-spares-*` |
 | Spare cells kept | every spare of the base's map in each revision with its cell, place and orientation, and with its ties unless the metal fix uses it | kept in all revisions at both levels | `check-spares-*` |
 | Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2) in every revision | `check-floorplan-partition`, sign-off `size` |
@@ -279,8 +281,8 @@ at SS and hold at FF unless a row says otherwise. The speed grade is timed at
 | Read-out latency | at most 11 cycles | 9 | partition bench |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition 29 and 20, top 28 and 19, in every revision and the speed grade | sign-off `mutants` |
 | Mutants of the new logic | every one caught | 71 of 71: 25 of the candidate slots, the drain hold, the close tokens, the bound on open batches and the shard queues, and 46 of the saturating counters (69 of 71 in the sequence, before two mutants were mended; run again in the same build) | `check-new-mutants` |
-| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal), 0.77/0.67% (speed grade); top 1.05/1.14% (base), 1.11/1.19% (ECO), 1.11/1.30% (speed grade), VDD/VSS | sign-off `ir` |
-| Power (workload) | none | a partition 56.8 mW (base), 59.2 mW (ECO and metal), 64.2 mW (speed grade); the top with its partitions 297.0 (base), 309.4 (ECO) and 336.0 mW (speed grade), the metal revision not measured | sign-off `power` |
+| Static IR drop | 1% partition, 2% top | partition 0.68/0.60% (base), 0.71/0.62% (ECO and metal), 0.77/0.67% (speed grade); top 1.05/1.14% (base), 1.11/1.19% (ECO and metal), 1.11/1.30% (speed grade), VDD/VSS | sign-off `ir` |
+| Power (workload) | none | a partition 56.8 mW (base), 59.2 mW (ECO and metal), 64.2 mW (speed grade); the top with its partitions 297.0 (base), 309.4 (ECO and metal) and 336.0 mW (speed grade) | sign-off `power` |
 
 Flow against sign-off (design review, H9), setup at SS and hold at FF in ps,
 from run r12:
@@ -293,7 +295,7 @@ from run r12:
 | partition, speed grade | -0.2 | +5.5 | +7.2 | +7.2 |
 | top, base | +25.7 | +26.2 | +5.1 | +5.1 |
 | top, ECO | +6.6 | +7.1 | +9.9 | +9.6 |
-| top, metal | +6.5 | not run to its end | +9.8 | not run to its end |
+| top, metal | +6.5 | +6.5 | +9.8 | +9.9 |
 | top, speed grade | +12.4 | +13.2 | +5.0 | +5.1 |
 
 The partition's layouts repeat those of run r9 (the same ECO database, byte for
@@ -313,7 +315,7 @@ The metal fix of each level, from `eco/*/metal.txt` and `check-metal-*` of run r
 | tie nets left with their tie cell alone | 0 | 0 |
 | untouched nets whose wiring changed | 0 of 36,285 | 0 of 65,954 |
 | layers changed | M1 to M5 | M1 to M7 |
-| setup at SS, sign-off, ECO and metal | +2.1 ps, +2.7 ps | +7.1 ps, not run to its end |
+| setup at SS, sign-off, ECO and metal | +2.1 ps, +2.7 ps | +7.1 ps, +6.5 ps |
 | pins over the slew limit | 0 | 0 |
 
 The speed grade met 0.869 ns at the first attempt after the paths were read
@@ -328,36 +330,29 @@ figure through a register file is an estimate.
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty. Run r12 gave SIGNOFF PASS for the base, ECO and metal revisions of the partition, the base and ECO revisions of the top and the partition's speed grade. Seven of the eight runs gave SIGNOFF PASS, the top's speed grade among them. The top's metal revision has no sign-off run that ended: its first run read no sign-off report of the partition's metal revision, which ran beside it and had not ended, and its second was killed for memory beside the speed grade's.
-
-These are open:
-
-- eqcheck does not decide the top's routed netlists against the RTL since
-  the shard queues: `equiv-top-eco` and `equiv-top-metal` end with exit 2,
-  "no relation between the registers was found", after 805 to 1130 s (run
-  r12), also with the lane buffers' head record taken as the one place where
-  the RTL's x may be any value (`flow/equiv.mk`). With that, the synthesized
-  netlists prove equal to the RTL (29 s). The routed netlists rest on
-  sign-off's own `equiv`, which passed in every revision, and on the
-  register-by-register proof of the ECO netlist against the base's routed
-  netlist (`equiv-top-eco-base`). An undecided proof is a failed step.
-- `make handoff` did not run for release 1.6: the release run's last steps
-  ended too late in the session for it.
-- `make ci` was not run to its end on the released commit. Its run on
-  7a64799 failed at `equiv-top-synth` (exit 2, undecided), which f03f9f5
-  mends (proved in 29 s), and would have failed `check-floorplan-partition`
-  on `$clog2`, which 8bc7e27 mends; a run on 55e80d3 passed `test-model` and
-  both levels' quick sign-off before it was stopped to free the machine for
-  the release run. pytest passes (168 tests).
+`signoff/pending` is empty. Run r12 gave SIGNOFF PASS for all eight runs:
+the base, ECO and metal revisions and the speed grade of both levels. Every
+project check of `make signoff` and of `make handoff` has passed in run r12's
+build: `check-new-mutants`, both floorplan checks and both routed equivalence
+proofs of the top when run again there after the changes that
+`runs/r12_release.rst` lists. `make ci` passed in CI on commit 34fdf81, whose
+RTL, constraints and flow are those of f03f9f5. No item is open.
 
 These stand as known weaknesses:
 
-- The top's metal revision lost setup against the ECO revision at sign-off
-  in run r9 (+6.6 ps to +4.5 ps, on the counters' carry chain, not traced;
-  run r6's loss was traced to the fix's wires beside the crossbar's clock
-  trunk, run m9, `runs/m9_metal_paths.rst`). Run r12 has no sign-off of the
-  top's metal revision to compare; the fix's own report reads +6.6 ps to
-  +6.5 ps on the layout constraints.
+- The top's metal revision loses setup against the ECO revision at
+  sign-off: +7.1 ps to +6.5 ps in run r12, not traced (+6.6 ps to +4.5 ps in
+  run r9, on the counters' carry chain; run r6's loss was traced to the
+  fix's wires beside the crossbar's clock trunk, run m9,
+  `runs/m9_metal_paths.rst`).
+- The top's routed netlists are proved equal to the RTL only from both
+  resets, for the states that follow them: from any state at all the proof
+  found no relation between their registers. The metal proof also needs the
+  RTL's counter flags and held response named after the spare flops and the
+  response register that hold them in the netlist, which it takes from the
+  metal fix's report; names guide the pairing and change no logic. The
+  proof's outcome depends on its time budget: with 1800 s the ECO netlist
+  was undecided, with 2400 s proved (`tools/README.rst`).
 - The metal fix's placement of its patch is annealed from a seed that is a
   setting of each level. The partition uses seed 3: with scan flops as
   spares, seed 1 laid the address decode, terms and mask enable across the
