@@ -216,4 +216,9 @@ as any value, from both resets, it was undecided after 1947 s. The metal
 netlist from both resets without the names was undecided after 2104 s (a
 budget of 2400 s), and also in mode ``settled`` from any state (exit 2). The
 ECO netlist with one AND gate made an OR gate was found different (exit 1).
+Two mutants of the metal netlist, with the names and both resets: the
+forced flag's inverter made a buffer was found different (exit 1, 122 s);
+the OR gate that finds counter 0's fall of bit 31 made an AND gate left the
+proof undecided (exit 2 at the end of its 2400 s budget), since a difference
+there shows only after 2^31 counts from the reset. Either is a failed proof.
 

@@ -352,7 +352,10 @@ These stand as known weaknesses:
   response register that hold them in the netlist, which it takes from the
   metal fix's report; names guide the pairing and change no logic. The
   proof's outcome depends on its time budget: with 1800 s the ECO netlist
-  was undecided, with 2400 s proved (`tools/README.rst`).
+  was undecided, with 2400 s proved (`tools/README.rst`). A fault in the
+  metal fix's saturation logic that shows only after 2^31 counts left the
+  proof undecided rather than different (run r12), so such a fault fails
+  the check without a trace to show it.
 - The metal fix's placement of its patch is annealed from a seed that is a
   setting of each level. The partition uses seed 3: with scan flops as
   spares, seed 1 laid the address decode, terms and mask enable across the
