@@ -134,11 +134,11 @@ In two tracks, 20:26 on:
 Equivalence of the top
 ----------------------
 
-In the sequence, eqcheck did not decide the top's routed ECO netlist against
+In the sequence, the equivalence checker did not decide the top's routed ECO netlist against
 the RTL (``equiv-top-eco``): exit 2 after 805 s, and after 1130 s again with
-the head record's x taken as any value, "no relation between the registers
-was found"; nor the metal netlist (exit 2 after 1111 s). Without the head
-record's x taken as any value, eqcheck did not decide the top's synthesized
+the head record's x taken as any value, with no relation found between the
+registers; nor the metal netlist (exit 2 after 1111 s). Without the head
+record's x taken as any value, the checker did not decide the top's synthesized
 netlist against the RTL either (CI on 7a64799, exit 2 after 258 s); with it,
 it proved them equal in 29 s (development build d10). The same lane buffer
 alone: exit 2 in 60 s as before, and a proof in 2 s with the x taken as any
