@@ -269,7 +269,7 @@ at SS and hold at FF unless a row says otherwise. The speed grade is timed at
 | Metal fix, rerouting | only the touched nets | 190 and 203 touched nets routed again; no untouched net's wiring changed | `check-metal-*` |
 | Full scan of every revision | every flop on a chain but the synchronizer stages and free spares | base, metal and speed grade pass at both levels; the metal fix stitched its 10 and 9 flops into chains | `check-scan-*` |
 | Synthesized netlists | base and metal revision: the partition's as in releases 1.3 to 1.5, the top's as synthesized from commit 827c913 | equal at both levels | `check-netlists` |
-| Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | proved at both levels in every revision: the ECO netlists equal to the base's routed netlists register by register, and to the RTL; the metal netlists to the RTL with saturating counters; the speed grade's synthesized netlists to the RTL. The top's proofs take the lane buffers' head record as the one place where the RTL's x may be any value, and its routed proofs start from both resets (`flow/equiv.mk`); the metal proof names the RTL's counter flags after the spares that hold them | `equiv-*`, sign-off `equiv` and `rtl` |
+| Equivalence | ECO netlist equal to the frozen netlist and the RTL; metal and speed grade netlists equal to the RTL with saturating counters | proved: the partition's placed, routed and ECO netlists equal to its RTL, its metal netlist to the RTL with saturating counters; the top's synthesized and routed ECO netlists equal to its RTL, its routed metal netlist to the RTL with saturating counters; the speed grade's routed partition and synthesized top equal to their RTL; and the ECO netlists of both levels equal to the base's routed netlists register by register. The top's proofs take the lane buffers' head record as the one place where the RTL's x may be any value, and its routed proofs start from both resets (`flow/equiv.mk`); the metal proof names the RTL's counter flags after the spares that hold them | `equiv-*`, sign-off `equiv` and `rtl` |
 | Spare cells | about 1% of each level's cells | partition 396 (18 groups, 1.1%), top 513 (19 groups, 1.3%, with six AND2x2 and OR2x2 and three INVx1 a group), scan flops among them | `check-spares-*` |
 | Spare cells kept | every spare of the base's map in each revision with its cell, place and orientation, and with its ties unless the metal fix uses it | kept in all revisions at both levels | `check-spares-*` |
 | Partition outline | at most 14,600 um2, 48% utilization within one point on the placed database | 114 x 126 um (14,364 um2) in every revision | `check-floorplan-partition`, sign-off `size` |
