@@ -336,7 +336,9 @@ project check of `make signoff` and of `make handoff` has passed in run r12's
 build: `check-new-mutants`, both floorplan checks and both routed equivalence
 proofs of the top when run again there after the changes that
 `runs/r12_release.rst` lists. `make ci` passed in CI on commit 34fdf81, whose
-RTL, constraints and flow are those of f03f9f5. No item is open.
+RTL, constraints and flow are those of f03f9f5, and in a clean checkout of
+ba040e4, whose flow and checks are those of aea7043, with an empty build
+(1607 s). No item is open.
 
 These stand as known weaknesses:
 
