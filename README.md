@@ -62,11 +62,11 @@ Release run r12 (`runs/r12_release.rst`) measured every figure below: one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 58df4f2 with an
 empty build, fast-forwarded to f03f9f5 while it ran (the top metal
 configuration's crossing, before the metal revision was built, and the
-project's own checks), the steps after the top's ECO sign-off run in the same
-build, the top's sign-off runs one at a time, then `make handoff` in that
-build, and the top's two routed equivalence proofs on aea7043, which changes
-their options alone. `runs/r12_release.rst` lists every step with its
-result.
+project's own checks), with the steps after the top's ECO sign-off run by
+hand in the same build and the top's sign-off runs one at a time; then
+`make handoff` in that build, and the top's two routed equivalence proofs on
+aea7043, which changes their options alone. `runs/r12_release.rst` lists
+every step with its result.
 
 Release 1.5 describes commit 6e649b2. It mends two faults of the top's batch
 flow control found at the top's ports on release 1.4 (design review, H17 and
